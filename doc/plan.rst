@@ -1,0 +1,1192 @@
+========================================
+Timberline-SF Snoop Filter Specification
+========================================
+
+Timberline-SF is the snoop filter of one home slice in a 48-core server
+mesh. For every line homed at the slice that a core may hold, it keeps the
+line's state and a presence vector with one bit for each of the 24 core
+pairs. Requests arrive from the mesh stop on the north edge, up to two per
+cycle. For each one the filter answers on the south edge, to the home
+tracker, with what it found and, when a new line displaces an old one, with
+the victim that the tracker must back-invalidate. The block is built in
+ASAP7 for a 1.111 ns core clock (900 MHz).
+
+The design has one top level, ``sf_top``, and four instances of one hardened
+partition, ``sf_bank`` (``u_bank0`` to ``u_bank3`` from west to east). The
+top level registers the requests of its two ports, hashes each line address
+to a bank and steers it through a crossbar with three inputs (the two ports
+and the replay queue) and four outputs. A request that cannot go to its
+bank in that cycle waits in the replay queue. Each bank holds two
+sub-banks of 256 sets by eight ways. It reads a set, corrects it, compares
+the tags, updates state and presence, picks a victim and returns a response.
+The top keeps the responses in one buffer per bank and sends them on two
+response ports under credit control. An AXI4-Lite slave reaches the
+configuration and error counters, and an IEEE 1149.1 TAP starts and reads
+the memory BIST.
+
+Without contention a request accepted in cycle 0 has its response on the
+pins in cycle 10. The block sustains two lookups per cycle with 32 replay
+entries.
+
+
+Structure
+=========
+
+The sizes below are parameters of the package ``sf_pkg``. ``REPLAY_DEPTH``
+is a parameter of ``sf_top`` and may be set from 16 to 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``NUM_BANKS``
+     - 4
+     - banks, ``u_bank0`` to ``u_bank3`` from west to east
+   * - ``REPLAY_DEPTH``
+     - 32
+     - replay queue entries (16 to 32 allowed)
+   * - ``RSP_BUF_DEPTH``
+     - 8
+     - response buffer entries per bank, at the top
+   * - ``RSP_CREDITS``
+     - 8
+     - credits of each response port after reset
+   * - ``READY_FREE_MIN``
+     - 6
+     - free replay entries needed to keep ready high
+   * - ``WQ_DEPTH``
+     - 2
+     - write queue entries per sub-bank
+   * - ``RESET_STAGES``
+     - 3
+     - core reset pipeline stages after the synchroniser
+   * - ``BANK_SCAN_CHAINS``
+     - 5
+     - scan chains of one ``sf_bank`` (set at first synthesis)
+   * - ``TOP_SCAN_CHAINS``
+     - 20
+     - width of ``scan_in`` and ``scan_out`` at ``sf_top`` (set at first
+       synthesis)
+   * - ``IDCODE``
+     - 0x1534_6001
+     - TAP identification code
+   * - ``SF_ID``
+     - 0x5346_0100
+     - value of the SF_ID register
+
+The block holds 41 macros, each behind a wrapper that carries its MBIST
+multiplexers (``sf_entry_ram``, ``sf_plru_ram`` and ``sf_payload_ram``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 52
+
+   * - Macro
+     - Per bank
+     - In all
+     - Contents
+   * - ``fakeram_256x128`` (single port)
+     - 8
+     - 32
+     - entries, four per sub-bank, two ways per word, address = set
+   * - ``fakeregfile_128x64`` (1R1W)
+     - 2
+     - 8
+     - tree PLRU bits, one per sub-bank, two sets per word
+   * - ``fakeregfile_32x46`` (1R1W)
+     - at the top
+     - 1
+     - replay payload, two payloads per word
+
+Both clock pins of the 1R1W macros are driven by ``clk``.
+
+
+Formats
+=======
+
+Request
+-------
+
+A request is 60 bits. The line address is bits 47:6 of the physical
+address, since lines are 64 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 41:0
+     - ``line_addr``
+     - physical address bits 47:6
+   * - 45:42
+     - ``opcode``
+     - operation (see Opcodes)
+   * - 53:46
+     - ``txn_id``
+     - transaction number, returned in the response
+   * - 59:54
+     - ``core_id``
+     - requesting core, 0 to 47
+
+The core pair is ``core_id[5:1]`` (0 to 23). The address splits as follows:
+
+* ``sub = line_addr[0]`` selects the sub-bank, so neighbouring lines
+  alternate between sub-banks.
+* ``set = line_addr[8:1]`` selects one of 256 sets.
+* ``tag = line_addr[41:11]`` is 31 bits.
+* ``bank = line_addr[10:9] XOR fold(tag)``.
+
+``fold(tag)`` is the XOR of the sixteen two-bit groups of ``{1'b0, tag}``.
+The last group is ``{1'b0, tag[30]}`` because tag bit 31 does not exist.
+The fold spreads strided address patterns over the four banks. Because the
+bank and the tag are both known in the bank, the address bits that the hash
+consumed are recovered as ``line_addr[10:9] = bank XOR fold(tag)``. This
+is how a bank rebuilds the full line address of a victim (its bank number
+comes in on ``cfg_bank_id``).
+
+For example, physical address 0x1234_5678_9AC0 gives line address
+0x48_D159_E26B. Its sub-bank is 1, its set is 0x35 and its tag is
+0x091A_2B3C. The tag's groups, from bit 0 upwards, are 0, 3, 3, 0, 3, 2, 2,
+0, 2, 2, 1, 0, 1, 2, 0 and 0, whose XOR is 1. With ``line_addr[10:9]`` = 1
+the line goes to bank 0. Bank 0 recovers 0 XOR 1 = 1 for bits 10:9.
+
+Opcodes
+-------
+
+In the table, ``pair`` stands for the one-hot presence bit of
+``core_id[5:1]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 40 34
+
+   * - Code
+     - Name
+     - Hit
+     - Miss
+   * - 0
+     - LOOKUP
+     - no change
+     - no change
+   * - 1
+     - READ_SHARED
+     - presence \|= pair, state = S
+     - allocate with the tag, state S, presence = pair
+   * - 2
+     - READ_UNIQUE
+     - presence = pair, state = E
+     - allocate with the tag, state E, presence = pair
+   * - 3
+     - EVICT
+     - presence &= ~pair, and state = I if presence becomes 0
+     - no change
+   * - 4
+     - INVALIDATE
+     - state = I, presence = 0
+     - no change
+   * - 5 to 15
+     - illegal
+     - no change
+     - no change
+
+A request is illegal when its opcode is 5 to 15 or its ``core_id`` is above
+47. It is answered with status 10 and changes nothing. A legal request with
+opcode 1 to 4 is *write-type*. Only READ_SHARED and READ_UNIQUE update the
+PLRU bits, by touching the way that hit or was allocated.
+
+The state field is 00 for I (invalid), 01 for S (shared) and 10 for E
+(exclusive). The value 11 is never written, and a way that holds 11 after
+correction is treated as invalid. A way *hits* when its state is not I,
+after correction and forwarding, and its tag equals the request's tag. The
+design never allocates a second copy of a line, so at most one way can hit.
+Should several hit, the lowest-numbered one is taken.
+
+On an allocating miss the victim is the lowest-numbered invalid way, or the
+PLRU way when every way is valid. When the victim was valid, the response
+reports it with victim valid = 1. After an EVICT that clears the last
+presence bit, or after an INVALIDATE, the way holds state I and presence 0
+and keeps its tag.
+
+Entry
+-----
+
+Each way is one 64-bit entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 30:0
+     - ``tag``
+     - ``line_addr[41:11]``
+   * - 32:31
+     - ``state``
+     - I, S or E
+   * - 56:33
+     - ``presence``
+     - bit i set when core pair i may hold the line
+   * - 63:57
+     - ``check``
+     - SEC-DED check bits
+
+The macro word at address ``set`` of macro k (k = 0 to 3) of a sub-bank
+holds way 2k in bits 63:0 and way 2k+1 in bits 127:64. One read of the four
+macros of a sub-bank returns the whole set.
+
+SEC-DED (64,57)
+---------------
+
+The 57 data bits ``d[56:0]`` are ``entry[56:0]``. They are placed in a
+Hamming codeword with positions 1 to 63. The check bits sit at positions 1,
+2, 4, 8, 16 and 32, and the data bits fill the other positions in ascending
+order, ``d[0]`` at position 3 and ``d[56]`` at position 63. Check bit j
+(j = 0 to 5) is the XOR of the data bits whose positions have bit j set.
+``check[6]`` is the XOR of ``d[56:0]`` and ``check[5:0]``, the overall
+parity.
+
+The decoder forms the syndrome ``s[5:0]`` as the recomputed ``check[5:0]``
+XOR the stored one, and ``p`` as the XOR of all 64 stored bits.
+
+* With ``p`` = 1 there is a single error at position ``s``, which is
+  corrected. ``s`` = 0 means the error is in ``check[6]``.
+* With ``p`` = 0 and ``s`` not 0 there is a double error, which cannot be
+  corrected.
+* With ``p`` = 0 and ``s`` = 0 the word is clean. An all-zero word is a
+  clean invalid entry.
+
+For example, a flip of ``d[0]`` alone gives ``s`` = 3 and ``p`` = 1, and
+position 3 is corrected. Flips of ``d[0]`` and ``d[1]`` (positions 3 and 5)
+give ``s`` = 3 XOR 5 = 6 and ``p`` = 0, an uncorrectable entry. These are
+the two flips that error injection makes.
+
+PLRU bits
+---------
+
+Each set has a PLRU byte in the ``fakeregfile_128x64`` of its sub-bank, at
+address ``set[7:1]``. Even sets use bits 7:0 of the word and odd sets bits
+39:32. The other bits are written 0 and never used, and each write is
+masked to the bits of its own set. Bits 6:0 of the byte are the tree bits
+t0 to t6, and bit 7 is their parity (the XOR of t6 to t0).
+
+Node 0 is the root, and node n has children 2n+1 (left, lower ways) and
+2n+2. The leaves are ways 0 to 7 in order. To find the PLRU way we start at
+node 0 and go left where t[n] = 0 and right where t[n] = 1. The first step
+gives way bit 2. To touch way w we set each node on its path to point away
+from it, t[n] = 1 where w goes left and t[n] = 0 where it goes right.
+
+For example, touching way 5 (binary 101) sets t0 = 0 (way 5 is right of the
+root), t2 = 1 (left at node 2) and t5 = 0 (right at node 5). A later
+victim search then goes left at the root, towards ways 0 to 3.
+
+A parity mismatch on read is counted as a PLRU error, and the lookup uses
+all-zero tree bits. The next touch writes new bits with correct parity.
+
+Response
+--------
+
+A response is 112 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``txn_id``
+     - from the request
+   * - 13:8
+     - ``core_id``
+     - from the request
+   * - 15:14
+     - ``status``
+     - 00 OK, 01 uncorrectable entry error, 10 illegal request (11 unused)
+   * - 16
+     - ``hit``
+     - a way hit
+   * - 18:17
+     - ``state``
+     - state found, before the update (0 on a miss)
+   * - 42:19
+     - ``presence``
+     - presence found, before the update (0 on a miss)
+   * - 43
+     - ``victim_valid``
+     - a valid line was displaced
+   * - 85:44
+     - ``victim_line_addr``
+     - line address of the victim (0 when not valid)
+   * - 109:86
+     - ``victim_presence``
+     - presence of the victim (0 when not valid)
+   * - 111:110
+     - ``victim_state``
+     - state of the victim (0 when not valid)
+
+With status 01 or 10 all fields other than ``txn_id``, ``core_id`` and
+``status`` is 0.
+
+Replay payload
+--------------
+
+The replay queue keeps each entry's address in flip-flops and its other
+request fields in the ``fakeregfile_32x46``. A payload is 18 data bits,
+``p[17:0] = {core_id, txn_id, opcode}`` with the opcode in ``p[3:0]``,
+protected by a Hamming (23,18) code that corrects one error. The check bits
+sit at positions 1, 2, 4, 8 and 16 and the data bits fill the other
+positions 3 to 23 in ascending order. A stored half holds ``p`` in bits
+17:0 and ``check[4:0]`` in bits 22:18. Each 46-bit word holds two halves,
+half 0 in bits 22:0 and half 1 in bits 45:23.
+
+On read, a syndrome that is not 0 and names a position from 1 to 23 flips
+the bit at that position, and one corrected payload error is counted. A
+double error is not detected.
+
+
+Pipeline
+========
+
+Cycle 0 is the cycle in which a request is accepted (valid and ready both
+high). The table shows a lookup that meets no contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Cycle
+     - Where
+     - Work
+   * - 0
+     - top
+     - The request is captured in its port register at the end of the cycle.
+   * - 1
+     - top
+     - Hash, compare with all valid replay addresses, arbitrate, and either
+       load the crossbar output register of the bank or enqueue.
+   * - 2
+     - wire
+     - The crossbar register drives the bank's ``req_*`` pins. The bank's
+       input register captures at the end of the cycle.
+   * - 3
+     - bank
+     - The set address goes to the four entry macros of the sub-bank and to
+       its PLRU macro, which capture it at the end of the cycle.
+   * - 4
+     - bank
+     - Macro read data, sub-bank read multiplexer and eight SEC-DED
+       correctors, registered.
+   * - 5
+     - bank
+     - Forwarding, eight tag compares, hit way, victim, new state and
+       presence, registered.
+   * - 6
+     - bank
+     - Push to the write queue (write-type), PLRU write (READ_SHARED and
+       READ_UNIQUE), response output register.
+   * - 7
+     - wire
+     - The bank's ``rsp_*`` pins drive the top's arrival register of that
+       bank.
+   * - 8
+     - top
+     - The arrival register is written into the bank's response buffer.
+   * - 9
+     - top
+     - Four-to-two arbitration with credits over the buffer heads, response
+       port register.
+   * - 10
+     - pins
+     - ``rspN_valid`` and ``rspN_data``.
+
+At the ``sf_bank`` boundary a request that is on ``req_*`` in cycle c has
+its response on ``rsp_*`` in cycle c+5, and all banks have the same
+latency. Nothing after the grant stalls. The Statement of Work, section 4,
+allows 11 cycles from request port to response port, so we are one cycle
+inside the limit.
+
+As an example, port 0 accepts a READ_SHARED from core 6 (pair 3) for line
+0x48_D159_E26B in cycle 0. In cycle 1 the hash gives bank 0. No replay entry
+holds this line, bank 0 has response slots and room in the write queue of
+its sub-bank 1, bank 0 is not held, and neither the replay queue nor port 1
+has a request for bank 0, so the request is granted. In cycle 2 the request
+crosses ``u_bank1`` to ``u_bank0``. In cycle 3 the bank sends set 0x35 to
+the four entry macros of sub-bank 1 and address 0x1A to its PLRU macro (an
+odd set, so bits 39:32). In cycle 4 the eight ways are corrected. Suppose
+way 5 holds the tag with state S and presence 0x00_0001 (pair 0). In cycle 5
+way 5 hits, the new presence is 0x00_0009 and the state stays S. In cycle 6
+the new word of macro 2 (ways 4 and 5) is pushed to the write queue, the
+PLRU byte with way 5 touched is written, and the response register holds hit
+= 1, state 01 and presence 0x00_0001. The response reaches the top in cycle
+7, the buffer of bank 0 in cycle 8, and wins port 0 in cycle 9. It is on the
+pins in cycle 10. The queued word is written to macro 2 at address 0x35 in
+the first later cycle in which sub-bank 1 of bank 0 has no read.
+
+
+Scheduling at the top
+=====================
+
+Grants
+------
+
+In cycle 1 up to three sources compete for the four banks. They are the
+replay entry chosen in the previous cycle (R) and the two port registers
+(P0, P1). Each source has a bank b, a sub-bank s and a flag w that says
+whether it is write-type. A bank can take one request per cycle, and it can
+take it only when ``bank_ok(b,s)`` holds:
+
+* ``slot_free[b]`` is above 0. This counts the free response slots of bank
+  b. It resets to 8, drops by one for each grant to bank b, and rises by one
+  when a response of bank b wins arbitration in cycle 9. It is registered, so
+  a slot freed in one cycle can be granted from the next.
+* ``wq_ok(b,s)`` holds (see Write queue).
+
+For each bank b, R is granted first when it targets b and ``bank_ok``
+holds. Otherwise the bank goes to one of the port requests that target it
+and are eligible. When both are eligible, ``prio[b]`` names the winner, and
+``prio[b]`` flips in every cycle in which both port requests are eligible
+for bank b. A port request is eligible when ``bank_ok`` holds, when its line
+address matches no valid replay entry (all ``REPLAY_DEPTH`` entries are
+compared, R included) and when bank b is not held.
+
+A port request that is not granted is enqueued, which is always possible
+(see Ready). When both port requests are enqueued in one cycle, P0 is the
+older. If they carry the same line address, P1 depends on P0.
+
+The crossbar output register of each bank holds valid, sub, set, tag,
+opcode, ``txn_id`` and ``core_id``.
+
+Replay queue
+------------
+
+Each entry keeps its line address, bank, sub-bank, write-type flag, payload
+word index and half in flip-flops. An age matrix orders the entries, and a
+dependency matrix ``dep[i][j]`` records that entry i waits for an older
+entry j with the same line address. ``dep`` is set at enqueue from the
+address compares, and column j is cleared when slot j is allocated again.
+
+The replay pick is made one cycle ahead, because the payload macro needs a
+cycle to read. In cycle t the pick for cycle t+1 takes the oldest valid
+entry that is not the one being replayed in cycle t and that has no valid
+older entry with the same line address. The pick reads that entry's payload
+word in cycle t, and in cycle t+1 the corrected half goes to the crossbar.
+Address, bank, sub-bank and the write-type flag come from flip-flops.
+
+The pick must skip the entry being replayed, because whether that entry is
+granted is not known when the next pick is made. This puts order at risk.
+If entries E1 and E2 hold the same line and E1 is being replayed, the next
+oldest entry could be E2, which would overtake E1 should E1 fail. The
+dependency keeps E2 out of the pick while E1 is valid, so a failed attempt
+costs a cycle and never reorders a line.
+
+Each enqueue operation, one or two requests in a cycle, takes one free
+payload word (a word is free when no valid entry uses it). A single enqueue
+writes half 0 only, through the bit mask. A double enqueue writes both
+halves in one access, P0 in half 0. Because a single enqueue also takes a
+whole word, the words in use never exceed the entries in use. With at
+least two entries free at every enqueue, at most 30 of the 32 words are in
+use, so a pair always finds a word.
+
+Hold rule
+---------
+
+A replay entry that is not granted has failed its attempt. It stays queued,
+and its bank becomes *held* (hold valid, hold bank, hold entry) until that
+entry is granted. While a bank is held, new port requests to it are not
+eligible and are enqueued. Other replay entries are not held back.
+
+Without the hold, a replayed request could starve. The one-ahead pick lets
+a failed entry try again only every other cycle. A stream of new requests
+to the same sub-bank that fills the write queue every other cycle can then
+make each of its attempts fall in a busy cycle. With the hold, new
+requests stop competing for the bank until the held entry is through.
+
+Ready
+-----
+
+``reqN_ready`` is registered. It is high in cycle t+1 when the block is
+open and at least six replay entries were free at the start of cycle t
+(the registered count). The block is open when the core is neither closing
+nor in reset, all banks have finished their sweeps, and no MBIST drain or run
+is in progress or has closed the block.
+
+Six entries are needed because that many requests can still arrive after
+the free count is read. The count read at the start of cycle t misses
+three pairs of enqueues:
+
+* the pair in the port registers in cycle t, accepted in cycle t-1,
+* the pair accepted in cycle t with the previous ready,
+* the pair accepted in cycle t+1 with the ready computed from this count.
+
+These enqueue in cycles t, t+1 and t+2. Replays leaving the queue only add
+room, so six free entries always suffice, and a request is never dropped.
+With four, as first planned, two requests could be lost when the tracker
+withholds credits and both ports are valid every cycle.
+
+
+Bank
+====
+
+Write queue
+-----------
+
+A lookup reads all four entry macros of its sub-bank in its cycle 3, and a
+write-type lookup writes back one of them. The macros are single-port, so
+the write cannot happen in a fixed later cycle without colliding with the
+next read. Each sub-bank has a two-entry FIFO instead. A write-type lookup
+pushes one entry at the end of its cycle 6 with the set, the macro k, the
+new 128-bit decoded word (two ways of 57 bits) and ``do_write``.
+``do_write`` is 0 exactly when the lookup was uncorrectable or was an EVICT
+or INVALIDATE that missed. Every other write-type lookup writes its word,
+even when the value did not change.
+
+In any cycle in which the sub-bank has no read and the queue was not empty
+at the start of the cycle, the head is popped. If its ``do_write`` is set,
+it is encoded and written to macro k at its set, and the macro captures it
+at the end of that cycle. The invalidation sweep and MBIST use the macros
+only while the queue is empty.
+
+The top decides all reads, so it keeps an exact copy of each queue's
+occupancy and never sends a read that would overflow it. A request granted
+in cycle t reads in cycle t+2. The copy ``Q[b][s]`` holds the occupancy at
+the start of that cycle, and the read is allowed when
+``Q + push(t+2) <= 2``, where ``push(t+2)`` is 1 when a write-type lookup
+to the same sub-bank was granted in cycle t-3 (it pushes at the end of cycle
+t+2). The copy updates as ``Q' = Q + push(t+2) - pop``, where ``pop`` is 1
+when no read of the sub-bank was granted in cycle t and Q is above 0.
+
+Each write-type lookup costs its sub-bank one read cycle and one write
+cycle. At two lookups per cycle spread evenly over eight sub-banks, a
+sub-bank sees 0.25 reads and at most 0.25 writes per cycle, so its macros
+are busy at most half the time. One sub-bank alone can take one write-type
+lookup every two cycles, or one LOOKUP every cycle.
+
+Forwarding
+----------
+
+A later lookup of the same set does not wait for the write. In its cycle 5,
+lookup L takes for each of its four macro words the newest value that was
+not yet in the macro when it read in cycle 3. The sources, youngest first,
+are:
+
+1. the lookup now in cycle 6 of the same sub-bank and set, if it is
+   write-type with ``do_write`` set (its word k),
+2. the write queue entries of the same sub-bank, set and k, tail first,
+3. the entry of that sub-bank popped in the previous cycle.
+
+For the PLRU byte the sources are the lookups now in cycles 6, 7 and 8 of
+the same sub-bank and set that wrote the PLRU, youngest first. Cycle 8 is
+needed because the PLRU macro returns old data when the address it reads
+is written in the same cycle.
+
+These sources cover all writes that L's read can miss. A lookup one cycle
+ahead of L is in cycle 6. One two or more cycles ahead has pushed its
+entry, which is either still queued or was popped in L's cycle 4. A pop
+before L's cycle 3 is in the macro when L reads, and no pop happens in
+L's cycle 3 because L reads then.
+
+As an example, two READ_SHARED requests for one line arrive one cycle
+apart, A from pair 3 and B from pair 7, and the line is not present. Way 2
+is the lowest invalid way. A misses in its cycle 5 and allocates way 2 with
+state S and presence 0x00_0008. B reads the macros in its cycle 3, A's cycle
+4, and sees way 2 invalid. In B's cycle 5, A is in cycle 6, so B takes A's
+new word for macro 1 (ways 2 and 3) and A's PLRU byte. B hits way 2, reports
+state S and presence 0x00_0008, and writes presence 0x00_0088. Both
+responses leave the bank one cycle apart, A first.
+
+
+Responses and credits
+=====================
+
+Response buffers
+----------------
+
+Each bank has an eight-entry FIFO of 112-bit responses at the top, written
+from the arrival register in cycle 8 and clock-gated per entry. A grant
+takes a response slot in cycle 1, and the slot is freed when the response
+wins arbitration in cycle 9, so it can be granted again from cycle 10. A
+slot therefore serves one lookup every nine cycles, and a bank with eight
+slots can take 8/9 = 0.89 lookups per cycle. The average load at two
+lookups per cycle is 0.5 per bank. With four slots a bank could take only
+4/9 = 0.44, below its average load, and the replay queue would fill. Eight
+slots give 1.8 times the average, which covers the bursts of an uneven
+hash.
+
+Arbitration
+-----------
+
+In cycle 9 the ports with a credit count above 0 are served in the order
+port 0, port 1. The candidates are the banks with a non-empty buffer, in
+round-robin order from ``rr``. The first served port takes the first
+candidate and the second port the next one. ``rr`` then moves to one past
+the last bank served. At most one response leaves a bank per cycle, and any
+response may leave on either port.
+
+Credits
+-------
+
+Each port has a credit counter that resets to 8 (``RSP_CREDITS``). It drops
+by one for each response sent and rises by one in each cycle in which
+``rspN_credit`` was high. The credit pin is registered first. A return
+beyond 8 outstanding is a protocol error of the tracker, and the counter
+saturates at 8.
+
+A credit spent in cycle 9 of a lookup shows on the pins in cycle 10. If the
+tracker returns it d cycles later, it is registered at the end of cycle
+10+d, counted at the end of cycle 11+d and spent again from cycle 12+d. The
+loop is 3+d cycles, so eight credits keep one response per cycle flowing on
+a port while the tracker returns each credit within five cycles.
+
+A core reset alone discards all responses in flight. From the moment the
+core logic resets until it leaves reset, ``rspN_credit`` is ignored and the
+counter is 8. A credit returned after the reset for a response sent
+before it would be counted twice, which the system rules in the Interfaces
+document forbid.
+
+
+Registers
+=========
+
+The AXI4-Lite slave runs on ``axi_clk``. It takes one access at a time and
+hands it to the register block in the core clock domain with a four-phase
+handshake. The register block holds the identification and capability
+registers, a status register, the error injection register and seven
+32-bit saturating event counters. The addresses, fields and access rules
+are given in the Interfaces document, section Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 25 63
+
+   * - Address
+     - Name
+     - Use
+   * - 0x000
+     - SF_ID
+     - identification
+   * - 0x004
+     - STATUS
+     - open, MBIST busy and closed, replay entries in use
+   * - 0x008
+     - ERR_INJECT
+     - one-shot error injection
+   * - 0x00C
+     - CAPABILITY
+     - replay depth, response buffer depth, credits
+   * - 0x010 to 0x028
+     - counters
+     - corrected and uncorrectable entry errors, PLRU errors, corrected
+       payload errors, illegal requests, responses sent, requests enqueued
+
+
+Error protection
+================
+
+Each entry carries the SEC-DED check described above. When any of the
+eight ways of a set holds a double error, the lookup reports status 01,
+writes nothing and does not update the PLRU, and one uncorrectable error is
+counted. Note that such a set keeps answering status 01 until a core reset
+sweeps it, because no lookup of it writes. Corrected single errors are
+counted once per lookup (at most one event however many ways were
+corrected). The lookup uses the corrected data, and if it writes the
+macro word that held the error, the word is stored corrected.
+
+The PLRU byte carries one parity bit and the replay payload a Hamming code,
+both described above.
+
+Error injection is for testing the counters and the status path. A write
+to ERR_INJECT with bit 31 set sends one injection:
+
+* An entry injection goes to one bank and flips entry bit 0, bit 1 or both
+  of way 2k in the next macro write of that bank with ``do_write`` set (k
+  being the macro written). One flip gives a corrected error on the next
+  lookup of that set, two give an uncorrectable one.
+* A PLRU injection flips the parity bit of the next PLRU write of that
+  bank.
+* A payload injection flips bit 0 of the next payload half written in the
+  replay queue, which is corrected when the entry is replayed.
+
+Each injection waits in the bank, or in the replay queue, until it is
+applied, and a core reset discards it.
+
+
+Invalidation sweep
+==================
+
+When a bank leaves reset it writes 0 to all eight entry macros at addresses
+0 to 255, one address per cycle for 256 cycles, and writes 0 with the full
+mask to both PLRU macros for the first 128 of those cycles. An all-zero word
+is a clean invalid entry with clean PLRU bits. The bank then raises
+``cfg_init_done``, and the request ports open once all four banks are done.
+The sweep runs only after a core reset. After MBIST the block stays closed
+until a core reset, which then sweeps it.
+
+
+MBIST and the TAP
+=================
+
+One controller at the top, ``sf_mbist_ctrl``, tests all 41 macros at once.
+Each bank has a ``bist_*`` interface that reaches its ten wrappers, where
+the comparators and sticky fail bits sit. The payload macro has its own
+comparator at the top.
+
+The TAP's run bit enters the core domain through a synchroniser, gated by
+``scan_mode`` ahead of it. A rising edge starts a run and a falling edge
+while busy stops it. The edge register resets to 1, so a run bit left high
+through a core reset does not start a new run. A run goes as follows:
+
+1. Busy is set, done is cleared and the request ports close.
+2. The controller waits until the block is drained, that is until the
+   replay queue, the lookups in flight, all write queue copies, the
+   response buffers and the arrival registers are empty.
+3. ``bist_mode`` switches the wrappers to BIST. After four cycles a
+   ``bist_clear`` pulse clears the fail bits.
+4. March C- runs on addresses 0 to 255 for all macros at once, one
+   operation per cycle: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+   down(r1,w0), up(r0).
+5. After eight more cycles for the last compares, done is set, busy is
+   cleared, fail is the OR of all fail bits, and ``bist_mode`` returns to 0.
+
+The PLRU macros take only the operations on addresses below 128 and the
+payload macro only those below 32. A subrange of a march is still a march
+of the same kind, so each macro gets a full March C-. Each operation
+reaches a bank through two pipeline registers at the top and one at the
+bank input. The macro sees it in the following cycle, and the read data is
+compared one cycle after the read, with the expected value and read flag
+delayed to match.
+
+The march has 10 operations per address, 2,560 cycles for 256 addresses.
+With the drain and the waits a run takes about 2,600 core cycles, against
+the Statement of Work's limit of 40,000. The cycles field of the MBIST
+status counts from the start edge to done and is read by the testbench
+(``FIGURE mbist_cycles``).
+
+After a run, finished or stopped, the block stays closed until a core
+reset, because the march leaves patterns in the entry macros that could
+read as valid entries. The system must flush the tracked caches before it
+starts MBIST, since the filter forgets every line.
+
+The TAP is a standard IEEE 1149.1 controller on ``tap_tck`` with a 4-bit
+instruction register. It offers IDCODE, BYPASS, MBIST_CTRL (the run bit)
+and MBIST_STATUS (busy, done, fail, the fail map and the cycle count). The
+codes and data registers are given in the Interfaces document, section
+TAP.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.111 ns
+     - core logic, banks, register block, MBIST controller
+   * - ``axi_clk``
+     - 2.222 ns
+     - AXI4-Lite slave only
+   * - ``tap_tck``
+     - 40 ns
+     - TAP, asynchronous to both others
+
+``axi_clk`` is ``clk`` divided by two outside the block. Its rising edges
+fall on every second rising edge of ``clk`` at the pins, and the two are
+timed as synchronous clocks from their ports. The AXI slave and the
+register block therefore talk without synchronisers. The status bits that
+the TAP reads pass ``sf_sync`` synchronisers in the ``tap_tck`` domain.
+
+The core clock enters at the north middle. The clock tree of the top runs a
+trunk east and west to the single clock pin of each partition and to the
+top-level registers. Ahead of the top-level registers it adds the insertion
+delay that the timing view of the partition reports, so that both levels are
+balanced.
+``axi_clk`` drives only the AXI slave and is balanced to the ``clk``
+registers it talks to.
+
+Resets
+------
+
+All three resets are active low and asynchronous at the pins. All
+registers of ``clk`` and ``axi_clk`` have a synchronous reset or none,
+because the kit's scan flip-flops have no asynchronous reset. Only the TAP
+uses its reset pin directly.
+
+``sf_reset_ctrl`` synchronises ``rst_n`` into ``core_close``, which rises
+two clock edges after the pin falls and closes the request ports and the AXI
+address and data channels. ``RESET_STAGES`` cycles later, ``core_reset``
+resets the core logic of the top, and each bank gets ``bank_rst_n`` from its
+own pipeline registers with the same delay, so that they can be placed along
+the strip. The order matters. A port closes with a reset synchronised to its
+own clock, the logic behind it resets only after the port has closed, and
+the port reopens only after the logic has left reset and the banks have
+swept. Gating the outputs with the raw reset pins, as first planned, would
+race the neighbours' sampling edges, so no output is gated by a pin.
+
+``s_axi_aresetn`` is synchronised in the ``axi_clk`` domain, and
+``tap_trst_n`` resets the TAP asynchronously.
+
+A reset of one domain alone does the following. The exact outcome at each
+port is given in the Interfaces document, section Resets.
+
+* ``rst_n`` closes the request ports and the AXI AW, W and AR channels,
+  then resets the core logic and all four banks. Lookups in flight, the replay
+  queue, the response buffers, the counters, pending error injections and
+  the MBIST state are discarded, and the credit counters return to 8.
+  Requests accepted before the close get no response, and AXI accesses
+  pending at the close end with SLVERR. AXI responses already given are not
+  withdrawn. After release each bank sweeps and the request ports reopen.
+  The tracked caches must be flushed, or the tracker reset with the block,
+  because the filter forgets every line.
+* ``s_axi_aresetn`` clears the AXI slave, including BVALID and RVALID. The
+  core logic, the registers and the counters are not touched.
+* ``tap_trst_n`` puts the TAP in Test-Logic-Reset with IDCODE in the
+  instruction register and the run bit at 0. This stops a running MBIST,
+  which leaves the block closed until a core reset.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mode
+     - Clocks
+     - Pins and state
+   * - ``func``
+     - ``clk`` 1.111 ns, ``axi_clk`` 2.222 ns
+     - ``scan_mode`` = 0, ``scan_en`` = 0, ``bist_mode`` = 0
+   * - ``mbist``
+     - as ``func``
+     - as ``func`` with ``bist_mode`` = 1
+   * - ``shift``
+     - ``clk`` and ``axi_clk`` 10 ns
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+   * - ``capture``
+     - as ``func``
+     - ``scan_mode`` = 1, ``scan_en`` = 0
+
+``tap_tck`` is 40 ns in all modes. Each mode has its own SDC, and all four
+must close.
+
+
+Scan
+====
+
+All registers of ``clk`` and ``axi_clk`` are scanned. The flow swaps them
+for the scan flip-flops of the kit and stitches the chains in placement order,
+so the RTL only declares the scan ports and ties ``scan_out`` to 0. Chains
+hold about 375 flip-flops each and never more than 400, and their lengths
+stay within 2% of each other across both levels (about 7 flip-flops at 375).
+They are stitched within a level where the counts allow and may cross
+between a partition and the top to balance lengths. A DLLx1 lockup latch
+goes wherever a chain changes clock or crosses between levels. The
+counts of 5 chains per bank and 20 at the top are set from the flip-flop
+counts at first synthesis and fixed at RTL freeze. Twenty chains of 375
+hold 7,500 flip-flops, and 8,000 at the most.
+
+The TAP controller, its registers and the ``tap_tck`` synchronisers stay
+off the chains. The TAP keeps working in test mode this way, and its
+registers need the asynchronous reset that the scan flip-flops lack.
+``scan_mode`` = 1 blocks the MBIST run bit ahead of its synchroniser, so
+shifting cannot start a run. Each clock gate is an ICGx1 behind
+``sf_clock_gate`` with ``scan_en`` on its test enable, so all clocks run
+during shift.
+
+
+Floorplan
+=========
+
+The block is a strip of about 5:1 between the mesh stop to the north and the
+home tracker to the south. From west to east it holds ``u_bank0``,
+``u_bank1``, the logic column of the top, ``u_bank2`` and ``u_bank3``. Each
+partition runs the full height, and the channels between them are at most
+10 um wide. ``u_bank2`` and ``u_bank3`` are mirrored about the vertical axis
+so that the pins of all partitions face the top-level column.
+
+::
+
+        north: req0, req1, clk, rst_n (middle)
+   +--------+ +--------+ +-----+ +--------+ +--------+
+   |u_bank0 | |u_bank1 | | top | |u_bank2 | |u_bank3 |
+   | macros | | macros | | req | | macros | | macros |
+   |--------| |--------| | AXI | |--------| |--------|
+ W | band  >| | band  >| | TAP | |<  band | |<  band |
+   |        | |        | | rsp | |        | |        |
+   +--------+ +--------+ +-----+ +--------+ +--------+
+        south: rsp0, rsp1 (middle)
+   W = AXI4-Lite, TAP and scan pins
+   > and < = partition pins
+
+Partition layout
+----------------
+
+Inside ``sf_bank`` the eight entry macros stand in a row along the north
+edge as four facing pairs. Macro k of sub-bank 0 is mirrored so that its
+pins face east, and macro k of sub-bank 1 faces west. A column of about
+7 um between them holds the read multiplexer, the two SEC-DED correctors
+and the two tag compares for ways 2k and 2k+1. The band below the macros
+holds the control, the write queues, the response register, the MBIST
+interface and the two PLRU macros. The pins lie on the edge that faces the
+top-level column, at the height of the band.
+
+The width follows from the macro row. A ``fakeram_256x128`` is 16.72 by
+84.0 um in the kit's LEF, so four pairs with their 7 um columns take
+4 x (2 x 16.72 + 7) = 161.8 um, and we plan 173 um with the boundary and
+halos. The height follows from the utilization of 54%, counted as standard
+cells and macros over the core:
+
+* The macros take 8 x 1,404.5 um2 for the entry macros plus
+  2 x 280.9 um2 for the PLRU macros (8.36 by 33.6 um), 11,798 um2 in all.
+* The 26,000 planned cells take 26,000 x a, where a is the average cell
+  area. In the kit's LEF a NAND2xp5 is 0.058 um2 and a scan flip-flop
+  SDFHx1 is 0.365 um2. We take a = 0.085 to 0.12 um2 until synthesis
+  gives the mix.
+* The height is (11,798 + 26,000 a) / (0.54 x 173 um), which gives 150 to
+  160 um. We plan 150 um.
+
+The macros make up most of the area, so the height depends little on the
+cell mix. With 84 um of macro row, the band is about 66 um high.
+
+A partition has 218 pins, mostly ``req_*`` (59 with valid), ``rsp_*``
+(113) and ``bist_*`` (23). At four M4 tracks (0.192 um) they take 42 um of
+the band's 66 um edge.
+
+Top-level column
+----------------
+
+The top-level column holds the request port registers, the replay queue with
+its payload macro and the scheduler in its north half, and the response
+buffers, the arbiter and the response port registers in its south half,
+so that requests flow in from the north and responses out to the south. The
+AXI slave, the register block, the TAP and the MBIST controller sit in the
+middle of the column.
+
+At 54% the 17,000 top-level cells and the payload macro (6.08 by 16.8 um) would
+fit a column of 19 to 27 um at a height of 150 um. We plan 40 um, because
+all crossbar buses and the response return start in the column and the
+south edge needs 228 response pins in its middle, 44 um at four M5 tracks.
+With four partitions of 173 um, the 40 um column and four channels of at
+most 10 um, the width is 772 um, and the outline is about 790 by 156 um
+with the core margins.
+
+Buses to ``u_bank0`` and ``u_bank3`` cross the inner partitions on M6, with
+vertical jogs on M7 and repeaters in the channels. The west pins reach the
+column the same way. The partitions route on M1 to M5 and the top on M1 to
+M7, and M8 and M9 carry power only. The outline is resized at first
+synthesis and fixed at RTL freeze.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Edge
+     - Ports
+     - Count
+   * - north, middle
+     - ``req0_*``, ``req1_*``, ``clk``, ``rst_n``
+     - 126
+   * - south, middle
+     - ``rsp0_*``, ``rsp1_*``
+     - 228
+   * - west
+     - AXI4-Lite with ``axi_clk`` and ``s_axi_aresetn``, TAP, scan
+     - 108 + 6 + 42 = 156
+
+The pin orders for the mesh stop and the home tracker are written by the
+project and handed over with the views (see the Integration Notes, section
+Pins and pin orders).
+
+
+Power grid and IR drop
+======================
+
+Bumps sit on a 50 um grid over the whole block, alternating VDD and VSS
+along each row and column. That gives about 16 by 3 bumps over the outline,
+24 for each rail, and each bump of a rail serves about 5,000 um2. The top-level
+mesh runs on M9 and M8 and comes down through M7 and M6 straps to the
+partitions' M5 straps, which are their power pins. Inside a partition M1
+and M2 follow the rows, and the M5 straps also cross the macros' M4 rails.
+
+The Statement of Work, section 3, allows a static drop of 3% per rail at
+1.25 times the power of the sustained lookup workload. Static drop scales
+with current, so this is 3% / 1.25 = 2.4% at the power measured from the
+workload run. The drops of the two levels add, so we share it out as 2.0%
+for the top (bumps to partition pins) and 0.4% for each partition (its pins
+to its cells). The top takes the larger share because the bumps of one rail
+are 100 um apart along a row and the current of the whole block crosses
+the top-level straps, while a partition feeds its cells from M5 straps over its
+whole area. Each bump is given to the IR analysis as its pad footprint on
+the M9 straps.
+
+For the analysis each ``fakeram_256x128`` counts 2.0 mW and each 1R1W macro
+0.7 mW, as if accessed every cycle. A partition's macros then draw
+8 x 2.0 + 2 x 0.7 = 17.4 mW and those of the whole block
+4 x 17.4 + 0.7 = 70.3 mW. The cell power comes from the activity of the
+workload run.
+
+
+Timing budgets
+==============
+
+Setup is checked at SS, 0.63 V and 100 C, and hold at SS and FF. The setup
+uncertainty is 35 ps and the hold uncertainty 8 ps, with 5% OCV. The
+macros have a typical view only, so they carry a 10% derate, and timing
+figures that rest on them are estimates. SLVT cells are at most 28% of all
+cells, and LVT and RVT make up the rest. Each port is driven by a
+BUFx2_ASAP7_75t_R and loaded with 5 fF.
+
+Top-level ports
+---------------
+
+The Statement of Work, section 3, gives the outside share of each
+interface. The inside share is the rest of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Interface
+     - Period
+     - Outside
+     - Inside
+     - Clock
+   * - requests (``req*``)
+     - 1,111 ps
+     - 445 ps
+     - 666 ps
+     - ``clk``
+   * - responses (``rsp*``)
+     - 1,111 ps
+     - 500 ps
+     - 611 ps
+     - ``clk``
+   * - AXI4-Lite (``s_axi_*``)
+     - 2,222 ps
+     - 890 ps
+     - 1,332 ps
+     - ``axi_clk``
+   * - scan pins, and all functional ports in ``shift``
+     - 10 ns
+     - 4 ns (40%)
+     - 6 ns
+     - ``clk``, ``axi_clk``
+   * - TAP pins
+     - 40 ns
+     - 16 ns (40%)
+     - 24 ns
+     - ``tap_tck``
+
+Partition ports
+---------------
+
+The crossbar register of the top drives the ``req_*`` pins in cycle 2
+across up to one inner partition, about 200 um of M6 with repeaters in the
+channels, and the bank's response register drives ``rsp_*`` back the same
+way in cycle 7. The wire is outside the partition, so the partition keeps
+30% of the period, 0.333 ns, for the path from the pin to its first
+register or from its last register to the pin. All ``req_*``, ``cfg_*``
+and ``bist_*`` inputs are registered right after the pin, except
+``cfg_bank_id``, which is static.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports of ``sf_bank``
+     - Outside
+     - Inside
+   * - inputs ``req_*``, ``cfg_*``, ``bist_*``
+     - 0.778 ns (70%)
+     - 0.333 ns
+   * - outputs ``rsp_*``, ``err_*``, ``cfg_init_done``, ``bist_fail``
+     - 0.778 ns (70%)
+     - 0.333 ns
+   * - ``rst_n`` (synchronous, fans out to all resettable registers)
+     - 0.555 ns (50%)
+     - 0.556 ns
+   * - ``scan_*``
+     - 4 ns (40% of shift)
+     - 6 ns
+
+The minimum delay outside is 0 ns on all partition ports, so each
+partition meets hold on its own.
+
+Binding paths
+-------------
+
+We expect these paths to bind:
+
+* cycle 1, with two sets of 32 compares of 42 bits, the hash and the grant,
+* cycle 4, which starts with the macro's clock-to-output of 218 ps in the
+  kit's Liberty (240 ps with the derate) and leaves about 0.84 ns, less
+  setup, for the read multiplexer and the corrector,
+* cycle 5, with forwarding, tag compares and the victim choice,
+* the crossings to ``u_bank0`` and ``u_bank3`` in cycles 2 and 7,
+* hold in scan shift along long chains and through lockup latches.
+
+
+Size
+====
+
+The planned sizes are the project's own targets. The measured column is
+filled at first synthesis from the netlists' cell counts.
+
++------------------+---------------+--------+------------------------------+
+| Level            | Planned cells | Macros | Cells at first synthesis     |
++==================+===============+========+==============================+
+| ``sf_bank``      | 26,000        | 10     |                              |
++------------------+---------------+--------+------------------------------+
+| ``sf_top`` (own) | 17,000        | 1      |                              |
++------------------+---------------+--------+------------------------------+
+| whole block      | 121,000       | 41     |                              |
++------------------+---------------+--------+------------------------------+
+
+The whole block is 4 x 26,000 + 17,000 = 121,000 cells. The replay queue
+and the response buffers are most of the top, and ``REPLAY_DEPTH`` moves
+the area the most. After first synthesis it may be set within 16 to 32 to
+come nearest the planned total, as long as the throughput goal below holds.
+A planned size that the finished function does not reach is corrected
+here, not padded.
+
+
+Verification
+============
+
+Two Murphi models, run by ``make model``, check the protocol before the
+RTL of the scheduler and the bank. The message model covers the ports, replay
+order, same-address order, credits and the inclusion of each holder in the
+presence vector. The pipeline model follows the scheduler and the bank
+cycle by cycle, with the replay queue, the write queues, forwarding and the
+response buffers, and with only the stalls and forwarding stated here. The
+throughput model (``model/sf_throughput.py``) gives the lookup rate at 16
+and 32 replay entries. What the models find, and what each leaves out, is
+recorded in this section once they have run.
+
+The self-checking testbench applies each request to a reference filter in
+the order in which its response appears, separately for each bank. This
+predicts all fields, victims included, because a bank's responses leave in
+its processing order. Its sustained workload run prints
+``FIGURE lookups_per_cycle`` (accepted requests per cycle over a steady
+window with both ports valid every cycle) and ``FIGURE replay_depth`` (read
+from CAPABILITY), and the MBIST run prints ``FIGURE mbist_cycles``. The
+goals are a rate of at least 1.8 and ``80 x rate - depth >= 128``, so at
+32 entries the rate must be 2.0, and at most 40,000 MBIST cycles.

@@ -1,0 +1,77 @@
+# Stages of one block: make synth|floorplan|place|cts|route|final BLOCK=name
+
+BLOCK ?= sf_bank
+NUM_THREADS ?= 4
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+FLOW_BUILD = build/$(BLOCK)
+export BLOCK NUM_THREADS PLATFORM_DIR
+export BUILD_DIR = $(FLOW_BUILD)
+
+flow_libs = $(sort $(wildcard flow/lib/*.tcl))
+block_files = $(sort $(wildcard flow/$(BLOCK)/*.tcl))
+block_sdc = $(sort $(wildcard constraints/$(BLOCK)/*.sdc))
+block_rtl = $(shell echo 'source flow/$(BLOCK)/setup.tcl; puts $$rtl_files' | tclsh)
+tool_settings = 'BLOCK=$(BLOCK)' 'NUM_THREADS=$(NUM_THREADS)' 'PLATFORM_DIR=$(PLATFORM_DIR)'
+
+# A stage's input list is rewritten only when a hash or a setting in it changes, so a stage is
+# redone for new content and never for a new date alone.
+define stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+# A failed stage leaves no output, so the next make runs it again.
+define run_stage
+@mkdir -p $(FLOW_BUILD)/logs
+@echo "$(BLOCK) $(1)"
+@start=$$(date +%s); \
+  $(2) > $(FLOW_BUILD)/logs/$(1).out 2>&1 \
+  || { rm -f $@; grep -E '^(\[ERROR|Error|ERROR)' $(FLOW_BUILD)/logs/$(1).out | head -20; tail -20 $(FLOW_BUILD)/logs/$(1).out; exit 1; }; \
+  echo "$(BLOCK) $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# synthesis
+$(FLOW_BUILD)/synth.inputs: FORCE
+	$(call stamp,$(block_rtl) flow/scripts/synth.tcl flow/lib/platform.tcl flow/$(BLOCK)/setup.tcl,$(tool_settings) '$(shell $(YOSYS) -V)')
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
+	$(call run_stage,synth,$(YOSYS) -c flow/scripts/synth.tcl -l $(FLOW_BUILD)/logs/synth.log)
+	@cat $(FLOW_BUILD)/reports/synth_summary.txt
+
+synth: $(FLOW_BUILD)/synth.v
+
+# OpenROAD stages, each from the database of the one before
+define openroad_stage
+$(FLOW_BUILD)/$(1).inputs: FORCE $(FLOW_BUILD)/$(2)
+	$$(call stamp,$(FLOW_BUILD)/$(2) flow/scripts/$(1).tcl $$(flow_libs) $$(block_files) $$(block_sdc),$$(tool_settings) '$$(shell $(OPENROAD) -version)')
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).inputs
+	$$(call run_stage,$(1),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) -log $(FLOW_BUILD)/logs/$(1).log flow/scripts/$(1).tcl)
+	@cat $(FLOW_BUILD)/reports/$(1).summary 2>/dev/null || true
+
+$(1): $(FLOW_BUILD)/$(1).odb
+endef
+
+$(eval $(call openroad_stage,floorplan,synth.v))
+$(eval $(call openroad_stage,place,floorplan.odb))
+$(eval $(call openroad_stage,cts,place.odb))
+$(eval $(call openroad_stage,route,cts.odb))
+$(eval $(call openroad_stage,final,route.odb))
+
+# picture of the placed block
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/scripts/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/scripts/image.tcl > $(FLOW_BUILD)/logs/image.out 2>&1
+
+image: $(FLOW_BUILD)/place.png
+
+# floorplan targets on the placed database
+check_floorplan: $(FLOW_BUILD)/place.odb
+	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: synth floorplan place cts route final image check_floorplan FORCE
+FORCE:

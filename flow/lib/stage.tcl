@@ -1,0 +1,74 @@
+# Views, parasitics estimates, stage databases and reports for OpenROAD
+
+source [file dirname [info script]]/platform.tcl
+
+set ::build $::env(BUILD_DIR)
+file mkdir $::build/reports
+
+proc read_physical {vts macros} {
+  foreach lef [concat [cell_lefs $vts] [macro_lefs $macros]] {
+    read_lef $lef
+  }
+}
+
+proc read_corners {vts macros} {
+  source $::platform_dir/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [concat [cell_libs $corner $vts] [macro_libs $macros]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc set_dont_use_cells {patterns} {
+  foreach pattern $patterns {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+      set_dont_use $cells
+    }
+  }
+}
+
+proc read_mode {mode} {
+  read_sdc constraints/$::design/$mode.sdc
+}
+
+# The platform estimates clock wires at its average layer (51 ohm/um); the tree runs on M5 (19 ohm/um).
+proc set_wire_parasitics {clock_layer} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_layer
+}
+
+proc load_stage {stage} {
+  read_corners $::place_vts $::macros
+  read_db $::build/$stage.odb
+  read_mode $::flow_mode
+}
+
+proc save_stage {stage} {
+  write_db $::build/$stage.odb
+  write_verilog $::build/$stage.v
+}
+
+proc report_stage {stage} {
+  set file $::build/reports/$stage.rpt
+  sta::redirect_file_begin $file
+  foreach {side corner} {max slow min fast} {
+    report_checks -path_delay $side -corner $corner -group_path_count 20 \
+      -fields {slew capacitance fanout input_pin} -digits 1
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+  report_design_area
+  sta::redirect_file_end
+
+  set setup [sta::worst_slack -max -corner slow]
+  set tns [sta::total_negative_slack -max -corner slow]
+  set hold [sta::worst_slack -min -corner fast]
+  set line [format "%s setup_wns %.1f setup_tns %.1f hold_wns %.1f (ps, setup at slow, hold at fast)" \
+    $stage $setup $tns $hold]
+  puts $line
+  set handle [open $::build/reports/$stage.summary w]
+  puts $handle $line
+  close $handle
+}

@@ -1,0 +1,45 @@
+source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set_thread_count $::env(NUM_THREADS)
+
+load_stage floorplan
+set_dont_use_cells $place_dont_use
+set_wire_parasitics [lindex [split $clock_layers -] end]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# scan flip-flops
+scan_swap_flops $scan_enable $scan_exclude
+
+# scan chains in the order of a first placement
+# The chains are stitched ahead of the timing-driven placement, because odb edits after it
+# crashed the next repair_design.
+global_placement -density $place_density
+scan_stitch_chains $scan_chains scan_in scan_out $scan_row_pitch DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
+# global placement
+global_placement -timing_driven -density $place_density
+
+# Regions of the floorplan guide global placement only: kept as fences, they left no room for the
+# buffers that repair puts on the nets leaving them, and legalization failed.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement
+
+# timing with ideal clocks
+estimate_parasitics -placement
+report_stage place
+save_stage place

@@ -1,0 +1,41 @@
+# Top placement with the partitions fixed as macros
+source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+source flow/lib/top_views.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set_thread_count $::env(NUM_THREADS)
+
+load_top_stage floorplan
+set_dont_use_cells $place_dont_use
+set_wire_parasitics [lindex [split $clock_layers -] end]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# scan flip-flops
+scan_swap_flops $scan_enable $scan_exclude
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# scan chains in placement order
+scan_stitch_chains $scan_chains scan_in scan_out $scan_row_pitch DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+
+# legalization
+# A few cells pulled toward the outer channels end up over u_bank1 or u_bank2,
+# more than the default 27 um from a legal row, so they may move across the partition.
+detailed_placement -max_displacement {200 30}
+optimize_mirroring
+check_placement
+
+save_stage place
+
+# timing with ideal clocks
+estimate_parasitics -placement
+report_stage place
+
+# trial global route for the congestion picture
+global_route -allow_congestion -congestion_report_file $::build/reports/place_congestion.rpt

@@ -1,0 +1,170 @@
+# sf_bank outline, macros, pins and blockages
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+# outline from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+set scan_area 0.0
+set scan_twin [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match DFFHQN* [$master getName]]} {
+    set scan_area [expr {$scan_area + ([$scan_twin getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set placed_area [expr {$macro_area + $cell_area * (1 + $placed_growth) + $scan_area}]
+
+# The planned height is the strip's. A bank whose logic is too small to widen the core past the
+# macro row (eight macros and four columns) keeps that width and gets shorter instead.
+set entry_width 16.72
+set entry_height 84.0
+set min_column [expr {7 + 2 * $macro_halo}]
+set row_width [expr {8 * $entry_width + 4 * $min_column}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_width [expr {ceil($placed_area / $target_utilization / $core_height / $site_width) * $site_width}]
+if {$core_width < $row_width} {
+  set core_width [expr {ceil($row_width / $site_width) * $site_width}]
+  set core_height [expr {ceil($placed_area / $target_utilization / $core_width / $row_height) * $row_height}]
+}
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "outline: cells %.0f um2, scan twins +%.0f um2, macros %.0f um2, core %.3f x %.3f um" \
+  $cell_area $scan_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::platform_dir/openRoad/make_tracks.tcl
+
+# macro grid
+# Macro pins sit on M4 at 0.060 + k * 0.288 um from the macro's origin, on track when the origin's
+# y is a multiple of the 0.048 um M4 pitch. Positions are kept in whole nanometres.
+proc on_pin_grid {y} {
+  return [expr {floor($y / 0.048) * 0.048}]
+}
+proc nanometres {value} {
+  return [expr {round($value * 1000) / 1000.0}]
+}
+
+# entry macros
+# Four facing pairs along the north edge: sub-bank 0's macro k mirrored (pins east), sub-bank 1's
+# macro k upright (pins west), and a column between them for the read mux, correctors and compares
+# of ways 2k and 2k+1. Backs of neighbouring pairs abut, so the spare width goes to the columns.
+set column_width [expr {floor(($core_width - 8 * $entry_width) / 4 * 1000) / 1000.0}]
+set entry_y [on_pin_grid [expr {$die_height - $core_margin - $entry_height}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set name [$inst getName]
+  if {![regexp $entry_macro_name [string map {\\ {}} $name] -> k sub]} {
+    error "entry macro $name does not name its sub-bank and way pair"
+  }
+  set x [nanometres [expr {$core_margin + $k * (2 * $entry_width + $column_width)}]]
+  if {$sub == 0} {
+    place_macro -macro_name $name -location [list $x $entry_y] -orientation MY
+  } else {
+    set x [nanometres [expr {$x + $entry_width + $column_width}]]
+    place_macro -macro_name $name -location [list $x $entry_y] -orientation R0
+  }
+}
+puts [format "entry columns %.3f um wide" $column_width]
+
+# pair regions
+# A pair's slice logic stays in its column and in a strip of the band under the pair. Over a macro
+# M1 to M5 have no horizontal track, so a slice cell placed beyond a neighbouring macro would leave
+# a net to its macro pins that no route can take.
+set strip_height 12.0
+set pair_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp $pair_logic_name [string map {\\ {}} [$inst getName]] -> k]} {
+    dict lappend pair_cells $k $inst
+  }
+}
+set dbu_per_um [expr {double($dbu)}]
+proc dbu {value} {
+  return [expr {round($value * $::dbu_per_um)}]
+}
+dict for {k insts} $pair_cells {
+  set x [expr {$core_margin + $k * (2 * $entry_width + $column_width)}]
+  set region [odb::dbRegion_create $block pair_$k]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu [expr {$x + $entry_width + $macro_halo}]] [dbu [expr {$entry_y - $macro_halo}]] \
+    [dbu [expr {$x + $entry_width + $column_width - $macro_halo}]] [dbu [expr {$die_height - $core_margin}]]
+  odb::dbBox_create $region [dbu $x] [dbu [expr {$entry_y - $macro_halo - $strip_height}]] \
+    [dbu [expr {$x + 2 * $entry_width + $column_width}]] [dbu [expr {$entry_y - $macro_halo}]]
+  set group [odb::dbGroup_create $region pair_$k]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "pair $k region: [llength $insts] cells"
+}
+
+# PLRU macros
+# A facing pair on the south edge, centred under the entry row, sub-bank 0 mirrored as above,
+# with a column as wide as the entry pairs' inside its halos.
+set plru_width 8.36
+set plru_column [expr {7.0 + 2 * $macro_halo}]
+set plru_x [nanometres [expr {$core_margin + ($core_width - 2 * $plru_width - $plru_column) / 2}]]
+set plru_y [on_pin_grid [expr {$core_margin + 0.047}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set name [$inst getName]
+  if {![regexp $plru_macro_name [string map {\\ {}} $name] -> sub]} {
+    error "PLRU macro $name does not name its sub-bank"
+  }
+  if {$sub == 0} {
+    place_macro -macro_name $name -location [list $plru_x $plru_y] -orientation MY
+  } else {
+    place_macro -macro_name $name -location [list [nanometres [expr {$plru_x + $plru_width + $plru_column}]] $plru_y] -orientation R0
+  }
+}
+
+# pins
+# East edge at the band's height, north to south: requests, configuration and errors, clock and
+# reset at the centre, MBIST, scan, responses. The top's request logic lies north of its response logic.
+set band_bottom [expr {$core_margin + 1.0}]
+set band_top [expr {$entry_y - $macro_halo - 1.0}]
+set centre [expr {($band_bottom + $band_top) / 2}]
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+set pin_side [dict get {east right west left} $pin_edge]
+proc pin_range {groups top bottom} {
+  set total 0
+  foreach patterns $groups {
+    incr total [llength [ports_matching $patterns]]
+  }
+  set gap 1.0
+  set pitch [expr {($top - $bottom - $gap * ([llength $groups] - 1)) / $total}]
+  foreach patterns $groups {
+    set names [ports_matching $patterns]
+    set low [expr {$top - [llength $names] * $pitch}]
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $::pin_side $low $top] -group -order
+    set top [expr {$low - $gap}]
+  }
+}
+lassign $pin_groups request configuration clock mbist scan response
+pin_range [list $request $configuration] $band_top [expr {$centre + 1.5}]
+set_io_pin_constraint -pin_names [ports_matching $clock] -region [format "%s:%.3f-%.3f" $pin_side [expr {$centre - 1.0}] [expr {$centre + 1.0}]] -group -order
+pin_range [list $mbist $scan $response] [expr {$centre - 1.5}] $band_bottom
+place_pins -hor_layers $pin_layer -ver_layers M5

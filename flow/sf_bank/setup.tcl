@@ -1,0 +1,69 @@
+# sf_bank settings by stage
+
+# design
+set design sf_bank
+set rtl_files {
+  rtl/sf_pkg.sv
+  rtl/sf_clock_gate.sv
+  rtl/sf_secded_correct.sv
+  rtl/sf_secded_encode.sv
+  rtl/sf_entry_ram.sv
+  rtl/sf_plru_ram.sv
+  rtl/sf_bank_input.sv
+  rtl/sf_bank_sweep.sv
+  rtl/sf_bank_bist.sv
+  rtl/sf_bank_lookup.sv
+  rtl/sf_bank_wq.sv
+  rtl/sf_bank_slice.sv
+  rtl/sf_bank_plru.sv
+  rtl/sf_bank_response.sv
+  rtl/sf_bank.sv
+}
+set macros {fakeram_256x128 fakeregfile_128x64}
+set entry_macro_name {^g_pair\[(\d)\]\.u_slice\.g_ram\[(\d)\]\.}
+set plru_macro_name {^u_plru\.g_ram\[(\d)\]\.}
+set pair_logic_name {^g_pair\[(\d)\]\.u_slice\.}
+set clock_port clk
+
+# constraints
+set modes {func mbist shift capture}
+set flow_mode func
+
+# synthesis
+set synth_vts {LVT RVT}
+set clock_period 1111
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set synth_keep_modules {sf_bank_slice}
+
+# floorplan
+set die_height 150.12
+set core_margin 0.54
+set target_utilization 0.54
+# Taps, the scan flip-flops' extra area and repair buffers come after synthesis.
+set placed_growth 0.05
+set macro_halo 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer M4
+set pin_edge east
+set pin_groups {{req_*} {cfg_* err_*} {clk rst_n} {bist_*} {scan_*} {rsp_*}}
+
+# power grid
+set strap_pitch 5.4
+
+# routing
+set top_routing_layer M5
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# placement
+set place_vts {LVT RVT SLVT}
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set place_density 0.60
+set routing_adjustment 0.25
+
+# scan
+set scan_enable scan_en
+set scan_chains 5
+set scan_row_pitch 10.0
+set scan_exclude {}

@@ -1,0 +1,193 @@
+# sf_top clock trunk
+# clk enters at the north middle of the column. A root buffer at the pin drives
+# a spine down the column to the height of the partitions' clock pins, where a
+# split buffer sends one trunk west and one east. Each trunk drives the inner
+# partition's pin from a buffer beside it and the outer partition's pin from a
+# repeater in the channel, so every partition pin is three buffers from the
+# root. The top's own registers hang on a tap that the tree builder works
+# below, and a chain of delay buffers ahead of the tap holds them back until
+# the partitions' registers are clocked: pin arrival plus the partition's
+# insertion delay from its timing view. axi_clk gets the same treatment from
+# its west-edge pin, balanced to the clk registers.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set branch_buffer BUFx8_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# One clock buffer at a location; detailed placement legalizes it.
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Moves one clock pin to another net.
+proc move_sink {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Mean arrival of the clock at one pin at the slow corner, in ps.
+proc pin_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+
+# Puts one more delay buffer at the head of a chain: the chain's input net
+# then drives the new buffer, which drives the old head.
+proc lengthen_chain {chain_name head_iterm} {
+  global delay_buffer
+  set net [$head_iterm getNet]
+  set count [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] ${chain_name}_*]]
+  if {$count > 40} {
+    error "$chain_name: forty delay buffers do not balance the clock"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$head_iterm getInst] getLocation] x y
+  set output [clock_buffer ${chain_name}_$count $delay_buffer [expr {$x / double($dbu) - 0.5}] [expr {$y / double($dbu)}] $net]
+  move_sink $head_iterm $output
+  return [[[ord::get_db_block] findInst ${chain_name}_$count] findITerm A]
+}
+
+# partitions west to east and their clock pins
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partitions} {
+    lappend banks [list $inst [[$inst getBBox] xMin]]
+  }
+}
+set banks [lmap bank [lsort -integer -index 1 $banks] { lindex $bank 0 }]
+set split_y 0.0
+foreach bank $banks {
+  lassign [[$bank findITerm $clock_port] getAvgXY] found x y
+  set split_y [expr {$split_y + $y / double($dbu) / 4}]
+}
+lassign $banks bank0 bank1 bank2 bank3
+set column_left [expr {[[$bank1 getBBox] xMax] / double($dbu)}]
+set column_right [expr {[[$bank2 getBBox] xMin] / double($dbu)}]
+set column_middle [expr {($column_left + $column_right) / 2}]
+
+# payload macro clocks wait for the register tree
+set macro_clocks {}
+set clock_net [[$block findBTerm $clock_port] getNet]
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] in $macros} {
+    lappend macro_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# root, spine and split
+lassign [[$block findBTerm $clock_port] getFirstPinLocation] found port_x port_y
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set sinks [$clock_net getITerms]
+set spine [clock_buffer clock_root $trunk_buffer [expr {$port_x / double($dbu)}] [expr {$core_top - 1}] $clock_net]
+set trunk [clock_buffer clock_split $trunk_buffer $column_middle $split_y $spine]
+
+# west and east trunks
+set west [clock_buffer clock_west $branch_buffer [expr {$column_left + 2}] $split_y $trunk]
+set east [clock_buffer clock_east $branch_buffer [expr {$column_right - 3}] $split_y $trunk]
+foreach bank [list $bank0 $bank1 $bank2 $bank3] side [list $west $west $east $east] name {far near near far} {
+  set pin [$bank findITerm $clock_port]
+  lassign [$pin getAvgXY] found x y
+  set x [expr {$x / double($dbu) + ([$bank getOrient] eq "MY" ? -2 : 1)}]
+  set net [clock_buffer clock_[$bank getName] $branch_buffer $x [expr {$y / double($dbu)}] $side]
+  move_sink $pin $net
+}
+
+# the top's registers, clock gates and lockup latches
+set tap [clock_buffer clock_tap $trunk_buffer $column_middle [expr {$split_y + 10}] $spine]
+set tap_net [$block findNet clock_tap_clk]
+foreach iterm $sinks {
+  if {[$iterm getInst] eq [$block findInst clock_root]} continue
+  if {[[[$iterm getInst] getMaster] getName] eq $partitions} continue
+  move_sink $iterm $tap_net
+}
+
+# axi_clk: buffer in the west channel, repeater beside u_bank0's channel side
+set axi_net [[$block findBTerm axi_clk] getNet]
+lassign [[$block findBTerm axi_clk] getFirstPinLocation] found axi_x axi_y
+set axi_sinks [$axi_net getITerms]
+set axi_edge [clock_buffer axi_clock_edge $trunk_buffer [expr {[[$bank0 getBBox] xMin] / double($dbu) - 3}] [expr {$axi_y / double($dbu)}] $axi_net]
+set axi_gap [clock_buffer axi_clock_gap $trunk_buffer [expr {[[$bank1 getBBox] xMin] / double($dbu) - 3}] [expr {$axi_y / double($dbu)}] $axi_edge]
+set axi_tap [clock_buffer axi_clock_tap $branch_buffer [expr {$column_middle - 5}] [expr {$axi_y / double($dbu)}] $axi_gap]
+set axi_tap_net [$block findNet axi_clock_tap_clk]
+foreach iterm $axi_sinks {
+  if {[$iterm getInst] eq [$block findInst axi_clock_edge]} continue
+  move_sink $iterm $axi_tap_net
+}
+
+# trees below the taps, gated branches included
+set tree_nets [list clock_tap_clk axi_clock_tap_clk [[[$block findBTerm tap_tck] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list [list $delay_buffer $branch_buffer $trunk_buffer] \
+  -root_buf $trunk_buffer -sink_clustering_enable -apply_ndr none
+
+# payload macro on the register tree: the leaf net of the nearest register
+foreach iterm $macro_clocks {
+  lassign [[$iterm getInst] getLocation] macro_x macro_y
+  set best ""
+  set best_distance 1e12
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  $iterm connect [[$best findITerm CLK] getNet]
+}
+
+# balance
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set latency_file [file dirname [partition_lef $partitions]]/clock_latency.txt
+set handle [open $latency_file]
+set partition_latency [dict create {*}[read $handle]]
+close $handle
+
+# The inner partitions are driven from buffers beside them and the outer ones
+# through the channels; delay buffers ahead of the inner ones even them out.
+foreach near [list $bank1 $bank2] far [list $bank0 $bank3] {
+  set head [[$block findInst clock_[$near getName]] findITerm A]
+  while {[pin_arrival [$far getName]/$clock_port] - [pin_arrival [$near getName]/$clock_port] > 10} {
+    set head [lengthen_chain clock_delay_[$near getName] $head]
+    estimate_parasitics -placement
+  }
+}
+set pins_mean 0.0
+foreach bank $banks {
+  set pins_mean [expr {$pins_mean + [pin_arrival [$bank getName]/$clock_port] / 4}]
+}
+set target [expr {$pins_mean + [dict get $partition_latency slow]}]
+
+# Delay buffers ahead of each tap until its registers meet the partitions'.
+foreach tap_name {clock_tap axi_clock_tap} clock {clk axi_clk} {
+  set head [[$block findInst $tap_name] findITerm A]
+  while {$target - [mean_clock_arrival $clock slow] > 10} {
+    set head [lengthen_chain ${tap_name}_delay $head]
+    estimate_parasitics -placement
+  }
+}
+puts [format "clock: partition pins %s ps, partition insertion %.1f ps, top registers clk %.1f ps, axi_clk %.1f ps (slow)" \
+  [join [lmap bank $banks { format %.1f [pin_arrival [$bank getName]/$clock_port] }] /] \
+  [dict get $partition_latency slow] [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]

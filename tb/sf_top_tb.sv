@@ -1,0 +1,2104 @@
+// Self-checking top-level testbench of the Timberline-SF snoop filter
+module sf_top_tb;
+
+  import sf_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // register map
+  localparam logic [11:0] REG_SF_ID      = 12'h000;
+  localparam logic [11:0] REG_STATUS     = 12'h004;
+  localparam logic [11:0] REG_ERR_INJECT = 12'h008;
+  localparam logic [11:0] REG_CAPABILITY = 12'h00C;
+  localparam logic [11:0] REG_CE         = 12'h010;
+  localparam logic [11:0] REG_UE         = 12'h014;
+  localparam logic [11:0] REG_PLRU_ERR   = 12'h018;
+  localparam logic [11:0] REG_PAYLOAD_CE = 12'h01C;
+  localparam logic [11:0] REG_ILLEGAL    = 12'h020;
+  localparam logic [11:0] REG_LOOKUP     = 12'h024;
+  localparam logic [11:0] REG_REPLAY     = 12'h028;
+
+  localparam logic [31:0] SF_ID_VALUE      = 32'h5346_0100;
+  localparam logic [31:0] IDCODE_VALUE     = 32'h1534_6001;
+  localparam logic [31:0] CAPABILITY_VALUE = 32'h0000_8820;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  localparam logic [3:0] IR_IDCODE       = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL   = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS       = 4'b1111;
+
+  localparam int CREDIT_PROMPT = 0;
+  localparam int CREDIT_RANDOM = 1;
+  localparam int CREDIT_HOLD   = 2;
+  localparam int CREDIT_NOISE  = 3;
+
+  localparam int NEVER = 32'h7FFF_FFFF;
+
+  // Minimum request latency, and the edges from a core reset pin edge to each port effect
+  localparam int PIPELINE_LATENCY = 10;
+  localparam int READY_CLOSE_EDGES = 4;
+  localparam int RSP_QUIET_EDGES = 7;
+  localparam int REOPEN_MIN_EDGES = 2 + 3 + 256;
+  localparam int MARCH_MIN_CYCLES = 10 * 256 + 4 + 8;
+
+  // clocks, resets and ports
+  logic         clk;
+  logic         axi_clk;
+  logic         tap_tck;
+  logic         rst_n;
+  logic         s_axi_aresetn;
+  logic         tap_trst_n;
+
+  logic [1:0]   req_valid;
+  wire  [1:0]   req_ready;
+  logic [59:0]  req_data [2];
+  wire  [1:0]   rsp_valid;
+  wire  [111:0] rsp_data [2];
+  logic [1:0]   rsp_credit;
+
+  logic         s_axi_awvalid;
+  wire          s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_wvalid;
+  wire          s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  wire          s_axi_bvalid;
+  logic         s_axi_bready;
+  wire  [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  wire          s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  wire          s_axi_rvalid;
+  logic         s_axi_rready;
+  wire  [31:0]  s_axi_rdata;
+  wire  [1:0]   s_axi_rresp;
+
+  logic         tap_tms;
+  logic         tap_tdi;
+  wire          tap_tdo;
+  wire          tap_tdo_en;
+
+  logic         scan_mode;
+  logic         scan_en;
+  logic [19:0]  scan_in;
+  wire  [19:0]  scan_out;
+
+  sf_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .req0_valid    (req_valid[0]),
+    .req1_valid    (req_valid[1]),
+    .req0_ready    (req_ready[0]),
+    .req1_ready    (req_ready[1]),
+    .req0_data     (req_data[0]),
+    .req1_data     (req_data[1]),
+    .rsp0_valid    (rsp_valid[0]),
+    .rsp1_valid    (rsp_valid[1]),
+    .rsp0_data     (rsp_data[0]),
+    .rsp1_data     (rsp_data[1]),
+    .rsp0_credit   (rsp_credit[0]),
+    .rsp1_credit   (rsp_credit[1]),
+    .axi_clk       (axi_clk),
+    .s_axi_aresetn (s_axi_aresetn),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .tap_tck       (tap_tck),
+    .tap_tms       (tap_tms),
+    .tap_tdi       (tap_tdi),
+    .tap_trst_n    (tap_trst_n),
+    .tap_tdo       (tap_tdo),
+    .tap_tdo_en    (tap_tdo_en),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run settings
+  bit    trace;
+  string test_name;
+  int    seed;
+  real   period_ns;
+  int    watchdog_cycles;
+
+  // clocks
+  int  period_ps;
+  bit  axi_rising;
+
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    axi_rising = 1'b0;
+    forever begin
+      #((period_ps / 2) * 1ps);
+      axi_rising = !axi_clk;
+      clk = 1'b1;
+      axi_clk = !axi_clk;
+      #((period_ps - period_ps / 2) * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // The TAP clock starts 7.3 ns in, so its edges never line up with clk edges.
+  initial begin
+    tap_tck = 1'b0;
+    #7.3ns;
+    forever begin
+      #20ns tap_tck = 1'b1;
+      #20ns tap_tck = 1'b0;
+    end
+  end
+
+  // Loops over the transaction ids use this variable as their bound, so Verilator keeps them as loops.
+  int txn_space = 256;
+
+  // failure reporting
+  int    error_count;
+  string first_error;
+  int    cycle;
+  int    axi_edges;
+
+  bit finished;
+
+  function automatic void report_error(string text);
+    if (finished)
+      return;
+    if (error_count == 0)
+      first_error = text;
+    error_count++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (error_count >= 20) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s", first_error);
+      $finish;
+    end
+  endfunction
+
+  function automatic void end_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+    $finish;
+  endfunction
+
+  // reference filter and scoreboard
+  sf_ref_model model;
+
+  bit           checks_on;
+  bit           out_valid    [256];
+  logic [59:0]  out_request  [256];
+  int           out_cycle    [256];
+  int           out_port     [256];
+  int           out_count;
+  logic [7:0]   txn_free     [$];
+  int           txn_answers  [256];
+  logic [111:0] txn_response [256];
+  int           txn_latency  [256];
+
+  int  accepted_total;
+  int  responses_total;
+  int  port_responses [2];
+  int  illegal_total;
+  int  max_latency;
+  int  latency_limit;
+  bit  exact_latency;
+  int  bank_responses [4];
+
+  // counts since the counters were last cleared
+  int  lookup_since_clear;
+  int  illegal_since_clear;
+  int  accepted_since_clear;
+  int  same_bank_pairs_since_clear;
+  int  payload_ce_expected;
+
+  // measurement window
+  bit  window_on;
+  int  window_accepted;
+  int  window_cycles;
+  int  window_hot_responses;
+
+  // request drivers
+  bit           presenting [2];
+  logic [59:0]  presented  [2];
+  logic [59:0]  directed   [2][$];
+  bit           traffic_on [2];
+  int           valid_pct  [2];
+  int           port_every [2];
+  int           hot_pct    [2];
+  logic [41:0]  hot_line;
+  logic [41:0]  pool       [$];
+  int           op_weight  [7];
+  bit           idle_noise;
+
+  // credits
+  int  credit_mode [2];
+  int  credit_delay_max;
+  int  credit_owed [2];
+  int  credit_due  [2][$];
+  bit  credit_pin  [2];
+
+  // port closure windows, as clk edge numbers
+  int  req_closed_from;
+  int  req_closed_until;
+  int  rsp_quiet_from;
+  int  rsp_quiet_until;
+  int  core_close_edge;
+  int  axi_close_edge;
+  int  axi_closed_until;
+  int  axi_late_from;
+  int  axi_late_until;
+  int  axi_slverr_seen;
+
+  // AXI master job
+  bit          axi_busy;
+  int          axi_kind;
+  logic [11:0] axi_job_addr;
+  logic [11:0] axi_job_raddr;
+  logic [31:0] axi_job_data;
+  logic [3:0]  axi_job_strb;
+  int          axi_job_start;
+  bit          axi_write_accepted;
+  bit          axi_read_accepted;
+  bit          axi_write_answered;
+  bit          axi_read_answered;
+  bit          axi_job_dropped;
+  logic [1:0]  axi_job_bresp;
+  logic [1:0]  axi_job_rresp;
+  logic [31:0] axi_job_rdata;
+  int          axi_write_accept_edge;
+  int          axi_read_accept_edge;
+  int          axi_b_edge;
+  int          axi_write_accept_cycle;
+  int          axi_read_accept_cycle;
+  int          axi_bready_pct;
+  int          axi_rready_pct;
+
+  // AXI monitor
+  bit          axi_write_open;
+  bit          axi_read_open;
+  bit          axi_prev_bwait;
+  bit          axi_prev_rwait;
+  logic [1:0]  axi_prev_bresp;
+  logic [1:0]  axi_prev_rresp;
+  logic [31:0] axi_prev_rdata;
+  bit          axi_prev_bvalid;
+  bit          axi_prev_rvalid;
+  int          axi_reset_fall_edge;
+  bit          axi_reset_exempt;
+  int          axi_rise_bvalid_cycle;
+  int          axi_rise_rvalid_cycle;
+  int          axi_reset_until;
+  bit          s_axi_aresetn_seen;
+
+  // transaction ids
+  function automatic void rebuild_txn_pool();
+    bit taken [256];
+    for (int index = 0; index < txn_space; index++)
+      taken[index] = out_valid[index];
+    for (int port = 0; port < 2; port++) begin
+      if (presenting[port])
+        taken[request_txn(presented[port])] = 1'b1;
+      foreach (directed[port][index])
+        taken[request_txn(directed[port][index])] = 1'b1;
+    end
+    txn_free.delete();
+    for (int index = 0; index < txn_space; index++)
+      if (!taken[index])
+        txn_free.push_back(8'(index));
+  endfunction
+
+  function automatic logic [7:0] take_txn();
+    if (txn_free.size() == 0) begin
+      report_error("bench ran out of transaction ids");
+      return 8'd0;
+    end
+    return txn_free.pop_front();
+  endfunction
+
+  // traffic generation
+  function automatic logic [3:0] pick_opcode(output bit bad_core);
+    int total;
+    int pick;
+    bad_core = 1'b0;
+    total = 0;
+    foreach (op_weight[index])
+      total += op_weight[index];
+    pick = $urandom_range(total - 1);
+    for (int index = 0; index < 7; index++) begin
+      if (pick < op_weight[index]) begin
+        if (index == 5)
+          return 4'($urandom_range(15, 5));
+        if (index == 6) begin
+          bad_core = 1'b1;
+          return 4'($urandom_range(4));
+        end
+        return 4'(index);
+      end
+      pick -= op_weight[index];
+    end
+    return OP_LOOKUP;
+  endfunction
+
+  function automatic logic [59:0] random_request(int port, logic [7:0] txn);
+    logic [41:0] line;
+    logic [3:0]  opcode;
+    logic [5:0]  core;
+    bit          bad_core;
+    if (pool.size() == 0 || (hot_pct[port] > 0 && $urandom_range(99) < hot_pct[port]))
+      line = hot_line;
+    else
+      line = pool[$urandom_range(pool.size() - 1)];
+    opcode = pick_opcode(bad_core);
+    core = bad_core ? 6'($urandom_range(63, 48)) : 6'($urandom_range(47));
+    return make_request(line, opcode, txn, core);
+  endfunction
+
+  function automatic logic [41:0] random_line(int bank, int sub, logic [7:0] set);
+    return make_line(31'($urandom), 2'(bank), 8'(set), 1'(sub));
+  endfunction
+
+  // Small pool: a few sets per bank hold more lines than ways, so victims and same-line
+  // collisions are frequent.
+  function automatic void build_small_pool(int sets_per_bank, int lines_per_set, int spread);
+    int set;
+    pool.delete();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int group = 0; group < sets_per_bank; group++) begin
+        set = $urandom_range(255);
+        for (int index = 0; index < lines_per_set; index++)
+          pool.push_back(random_line(bank, group % 2, 8'(set)));
+      end
+    end
+    for (int index = 0; index < spread; index++)
+      pool.push_back(42'({$urandom, $urandom}));
+  endfunction
+
+  function automatic void build_wide_pool(int size);
+    pool.delete();
+    for (int index = 0; index < size; index++)
+      pool.push_back(42'({$urandom, $urandom}));
+  endfunction
+
+  function automatic void set_weights(int lookup, int read_shared, int read_unique, int evict,
+                                      int invalidate, int bad_opcode, int bad_core);
+    op_weight[0] = lookup;
+    op_weight[1] = read_shared;
+    op_weight[2] = read_unique;
+    op_weight[3] = evict;
+    op_weight[4] = invalidate;
+    op_weight[5] = bad_opcode;
+    op_weight[6] = bad_core;
+  endfunction
+
+  // request port monitor
+  function automatic void accept_request(int port, logic [59:0] request);
+    logic [7:0] txn;
+    txn = request_txn(request);
+    if (cycle >= req_closed_from && cycle <= req_closed_until)
+      report_error($sformatf("port %0d accepted a request while closed (closed from edge %0d): %s",
+                             port, req_closed_from, request_text(request)));
+    if (out_valid[txn])
+      report_error($sformatf("bench reused outstanding txn %02h", txn));
+    out_valid[txn] = 1'b1;
+    out_request[txn] = request;
+    out_cycle[txn] = cycle;
+    out_port[txn] = port;
+    out_count++;
+    accepted_total++;
+    accepted_since_clear++;
+    if (trace)
+      $display("%0d: port %0d accepts %s", cycle, port, request_text(request));
+    if (window_on)
+      window_accepted++;
+    presenting[port] = 1'b0;
+  endfunction
+
+  function automatic void monitor_requests();
+    bit taken [2];
+    for (int port = 0; port < 2; port++)
+      taken[port] = req_valid[port] && req_ready[port];
+    if (taken[0] && taken[1] &&
+        line_bank(request_line(req_data[0])) == line_bank(request_line(req_data[1])))
+      same_bank_pairs_since_clear++;
+    for (int port = 0; port < 2; port++)
+      if (taken[port])
+        accept_request(port, req_data[port]);
+  endfunction
+
+  // response monitor
+  function automatic void handle_response(int port, logic [111:0] response);
+    logic [7:0]   txn;
+    logic [59:0]  request;
+    logic [41:0]  line;
+    logic [111:0] expected;
+    int           latency;
+
+    credit_owed[port]++;
+    if (credit_owed[port] + int'(credit_pin[port]) > 8)
+      report_error($sformatf("port %0d sent a response with no credit left", port));
+
+    txn = response[7:0];
+    if (!out_valid[txn]) begin
+      report_error($sformatf("response on port %0d for txn %02h, which has no accepted request: %s",
+                             port, txn, response_text(response)));
+      return;
+    end
+    request = out_request[txn];
+    line = request_line(request);
+
+    latency = cycle - out_cycle[txn];
+    if (latency < PIPELINE_LATENCY)
+      report_error($sformatf("latency %0d below %0d for %s", latency, PIPELINE_LATENCY, request_text(request)));
+    if (exact_latency && latency != PIPELINE_LATENCY)
+      report_error($sformatf("isolated request took %0d cycles, not %0d: %s", latency, PIPELINE_LATENCY,
+                             request_text(request)));
+    if (latency > latency_limit)
+      report_error($sformatf("latency %0d above the bound %0d for %s", latency, latency_limit, request_text(request)));
+    if (latency > max_latency)
+      max_latency = latency;
+
+    // same-line order
+    for (int index = 0; index < txn_space; index++)
+      if (out_valid[index] && index != int'(txn) && request_line(out_request[index]) == line &&
+          out_cycle[index] < out_cycle[txn])
+        report_error($sformatf("%s (port %0d, accepted at edge %0d) answered before %s (port %0d, accepted at edge %0d)",
+                               request_text(request), out_port[txn], out_cycle[txn], request_text(out_request[index]),
+                               out_port[index], out_cycle[index]));
+
+    expected = model.lookup(request);
+    if (trace)
+      $display("%0d: port %0d answers %s", cycle, port, response_text(response));
+    if (response !== expected)
+      report_error($sformatf("response mismatch for %s (port %0d, accepted at edge %0d)\n  expected %s\n  seen     %s",
+                             request_text(request), out_port[txn], out_cycle[txn],
+                             response_text(expected), response_text(response)));
+
+    responses_total++;
+    port_responses[port]++;
+    lookup_since_clear++;
+    bank_responses[line_bank(line)]++;
+    if (!request_legal(request)) begin
+      illegal_total++;
+      illegal_since_clear++;
+    end
+    if (window_on && line == hot_line)
+      window_hot_responses++;
+
+    out_valid[txn] = 1'b0;
+    out_count--;
+    txn_free.push_back(txn);
+    txn_answers[txn]++;
+    txn_response[txn] = response;
+    txn_latency[txn] = latency;
+
+    if (credit_mode[port] == CREDIT_RANDOM)
+      credit_due[port].push_back(cycle + $urandom_range(credit_delay_max));
+    else
+      credit_due[port].push_back(cycle);
+  endfunction
+
+  function automatic void monitor_responses();
+    if (cycle >= rsp_quiet_from && cycle <= rsp_quiet_until && rsp_valid != 2'b00)
+      report_error($sformatf("response valid while the core logic is in reset (quiet from edge %0d)", rsp_quiet_from));
+    if (rsp_valid == 2'b11 && out_valid[rsp_data[0][7:0]] && out_valid[rsp_data[1][7:0]] &&
+        line_bank(request_line(out_request[rsp_data[0][7:0]])) ==
+        line_bank(request_line(out_request[rsp_data[1][7:0]])))
+      report_error("two responses of one bank in one cycle");
+    for (int port = 0; port < 2; port++)
+      if (rsp_valid[port])
+        handle_response(port, rsp_data[port]);
+  endfunction
+
+  function automatic void check_stale_requests();
+    for (int index = 0; index < txn_space; index++)
+      if (out_valid[index] && cycle - out_cycle[index] > latency_limit) begin
+        report_error($sformatf("no response within %0d cycles for %s", latency_limit, request_text(out_request[index])));
+        out_cycle[index] = NEVER / 2;
+      end
+  endfunction
+
+  // AXI monitor
+  function automatic void monitor_axi();
+    bit aw_taken;
+    bit w_taken;
+    bit ar_taken;
+    bit b_taken;
+    bit r_taken;
+
+    aw_taken = s_axi_awvalid && s_axi_awready;
+    w_taken = s_axi_wvalid && s_axi_wready;
+    ar_taken = s_axi_arvalid && s_axi_arready;
+    b_taken = s_axi_bvalid && s_axi_bready;
+    r_taken = s_axi_rvalid && s_axi_rready;
+
+    if (core_close_edge != NEVER && axi_close_edge == NEVER && cycle > core_close_edge)
+      axi_close_edge = cycle;
+
+    if (aw_taken != w_taken)
+      report_error("AW and W not accepted in the same cycle");
+    if (aw_taken && ar_taken)
+      report_error("a write and a read accepted in the same cycle");
+    if ((aw_taken || ar_taken) && (axi_write_open || axi_read_open))
+      report_error("an AXI access accepted while another one is open");
+    if ((aw_taken || ar_taken) && axi_close_edge != NEVER && cycle > axi_close_edge && cycle <= axi_closed_until)
+      report_error($sformatf("AXI access accepted while the core is closed (closed after edge %0d)", axi_close_edge));
+    if ((aw_taken || ar_taken) && axi_reset_fall_edge != NEVER && axi_edges >= axi_reset_fall_edge + 4 &&
+        axi_edges <= axi_reset_until)
+      report_error("AXI access accepted during the AXI reset");
+
+    // responses
+    if (s_axi_bvalid && !axi_write_open)
+      report_error("BVALID without an open write");
+    if (s_axi_rvalid && !axi_read_open)
+      report_error("RVALID without an open read");
+    if (s_axi_bvalid && s_axi_rvalid)
+      report_error("BVALID and RVALID together");
+    if (s_axi_rvalid && s_axi_rresp == RESP_SLVERR && s_axi_rdata != 0)
+      report_error($sformatf("read SLVERR with data %08h", s_axi_rdata));
+
+    // held responses
+    if (!axi_reset_exempt) begin
+      if (axi_prev_bwait && (!s_axi_bvalid || s_axi_bresp != axi_prev_bresp))
+        report_error("BVALID or BRESP changed before the handshake");
+      if (axi_prev_rwait && (!s_axi_rvalid || s_axi_rresp != axi_prev_rresp || s_axi_rdata != axi_prev_rdata))
+        report_error("RVALID, RRESP or RDATA changed before the handshake");
+    end
+
+    // A response that first shows after the core closed answers an access that was pending
+    // at the close, so it must be SLVERR.
+    if (s_axi_bvalid && !axi_prev_bvalid) begin
+      axi_rise_bvalid_cycle = cycle;
+      if (cycle > axi_late_from && cycle <= axi_late_until && s_axi_bresp != RESP_SLVERR)
+        report_error("write pending at the core close answered OKAY");
+    end
+    if (s_axi_rvalid && !axi_prev_rvalid) begin
+      axi_rise_rvalid_cycle = cycle;
+      if (cycle > axi_late_from && cycle <= axi_late_until && s_axi_rresp != RESP_SLVERR)
+        report_error("read pending at the core close answered OKAY");
+    end
+
+    axi_prev_bwait = s_axi_bvalid && !s_axi_bready;
+    axi_prev_rwait = s_axi_rvalid && !s_axi_rready;
+    axi_prev_bresp = s_axi_bresp;
+    axi_prev_rresp = s_axi_rresp;
+    axi_prev_rdata = s_axi_rdata;
+    axi_prev_bvalid = s_axi_bvalid;
+    axi_prev_rvalid = s_axi_rvalid;
+
+    if (trace && (aw_taken || ar_taken || b_taken || r_taken))
+      $display("%0d: AXI %s %03h resp %0d data %08h", cycle,
+               aw_taken ? "write accepted" : ar_taken ? "read accepted" : b_taken ? "write answered" : "read answered",
+               aw_taken ? s_axi_awaddr : s_axi_araddr, b_taken ? s_axi_bresp : s_axi_rresp, s_axi_rdata);
+
+    // bookkeeping of the open access and of the bench's job
+    if (aw_taken) begin
+      axi_write_open = 1'b1;
+      axi_write_accepted = 1'b1;
+      axi_write_accept_edge = axi_edges;
+      axi_write_accept_cycle = cycle;
+    end
+    if (ar_taken) begin
+      axi_read_open = 1'b1;
+      axi_read_accepted = 1'b1;
+      axi_read_accept_edge = axi_edges;
+      axi_read_accept_cycle = cycle;
+    end
+    if (b_taken && axi_write_open) begin
+      axi_write_open = 1'b0;
+      axi_write_answered = 1'b1;
+      axi_job_bresp = s_axi_bresp;
+      axi_b_edge = axi_edges;
+      if (s_axi_bresp == RESP_SLVERR && core_close_edge != NEVER)
+        axi_slverr_seen++;
+    end
+    if (r_taken && axi_read_open) begin
+      axi_read_open = 1'b0;
+      axi_read_answered = 1'b1;
+      axi_job_rresp = s_axi_rresp;
+      axi_job_rdata = s_axi_rdata;
+      if (s_axi_rresp == RESP_SLVERR && core_close_edge != NEVER)
+        axi_slverr_seen++;
+    end
+
+    // The AXI reset clears an open access: the bench's job ends without a response.
+    if (axi_reset_exempt && axi_edges >= axi_reset_fall_edge + 4 && axi_edges <= axi_reset_until) begin
+      if (axi_write_open || axi_read_open)
+        axi_job_dropped = 1'b1;
+      axi_write_open = 1'b0;
+      axi_read_open = 1'b0;
+    end
+  endfunction
+
+  // Sampling point of the whole bench: every clk rising edge, with the AXI side on the
+  // edges where axi_clk rises too.
+  always @(posedge clk) begin
+    cycle++;
+    if (axi_rising)
+      axi_edges++;
+    if (checks_on) begin
+      monitor_responses();
+      monitor_requests();
+      if (cycle % 256 == 0)
+        check_stale_requests();
+      if (window_on)
+        window_cycles++;
+    end
+    if (axi_rising && s_axi_aresetn_seen)
+      monitor_axi();
+    if (axi_rising && axi_reset_fall_edge != NEVER && axi_edges == axi_reset_fall_edge + 2)
+      axi_reset_exempt <= 1'b1;
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, cycle);
+      $finish;
+    end
+  end
+
+  // drivers, half a cycle away from every sampling edge
+  function automatic void drive_port(int port);
+    logic [7:0] txn;
+    if (!presenting[port]) begin
+      if (directed[port].size() != 0) begin
+        presented[port] = directed[port].pop_front();
+        presenting[port] = 1'b1;
+      end
+      else if (traffic_on[port] && txn_free.size() > 0 &&
+               (port_every[port] == 0 ? $urandom_range(99) < valid_pct[port] : cycle % port_every[port] == 0)) begin
+        txn = take_txn();
+        presented[port] = random_request(port, txn);
+        presenting[port] = 1'b1;
+      end
+    end
+    req_valid[port] = presenting[port];
+    if (presenting[port])
+      req_data[port] = presented[port];
+    else if (idle_noise)
+      req_data[port] = 60'({$urandom, $urandom});
+  endfunction
+
+  function automatic void drive_credits();
+    int due;
+    for (int port = 0; port < 2; port++) begin
+      credit_pin[port] = 1'b0;
+      case (credit_mode[port])
+        CREDIT_HOLD: ;
+        CREDIT_NOISE: credit_pin[port] = 1'($urandom_range(1));
+        default: begin
+          due = -1;
+          foreach (credit_due[port][index])
+            if (due < 0 && credit_due[port][index] <= cycle)
+              due = index;
+          if (due >= 0) begin
+            credit_due[port].delete(due);
+            credit_pin[port] = 1'b1;
+            credit_owed[port]--;
+          end
+        end
+      endcase
+      rsp_credit[port] = credit_pin[port];
+    end
+  endfunction
+
+  int axi_w_wait;
+
+  function automatic void drive_axi();
+    bit write_part;
+    bit read_part;
+    write_part = axi_busy && (axi_kind == 1 || axi_kind == 2) && !axi_write_accepted;
+    read_part = axi_busy && (axi_kind == 0 || axi_kind == 2) && !axi_read_accepted;
+    if (write_part && axi_w_wait > 0)
+      axi_w_wait--;
+    s_axi_awvalid = write_part;
+    s_axi_awaddr = write_part ? axi_job_addr : 12'($urandom);
+    s_axi_wvalid = write_part && axi_w_wait == 0;
+    s_axi_wdata = write_part ? axi_job_data : $urandom;
+    s_axi_wstrb = write_part ? axi_job_strb : 4'($urandom);
+    s_axi_arvalid = read_part;
+    s_axi_araddr = read_part ? (axi_kind == 2 ? axi_job_raddr : axi_job_addr) : 12'($urandom);
+    s_axi_bready = $urandom_range(99) < axi_bready_pct;
+    s_axi_rready = $urandom_range(99) < axi_rready_pct;
+  endfunction
+
+  // AXI job completion, with a time-out so that a stuck access reports itself
+  function automatic void finish_axi_job();
+    if (!axi_busy)
+      return;
+    if (axi_job_dropped || ((axi_kind == 0 || axi_write_answered) && (axi_kind == 1 || axi_read_answered))) begin
+      axi_busy = 1'b0;
+    end
+    else if (cycle - axi_job_start > 4000) begin
+      report_error($sformatf("AXI access to %03h not finished after 4000 cycles", axi_job_addr));
+      axi_job_dropped = 1'b1;
+      axi_job_bresp = 2'bxx;
+      axi_job_rresp = 2'bxx;
+      axi_job_rdata = 'x;
+      axi_busy = 1'b0;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    finish_axi_job();
+    if (checks_on) begin
+      drive_port(0);
+      drive_port(1);
+    end
+    drive_credits();
+    if (axi_clk)
+      drive_axi();
+  end
+
+  // assertions on the DUT's interfaces
+  assert property (@(posedge axi_clk) disable iff (!s_axi_aresetn_seen || axi_reset_exempt)
+                   s_axi_bvalid && !s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp))
+    else report_error("assertion: BVALID withdrawn or BRESP changed before the handshake");
+  assert property (@(posedge axi_clk) disable iff (!s_axi_aresetn_seen || axi_reset_exempt)
+                   s_axi_rvalid && !s_axi_rready |=> s_axi_rvalid && $stable(s_axi_rresp) && $stable(s_axi_rdata))
+    else report_error("assertion: RVALID withdrawn or read data changed before the handshake");
+  assert property (@(posedge clk) !tap_trst_n |-> !tap_tdo_en)
+    else report_error("assertion: TDO enabled while the TAP is in reset");
+  assert property (@(posedge clk) disable iff (!checks_on) rsp_valid[0] |-> !$isunknown(rsp_data[0]))
+    else report_error("assertion: port 0 response has unknown bits");
+  assert property (@(posedge clk) disable iff (!checks_on) rsp_valid[1] |-> !$isunknown(rsp_data[1]))
+    else report_error("assertion: port 1 response has unknown bits");
+
+  // basic waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_axi_edges(int count);
+    int target;
+    target = axi_edges + count;
+    while (axi_edges < target)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_open(int limit, string where);
+    int start;
+    start = cycle;
+    while (!(req_ready[0] && req_ready[1])) begin
+      if (cycle - start > limit) begin
+        report_error($sformatf("ports not open %0d cycles after %s", limit, where));
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on[0] = 1'b0;
+    traffic_on[1] = 1'b0;
+  endtask
+
+  task automatic start_traffic(int pct0, int pct1);
+    valid_pct[0] = pct0;
+    valid_pct[1] = pct1;
+    traffic_on[0] = 1'b1;
+    traffic_on[1] = 1'b1;
+  endtask
+
+  // Stops traffic and waits until every accepted request is answered
+  task automatic drain(string where, int limit = 20000);
+    int start;
+    stop_traffic();
+    credit_mode[0] = credit_mode[0] == CREDIT_HOLD ? CREDIT_PROMPT : credit_mode[0];
+    credit_mode[1] = credit_mode[1] == CREDIT_HOLD ? CREDIT_PROMPT : credit_mode[1];
+    start = cycle;
+    while (presenting[0] || presenting[1] || directed[0].size() != 0 || directed[1].size() != 0 || out_count != 0) begin
+      if (cycle - start > limit) begin
+        report_error($sformatf("%s: %0d requests still unanswered after %0d cycles", where, out_count, limit));
+        for (int index = 0; index < txn_space; index++)
+          if (out_valid[index])
+            $display("  outstanding %s accepted at edge %0d", request_text(out_request[index]), out_cycle[index]);
+        return;
+      end
+      @(negedge clk);
+    end
+    wait_cycles(20);
+  endtask
+
+  // directed requests
+  task automatic send(int port, logic [41:0] line, logic [3:0] opcode, logic [5:0] core, output logic [7:0] txn);
+    txn = take_txn();
+    directed[port].push_back(make_request(line, opcode, txn, core));
+  endtask
+
+  task automatic wait_answer(logic [7:0] txn, int previous_answers, output logic [111:0] response);
+    int start;
+    start = cycle;
+    while (txn_answers[txn] == previous_answers) begin
+      if (cycle - start > 20000) begin
+        report_error($sformatf("no answer for txn %02h", txn));
+        response = '0;
+        return;
+      end
+      @(negedge clk);
+    end
+    response = txn_response[txn];
+  endtask
+
+  task automatic send_wait(int port, logic [41:0] line, logic [3:0] opcode, logic [5:0] core,
+                           output logic [111:0] response);
+    logic [7:0] txn;
+    int previous_answers;
+    while (presenting[port] || directed[port].size() != 0)
+      @(negedge clk);
+    send(port, line, opcode, core, txn);
+    previous_answers = txn_answers[txn];
+    wait_answer(txn, previous_answers, response);
+    wait_cycles(6);
+  endtask
+
+  // Both requests are put on the pins in the same cycle
+  task automatic send_pair(logic [41:0] line0, logic [3:0] opcode0, logic [5:0] core0,
+                           logic [41:0] line1, logic [3:0] opcode1, logic [5:0] core1);
+    logic [7:0] txn;
+    while (presenting[0] || presenting[1] || directed[0].size() != 0 || directed[1].size() != 0)
+      @(negedge clk);
+    send(0, line0, opcode0, core0, txn);
+    send(1, line1, opcode1, core1, txn);
+  endtask
+
+  // AXI master
+  task automatic axi_run(int kind, logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int w_delay,
+                         logic [11:0] raddr);
+    while (axi_busy)
+      @(negedge clk);
+    axi_kind = kind;
+    axi_job_addr = addr;
+    axi_job_raddr = raddr;
+    axi_job_data = data;
+    axi_job_strb = strb;
+    axi_w_wait = w_delay;
+    axi_write_accepted = 1'b0;
+    axi_read_accepted = 1'b0;
+    axi_write_answered = 1'b0;
+    axi_read_answered = 1'b0;
+    axi_job_dropped = 1'b0;
+    axi_job_start = cycle;
+    axi_busy = 1'b1;
+    while (axi_busy)
+      @(negedge clk);
+  endtask
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, output logic [1:0] resp,
+                           input logic [3:0] strb = 4'hF, input int w_delay = 0);
+    axi_run(1, addr, data, strb, w_delay, 12'h0);
+    resp = axi_job_dropped ? 2'bxx : axi_job_bresp;
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    axi_run(0, addr, 32'h0, 4'h0, 0, 12'h0);
+    data = axi_job_rdata;
+    resp = axi_job_dropped ? 2'bxx : axi_job_rresp;
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, resp);
+    if (resp !== RESP_OKAY)
+      report_error($sformatf("write of %03h answered %0d", addr, resp));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== RESP_OKAY)
+      report_error($sformatf("read of %03h answered %0d", addr, resp));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected)
+      report_error($sformatf("%s: register %03h reads %08h, expected %08h", what, addr, data, expected));
+  endtask
+
+  task automatic clear_counters();
+    for (logic [11:0] addr = REG_CE; addr <= REG_REPLAY; addr += 4)
+      reg_write(addr, 32'h0);
+    for (logic [11:0] addr = REG_CE; addr <= REG_REPLAY; addr += 4)
+      reg_expect(addr, 32'h0, "counter after clear");
+    model.clear_counts();
+    lookup_since_clear = 0;
+    illegal_since_clear = 0;
+    accepted_since_clear = 0;
+    same_bank_pairs_since_clear = 0;
+    payload_ce_expected = 0;
+  endtask
+
+  // Reads every counter while the filter is idle and compares it with the bench's counts
+  task automatic check_counters(string where, int replay_min = 0);
+    logic [31:0] replay;
+    reg_expect(REG_LOOKUP, lookup_since_clear, {where, ": LOOKUP_COUNT"});
+    reg_expect(REG_ILLEGAL, illegal_since_clear, {where, ": ILLEGAL_COUNT"});
+    reg_expect(REG_CE, model.ce_count, {where, ": CE_COUNT"});
+    reg_expect(REG_UE, model.ue_count, {where, ": UE_COUNT"});
+    reg_expect(REG_PLRU_ERR, model.plru_count, {where, ": PLRU_ERR_COUNT"});
+    reg_expect(REG_PAYLOAD_CE, payload_ce_expected, {where, ": PAYLOAD_CE_COUNT"});
+    reg_read(REG_REPLAY, replay);
+    if (replay < same_bank_pairs_since_clear || replay < replay_min || replay > accepted_since_clear)
+      report_error($sformatf("%s: REPLAY_COUNT %0d outside %0d..%0d", where, replay,
+                             replay_min > same_bank_pairs_since_clear ? replay_min : same_bank_pairs_since_clear,
+                             accepted_since_clear));
+    $display("%s: %0d accepted, %0d enqueued, %0d same-bank pairs, %0d illegal", where, accepted_since_clear, replay,
+             same_bank_pairs_since_clear, illegal_since_clear);
+  endtask
+
+  task automatic inject(int bank, logic [1:0] entry_flip, bit plru_flip, bit payload_flip);
+    reg_write(REG_ERR_INJECT, {1'b1, 21'd0, 2'(bank), 4'd0, payload_flip, plru_flip, entry_flip});
+    model.inject(bank, entry_flip, plru_flip);
+    wait_cycles(30);
+  endtask
+
+  // TAP
+  task automatic tap_step(bit tms, bit tdi, output bit tdo);
+    @(negedge tap_tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic tap_idle(int count);
+    bit tdo;
+    repeat (count)
+      tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_reset_fsm();
+    bit tdo;
+    repeat (5)
+      tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // The scans run in a process of their own, so the tests only post them.
+  bit          tap_scan_busy;
+  bit          tap_scan_instruction;
+  int          tap_scan_count;
+  logic [63:0] tap_scan_in;
+  logic [63:0] tap_scan_out;
+
+  initial begin
+    bit tdo;
+    tap_scan_busy = 1'b0;
+    forever begin
+      while (!tap_scan_busy)
+        @(negedge clk);
+      tap_scan_out = '0;
+      tap_step(1'b1, 1'b0, tdo);
+      if (tap_scan_instruction)
+        tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      for (int index = 0; index < tap_scan_count; index++) begin
+        tap_step(index == tap_scan_count - 1, tap_scan_in[index], tdo);
+        tap_scan_out[index] = tdo;
+        if (!tap_tdo_en)
+          report_error("TDO not enabled during a shift");
+      end
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      @(negedge tap_tck);
+      if (tap_tdo_en)
+        report_error("TDO enabled outside a shift");
+      tap_scan_busy = 1'b0;
+    end
+  end
+
+  // From Run-Test/Idle through a scan of count bits, back to Run-Test/Idle
+  task automatic tap_scan(bit instruction, int count, logic [63:0] data_in, output logic [63:0] data_out);
+    tap_scan_instruction = instruction;
+    tap_scan_count = count;
+    tap_scan_in = data_in;
+    tap_scan_busy = 1'b1;
+    while (tap_scan_busy)
+      @(negedge clk);
+    data_out = tap_scan_out;
+  endtask
+
+  task automatic tap_instruction(logic [3:0] instruction);
+    logic [63:0] captured;
+    tap_scan(1'b1, 4, {60'd0, instruction}, captured);
+    if (captured[3:0] !== 4'b0101)
+      report_error($sformatf("Capture-IR gave %04b, expected 0101", captured[3:0]));
+  endtask
+
+  task automatic tap_check_idcode(string where);
+    logic [63:0] value;
+    tap_scan(1'b0, 32, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      report_error($sformatf("%s: IDCODE reads %08h", where, value[31:0]));
+  endtask
+
+  task automatic tap_set_run(bit run, output bit previous);
+    logic [63:0] value;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_scan(1'b0, 1, {63'd0, run}, value);
+    previous = value[0];
+  endtask
+
+  task automatic tap_mbist_status(output logic [59:0] status);
+    logic [63:0] value;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_scan(1'b0, 60, 64'h0, value);
+    status = value[59:0];
+  endtask
+
+  // core reset with the port checks of each reset phase
+  int         reset_fall_cycle;
+  int         reset_rise_cycle;
+  bit         reset_held [2];
+  logic [7:0] reset_held_txn [2];
+
+  task automatic core_reset(int hold, bit credit_noise);
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_fall_cycle = cycle;
+    if (trace)
+      $display("%0d: rst_n falls", cycle);
+    if (req_closed_from > cycle + READY_CLOSE_EDGES)
+      req_closed_from = cycle + READY_CLOSE_EDGES;
+    if (rsp_quiet_from > cycle + RSP_QUIET_EDGES)
+      rsp_quiet_from = cycle + RSP_QUIET_EDGES;
+    req_closed_until = NEVER;
+    rsp_quiet_until = NEVER;
+    core_close_edge = cycle + 2;
+    axi_close_edge = NEVER;
+    axi_closed_until = NEVER;
+    axi_late_from = cycle + 12;
+    axi_late_until = NEVER;
+    wait_cycles(8);
+    if (credit_noise)
+      set_credits(CREDIT_NOISE);
+    wait_cycles(hold - 8);
+    set_credits(CREDIT_HOLD);
+    rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+    if (trace)
+      $display("%0d: rst_n rises", cycle);
+    req_closed_until = cycle + REOPEN_MIN_EDGES;
+    rsp_quiet_until = cycle + REOPEN_MIN_EDGES;
+    axi_closed_until = cycle + 2;
+    axi_late_until = cycle + 2;
+
+    // requests accepted previous_answers the close and not answered are gone with the reset
+    for (int index = 0; index < txn_space; index++)
+      out_valid[index] = 1'b0;
+    out_count = 0;
+    rebuild_txn_pool();
+    model.clear();
+    for (int port = 0; port < 2; port++) begin
+      credit_owed[port] = 0;
+      credit_due[port].delete();
+      reset_held[port] = presenting[port];
+      reset_held_txn[port] = request_txn(presented[port]);
+    end
+    set_credits(CREDIT_PROMPT);
+    lookup_since_clear = 0;
+    illegal_since_clear = 0;
+    accepted_since_clear = 0;
+    same_bank_pairs_since_clear = 0;
+    payload_ce_expected = 0;
+
+    wait_open(REOPEN_MIN_EDGES + 100, "core reset release");
+    if (cycle <= reset_rise_cycle + REOPEN_MIN_EDGES)
+      report_error("ports open previous_answers the sweep can have finished");
+
+    // the requests held on the pins go in on the first open cycle
+    wait_cycles(1);
+    for (int port = 0; port < 2; port++)
+      if (reset_held[port] && presenting[port] && request_txn(presented[port]) == reset_held_txn[port])
+        report_error($sformatf("port %0d did not take its waiting request on the first open cycle", port));
+
+    wait_cycles(4);
+    req_closed_from = NEVER;
+    rsp_quiet_from = NEVER;
+    core_close_edge = NEVER;
+    axi_close_edge = NEVER;
+    axi_closed_until = -1;
+    axi_late_from = NEVER;
+    axi_late_until = NEVER;
+  endtask
+
+  // power-on reset of every domain
+  task automatic power_on();
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    tap_trst_n = 1'b0;
+    tap_tms = 1'b1;
+    tap_tdi = 1'b0;
+    req_valid = 2'b00;
+    req_data[0] = '0;
+    req_data[1] = '0;
+    rsp_credit = 2'b00;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    wait_cycles(20);
+    tap_trst_n = 1'b1;
+    wait_cycles(20);
+    s_axi_aresetn = 1'b1;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    s_axi_aresetn_seen = 1'b1;
+    checks_on = 1'b1;
+    wait_open(REOPEN_MIN_EDGES + 200, "power-on reset");
+    tap_reset_fsm();
+  endtask
+
+  // per-run state
+  task automatic init_state();
+    model = new();
+    error_count = 0;
+    cycle = 0;
+    axi_edges = 0;
+    checks_on = 1'b0;
+    s_axi_aresetn_seen = 1'b0;
+    out_count = 0;
+    for (int index = 0; index < txn_space; index++) begin
+      out_valid[index] = 1'b0;
+      txn_answers[index] = 0;
+    end
+    for (int port = 0; port < 2; port++) begin
+      presenting[port] = 1'b0;
+      traffic_on[port] = 1'b0;
+      valid_pct[port] = 0;
+      port_every[port] = 0;
+      hot_pct[port] = 0;
+      credit_mode[port] = CREDIT_PROMPT;
+      credit_owed[port] = 0;
+      credit_pin[port] = 1'b0;
+      port_responses[port] = 0;
+    end
+    rebuild_txn_pool();
+    hot_line = '0;
+    set_weights(15, 30, 15, 15, 10, 8, 7);
+    idle_noise = 1'b1;
+    credit_delay_max = 8;
+    accepted_total = 0;
+    responses_total = 0;
+    illegal_total = 0;
+    max_latency = 0;
+    latency_limit = 4000;
+    exact_latency = 1'b0;
+    foreach (bank_responses[bank])
+      bank_responses[bank] = 0;
+    lookup_since_clear = 0;
+    illegal_since_clear = 0;
+    accepted_since_clear = 0;
+    same_bank_pairs_since_clear = 0;
+    payload_ce_expected = 0;
+    window_on = 1'b0;
+    window_accepted = 0;
+    window_cycles = 0;
+    window_hot_responses = 0;
+    req_closed_from = NEVER;
+    req_closed_until = -1;
+    rsp_quiet_from = NEVER;
+    rsp_quiet_until = -1;
+    core_close_edge = NEVER;
+    axi_close_edge = NEVER;
+    axi_closed_until = -1;
+    axi_late_from = NEVER;
+    axi_late_until = NEVER;
+    axi_slverr_seen = 0;
+    axi_busy = 1'b0;
+    axi_bready_pct = 100;
+    axi_rready_pct = 100;
+    axi_write_open = 1'b0;
+    axi_read_open = 1'b0;
+    axi_prev_bwait = 1'b0;
+    axi_prev_rwait = 1'b0;
+    axi_prev_bvalid = 1'b0;
+    axi_prev_rvalid = 1'b0;
+    axi_reset_fall_edge = NEVER;
+    axi_reset_exempt = 1'b0;
+    axi_reset_until = -1;
+    axi_w_wait = 0;
+  endtask
+
+  // shared test steps
+  function automatic int pick_pct();
+    case ($urandom_range(3))
+      0: return 25;
+      1: return 50;
+      2: return 85;
+      default: return 100;
+    endcase
+  endfunction
+
+  task automatic set_random_credits();
+    for (int port = 0; port < 2; port++)
+      credit_mode[port] = $urandom_range(2) == 0 ? CREDIT_PROMPT : CREDIT_RANDOM;
+    credit_delay_max = $urandom_range(40, 1);
+  endtask
+
+  task automatic set_credits(int mode);
+    credit_mode[0] = mode;
+    credit_mode[1] = mode;
+  endtask
+
+  task automatic check_status_running(string where);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b001 || status[13:8] > 32 || status[31:14] != 0 || status[7:3] != 0)
+      report_error($sformatf("%s: STATUS %08h", where, status));
+  endtask
+
+  // Runs for a number of cycles, reading STATUS over AXI now and then when asked to
+  task automatic run_for(int cycles, bit poll_status, string where = "traffic");
+    int stop_at;
+    stop_at = cycle + cycles;
+    while (cycle < stop_at) begin
+      if (poll_status)
+        check_status_running(where);
+      wait_cycles($urandom_range(60, 10));
+    end
+  endtask
+
+  task automatic wait_credits_home();
+    int start;
+    start = cycle;
+    while (credit_owed[0] != 0 || credit_owed[1] != 0) begin
+      if (cycle - start > 200) begin
+        report_error("credits not returned");
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // LOOKUP of every pool line, one per cycle on alternating ports
+  task automatic lookup_pool();
+    logic [7:0] txn;
+    for (int index = 0; index < pool.size(); index++) begin
+      while (directed[index % 2].size() > 2)
+        @(negedge clk);
+      send(index % 2, pool[index], OP_LOOKUP, 6'($urandom_range(47)), txn);
+    end
+  endtask
+
+  task automatic wait_responses(int target, int limit, string where);
+    int start;
+    start = cycle;
+    while (responses_total < target) begin
+      if (cycle - start > limit) begin
+        report_error($sformatf("%s: %0d of %0d responses after %0d cycles", where, responses_total, target, limit));
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // random mixed traffic
+  task automatic test_random();
+    build_small_pool(2, 11, 24);
+    set_weights(15, 30, 15, 15, 10, 8, 7);
+    for (int phase = 0; phase < 12; phase++) begin
+      start_traffic(pick_pct(), pick_pct());
+      set_random_credits();
+      if ($urandom_range(3) == 0) begin
+        set_credits(CREDIT_HOLD);
+        run_for(150, 1, "random traffic, credits held");
+        set_random_credits();
+      end
+      run_for(1100, 1, "random traffic");
+    end
+    drain("random traffic");
+    check_counters("random traffic");
+    reg_expect(REG_STATUS, 32'h1, "STATUS when idle");
+  endtask
+
+  // one hot line on both ports at full rate
+  task automatic hot_window(int cycles, string where);
+    real hot_rate;
+    window_hot_responses = 0;
+    window_accepted = 0;
+    window_cycles = 0;
+    window_on = 1'b1;
+    run_for(cycles, 1, where);
+    window_on = 1'b0;
+    hot_rate = real'(window_hot_responses) / real'(window_cycles);
+    $display("%s: hot line %0d responses in %0d cycles (%0.3f per cycle), %0d requests accepted",
+             where, window_hot_responses, window_cycles, hot_rate, window_accepted);
+    // A set that blocked until its write was done would serve the line about once in eight
+    // cycles, and the replay pick allows once in two; we ask for once in four.
+    if (hot_rate < 0.25)
+      report_error($sformatf("%s: hot line served %0.3f times per cycle, below 0.25", where, hot_rate));
+  endtask
+
+  task automatic test_hotline();
+    build_small_pool(4, 6, 64);
+    hot_line = random_line(1, 0, 8'h5A);
+    set_weights(25, 45, 8, 10, 4, 4, 4);
+    set_credits(CREDIT_PROMPT);
+    hot_pct[0] = 75;
+    hot_pct[1] = 50;
+    start_traffic(100, 100);
+    run_for(1000, 0);
+    hot_window(4000, "hot line mixed with random lines");
+    hot_pct[0] = 100;
+    hot_pct[1] = 100;
+    run_for(300, 0);
+    hot_window(2000, "hot line alone");
+    drain("hot line");
+    check_counters("hot line");
+  endtask
+
+  // replay collisions
+  task automatic test_collide();
+    logic [41:0] line_a;
+    logic [41:0] line_b;
+    logic [7:0]  txn;
+    logic [31:0] status;
+    int          answered;
+    int          stream_worst;
+
+    // Both ports to one bank every cycle: replay issues and double enqueues
+    pool.delete();
+    for (int set = 0; set < 3; set++)
+      for (int index = 0; index < 8; index++)
+        pool.push_back(random_line(2, index % 2, 8'(16 + set)));
+    set_weights(20, 35, 15, 15, 10, 3, 2);
+    set_credits(CREDIT_PROMPT);
+    clear_counters();
+    start_traffic(100, 100);
+    run_for(400, 0);
+    drain("double enqueue");
+    if (same_bank_pairs_since_clear < 100)
+      report_error($sformatf("stimulus gave only %0d same-bank pairs", same_bank_pairs_since_clear));
+    check_counters("double enqueue");
+
+    // Failing replay issues with younger entries of the same line queued
+    latency_limit = NEVER;
+    clear_counters();
+    set_credits(CREDIT_HOLD);
+    answered = responses_total;
+    for (int index = 0; index < 16; index++)
+      send(0, random_line(0, index % 2, 8'(index)), OP_LOOKUP, 6'(index), txn);
+    wait_responses(answered + 16, 300, "credit use");
+    wait_cycles(20);
+    answered = responses_total;
+    for (int index = 0; index < 8; index++)
+      send(0, random_line(3, index % 2, 8'(64 + index)), OP_LOOKUP, 6'(index), txn);
+    wait_cycles(40);
+    line_a = random_line(3, 0, 8'h77);
+    line_b = random_line(3, 1, 8'h77);
+    send_pair(line_a, OP_READ_SHARED, 6'd2, line_b, OP_READ_SHARED, 6'd4);
+    send_pair(line_a, OP_READ_UNIQUE, 6'd10, line_b, OP_LOOKUP, 6'd5);
+    send(0, line_a, OP_EVICT, 6'd10, txn);
+    send(1, line_a, OP_READ_SHARED, 6'd12, txn);
+    send(0, line_b, OP_INVALIDATE, 6'd3, txn);
+    send(1, line_a, OP_LOOKUP, 6'd20, txn);
+    wait_cycles(60);
+    if (responses_total != answered)
+      report_error("responses sent with every credit in use");
+    reg_read(REG_STATUS, status);
+    if (status[13:8] != 8)
+      report_error($sformatf("%0d replay entries in use behind a full response buffer, expected 8", status[13:8]));
+    set_credits(CREDIT_PROMPT);
+    drain("failing replay issue");
+    check_counters("failing replay issue", 8);
+
+    // Starvation: a replayed request behind a stream of writes that takes one sub-bank on
+    // every other cycle. Without the hold rule a failing entry retries at the same parity
+    // each time and the stream keeps the write queue full for it. With the rule an entry
+    // waits only for older entries (31 at most), each served within eight cycles (one slot
+    // turn or one write-queue pop), so 300 cycles bound every request.
+    pool.delete();
+    for (int index = 0; index < 64; index++)
+      pool.push_back(random_line(1, 0, 8'(index % 16)));
+    set_weights(0, 30, 70, 0, 0, 0, 0);
+    latency_limit = 300;
+    clear_counters();
+    max_latency = 0;
+    port_every[0] = 2;
+    traffic_on[0] = 1'b1;
+    for (int episode = 0; episode < 12; episode++) begin
+      wait_cycles(150 + episode);
+      send(1, random_line(1, 0, 8'($urandom_range(15))), OP_READ_UNIQUE, 6'($urandom_range(47)), txn);
+    end
+    wait_cycles(300);
+
+    // the same against a stream of lookups that takes every response slot of the bank
+    set_weights(100, 0, 0, 0, 0, 0, 0);
+    port_every[0] = 1;
+    for (int episode = 0; episode < 12; episode++) begin
+      wait_cycles(150 + episode);
+      send(1, random_line(1, 0, 8'($urandom_range(15))), OP_READ_UNIQUE, 6'($urandom_range(47)), txn);
+    end
+    wait_cycles(300);
+    port_every[0] = 0;
+    drain("stream to one sub-bank");
+    stream_worst = max_latency;
+    $display("stream to one sub-bank: longest latency %0d cycles", stream_worst);
+    latency_limit = 4000;
+    check_counters("stream to one sub-bank");
+  endtask
+
+  // credits withheld with both ports valid every cycle
+  task automatic credit_stall(int capacity, string where);
+    int          start_accepted;
+    int          start;
+    int          settled;
+    logic [31:0] status;
+    wait_credits_home();
+    latency_limit = NEVER;
+    set_credits(CREDIT_HOLD);
+    start_accepted = accepted_total;
+    start = cycle;
+    start_traffic(100, 100);
+    while (req_ready[0] || req_ready[1]) begin
+      if (cycle - start > 1000) begin
+        report_error($sformatf("%s: ready still high %0d cycles after credits were withheld", where, cycle - start));
+        break;
+      end
+      @(negedge clk);
+    end
+    $display("%s: ready fell after %0d requests", where, accepted_total - start_accepted);
+    wait_cycles(300);
+    settled = accepted_total;
+    reg_read(REG_STATUS, status);
+    wait_cycles(100);
+    if (accepted_total != settled)
+      report_error($sformatf("%s: requests accepted with no way to drain", where));
+    if (accepted_total - start_accepted > capacity)
+      report_error($sformatf("%s: %0d requests accepted, the filter holds %0d", where,
+                             accepted_total - start_accepted, capacity));
+    if (status[13:8] < 27 || status[13:8] > 32)
+      report_error($sformatf("%s: %0d replay entries in use with ready low, expected 27 to 32", where, status[13:8]));
+    $display("%s: %0d accepted, %0d replay entries in use", where, accepted_total - start_accepted, status[13:8]);
+    set_credits(CREDIT_PROMPT);
+    drain(where);
+    latency_limit = 4000;
+  endtask
+
+  task automatic test_credits();
+    clear_counters();
+    set_weights(20, 35, 15, 15, 10, 3, 2);
+
+    // 16 responses on credit, 32 response slots, 32 replay entries
+    build_wide_pool(4096);
+    credit_stall(16 + 32 + 32, "credits withheld, all banks");
+
+    // one bank: 8 response slots
+    pool.delete();
+    for (int index = 0; index < 64; index++)
+      pool.push_back(random_line(3, index % 2, 8'($urandom)));
+    credit_stall(16 + 8 + 32, "credits withheld, one bank");
+
+    build_small_pool(2, 10, 16);
+    credit_mode[0] = CREDIT_HOLD;
+    credit_mode[1] = CREDIT_PROMPT;
+    start_traffic(100, 100);
+    run_for(600, 0);
+    drain("credits withheld on port 0");
+    check_counters("credits");
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          sent_before [2];
+
+    build_small_pool(2, 10, 16);
+    set_weights(15, 30, 15, 15, 10, 8, 7);
+    for (int round = 0; round < 8; round++) begin
+      start_traffic(100, 100);
+      set_credits(CREDIT_RANDOM);
+      credit_delay_max = 6;
+      run_for(200 + 13 * round, 0);
+
+      reset_fall_cycle = NEVER;
+      reset_rise_cycle = NEVER;
+      // The access starts from three cycles before rst_n falls to four cycles after, so
+      // some rounds catch it pending at the port close.
+      fork
+        begin
+          wait_cycles(round < 3 ? 3 - round : 0);
+          core_reset(24, round[0]);
+        end
+        begin
+          wait_cycles(round > 3 ? round - 3 : 0);
+          if (round[0]) begin
+            axi_write(REG_CE, 32'h0, resp);
+            if (resp !== RESP_OKAY && resp !== RESP_SLVERR)
+              report_error($sformatf("write at the core close answered %0d", resp));
+          end
+          else begin
+            axi_read(REG_SF_ID, data, resp);
+            if (!(resp === RESP_OKAY && data === SF_ID_VALUE) && !(resp === RESP_SLVERR && data === 32'h0))
+              report_error($sformatf("read at the core close answered %0d with %08h", resp, data));
+          end
+
+          // an access held on the pins while closed is taken as soon as the port reopens
+          while (reset_fall_cycle == NEVER || cycle < reset_fall_cycle + 10)
+            @(negedge clk);
+          if (rst_n == 1'b0) begin
+            axi_read(REG_CAPABILITY, data, resp);
+            if (resp !== RESP_OKAY || data !== CAPABILITY_VALUE)
+              report_error($sformatf("first read after the core reset answered %0d with %08h", resp, data));
+            if (axi_read_accept_cycle > reset_rise_cycle + 10)
+              report_error($sformatf("AXI read accepted %0d cycles after rst_n rose",
+                                     axi_read_accept_cycle - reset_rise_cycle));
+          end
+        end
+      join
+
+      // Credits pulsed during the reset are ignored, so each port sends exactly its eight
+      // credits' worth of responses while we hold them back.
+      if (round[0]) begin
+        set_credits(CREDIT_HOLD);
+        sent_before[0] = port_responses[0];
+        sent_before[1] = port_responses[1];
+        run_for(150, 0);
+        for (int port = 0; port < 2; port++)
+          if (port_responses[port] - sent_before[port] != 8)
+            report_error($sformatf("port %0d sent %0d responses on the credits it has after reset, expected 8",
+                                   port, port_responses[port] - sent_before[port]));
+        set_credits(CREDIT_PROMPT);
+      end
+      lookup_pool();
+      run_for(300, 0);
+    end
+    drain("core reset");
+    check_counters("after the core resets");
+    $display("%0d AXI accesses pending at a core close ended SLVERR", axi_slverr_seen);
+    if (axi_slverr_seen == 0)
+      report_error("no AXI access was caught pending at a core close");
+  endtask
+
+  // AXI reset and TAP reset alone
+  task automatic axi_drive_point();
+    do
+      @(negedge clk);
+    while (!axi_clk);
+  endtask
+
+  task automatic axi_reset_pulse(int hold_edges, output int release_edge);
+    axi_drive_point();
+    s_axi_aresetn = 1'b0;
+    axi_reset_fall_edge = axi_edges;
+    axi_reset_until = NEVER;
+    wait_axi_edges(3);
+    if (s_axi_bvalid || s_axi_rvalid)
+      report_error("BVALID or RVALID still high after the AXI reset took effect");
+    wait_axi_edges(hold_edges - 3);
+    axi_drive_point();
+    s_axi_aresetn = 1'b1;
+    release_edge = axi_edges;
+    axi_reset_until = axi_edges + 2;
+    wait_axi_edges(3);
+    axi_reset_exempt = 1'b0;
+    axi_reset_fall_edge = NEVER;
+  endtask
+
+  task automatic axi_reset_case(bit write_case);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          release_edge;
+    int          accepted_before;
+    accepted_before = accepted_total;
+    axi_bready_pct = write_case ? 0 : 100;
+    axi_rready_pct = write_case ? 100 : 0;
+    fork
+      begin
+        if (write_case)
+          axi_write(REG_ERR_INJECT, 32'h0000_0102, resp);
+        else
+          axi_read(REG_SF_ID, data, resp);
+        if (!axi_job_dropped)
+          report_error("an access held at the AXI reset was answered");
+      end
+      begin
+        while (!(s_axi_bvalid || s_axi_rvalid))
+          @(negedge clk);
+        wait_cycles(6);
+        fork
+          axi_reset_pulse(20, release_edge);
+          begin
+            wait_axi_edges(8);
+            axi_bready_pct = 100;
+            axi_rready_pct = 100;
+            axi_read(REG_SF_ID, data, resp);
+            if (resp !== RESP_OKAY || data !== SF_ID_VALUE)
+              report_error($sformatf("first read after the AXI reset answered %0d with %08h", resp, data));
+            if (axi_read_accept_edge > release_edge + 5)
+              report_error($sformatf("first read after the AXI reset accepted %0d edges after release",
+                                     axi_read_accept_edge - release_edge));
+          end
+        join
+      end
+    join
+    if (accepted_total == accepted_before)
+      report_error("core traffic stopped during the AXI reset");
+    if (write_case)
+      reg_expect(REG_ERR_INJECT, 32'h0000_0102, "ERR_INJECT written previous_answers the AXI reset");
+  endtask
+
+  task automatic test_reset_axi_tap();
+    logic [63:0] value;
+    bit          tdo;
+
+    build_small_pool(2, 10, 16);
+    set_weights(15, 30, 15, 15, 10, 8, 7);
+    clear_counters();
+    reg_write(REG_ERR_INJECT, 32'h0000_0203);
+    set_random_credits();
+    start_traffic(70, 70);
+    run_for(300, 0);
+
+    axi_reset_case(1'b0);
+    run_for(200, 1);
+    axi_reset_case(1'b1);
+    run_for(200, 1);
+
+    // TAP reset in Shift-DR with BYPASS selected
+    tap_instruction(IR_BYPASS);
+    tap_scan(1'b0, 16, 64'h0000_0000_0000_A5C3, value);
+    if (value[15:0] !== 16'h4B86)
+      report_error($sformatf("BYPASS gave %04h, expected 4b86", value[15:0]));
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    repeat (5)
+      tap_step(1'b0, 1'b1, tdo);
+    @(negedge tap_tck);
+    #3ns;
+    if (!tap_tdo_en)
+      report_error("TDO not enabled in Shift-DR");
+    tap_trst_n = 1'b0;
+    #1ns;
+    if (tap_tdo_en)
+      report_error("TDO still enabled with tap_trst_n low");
+    #100ns;
+    tap_trst_n = 1'b1;
+    tap_step(1'b0, 1'b0, tdo);
+    tap_check_idcode("after tap_trst_n alone");
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("IDCODE instruction");
+    run_for(400, 1);
+
+    drain("AXI and TAP resets");
+    check_counters("AXI and TAP resets");
+    reg_expect(REG_ERR_INJECT, 32'h0000_0102, "ERR_INJECT at the end");
+  endtask
+
+  // MBIST through the TAP
+  task automatic wait_status(logic [2:0] expected, int limit, string where);
+    logic [31:0] status;
+    int start;
+    start = cycle;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (cycle - start > limit) begin
+        report_error($sformatf("%s: STATUS %08h, expected bits %03b", where, status, expected));
+        return;
+      end
+    end while (status[2:0] !== expected);
+  endtask
+
+  task automatic close_ports_from_now();
+    req_closed_from = cycle + 1;
+    req_closed_until = NEVER;
+    rsp_quiet_from = cycle + 1;
+    rsp_quiet_until = NEVER;
+  endtask
+
+  task automatic traffic_after_reset(string where);
+    lookup_pool();
+    start_traffic(80, 80);
+    set_random_credits();
+    run_for(800, 0);
+    drain(where);
+    check_counters(where);
+  endtask
+
+  task automatic test_mbist();
+    logic [59:0] status;
+    bit          previous;
+    int          start;
+    int          cycles;
+
+    tap_check_idcode("after power-on");
+    build_small_pool(2, 10, 16);
+    set_weights(15, 30, 15, 15, 10, 8, 7);
+    start_traffic(80, 80);
+    set_random_credits();
+    run_for(800, 0);
+
+    // full run
+    set_credits(CREDIT_PROMPT);
+    tap_set_run(1'b1, previous);
+    if (previous)
+      report_error("MBIST_CTRL captured run = 1 previous_answers the first start");
+    wait_status(3'b010, 400, "MBIST start");
+    start = cycle;
+    do begin
+      tap_mbist_status(status);
+      if (cycle - start > 60000) begin
+        report_error("MBIST not done after 60000 cycles");
+        break;
+      end
+    end while (!status[1]);
+    cycles = int'(status[59:44]);
+    $display("MBIST status: busy %0d done %0d fail %0d map %011h cycles %0d", status[0], status[1], status[2],
+             status[43:3], cycles);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (status[0] || status[2] || status[43:3] != 0)
+      report_error($sformatf("MBIST ended busy %0d fail %0d map %011h", status[0], status[2], status[43:3]));
+    if (cycles < MARCH_MIN_CYCLES || cycles >= 40000)
+      report_error($sformatf("MBIST took %0d cycles, expected %0d to 39999", cycles, MARCH_MIN_CYCLES));
+    if (out_count != 0)
+      report_error($sformatf("%0d requests accepted previous_answers the MBIST drain left unanswered", out_count));
+    close_ports_from_now();
+    reg_expect(REG_STATUS, 32'h4, "STATUS after MBIST");
+    run_for(600, 0);
+
+    // The run bit stays 1 through this reset, and must not start another run.
+    core_reset(24, 1'b0);
+    wait_status(3'b001, 400, "STATUS after the core reset, run bit still set");
+    stop_traffic();
+    traffic_after_reset("traffic after MBIST");
+
+    // run stopped mid-march through the TAP
+    start_traffic(80, 80);
+    tap_set_run(1'b0, previous);
+    if (!previous)
+      report_error("MBIST_CTRL lost the run bit");
+    tap_set_run(1'b1, previous);
+    wait_status(3'b010, 400, "second MBIST start");
+    wait_cycles(1200);
+    tap_set_run(1'b0, previous);
+    wait_status(3'b100, 400, "MBIST stopped by MBIST_CTRL");
+    close_ports_from_now();
+    tap_mbist_status(status);
+    if (status[0])
+      report_error("MBIST status busy after the stop");
+    run_for(300, 0);
+    core_reset(24, 1'b0);
+    stop_traffic();
+    traffic_after_reset("traffic after a stopped MBIST");
+
+    // run stopped by the TAP reset
+    start_traffic(80, 80);
+    tap_set_run(1'b1, previous);
+    wait_status(3'b010, 400, "third MBIST start");
+    wait_cycles(1000);
+    @(negedge tap_tck);
+    #5ns;
+    tap_trst_n = 1'b0;
+    #100ns;
+    tap_trst_n = 1'b1;
+    tap_step(1'b0, 1'b0, previous);
+    wait_status(3'b100, 400, "MBIST stopped by tap_trst_n");
+    close_ports_from_now();
+    tap_check_idcode("after tap_trst_n during MBIST");
+    run_for(300, 0);
+    core_reset(24, 1'b0);
+    stop_traffic();
+    traffic_after_reset("traffic after MBIST stopped by the TAP reset");
+  endtask
+
+  // error injection
+  task automatic test_errors();
+    logic [41:0]  line_a [10];
+    logic [41:0]  line_b [10];
+    logic [41:0]  line_c [4];
+    logic [111:0] response;
+    int           way;
+
+    for (int index = 0; index < 10; index++) begin
+      line_a[index] = random_line(1, 0, 8'h21);
+      line_b[index] = random_line(2, 1, 8'h35);
+    end
+    for (int index = 0; index < 4; index++)
+      line_c[index] = random_line(3, index % 2, 8'(96 + index));
+    clear_counters();
+    exact_latency = 1'b1;
+
+    // single error, corrected and counted on every read until the word is written
+    inject(1, 2'b01, 1'b0, 1'b0);
+    send_wait(0, line_a[0], OP_READ_SHARED, 6'd4, response);
+    send_wait(1, line_a[0], OP_LOOKUP, 6'd6, response);
+    if (response[15:14] != STATUS_OK || !response[16])
+      report_error("single entry error not corrected");
+    reg_expect(REG_CE, 32'd1, "CE_COUNT after one corrected read");
+    send_wait(0, line_a[0], OP_READ_SHARED, 6'd8, response);
+    send_wait(1, line_a[0], OP_LOOKUP, 6'd6, response);
+    reg_expect(REG_CE, 32'd2, "CE_COUNT after the corrected word was written");
+
+    // The flip lands on the even way of the word written, here the neighbour of the new line.
+    inject(1, 2'b01, 1'b0, 1'b0);
+    send_wait(0, line_a[1], OP_READ_UNIQUE, 6'd12, response);
+    send_wait(1, line_a[0], OP_LOOKUP, 6'd2, response);
+    if (response[15:14] != STATUS_OK || !response[16])
+      report_error("single error in the neighbouring way not corrected");
+    send_wait(0, line_a[0], OP_READ_SHARED, 6'd2, response);
+    reg_expect(REG_CE, 32'd4, "CE_COUNT after the neighbour's error");
+
+    // double error: the whole set answers UE and nothing changes
+    inject(1, 2'b11, 1'b0, 1'b0);
+    send_wait(0, line_a[2], OP_READ_SHARED, 6'd14, response);
+    send_wait(1, line_a[0], OP_LOOKUP, 6'd2, response);
+    if (response[15:14] != STATUS_UE || response[111:16] != 0)
+      report_error($sformatf("double error not reported: %s", response_text(response)));
+    send_wait(0, line_a[3], OP_READ_SHARED, 6'd16, response);
+    send_wait(1, line_a[2], OP_EVICT, 6'd14, response);
+    send_wait(0, line_a[1], OP_INVALIDATE, 6'd12, response);
+    reg_expect(REG_UE, 32'd4, "UE_COUNT");
+    reg_expect(REG_CE, 32'd4, "CE_COUNT after UE lookups");
+
+    // PLRU parity error: the victim comes from an all-zero tree
+    for (int index = 0; index < 8; index++)
+      send_wait(index % 2, line_b[index], OP_READ_SHARED, 6'(2 * index), response);
+    inject(2, 2'b00, 1'b1, 1'b0);
+    send_wait(0, line_b[3], OP_READ_SHARED, 6'd30, response);
+    way = plru_victim(model.plru[2][1][8'h35][6:0]);
+    if (way == 0)
+      report_error("bench: the PLRU case does not tell the two victims apart");
+    send_wait(1, line_b[5], OP_LOOKUP, 6'd31, response);
+    send_wait(0, line_b[8], OP_READ_SHARED, 6'd32, response);
+    if (!response[43] || response[85:44] != line_b[0])
+      report_error($sformatf("PLRU parity error: victim %011h, expected way 0 (%011h) instead of way %0d",
+                             response[85:44], line_b[0], way));
+    send_wait(1, line_b[8], OP_LOOKUP, 6'd33, response);
+    reg_expect(REG_PLRU_ERR, 32'd2, "PLRU_ERR_COUNT");
+
+    // Payload errors, corrected on the replay issue. The flip hits opcode bit 0, so the
+    // lookups afterwards show whether the queued request kept its opcode.
+    exact_latency = 1'b0;
+    reg_write(REG_ERR_INJECT, 32'h8000_0008);
+    wait_cycles(30);
+    send_pair(line_c[0], OP_READ_SHARED, 6'd40, line_c[1], OP_READ_SHARED, 6'd41);
+    drain("payload error");
+    payload_ce_expected = 1;
+    send_wait(0, line_c[0], OP_LOOKUP, 6'd44, response);
+    send_wait(1, line_c[1], OP_LOOKUP, 6'd45, response);
+    reg_write(REG_ERR_INJECT, 32'h8000_0008);
+    wait_cycles(30);
+    send_pair(line_c[0], OP_INVALIDATE, 6'd40, line_c[1], OP_INVALIDATE, 6'd41);
+    drain("payload error on INVALIDATE");
+    payload_ce_expected = 2;
+    send_wait(0, line_c[0], OP_LOOKUP, 6'd44, response);
+    send_wait(1, line_c[1], OP_LOOKUP, 6'd45, response);
+    send_pair(line_c[2], OP_READ_UNIQUE, 6'd42, line_c[3], OP_READ_UNIQUE, 6'd43);
+    drain("payload after the injections");
+    check_counters("error injection", 3);
+
+    // traffic around the damaged set
+    build_small_pool(2, 10, 16);
+    set_weights(15, 30, 15, 15, 10, 8, 7);
+    pool.push_back(line_a[0]);
+    pool.push_back(line_a[4]);
+    start_traffic(70, 70);
+    set_random_credits();
+    run_for(1500, 0);
+    drain("traffic after errors");
+    check_counters("traffic after errors");
+  endtask
+
+  // AXI register access
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [11:0] unmapped [9];
+    logic [111:0] response;
+
+    reg_expect(REG_SF_ID, SF_ID_VALUE, "SF_ID");
+    reg_expect(REG_CAPABILITY, CAPABILITY_VALUE, "CAPABILITY");
+    reg_expect(REG_STATUS, 32'h1, "STATUS when idle");
+    reg_expect(REG_ERR_INJECT, 32'h0, "ERR_INJECT after reset");
+    for (logic [11:0] addr = REG_CE; addr <= REG_REPLAY; addr += 4)
+      reg_expect(addr, 32'h0, "counter after reset");
+
+    // ERR_INJECT keeps the last value written without the send bit
+    reg_write(REG_ERR_INJECT, 32'h0000_0305);
+    reg_expect(REG_ERR_INJECT, 32'h0000_0305, "ERR_INJECT");
+    reg_write(REG_ERR_INJECT, 32'h8000_0000);
+    reg_expect(REG_ERR_INJECT, 32'h0000_0305, "ERR_INJECT after a send");
+
+    // partial strobes
+    foreach (unmapped[index])
+      unmapped[index] = 12'h0;
+    for (int strobe = 0; strobe < 15; strobe++) begin
+      axi_write(REG_ERR_INJECT, 32'h0000_0102, resp, 4'(strobe));
+      if (resp !== RESP_SLVERR)
+        report_error($sformatf("write with strobes %04b answered %0d", strobe[3:0], resp));
+    end
+    reg_expect(REG_ERR_INJECT, 32'h0000_0305, "ERR_INJECT after partial writes");
+
+    // AW ahead of W
+    axi_write(REG_ERR_INJECT, 32'h0000_0201, resp, 4'hF, 3);
+    if (resp !== RESP_OKAY)
+      report_error("write with W behind AW not OKAY");
+    reg_expect(REG_ERR_INJECT, 32'h0000_0201, "ERR_INJECT after W behind AW");
+
+    // write and read offered together: the write goes first
+    axi_run(2, REG_ERR_INJECT, 32'h0000_0003, 4'hF, 0, REG_ERR_INJECT);
+    if (axi_job_bresp !== RESP_OKAY || axi_job_rresp !== RESP_OKAY || axi_job_rdata !== 32'h3)
+      report_error($sformatf("write with read offered together: %0d %0d %08h", axi_job_bresp, axi_job_rresp,
+                             axi_job_rdata));
+    if (axi_read_accept_edge <= axi_b_edge)
+      report_error("read accepted previous_answers the write it met was answered");
+    reg_write(REG_ERR_INJECT, 32'h0);
+
+    // read-only registers ignore writes
+    axi_write(REG_SF_ID, 32'hFFFF_FFFF, resp);
+    axi_write(REG_CAPABILITY, 32'hFFFF_FFFF, resp);
+    axi_write(REG_STATUS, 32'hFFFF_FFFF, resp);
+    reg_expect(REG_SF_ID, SF_ID_VALUE, "SF_ID after a write");
+    reg_expect(REG_CAPABILITY, CAPABILITY_VALUE, "CAPABILITY after a write");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a write");
+
+    // unmapped addresses
+    unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'hFFC};
+    foreach (unmapped[index]) begin
+      axi_read(unmapped[index], data, resp);
+      if (resp !== RESP_SLVERR || data !== 32'h0)
+        report_error($sformatf("read of unmapped %03h answered %0d with %08h", unmapped[index], resp, data));
+      axi_write(unmapped[index], 32'hFFFF_FFFF, resp);
+      if (resp !== RESP_SLVERR)
+        report_error($sformatf("write to unmapped %03h answered %0d", unmapped[index], resp));
+    end
+    reg_expect(REG_ERR_INJECT, 32'h0, "ERR_INJECT after unmapped writes");
+
+    // isolated requests take exactly the pipeline latency
+    build_small_pool(2, 10, 16);
+    exact_latency = 1'b1;
+    for (int index = 0; index < 8; index++)
+      send_wait(index % 2, pool[$urandom_range(pool.size() - 1)], 4'($urandom_range(4)),
+                6'($urandom_range(47)), response);
+    exact_latency = 1'b0;
+
+    // traffic with back-pressure on B and R
+    set_weights(15, 30, 15, 15, 10, 8, 7);
+    axi_bready_pct = 30;
+    axi_rready_pct = 30;
+    start_traffic(80, 80);
+    set_random_credits();
+    run_for(2000, 1, "traffic with AXI back-pressure");
+    for (int index = 0; index < 20; index++) begin
+      reg_write(REG_ERR_INJECT, 32'(index % 4) << 8 | 32'(index % 16));
+      reg_expect(REG_ERR_INJECT, 32'(index % 4) << 8 | 32'(index % 16), "ERR_INJECT under back-pressure");
+      reg_expect(REG_CAPABILITY, CAPABILITY_VALUE, "CAPABILITY under back-pressure");
+    end
+    reg_write(REG_ERR_INJECT, 32'h0);
+    drain("AXI traffic");
+    check_counters("AXI traffic");
+
+    // counters: a partial write is refused, a full write clears
+    axi_write(REG_LOOKUP, 32'h0, resp, 4'h1);
+    if (resp !== RESP_SLVERR)
+      report_error("partial write to LOOKUP_COUNT not refused");
+    reg_expect(REG_LOOKUP, lookup_since_clear, "LOOKUP_COUNT after a refused write");
+    if (lookup_since_clear == 0 || illegal_since_clear == 0)
+      report_error("bench: no lookups or illegal requests to count");
+    for (logic [11:0] addr = REG_CE; addr <= REG_REPLAY; addr += 4) begin
+      reg_write(addr, 32'hFFFF_FFFF);
+      reg_expect(addr, 32'h0, "counter after a write");
+    end
+    axi_bready_pct = 100;
+    axi_rready_pct = 100;
+  endtask
+
+  // sustained lookup workload
+  task automatic test_workload();
+    real         rate;
+    real         start_ns;
+    real         end_ns;
+    logic [31:0] capability;
+
+    build_wide_pool(65536);
+    set_weights(15, 40, 20, 15, 10, 0, 0);
+    idle_noise = 1'b0;
+    set_credits(CREDIT_PROMPT);
+    clear_counters();
+    start_traffic(100, 100);
+    wait_cycles(1000);
+    window_accepted = 0;
+    window_cycles = 0;
+    window_on = 1'b1;
+    start_ns = $realtime;
+    wait_cycles(5000);
+    window_on = 1'b0;
+    end_ns = $realtime;
+    rate = real'(window_accepted) / real'(window_cycles);
+    drain("workload");
+    reg_read(REG_CAPABILITY, capability);
+    $display("workload: %0d requests accepted in %0d cycles", window_accepted, window_cycles);
+    $display("FIGURE lookups_per_cycle %0.4f", rate);
+    $display("FIGURE replay_depth %0d", capability[5:0]);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", end_ns);
+    check_counters("workload");
+  endtask
+
+  initial begin
+    init_state();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    watchdog_cycles = 400000;
+    $display("test %s seed %0d clk period %0d ps", test_name, seed, period_ps);
+
+    power_on();
+    case (test_name)
+      "random":        test_random();
+      "hotline":       test_hotline();
+      "collide":       test_collide();
+      "credits":       test_credits();
+      "reset_core":    test_reset_core();
+      "reset_axi_tap": test_reset_axi_tap();
+      "mbist":         test_mbist();
+      "errors":        test_errors();
+      "axi":           test_axi();
+      "workload":      test_workload();
+      default:         report_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%0d requests accepted, %0d answered (%0d illegal), longest latency %0d, %0d cycles",
+             accepted_total, responses_total, illegal_total, max_latency, cycle);
+    end_run();
+  end
+
+endmodule
