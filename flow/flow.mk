@@ -63,15 +63,25 @@ $(eval $(call openroad_stage,cts,place.odb))
 $(eval $(call openroad_stage,route,cts.odb))
 $(eval $(call openroad_stage,final,route.odb))
 
-# picture of the placed block
-$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/scripts/image.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/scripts/image.tcl > $(FLOW_BUILD)/logs/image.out 2>&1
+# trial global route and pictures of the placed block
+image_lefs = $(shell echo 'source flow/lib/platform.tcl; source flow/$(BLOCK)/setup.tcl; puts [concat [cell_lefs $$place_vts] [macro_lefs $$macros]]' | tclsh)
+
+$(FLOW_BUILD)/reports/place_congestion.rpt: $(FLOW_BUILD)/place.odb flow/scripts/congestion.tcl
+	$(call run_stage,congestion,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) -log $(FLOW_BUILD)/logs/congestion.log flow/scripts/congestion.tcl)
+	@grep -A9 'Final congestion report' $(FLOW_BUILD)/logs/congestion.out
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/scripts/image.py
+	$(PYTHON_EXE) flow/scripts/image.py $(FLOW_BUILD)/place.def $@ $(image_lefs) > $(FLOW_BUILD)/logs/image.out 2>&1
+
+$(FLOW_BUILD)/place_congestion.png: $(FLOW_BUILD)/reports/place_congestion.rpt flow/scripts/image.py
+	$(PYTHON_EXE) flow/scripts/image.py $(FLOW_BUILD)/place.def $@ --congestion=$< $(image_lefs) > $(FLOW_BUILD)/logs/image.out 2>&1
 
 image: $(FLOW_BUILD)/place.png
+congestion: $(FLOW_BUILD)/place_congestion.png
 
 # floorplan targets on the placed database
 check_floorplan: $(FLOW_BUILD)/place.odb
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts route final image check_floorplan FORCE
+.PHONY: synth floorplan place cts route final image congestion check_floorplan FORCE
 FORCE:

@@ -292,29 +292,37 @@ def main():
 
     print(f"{args.cycles} cycles after 1000 of warm-up, seed {args.seed}, both ports valid every cycle")
     print()
-    header = ("mix", "held", "depth", "rate", "enqueued", "failed issues", "ready low",
-              "first low", "2k windows at 2.0", "occ >= d-6", "occ >= d-2", "max occ",
-              "mean latency", "worst latency", "worst hold")
+    header = ("mix", "hold stops", "depth", "rate", "enqueued", "failed issues", "ready low",
+              "first low", "2k windows at 2.0", "mean latency", "worst latency", "worst hold")
     print("| " + " | ".join(header) + " |")
     print("|" + "|".join("---" for _ in header) + "|")
     for result in results:
-        depth = result["depth"]
-        tail = result["tail"]
         row = (result["name"],
-               "bank" if result["fixed"] else "ports",
-               str(depth),
+               "ports and replay" if result["fixed"] else "ports",
+               str(result["depth"]),
                f"{result['rate']:.4f}",
                f"{result['replay_rate']:.3f}",
                f"{result['failed_rate']:.3f}",
                f"{result['ready_low']:.4f}",
                str(result["first_low"]),
                f"{result['full_windows']:.2f}",
-               f"{tail[depth - 6]:.1e}",
-               f"{tail[depth - 2]:.1e}",
-               str(result["max_occupancy"]),
                f"{result['mean_latency']:.1f}",
                str(result["worst_latency"]),
                str(result["worst_hold"]))
+        print("| " + " | ".join(row) + " |")
+
+    print()
+    print("Replay queue occupancy, fraction of cycles at or above d - n entries")
+    print()
+    steps = (12, 10, 8, 6, 4, 2, 0)
+    header = ("mix", "hold stops", "depth") + tuple(f"d-{n}" if n else "d" for n in steps)
+    print("| " + " | ".join(header) + " |")
+    print("|" + "|".join("---" for _ in header) + "|")
+    for result in results:
+        depth = result["depth"]
+        row = (result["name"],
+               "ports and replay" if result["fixed"] else "ports",
+               str(depth)) + tuple(f"{result['tail'][depth - n]:.1e}" for n in steps)
         print("| " + " | ".join(row) + " |")
 
     return 0

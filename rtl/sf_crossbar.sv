@@ -5,8 +5,12 @@ module sf_crossbar
   input  logic                              clk,
   input  logic                              core_reset,
 
-  input  logic [NUM_BANKS-1:0][2:0]         grant,
-  input  logic [2:0][REQ_W-3:0]             source,
+  input  logic [NUM_BANKS-1:0]              grant_issue,
+  input  logic [NUM_BANKS-1:0]              grant_port0,
+  input  logic [NUM_BANKS-1:0]              grant_port1,
+  input  logic [REQ_W-3:0]                  source_issue,
+  input  logic [REQ_W-3:0]                  source_port0,
+  input  logic [REQ_W-3:0]                  source_port1,
 
   output logic [NUM_BANKS-1:0]              bank_valid,
   output logic [NUM_BANKS-1:0]              bank_sub,
@@ -23,10 +27,9 @@ module sf_crossbar
   // A source is a request without bits 10:9, which the bank rebuilds from its number.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      selected[bank] = '0;
-      for (int src = 0; src < 3; src++) begin
-        selected[bank] = selected[bank] | ({(REQ_W - 2){grant[bank][src]}} & source[src]);
-      end
+      selected[bank] = ({(REQ_W - 2){grant_issue[bank]}} & source_issue)
+                     | ({(REQ_W - 2){grant_port0[bank]}} & source_port0)
+                     | ({(REQ_W - 2){grant_port1[bank]}} & source_port1);
     end
   end
 
@@ -38,14 +41,14 @@ module sf_crossbar
       if (core_reset) begin
         bank_valid[bank] <= 1'b0;
       end else begin
-        bank_valid[bank] <= |grant[bank];
+        bank_valid[bank] <= grant_issue[bank] || grant_port0[bank] || grant_port1[bank];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (|grant[bank]) begin
+      if (grant_issue[bank] || grant_port0[bank] || grant_port1[bank]) begin
         {bank_core_id[bank], bank_txn_id[bank], bank_opcode[bank], bank_tag[bank], bank_set[bank], bank_sub[bank]} <= selected[bank];
       end
     end

@@ -5,10 +5,10 @@ package sf_payload_ecc;
   localparam int CHECK_W   = 5;
   localparam int CODE_W    = PAYLOAD_W + CHECK_W;
 
-  // codeword position of each payload bit (every position that is not a power of two)
-  localparam logic [CHECK_W-1:0] DATA_POSITION [PAYLOAD_W] = '{
-    5'd3,  5'd5,  5'd6,  5'd7,  5'd9,  5'd10, 5'd11, 5'd12, 5'd13,
-    5'd14, 5'd15, 5'd17, 5'd18, 5'd19, 5'd20, 5'd21, 5'd22, 5'd23
+  // codeword position of each payload bit, listed from bit 17 down to bit 0
+  localparam logic [PAYLOAD_W*CHECK_W-1:0] DATA_POSITION = {
+    5'd23, 5'd22, 5'd21, 5'd20, 5'd19, 5'd18, 5'd17, 5'd15, 5'd14,
+    5'd13, 5'd12, 5'd11, 5'd10, 5'd9,  5'd7,  5'd6,  5'd5,  5'd3
   };
 
   function automatic logic [CHECK_W-1:0] payload_check(input logic [PAYLOAD_W-1:0] data);
@@ -16,7 +16,7 @@ package sf_payload_ecc;
     check = '0;
     for (int index = 0; index < PAYLOAD_W; index++) begin
       for (int bit_index = 0; bit_index < CHECK_W; bit_index++) begin
-        if (DATA_POSITION[index][bit_index]) begin
+        if (DATA_POSITION[CHECK_W * index + bit_index]) begin
           check[bit_index] = check[bit_index] ^ data[index];
         end
       end
@@ -39,7 +39,7 @@ package sf_payload_ecc;
     logic [PAYLOAD_W-1:0] corrected;
     corrected = data;
     for (int index = 0; index < PAYLOAD_W; index++) begin
-      if (syndrome == DATA_POSITION[index]) begin
+      if (syndrome == DATA_POSITION[CHECK_W * index +: CHECK_W]) begin
         corrected[index] = !data[index];
       end
     end

@@ -1,9 +1,9 @@
 // Replay queue for requests that are not granted in their first cycle. Each
 // entry keeps its line address, bank, write flag and payload position in
 // flops, and its payload (opcode, txn_id, core_id) sits Hamming-coded in one
-// half of a 32x46 macro word. Every cycle we pick the oldest entry that has no
-// older entry of its line still queued, read its payload word, and issue it in
-// the next cycle, where it stays queued until the scheduler grants it.
+// half of a 32x46 macro word. Every cycle we pick an entry with no older entry
+// of its line still queued, read its payload word, and issue it in the next
+// cycle, where it stays queued until the scheduler grants it.
 module sf_replay_queue
   import sf_pkg::*;
   import sf_payload_ecc::*;
@@ -24,9 +24,9 @@ module sf_replay_queue
   input  logic                  issue_granted,
   input  logic [NUM_BANKS-1:0]  slot_spare,
   output logic [NUM_BANKS-1:0]  candidate_bank,
+  output logic [NUM_BANKS-1:0]  held,
 
   output logic                  issue_valid,
-  output logic [INDEX_W-1:0]    issue_index,
   output logic [1:0]            issue_bank,
   output logic                  issue_sub,
   output logic                  issue_writes,
@@ -51,9 +51,11 @@ module sf_replay_queue
   localparam int USED_MAX = REPLAY_DEPTH - READY_FREE_MIN;
 
   logic [REPLAY_DEPTH-1:0]                   valid;
+  logic [INDEX_W-1:0]                        issue_index;
   logic [REPLAY_DEPTH-1:0]                   waiting;
+  logic [REPLAY_DEPTH-1:0]                   holder;
   logic [REPLAY_DEPTH-1:0]                   tail;
-  logic [REPLAY_DEPTH-1:0][ADDR_W-1:0]       entry_addr;
+  logic [ADDR_W-1:0]                         entry_addr [REPLAY_DEPTH];
   logic [REPLAY_DEPTH-1:0][1:0]              entry_bank;
   logic [REPLAY_DEPTH-1:0]                   entry_writes;
   logic [REPLAY_DEPTH-1:0][INDEX_W-1:0]      entry_word;
@@ -61,8 +63,8 @@ module sf_replay_queue
   logic [REPLAY_DEPTH-1:0][INDEX_W-1:0]      entry_previous;
   logic [REPLAY_DEPTH-1:0][REPLAY_DEPTH-1:0] ahead;
 
-  logic [1:0][REPLAY_DEPTH-1:0] port_hit;
-  logic [1:0][REPLAY_DEPTH-1:0] port_tail;
+  logic [REPLAY_DEPTH-1:0]      port_hit [2];
+  logic [REPLAY_DEPTH-1:0]      port_tail [2];
   logic [1:0][INDEX_W-1:0]      port_previous;
   logic [1:0]                   port_waits;
   logic                         same_line;
@@ -71,11 +73,14 @@ module sf_replay_queue
   logic [REPLAY_DEPTH-1:0] second_free;
   logic [INDEX_W-1:0]      first_free_index;
   logic [REPLAY_DEPTH-1:0] allocate;
+  logic [REPLAY_DEPTH-1:0] settle;
+  logic [REPLAY_DEPTH-1:0] settle_port1;
+  logic [1:0]              settle_waits;
   logic [REPLAY_DEPTH-1:0] release_entry;
+  logic [REPLAY_DEPTH-1:0] previous_granted;
   logic                    enqueue_any;
-  logic                    enqueue_both;
 
-  logic [REPLAY_DEPTH-1:0][1:0] word_used;
+  logic [1:0]                   word_used [REPLAY_DEPTH];
   logic [INDEX_W-1:0]           free_word;
 
   logic [REPLAY_DEPTH-1:0] candidate;
@@ -83,6 +88,9 @@ module sf_replay_queue
   logic [REPLAY_DEPTH-1:0] pick;
   logic [INDEX_W-1:0]      pick_index;
   logic [INDEX_W-1:0]      pick_word;
+  logic [1:0]              pick_bank;
+  logic                    pick_sub;
+  logic                    pick_writes;
   logic [REPLAY_DEPTH-1:0] issue_onehot;
   logic [ADDR_W-3:0]       issue_line;
   logic [INDEX_W-1:0]      issue_word;
@@ -91,7 +99,6 @@ module sf_replay_queue
   logic        inject_pending;
   logic        write_enable;
   logic [45:0] write_data;
-  logic [45:0] write_mask;
   logic [45:0] read_data;
   logic [22:0] issue_code;
   logic [4:0]  issue_syndrome;
@@ -113,7 +120,8 @@ module sf_replay_queue
   // same-line predecessor
   // Queued entries of one line leave in order, so a new entry only has to wait
   // for the youngest queued entry of its line, the one with the tail flag.
-  // When both ports enqueue the same line, port 1 waits for port 0.
+  // When both ports enqueue the same line, port 1 waits for port 0. The port 0
+  // register keeps stale data while it is empty, so same_line alone proves nothing.
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       port_tail[port] = port_hit[port] & tail;
@@ -123,8 +131,9 @@ module sf_replay_queue
       end
     end
     port_waits[0] = |(port_tail[0] & ~release_entry);
-    port_waits[1] = same_line ? enqueue[0] : |(port_tail[1] & ~release_entry);
-    if (same_line) begin
+    port_waits[1] = |(port_tail[1] & ~release_entry);
+    if (same_line && enqueue[0]) begin
+      port_waits[1] = 1'b1;
       port_previous[1] = first_free_index;
     end
   end
@@ -164,7 +173,6 @@ module sf_replay_queue
 
   // allocation and release
   assign enqueue_any = |enqueue;
-  assign enqueue_both = &enqueue;
   assign allocate = ({REPLAY_DEPTH{enqueue[0]}} & first_free) | ({REPLAY_DEPTH{enqueue[1]}} & second_free);
   assign release_entry = {REPLAY_DEPTH{issue_granted}} & issue_onehot;
 
@@ -176,13 +184,36 @@ module sf_replay_queue
     end
   end
 
+  // new entry flags
+  // Age and waiting flags of a new entry are written one cycle after its
+  // allocation, which keeps the wide fan-out of the enqueue decision out of
+  // cycle 1. The entry is not a pick candidate in that cycle.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      settle <= '0;
+    end else begin
+      settle <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    settle_port1 <= second_free;
+    settle_waits <= port_waits;
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
+      previous_granted[entry] = issue_granted && (entry_previous[entry] == issue_index);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
       if (core_reset) begin
         waiting[entry] <= 1'b0;
-      end else if (allocate[entry]) begin
-        waiting[entry] <= second_free[entry] ? port_waits[1] : port_waits[0];
-      end else if (issue_granted && (entry_previous[entry] == issue_index)) begin
+      end else if (settle[entry]) begin
+        waiting[entry] <= (settle_port1[entry] ? settle_waits[1] : settle_waits[0]) && !previous_granted[entry];
+      end else if (previous_granted[entry]) begin
         waiting[entry] <= 1'b0;
       end
     end
@@ -198,13 +229,15 @@ module sf_replay_queue
     end
   end
 
-  // A single enqueue writes half 0 of its word, a double one puts port 1 in half 1.
+  // payload words
+  // Every enqueue takes a whole word, port 0 in half 0 and port 1 in half 1,
+  // and the word is free again once both halves are released.
   always_ff @(posedge clk) begin
     for (int word = 0; word < REPLAY_DEPTH; word++) begin
       if (core_reset) begin
         word_used[word] <= 2'b00;
       end else if (enqueue_any && (free_word == INDEX_W'(word))) begin
-        word_used[word] <= {enqueue_both, 1'b1};
+        word_used[word] <= enqueue;
       end else if (issue_granted && (issue_word == INDEX_W'(word))) begin
         word_used[word][issue_half] <= 1'b0;
       end
@@ -227,7 +260,7 @@ module sf_replay_queue
       .bank_in    (from_port1 ? port_bank[1] : port_bank[0]),
       .writes_in  (from_port1 ? port_writes[1] : port_writes[0]),
       .word_in    (free_word),
-      .half_in    (from_port1 && enqueue[0]),
+      .half_in    (from_port1),
       .previous_in(from_port1 ? port_previous[1] : port_previous[0]),
       .addr       (entry_addr[entry]),
       .bank       (entry_bank[entry]),
@@ -248,9 +281,9 @@ module sf_replay_queue
       logic row_older;
 
       always_ff @(posedge clk) begin
-        if (allocate[column]) begin
+        if (settle[column]) begin
           row_older <= 1'b1;
-        end else if (allocate[row]) begin
+        end else if (settle[row]) begin
           row_older <= 1'b0;
         end
       end
@@ -260,20 +293,57 @@ module sf_replay_queue
     end
   end
 
+  // hold after a failed issue
+  // An entry that fails its issue holds its bank until it is granted. New port
+  // requests to the bank are enqueued and no other entry of the bank is
+  // picked, because younger entries could otherwise take every cycle in which
+  // the bank is free, since the failed entry can only issue every other cycle.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (core_reset) begin
+        held[bank] <= 1'b0;
+      end else if (issue_valid && (issue_bank == 2'(bank))) begin
+        if (!issue_granted) begin
+          held[bank] <= 1'b1;
+        end else if (|(issue_onehot & holder)) begin
+          held[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
+      if (core_reset) begin
+        holder[entry] <= 1'b0;
+      end else if (issue_valid && issue_onehot[entry]) begin
+        if (!issue_granted && !held[issue_bank]) begin
+          holder[entry] <= 1'b1;
+        end else if (issue_granted) begin
+          holder[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // replay pick
   // We take the oldest candidate whose bank has two free response slots, so
   // that its issue in the next cycle finds a slot, and the oldest of all when
   // there is no such entry.
   always_comb begin
     for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
-      candidate[entry] = valid[entry] && !waiting[entry] && !(issue_valid && issue_onehot[entry]);
+      candidate[entry] = valid[entry]
+                      && !settle[entry]
+                      && !waiting[entry]
+                      && !(issue_valid && issue_onehot[entry])
+                      && !(held[entry_bank[entry]] && !holder[entry]);
       spare[entry] = slot_spare[entry_bank[entry]];
     end
     for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
       logic [REPLAY_DEPTH-1:0] preceding;
       preceding = candidate
-             & ((spare & {REPLAY_DEPTH{!spare[entry]}})
-              | (~(spare ^ {REPLAY_DEPTH{spare[entry]}}) & ahead[entry]));
+                & ((spare & {REPLAY_DEPTH{!spare[entry]}})
+                 | (~(spare ^ {REPLAY_DEPTH{spare[entry]}}) & ahead[entry]));
       pick[entry] = candidate[entry] && !(|preceding);
     end
   end
@@ -290,12 +360,21 @@ module sf_replay_queue
   always_comb begin
     pick_index = '0;
     pick_word = '0;
+    pick_bank = '0;
+    pick_sub = 1'b0;
+    pick_writes = 1'b0;
     for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
       pick_index = pick_index | ({INDEX_W{pick[entry]}} & INDEX_W'(entry));
       pick_word = pick_word | ({INDEX_W{pick[entry]}} & entry_word[entry]);
+      pick_bank = pick_bank | ({2{pick[entry]}} & entry_bank[entry]);
+      pick_sub = pick_sub | (pick[entry] & entry_addr[entry][0]);
+      pick_writes = pick_writes | (pick[entry] & entry_writes[entry]);
     end
   end
 
+  // The bank, sub-bank and write flag of the issuing entry come from flops
+  // loaded at the pick, so the grant in cycle 1 does not wait for a
+  // 32-way multiplexer.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       issue_valid <= 1'b0;
@@ -308,33 +387,29 @@ module sf_replay_queue
 
   always_ff @(posedge clk) begin
     issue_index <= pick_index;
+    issue_bank <= pick_bank;
+    issue_sub <= pick_sub;
+    issue_writes <= pick_writes;
   end
 
   // issuing entry
   always_comb begin
     issue_line = '0;
-    issue_bank = '0;
-    issue_writes = 1'b0;
     issue_word = '0;
     issue_half = 1'b0;
     for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
       issue_line = issue_line | ({(ADDR_W - 2){issue_onehot[entry]}} & {entry_addr[entry][ADDR_W-1:11], entry_addr[entry][8:0]});
-      issue_bank = issue_bank | ({2{issue_onehot[entry]}} & entry_bank[entry]);
-      issue_writes = issue_writes | (issue_onehot[entry] & entry_writes[entry]);
       issue_word = issue_word | ({INDEX_W{issue_onehot[entry]}} & entry_word[entry]);
       issue_half = issue_half | (issue_onehot[entry] & entry_half[entry]);
     end
   end
 
-  assign issue_sub = issue_line[0];
-
   // payload write
+  // Both halves are written whatever the grant, so only the write enable and
+  // the injected flip wait for the enqueue decision.
   assign write_enable = enqueue_any;
-  assign write_data[22:0] = (enqueue[0] ? payload_encode(port_data[0][REQ_W-1:ADDR_W])
-                                        : payload_encode(port_data[1][REQ_W-1:ADDR_W]))
-                          ^ {22'd0, inject_pending};
-  assign write_data[45:23] = payload_encode(port_data[1][REQ_W-1:ADDR_W]);
-  assign write_mask = {{23{enqueue_both}}, {23{1'b1}}};
+  assign write_data[22:0] = payload_encode(port_data[0][REQ_W-1:ADDR_W]) ^ {22'd0, inject_pending && enqueue[0]};
+  assign write_data[45:23] = payload_encode(port_data[1][REQ_W-1:ADDR_W]) ^ {22'd0, inject_pending && !enqueue[0]};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -355,7 +430,7 @@ module sf_replay_queue
     .write_enable(write_enable),
     .write_addr  (5'(free_word)),
     .write_data  (write_data),
-    .write_mask  (write_mask),
+    .write_mask  ('1),
     .bist_mode   (bist_mode),
     .bist_valid  (bist_valid),
     .bist_write  (bist_write),

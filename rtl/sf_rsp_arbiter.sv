@@ -1,8 +1,9 @@
 // Four-to-two response arbiter with the credit counters and the response port
 // registers. Ports with credit are served in order port 0, port 1, and each
 // takes the bank with the fullest buffer, ties going in round-robin order from
-// rr. The ports carry exactly the request rate, so we keep every buffer busy
-// rather than drain one; a bank passed over for four cycles goes first.
+// rr. The ports carry exactly the request rate, so a cycle in which fewer than
+// two buffers hold a response is lost for good, and serving the fullest
+// buffers keeps all four busy. A bank passed over for four cycles goes first.
 module sf_rsp_arbiter
   import sf_pkg::*;
 (
@@ -22,26 +23,26 @@ module sf_rsp_arbiter
   output logic [1:0]                      illegal_count
 );
 
-  localparam int CREDIT_W = $clog2(RSP_CREDITS + 1);
+  localparam int         CREDIT_W   = $clog2(RSP_CREDITS + 1);
   localparam logic [2:0] WAIT_LIMIT = 3'd4;
 
-  logic [1:0]                      credit_in;
-  logic [1:0][CREDIT_W-1:0]        credits;
-  logic [1:0][CREDIT_W-1:0]        next_credits;
-  logic [1:0]                      credit_ok;
-  logic [1:0]                      rr;
-  logic [NUM_BANKS-1:0][2:0]       waited;
-  logic [NUM_BANKS-1:0][4:0]       key;
-  logic [NUM_BANKS-1:0][1:0]       position;
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] beats;
-  logic [NUM_BANKS-1:0]            first;
-  logic [NUM_BANKS-1:0]            second;
-  logic [1:0][NUM_BANKS-1:0]       take;
-  logic [1:0]                      send;
-  logic [1:0][1:0]                 take_bank;
-  logic [NUM_BANKS-1:0]            taken;
-  logic [1:0][RSP_W-1:0]           send_data;
-  logic [1:0]                      illegal;
+  logic [1:0]                          credit_in;
+  logic [1:0][CREDIT_W-1:0]            credits;
+  logic [1:0][CREDIT_W-1:0]            next_credits;
+  logic [1:0]                          credit_ok;
+  logic [1:0]                          rr;
+  logic [NUM_BANKS-1:0][2:0]           waited;
+  logic [NUM_BANKS-1:0][4:0]           key;
+  logic [NUM_BANKS-1:0][1:0]           position;
+  logic [NUM_BANKS-1:0]                beats [NUM_BANKS];
+  logic [NUM_BANKS-1:0]                first;
+  logic [NUM_BANKS-1:0]                second;
+  logic [NUM_BANKS-1:0]                take [2];
+  logic [1:0]                          send;
+  logic [1:0][1:0]                     take_bank;
+  logic [NUM_BANKS-1:0]                taken;
+  logic [1:0][RSP_W-1:0]               send_data;
+  logic [1:0]                          illegal;
 
   // bank order
   // beats[b][c] is set when bank b has a response and goes ahead of bank c.
@@ -164,11 +165,8 @@ module sf_rsp_arbiter
   end
 
   // event counts
-  always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      illegal[port] = rsp_valid[port] && (rsp_data[port][15:14] == STATUS_ILLEGAL);
-    end
-  end
+  assign illegal[0] = rsp_valid[0] && (rsp_data[0][15:14] == STATUS_ILLEGAL);
+  assign illegal[1] = rsp_valid[1] && (rsp_data[1][15:14] == STATUS_ILLEGAL);
 
   assign lookup_count = 2'(rsp_valid[0]) + 2'(rsp_valid[1]);
   assign illegal_count = 2'(illegal[0]) + 2'(illegal[1]);

@@ -17,10 +17,10 @@ module sf_rsp_buffer
 
   localparam int POINTER_W = $clog2(RSP_BUF_DEPTH);
 
-  logic                                 arrival_valid;
-  logic [RSP_W-1:0]                     arrival_data;
-  logic [POINTER_W-1:0]                 write_pointer;
-  logic [POINTER_W-1:0]                 read_pointer;
+  logic                                arrival_valid;
+  logic [RSP_W-1:0]                    arrival_data;
+  logic [POINTER_W-1:0]                write_pointer;
+  logic [POINTER_W-1:0]                read_pointer;
   logic [RSP_BUF_DEPTH-1:0][RSP_W-1:0] entry_data;
 
   // arrival register

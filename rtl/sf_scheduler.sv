@@ -2,15 +2,12 @@
 // replay entry and the two port registers, and sends the rest to the replay
 // queue. A bank takes a request while it has a free response slot and the
 // copy of its sub-bank's write queue shows that the read will not block a
-// needed pop. A replay entry that fails its issue holds its bank against new
-// port requests until it is granted, and so does a bank whose replay entries
-// have been passed over by the pick for GUARD_CYCLES cycles.
+// needed pop. Port requests are not eligible for a bank held by a replay entry
+// that failed its issue (the hold is kept in the replay queue), nor for a bank
+// whose replay entries the pick has passed over for GUARD_CYCLES cycles.
 module sf_scheduler
   import sf_pkg::*;
-#(
-  parameter  int REPLAY_DEPTH = 32,
-  localparam int INDEX_W      = $clog2(REPLAY_DEPTH)
-) (
+(
   input  logic                        clk,
   input  logic                        core_reset,
 
@@ -21,15 +18,17 @@ module sf_scheduler
   output logic [1:0]                  port_writes,
 
   input  logic                        issue_valid,
-  input  logic [INDEX_W-1:0]          issue_index,
   input  logic [1:0]                  issue_bank,
   input  logic                        issue_sub,
   input  logic                        issue_writes,
   output logic                        issue_granted,
   output logic [NUM_BANKS-1:0]        slot_spare,
   input  logic [NUM_BANKS-1:0]        candidate_bank,
+  input  logic [NUM_BANKS-1:0]        held,
 
-  output logic [NUM_BANKS-1:0][2:0]   grant,
+  output logic [NUM_BANKS-1:0]        grant_issue,
+  output logic [NUM_BANKS-1:0]        grant_port0,
+  output logic [NUM_BANKS-1:0]        grant_port1,
   output logic [1:0]                  enqueue,
 
   input  logic [NUM_BANKS-1:0]        rsp_sent,
@@ -43,59 +42,60 @@ module sf_scheduler
 
   localparam logic [4:0] GUARD_CYCLES = 5'd16;
 
-  logic [NUM_BANKS-1:0][3:0]      slot_free;
-  logic [NUM_BANKS-1:0]           slot_ok;
-  logic [NUM_BANKS-1:0][1:0][1:0] wq_count;
-  logic [NUM_BANKS-1:0][1:0][2:0] wq_push;
-  logic [NUM_BANKS-1:0][1:0]      bank_ok;
-  logic [NUM_BANKS-1:0]           held;
-  logic [NUM_BANKS-1:0][INDEX_W-1:0] hold_index;
-  logic [NUM_BANKS-1:0]           prio;
-  logic [NUM_BANKS-1:0][4:0]      passed;
-  logic [NUM_BANKS-1:0]           guard;
+  logic [NUM_BANKS-1:0][3:0]         slot_free;
+  logic [NUM_BANKS-1:0]              slot_ok;
+  logic [1:0]                        wq_count [2 * NUM_BANKS];
+  logic [2:0]                        wq_push [2 * NUM_BANKS];
+  logic [2*NUM_BANKS-1:0]            bank_ok;
+  logic [NUM_BANKS-1:0]              prio;
+  logic [NUM_BANKS-1:0][4:0]         passed;
+  logic [NUM_BANKS-1:0]              guard;
 
-  logic [1:0]                     port_sub;
-  logic [1:0]                     eligible;
-  logic                           issue_ok;
-  logic [NUM_BANKS-1:0]           bank_grant;
-  logic [NUM_BANKS-1:0]           grant_sub;
-  logic [NUM_BANKS-1:0]           grant_writes;
-  logic [NUM_BANKS-1:0]           both_want;
-  logic [NUM_BANKS-1:0][1:0]      wq_read;
-  logic [NUM_BANKS-1:0][1:0]      wq_pop;
-  logic                           idle;
+  logic [1:0]                        port_sub;
+  logic [1:0]                        eligible;
+  logic                              issue_ok;
+  logic [NUM_BANKS-1:0]              bank_grant;
+  logic [NUM_BANKS-1:0]              grant_sub;
+  logic [NUM_BANKS-1:0]              grant_writes;
+  logic [NUM_BANKS-1:0]              both_want;
+  logic [2*NUM_BANKS-1:0]            wq_read;
+  logic [2*NUM_BANKS-1:0]            wq_pop;
+  logic                              idle;
 
   // request fields
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      port_bank[port] = bank_of(req_line_addr(port_data[port]));
-      port_sub[port] = port_data[port][0];
-      port_writes[port] = is_write_type(req_opcode(port_data[port]), req_core_id(port_data[port]));
+      logic [REQ_W-1:0] request;
+      request = port_data[port];
+      port_bank[port] = bank_of(req_line_addr(request));
+      port_sub[port] = request[0];
+      port_writes[port] = is_write_type(req_opcode(request), req_core_id(request));
     end
   end
 
   // bank availability from registers
-  // The write queue copy holds two entries at most, so Q + push <= 2 fails
-  // only for a full queue with a push due.
+  // Sub-bank s of bank b is entry 2b+s of bank_ok and of the write queue
+  // copies. A copy holds two entries at most, so Q + push <= 2 fails only for
+  // a full queue with a push due.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       slot_ok[bank] = (slot_free[bank] != 4'd0);
       slot_spare[bank] = (slot_free[bank] > 4'd1);
-      for (int sub = 0; sub < 2; sub++) begin
-        bank_ok[bank][sub] = slot_ok[bank] && !(wq_count[bank][sub][1] && wq_push[bank][sub][2]);
-      end
+    end
+    for (int queue = 0; queue < 2 * NUM_BANKS; queue++) begin
+      bank_ok[queue] = slot_ok[queue / 2] && !(wq_count[queue][1] && wq_push[queue][2]);
     end
   end
 
   // issuing entry
-  assign issue_ok = bank_ok[issue_bank][issue_sub];
+  assign issue_ok = bank_ok[{issue_bank, issue_sub}];
   assign issue_granted = issue_valid && issue_ok;
 
   // port eligibility
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       eligible[port] = port_valid[port]
-                    && bank_ok[port_bank[port]][port_sub[port]]
+                    && bank_ok[{port_bank[port], port_sub[port]}]
                     && !port_match[port]
                     && !held[port_bank[port]]
                     && !guard[port_bank[port]];
@@ -111,34 +111,26 @@ module sf_scheduler
       issue_here = issue_granted && (issue_bank == 2'(bank));
       want0 = eligible[0] && (port_bank[0] == 2'(bank));
       want1 = eligible[1] && (port_bank[1] == 2'(bank));
-      grant[bank][0] = issue_here;
-      grant[bank][1] = !issue_here && want0 && (!want1 || !prio[bank]);
-      grant[bank][2] = !issue_here && want1 && (!want0 || prio[bank]);
+      grant_issue[bank] = issue_here;
+      grant_port0[bank] = !issue_here && want0 && (!want1 || !prio[bank]);
+      grant_port1[bank] = !issue_here && want1 && (!want0 || prio[bank]);
       both_want[bank] = want0 && want1;
     end
   end
 
-  always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      logic granted;
-      granted = 1'b0;
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        granted = granted || grant[bank][port + 1];
-      end
-      enqueue[port] = port_valid[port] && !granted;
-    end
-  end
+  assign enqueue[0] = port_valid[0] && !(|grant_port0);
+  assign enqueue[1] = port_valid[1] && !(|grant_port1);
 
   // granted request per bank
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      bank_grant[bank] = |grant[bank];
-      grant_sub[bank] = (grant[bank][0] && issue_sub)
-                     || (grant[bank][1] && port_sub[0])
-                     || (grant[bank][2] && port_sub[1]);
-      grant_writes[bank] = (grant[bank][0] && issue_writes)
-                        || (grant[bank][1] && port_writes[0])
-                        || (grant[bank][2] && port_writes[1]);
+      bank_grant[bank] = grant_issue[bank] || grant_port0[bank] || grant_port1[bank];
+      grant_sub[bank] = (grant_issue[bank] && issue_sub)
+                     || (grant_port0[bank] && port_sub[0])
+                     || (grant_port1[bank] && port_sub[1]);
+      grant_writes[bank] = (grant_issue[bank] && issue_writes)
+                        || (grant_port0[bank] && port_writes[0])
+                        || (grant_port1[bank] && port_writes[1]);
     end
   end
 
@@ -167,47 +159,20 @@ module sf_scheduler
   // request granted now, and wq_push[2] is the push at the end of that cycle
   // from a write-type lookup granted three cycles ago.
   always_comb begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      for (int sub = 0; sub < 2; sub++) begin
-        wq_read[bank][sub] = bank_grant[bank] && (grant_sub[bank] == sub[0]);
-        wq_pop[bank][sub] = !wq_read[bank][sub] && (wq_count[bank][sub] != 2'd0);
-      end
+    for (int queue = 0; queue < 2 * NUM_BANKS; queue++) begin
+      wq_read[queue] = bank_grant[queue / 2] && (grant_sub[queue / 2] == queue[0]);
+      wq_pop[queue] = !wq_read[queue] && (wq_count[queue] != 2'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      for (int sub = 0; sub < 2; sub++) begin
-        if (core_reset) begin
-          wq_count[bank][sub] <= 2'd0;
-          wq_push[bank][sub] <= 3'd0;
-        end else begin
-          wq_count[bank][sub] <= wq_count[bank][sub] + 2'(wq_push[bank][sub][2]) - 2'(wq_pop[bank][sub]);
-          wq_push[bank][sub] <= {wq_push[bank][sub][1:0], wq_read[bank][sub] && grant_writes[bank]};
-        end
-      end
-    end
-  end
-
-  // hold after a failed issue
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+    for (int queue = 0; queue < 2 * NUM_BANKS; queue++) begin
       if (core_reset) begin
-        held[bank] <= 1'b0;
-      end else if (issue_valid && (issue_bank == 2'(bank))) begin
-        if (!issue_ok && !held[bank]) begin
-          held[bank] <= 1'b1;
-        end else if (issue_ok && (hold_index[bank] == issue_index)) begin
-          held[bank] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (issue_valid && !issue_ok && (issue_bank == 2'(bank)) && !held[bank]) begin
-        hold_index[bank] <= issue_index;
+        wq_count[queue] <= 2'd0;
+        wq_push[queue] <= 3'd0;
+      end else begin
+        wq_count[queue] <= wq_count[queue] + 2'(wq_push[queue][2]) - 2'(wq_pop[queue]);
+        wq_push[queue] <= {wq_push[queue][1:0], wq_read[queue] && grant_writes[queue / 2]};
       end
     end
   end
@@ -240,9 +205,9 @@ module sf_scheduler
     idle = replay_empty && (port_valid == 2'b00);
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       idle = idle && (slot_free[bank] == 4'(RSP_BUF_DEPTH));
-      for (int sub = 0; sub < 2; sub++) begin
-        idle = idle && (wq_count[bank][sub] == 2'd0) && (wq_push[bank][sub] == 3'd0);
-      end
+    end
+    for (int queue = 0; queue < 2 * NUM_BANKS; queue++) begin
+      idle = idle && (wq_count[queue] == 2'd0) && (wq_push[queue] == 3'd0);
     end
   end
 

@@ -1,8 +1,8 @@
 // Timberline-SF snoop filter top level. Requests from the two ports are
-// hashed to one of four banks and granted through a three-to-four crossbar or
-// parked in the replay queue, and responses return through per-bank buffers
-// and a four-to-two arbiter with credits. The control blocks (reset, AXI
-// registers, TAP and MBIST) sit beside the datapath.
+// hashed to one of four banks and either granted through a three-to-four
+// crossbar or queued for replay, and responses return through per-bank
+// buffers and a four-to-two arbiter with credits. The control blocks (reset,
+// AXI registers, TAP and MBIST) sit beside the datapath.
 module sf_top
   import sf_pkg::*;
 #(
@@ -61,8 +61,6 @@ module sf_top
   output logic [TOP_SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int INDEX_W = $clog2(REPLAY_DEPTH);
-
   // resets
   logic                 core_close;
   logic                 core_reset;
@@ -119,7 +117,6 @@ module sf_top
   logic [1:0]             port_writes;
   logic [1:0]             enqueue;
   logic                   issue_valid;
-  logic [INDEX_W-1:0]     issue_index;
   logic [1:0]             issue_bank;
   logic                   issue_sub;
   logic                   issue_writes;
@@ -127,10 +124,12 @@ module sf_top
   logic                   issue_granted;
   logic [NUM_BANKS-1:0]   slot_spare;
   logic [NUM_BANKS-1:0]   candidate_bank;
+  logic [NUM_BANKS-1:0]   held;
   logic                   replay_room;
   logic                   replay_empty;
-  logic [NUM_BANKS-1:0][2:0] grant;
-  logic [2:0][REQ_W-3:0]  source;
+  logic [NUM_BANKS-1:0]   grant_issue;
+  logic [NUM_BANKS-1:0]   grant_port0;
+  logic [NUM_BANKS-1:0]   grant_port1;
 
   // bank ports
   logic [NUM_BANKS-1:0]             bank_req_valid;
@@ -156,6 +155,7 @@ module sf_top
   logic [NUM_BANKS-1:0][7:0]        bank_bist_addr;
   logic [NUM_BANKS-1:0]             bank_bist_value;
   logic [NUM_BANKS-1:0]             bank_bist_clear;
+
   // bank scan chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_BANKS-1:0][BANK_SCAN_CHAINS-1:0] bank_scan_out;
@@ -314,8 +314,8 @@ module sf_top
     .issue_granted    (issue_granted),
     .slot_spare       (slot_spare),
     .candidate_bank   (candidate_bank),
+    .held             (held),
     .issue_valid      (issue_valid),
-    .issue_index      (issue_index),
     .issue_bank       (issue_bank),
     .issue_sub        (issue_sub),
     .issue_writes     (issue_writes),
@@ -336,9 +336,7 @@ module sf_top
   );
 
   // scheduler
-  sf_scheduler #(
-    .REPLAY_DEPTH(REPLAY_DEPTH)
-  ) u_scheduler (
+  sf_scheduler u_scheduler (
     .clk           (clk),
     .core_reset    (core_reset),
     .port_valid    (port_valid),
@@ -347,14 +345,16 @@ module sf_top
     .port_bank     (port_bank),
     .port_writes   (port_writes),
     .issue_valid   (issue_valid),
-    .issue_index   (issue_index),
     .issue_bank    (issue_bank),
     .issue_sub     (issue_sub),
     .issue_writes  (issue_writes),
     .issue_granted (issue_granted),
     .slot_spare    (slot_spare),
     .candidate_bank(candidate_bank),
-    .grant         (grant),
+    .held          (held),
+    .grant_issue   (grant_issue),
+    .grant_port0   (grant_port0),
+    .grant_port1   (grant_port1),
     .enqueue       (enqueue),
     .rsp_sent      (rsp_sent),
     .open          (open),
@@ -365,15 +365,16 @@ module sf_top
   );
 
   // crossbar
-  assign source[0] = issue_request;
-  assign source[1] = {port_data[0][REQ_W-1:11], port_data[0][8:0]};
-  assign source[2] = {port_data[1][REQ_W-1:11], port_data[1][8:0]};
 
   sf_crossbar u_crossbar (
     .clk         (clk),
     .core_reset  (core_reset),
-    .grant       (grant),
-    .source      (source),
+    .grant_issue (grant_issue),
+    .grant_port0 (grant_port0),
+    .grant_port1 (grant_port1),
+    .source_issue(issue_request),
+    .source_port0({port_data[0][REQ_W-1:11], port_data[0][8:0]}),
+    .source_port1({port_data[1][REQ_W-1:11], port_data[1][8:0]}),
     .bank_valid  (bank_req_valid),
     .bank_sub    (bank_req_sub),
     .bank_set    (bank_req_set),

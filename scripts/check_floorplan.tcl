@@ -386,6 +386,12 @@ set scan_faults {}
 set lengths {}
 set latches 0
 set on_chain {}
+set scan_chains 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} {
+    incr scan_chains
+  }
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL"} {
@@ -446,7 +452,7 @@ if {[llength $lengths]} {
     lappend scan_faults "lengths $shortest to $longest"
   }
 }
-result [expr {[llength $lengths] == $scan_chains && ![llength $scan_faults]}] scan_chains \
+result [expr {$scan_chains > 0 && [llength $lengths] == $scan_chains && ![llength $scan_faults]}] scan_chains \
   [expr {[llength $scan_faults] ? [join $scan_faults {; }] : "$scan_chains chains of [join $lengths {, }] flops, $latches lockup latches"}]
 
 finish

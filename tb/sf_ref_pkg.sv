@@ -115,6 +115,11 @@ package sf_ref_pkg;
     logic [63:0] entry [4][2][256][8];
     logic [7:0]  plru  [4][2][256];
 
+    // Loop bounds are members, so Verilator keeps the loops instead of unrolling them.
+    int          bank_count = 4;
+    int          set_count = 256;
+    int          way_count = 8;
+
     logic [1:0]  inject_entry [4];
     bit          inject_plru  [4];
 
@@ -172,11 +177,6 @@ package sf_ref_pkg;
       return syndrome != 0 ? 2 : 0;
     endfunction
 
-    // Loop bounds are members, so Verilator keeps the loops instead of unrolling them.
-    int bank_count = 4;
-    int set_count = 256;
-    int way_count = 8;
-
     function void clear();
       for (int bank = 0; bank < bank_count; bank++) begin
         for (int sub = 0; sub < 2; sub++)
@@ -212,6 +212,7 @@ package sf_ref_pkg;
       logic         sub;
       logic [7:0]   set;
       logic [30:0]  tag;
+      logic [5:0]   core;
       logic [23:0]  pair_bit;
       logic [56:0]  data [8];
       logic [6:0]   tree;
@@ -231,11 +232,12 @@ package sf_ref_pkg;
       sub = line[0];
       set = line[8:1];
       tag = line[41:11];
-      pair_bit = 24'd1 << request_core(request)[5:1];
+      core = request_core(request);
+      pair_bit = 24'd1 << core[5:1];
 
       response = '0;
       response[7:0] = request_txn(request);
-      response[13:8] = request_core(request);
+      response[13:8] = core;
 
       if (!request_legal(request)) begin
         response[15:14] = STATUS_ILLEGAL;

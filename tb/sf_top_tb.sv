@@ -162,7 +162,7 @@ module sf_top_tb;
     end
   end
 
-  // The TAP clock starts 7.3 ns in, so its edges never line up with clk edges.
+  // The TAP clock starts 7.3 ns in, off the clk grid, as an asynchronous clock would.
   initial begin
     tap_tck = 1'b0;
     #7.3ns;
@@ -209,15 +209,14 @@ module sf_top_tb;
   sf_ref_model model;
 
   bit           checks_on;
-  bit           out_valid    [256];
-  logic [59:0]  out_request  [256];
-  int           out_cycle    [256];
-  int           out_port     [256];
-  int           out_count;
+  bit           pending_valid    [256];
+  logic [59:0]  pending_request  [256];
+  int           pending_cycle    [256];
+  int           pending_port     [256];
+  int           pending_count;
   logic [7:0]   txn_free     [$];
   int           txn_answers  [256];
   logic [111:0] txn_response [256];
-  int           txn_latency  [256];
 
   int  accepted_total;
   int  responses_total;
@@ -226,7 +225,6 @@ module sf_top_tb;
   int  max_latency;
   int  latency_limit;
   bit  exact_latency;
-  int  bank_responses [4];
 
   // counts since the counters were last cleared
   int  lookup_since_clear;
@@ -246,12 +244,12 @@ module sf_top_tb;
   logic [59:0]  presented  [2];
   logic [59:0]  directed   [2][$];
   bit           traffic_on [2];
-  int           valid_pct  [2];
+  int           valid_percent  [2];
   int           port_every [2];
-  int           hot_pct    [2];
+  int           hot_percent    [2];
   logic [41:0]  hot_line;
   logic [41:0]  pool       [$];
-  int           op_weight  [7];
+  int           opcode_weight  [7];
   bit           idle_noise;
 
   // credits
@@ -281,6 +279,7 @@ module sf_top_tb;
   logic [31:0] axi_job_data;
   logic [3:0]  axi_job_strb;
   int          axi_job_start;
+  int          axi_w_wait;
   bit          axi_write_accepted;
   bit          axi_read_accepted;
   bit          axi_write_answered;
@@ -289,28 +288,24 @@ module sf_top_tb;
   logic [1:0]  axi_job_bresp;
   logic [1:0]  axi_job_rresp;
   logic [31:0] axi_job_rdata;
-  int          axi_write_accept_edge;
   int          axi_read_accept_edge;
   int          axi_b_edge;
-  int          axi_write_accept_cycle;
   int          axi_read_accept_cycle;
-  int          axi_bready_pct;
-  int          axi_rready_pct;
+  int          bready_percent;
+  int          rready_percent;
 
   // AXI monitor
   bit          axi_write_open;
   bit          axi_read_open;
-  bit          axi_prev_bwait;
-  bit          axi_prev_rwait;
-  logic [1:0]  axi_prev_bresp;
-  logic [1:0]  axi_prev_rresp;
-  logic [31:0] axi_prev_rdata;
-  bit          axi_prev_bvalid;
-  bit          axi_prev_rvalid;
+  bit          axi_previous_bwait;
+  bit          axi_previous_rwait;
+  logic [1:0]  axi_previous_bresp;
+  logic [1:0]  axi_previous_rresp;
+  logic [31:0] axi_previous_rdata;
+  bit          axi_previous_bvalid;
+  bit          axi_previous_rvalid;
   int          axi_reset_fall_edge;
   bit          axi_reset_exempt;
-  int          axi_rise_bvalid_cycle;
-  int          axi_rise_rvalid_cycle;
   int          axi_reset_until;
   bit          s_axi_aresetn_seen;
 
@@ -318,7 +313,7 @@ module sf_top_tb;
   function automatic void rebuild_txn_pool();
     bit taken [256];
     for (int index = 0; index < txn_space; index++)
-      taken[index] = out_valid[index];
+      taken[index] = pending_valid[index];
     for (int port = 0; port < 2; port++) begin
       if (presenting[port])
         taken[request_txn(presented[port])] = 1'b1;
@@ -345,11 +340,11 @@ module sf_top_tb;
     int pick;
     bad_core = 1'b0;
     total = 0;
-    foreach (op_weight[index])
-      total += op_weight[index];
+    foreach (opcode_weight[index])
+      total += opcode_weight[index];
     pick = $urandom_range(total - 1);
     for (int index = 0; index < 7; index++) begin
-      if (pick < op_weight[index]) begin
+      if (pick < opcode_weight[index]) begin
         if (index == 5)
           return 4'($urandom_range(15, 5));
         if (index == 6) begin
@@ -358,7 +353,7 @@ module sf_top_tb;
         end
         return 4'(index);
       end
-      pick -= op_weight[index];
+      pick -= opcode_weight[index];
     end
     return OP_LOOKUP;
   endfunction
@@ -368,7 +363,7 @@ module sf_top_tb;
     logic [3:0]  opcode;
     logic [5:0]  core;
     bit          bad_core;
-    if (pool.size() == 0 || (hot_pct[port] > 0 && $urandom_range(99) < hot_pct[port]))
+    if (pool.size() == 0 || (hot_percent[port] > 0 && $urandom_range(99) < hot_percent[port]))
       line = hot_line;
     else
       line = pool[$urandom_range(pool.size() - 1)];
@@ -405,13 +400,13 @@ module sf_top_tb;
 
   function automatic void set_weights(int lookup, int read_shared, int read_unique, int evict,
                                       int invalidate, int bad_opcode, int bad_core);
-    op_weight[0] = lookup;
-    op_weight[1] = read_shared;
-    op_weight[2] = read_unique;
-    op_weight[3] = evict;
-    op_weight[4] = invalidate;
-    op_weight[5] = bad_opcode;
-    op_weight[6] = bad_core;
+    opcode_weight[0] = lookup;
+    opcode_weight[1] = read_shared;
+    opcode_weight[2] = read_unique;
+    opcode_weight[3] = evict;
+    opcode_weight[4] = invalidate;
+    opcode_weight[5] = bad_opcode;
+    opcode_weight[6] = bad_core;
   endfunction
 
   // request port monitor
@@ -421,13 +416,13 @@ module sf_top_tb;
     if (cycle >= req_closed_from && cycle <= req_closed_until)
       report_error($sformatf("port %0d accepted a request while closed (closed from edge %0d): %s",
                              port, req_closed_from, request_text(request)));
-    if (out_valid[txn])
+    if (pending_valid[txn])
       report_error($sformatf("bench reused outstanding txn %02h", txn));
-    out_valid[txn] = 1'b1;
-    out_request[txn] = request;
-    out_cycle[txn] = cycle;
-    out_port[txn] = port;
-    out_count++;
+    pending_valid[txn] = 1'b1;
+    pending_request[txn] = request;
+    pending_cycle[txn] = cycle;
+    pending_port[txn] = port;
+    pending_count++;
     accepted_total++;
     accepted_since_clear++;
     if (trace)
@@ -462,15 +457,15 @@ module sf_top_tb;
       report_error($sformatf("port %0d sent a response with no credit left", port));
 
     txn = response[7:0];
-    if (!out_valid[txn]) begin
+    if (!pending_valid[txn]) begin
       report_error($sformatf("response on port %0d for txn %02h, which has no accepted request: %s",
                              port, txn, response_text(response)));
       return;
     end
-    request = out_request[txn];
+    request = pending_request[txn];
     line = request_line(request);
 
-    latency = cycle - out_cycle[txn];
+    latency = cycle - pending_cycle[txn];
     if (latency < PIPELINE_LATENCY)
       report_error($sformatf("latency %0d below %0d for %s", latency, PIPELINE_LATENCY, request_text(request)));
     if (exact_latency && latency != PIPELINE_LATENCY)
@@ -483,24 +478,24 @@ module sf_top_tb;
 
     // same-line order
     for (int index = 0; index < txn_space; index++)
-      if (out_valid[index] && index != int'(txn) && request_line(out_request[index]) == line &&
-          out_cycle[index] < out_cycle[txn])
+      if (pending_valid[index] && index != int'(txn) && request_line(pending_request[index]) == line &&
+          pending_cycle[index] < pending_cycle[txn])
         report_error($sformatf("%s (port %0d, accepted at edge %0d) answered before %s (port %0d, accepted at edge %0d)",
-                               request_text(request), out_port[txn], out_cycle[txn], request_text(out_request[index]),
-                               out_port[index], out_cycle[index]));
+                               request_text(request), pending_port[txn], pending_cycle[txn], request_text(pending_request[index]),
+                               pending_port[index], pending_cycle[index]));
 
     expected = model.lookup(request);
     if (trace)
-      $display("%0d: port %0d answers %s", cycle, port, response_text(response));
+      $display("%0d: port %0d answers %s, latency %0d, for %s", cycle, port, response_text(response),
+               cycle - pending_cycle[txn], request_text(request));
     if (response !== expected)
       report_error($sformatf("response mismatch for %s (port %0d, accepted at edge %0d)\n  expected %s\n  seen     %s",
-                             request_text(request), out_port[txn], out_cycle[txn],
+                             request_text(request), pending_port[txn], pending_cycle[txn],
                              response_text(expected), response_text(response)));
 
     responses_total++;
     port_responses[port]++;
     lookup_since_clear++;
-    bank_responses[line_bank(line)]++;
     if (!request_legal(request)) begin
       illegal_total++;
       illegal_since_clear++;
@@ -508,12 +503,11 @@ module sf_top_tb;
     if (window_on && line == hot_line)
       window_hot_responses++;
 
-    out_valid[txn] = 1'b0;
-    out_count--;
+    pending_valid[txn] = 1'b0;
+    pending_count--;
     txn_free.push_back(txn);
     txn_answers[txn]++;
     txn_response[txn] = response;
-    txn_latency[txn] = latency;
 
     if (credit_mode[port] == CREDIT_RANDOM)
       credit_due[port].push_back(cycle + $urandom_range(credit_delay_max));
@@ -524,9 +518,9 @@ module sf_top_tb;
   function automatic void monitor_responses();
     if (cycle >= rsp_quiet_from && cycle <= rsp_quiet_until && rsp_valid != 2'b00)
       report_error($sformatf("response valid while the core logic is in reset (quiet from edge %0d)", rsp_quiet_from));
-    if (rsp_valid == 2'b11 && out_valid[rsp_data[0][7:0]] && out_valid[rsp_data[1][7:0]] &&
-        line_bank(request_line(out_request[rsp_data[0][7:0]])) ==
-        line_bank(request_line(out_request[rsp_data[1][7:0]])))
+    if (rsp_valid == 2'b11 && pending_valid[rsp_data[0][7:0]] && pending_valid[rsp_data[1][7:0]] &&
+        line_bank(request_line(pending_request[rsp_data[0][7:0]])) ==
+        line_bank(request_line(pending_request[rsp_data[1][7:0]])))
       report_error("two responses of one bank in one cycle");
     for (int port = 0; port < 2; port++)
       if (rsp_valid[port])
@@ -535,9 +529,9 @@ module sf_top_tb;
 
   function automatic void check_stale_requests();
     for (int index = 0; index < txn_space; index++)
-      if (out_valid[index] && cycle - out_cycle[index] > latency_limit) begin
-        report_error($sformatf("no response within %0d cycles for %s", latency_limit, request_text(out_request[index])));
-        out_cycle[index] = NEVER / 2;
+      if (pending_valid[index] && cycle - pending_cycle[index] > latency_limit) begin
+        report_error($sformatf("no response within %0d cycles for %s", latency_limit, request_text(pending_request[index])));
+        pending_cycle[index] = NEVER / 2;
       end
   endfunction
 
@@ -582,32 +576,30 @@ module sf_top_tb;
 
     // held responses
     if (!axi_reset_exempt) begin
-      if (axi_prev_bwait && (!s_axi_bvalid || s_axi_bresp != axi_prev_bresp))
+      if (axi_previous_bwait && (!s_axi_bvalid || s_axi_bresp != axi_previous_bresp))
         report_error("BVALID or BRESP changed before the handshake");
-      if (axi_prev_rwait && (!s_axi_rvalid || s_axi_rresp != axi_prev_rresp || s_axi_rdata != axi_prev_rdata))
+      if (axi_previous_rwait && (!s_axi_rvalid || s_axi_rresp != axi_previous_rresp || s_axi_rdata != axi_previous_rdata))
         report_error("RVALID, RRESP or RDATA changed before the handshake");
     end
 
-    // A response that first shows after the core closed answers an access that was pending
-    // at the close, so it must be SLVERR.
-    if (s_axi_bvalid && !axi_prev_bvalid) begin
-      axi_rise_bvalid_cycle = cycle;
+    // A response that first shows more than 12 cycles after rst_n fell answers an access
+    // that was pending when the port closed, so it must be SLVERR.
+    if (s_axi_bvalid && !axi_previous_bvalid) begin
       if (cycle > axi_late_from && cycle <= axi_late_until && s_axi_bresp != RESP_SLVERR)
         report_error("write pending at the core close answered OKAY");
     end
-    if (s_axi_rvalid && !axi_prev_rvalid) begin
-      axi_rise_rvalid_cycle = cycle;
+    if (s_axi_rvalid && !axi_previous_rvalid) begin
       if (cycle > axi_late_from && cycle <= axi_late_until && s_axi_rresp != RESP_SLVERR)
         report_error("read pending at the core close answered OKAY");
     end
 
-    axi_prev_bwait = s_axi_bvalid && !s_axi_bready;
-    axi_prev_rwait = s_axi_rvalid && !s_axi_rready;
-    axi_prev_bresp = s_axi_bresp;
-    axi_prev_rresp = s_axi_rresp;
-    axi_prev_rdata = s_axi_rdata;
-    axi_prev_bvalid = s_axi_bvalid;
-    axi_prev_rvalid = s_axi_rvalid;
+    axi_previous_bwait = s_axi_bvalid && !s_axi_bready;
+    axi_previous_rwait = s_axi_rvalid && !s_axi_rready;
+    axi_previous_bresp = s_axi_bresp;
+    axi_previous_rresp = s_axi_rresp;
+    axi_previous_rdata = s_axi_rdata;
+    axi_previous_bvalid = s_axi_bvalid;
+    axi_previous_rvalid = s_axi_rvalid;
 
     if (trace && (aw_taken || ar_taken || b_taken || r_taken))
       $display("%0d: AXI %s %03h resp %0d data %08h", cycle,
@@ -618,8 +610,6 @@ module sf_top_tb;
     if (aw_taken) begin
       axi_write_open = 1'b1;
       axi_write_accepted = 1'b1;
-      axi_write_accept_edge = axi_edges;
-      axi_write_accept_cycle = cycle;
     end
     if (ar_taken) begin
       axi_read_open = 1'b1;
@@ -653,9 +643,17 @@ module sf_top_tb;
     end
   endfunction
 
+  // Each process draws from its own generator, so the clocked ones are seeded from +seed too.
+  bit sampler_seeded;
+  bit driver_seeded;
+
   // Sampling point of the whole bench: every clk rising edge, with the AXI side on the
   // edges where axi_clk rises too.
   always @(posedge clk) begin
+    if (!sampler_seeded) begin
+      void'($urandom(seed * 7919 + 1));
+      sampler_seeded = 1'b1;
+    end
     cycle++;
     if (axi_rising)
       axi_edges++;
@@ -686,7 +684,7 @@ module sf_top_tb;
         presenting[port] = 1'b1;
       end
       else if (traffic_on[port] && txn_free.size() > 0 &&
-               (port_every[port] == 0 ? $urandom_range(99) < valid_pct[port] : cycle % port_every[port] == 0)) begin
+               (port_every[port] == 0 ? $urandom_range(99) < valid_percent[port] : cycle % port_every[port] == 0)) begin
         txn = take_txn();
         presented[port] = random_request(port, txn);
         presenting[port] = 1'b1;
@@ -722,8 +720,6 @@ module sf_top_tb;
     end
   endfunction
 
-  int axi_w_wait;
-
   function automatic void drive_axi();
     bit write_part;
     bit read_part;
@@ -738,8 +734,8 @@ module sf_top_tb;
     s_axi_wstrb = write_part ? axi_job_strb : 4'($urandom);
     s_axi_arvalid = read_part;
     s_axi_araddr = read_part ? (axi_kind == 2 ? axi_job_raddr : axi_job_addr) : 12'($urandom);
-    s_axi_bready = $urandom_range(99) < axi_bready_pct;
-    s_axi_rready = $urandom_range(99) < axi_rready_pct;
+    s_axi_bready = $urandom_range(99) < bready_percent;
+    s_axi_rready = $urandom_range(99) < rready_percent;
   endfunction
 
   // AXI job completion, with a time-out so that a stuck access reports itself
@@ -760,6 +756,10 @@ module sf_top_tb;
   endfunction
 
   always @(negedge clk) begin
+    if (!driver_seeded) begin
+      void'($urandom(seed * 7919 + 2));
+      driver_seeded = 1'b1;
+    end
     finish_axi_job();
     if (checks_on) begin
       drive_port(0);
@@ -813,9 +813,9 @@ module sf_top_tb;
     traffic_on[1] = 1'b0;
   endtask
 
-  task automatic start_traffic(int pct0, int pct1);
-    valid_pct[0] = pct0;
-    valid_pct[1] = pct1;
+  task automatic start_traffic(int percent0, int percent1);
+    valid_percent[0] = percent0;
+    valid_percent[1] = percent1;
     traffic_on[0] = 1'b1;
     traffic_on[1] = 1'b1;
   endtask
@@ -827,12 +827,12 @@ module sf_top_tb;
     credit_mode[0] = credit_mode[0] == CREDIT_HOLD ? CREDIT_PROMPT : credit_mode[0];
     credit_mode[1] = credit_mode[1] == CREDIT_HOLD ? CREDIT_PROMPT : credit_mode[1];
     start = cycle;
-    while (presenting[0] || presenting[1] || directed[0].size() != 0 || directed[1].size() != 0 || out_count != 0) begin
+    while (presenting[0] || presenting[1] || directed[0].size() != 0 || directed[1].size() != 0 || pending_count != 0) begin
       if (cycle - start > limit) begin
-        report_error($sformatf("%s: %0d requests still unanswered after %0d cycles", where, out_count, limit));
+        report_error($sformatf("%s: %0d requests still unanswered after %0d cycles", where, pending_count, limit));
         for (int index = 0; index < txn_space; index++)
-          if (out_valid[index])
-            $display("  outstanding %s accepted at edge %0d", request_text(out_request[index]), out_cycle[index]);
+          if (pending_valid[index])
+            $display("  outstanding %s accepted at edge %0d", request_text(pending_request[index]), pending_cycle[index]);
         return;
       end
       @(negedge clk);
@@ -983,12 +983,6 @@ module sf_top_tb;
     tdo = tap_tdo;
   endtask
 
-  task automatic tap_idle(int count);
-    bit tdo;
-    repeat (count)
-      tap_step(1'b0, 1'b0, tdo);
-  endtask
-
   task automatic tap_reset_fsm();
     bit tdo;
     repeat (5)
@@ -1106,10 +1100,10 @@ module sf_top_tb;
     axi_closed_until = cycle + 2;
     axi_late_until = cycle + 2;
 
-    // requests accepted previous_answers the close and not answered are gone with the reset
+    // requests accepted before the close and not answered are gone with the reset
     for (int index = 0; index < txn_space; index++)
-      out_valid[index] = 1'b0;
-    out_count = 0;
+      pending_valid[index] = 1'b0;
+    pending_count = 0;
     rebuild_txn_pool();
     model.clear();
     for (int port = 0; port < 2; port++) begin
@@ -1127,7 +1121,7 @@ module sf_top_tb;
 
     wait_open(REOPEN_MIN_EDGES + 100, "core reset release");
     if (cycle <= reset_rise_cycle + REOPEN_MIN_EDGES)
-      report_error("ports open previous_answers the sweep can have finished");
+      report_error("ports open before the sweep can have finished");
 
     // the requests held on the pins go in on the first open cycle
     wait_cycles(1);
@@ -1184,22 +1178,24 @@ module sf_top_tb;
   // per-run state
   task automatic init_state();
     model = new();
+    sampler_seeded = 1'b0;
+    driver_seeded = 1'b0;
     error_count = 0;
     cycle = 0;
     axi_edges = 0;
     checks_on = 1'b0;
     s_axi_aresetn_seen = 1'b0;
-    out_count = 0;
+    pending_count = 0;
     for (int index = 0; index < txn_space; index++) begin
-      out_valid[index] = 1'b0;
+      pending_valid[index] = 1'b0;
       txn_answers[index] = 0;
     end
     for (int port = 0; port < 2; port++) begin
       presenting[port] = 1'b0;
       traffic_on[port] = 1'b0;
-      valid_pct[port] = 0;
+      valid_percent[port] = 0;
       port_every[port] = 0;
-      hot_pct[port] = 0;
+      hot_percent[port] = 0;
       credit_mode[port] = CREDIT_PROMPT;
       credit_owed[port] = 0;
       credit_pin[port] = 1'b0;
@@ -1216,8 +1212,6 @@ module sf_top_tb;
     max_latency = 0;
     latency_limit = 4000;
     exact_latency = 1'b0;
-    foreach (bank_responses[bank])
-      bank_responses[bank] = 0;
     lookup_since_clear = 0;
     illegal_since_clear = 0;
     accepted_since_clear = 0;
@@ -1238,14 +1232,14 @@ module sf_top_tb;
     axi_late_until = NEVER;
     axi_slverr_seen = 0;
     axi_busy = 1'b0;
-    axi_bready_pct = 100;
-    axi_rready_pct = 100;
+    bready_percent = 100;
+    rready_percent = 100;
     axi_write_open = 1'b0;
     axi_read_open = 1'b0;
-    axi_prev_bwait = 1'b0;
-    axi_prev_rwait = 1'b0;
-    axi_prev_bvalid = 1'b0;
-    axi_prev_rvalid = 1'b0;
+    axi_previous_bwait = 1'b0;
+    axi_previous_rwait = 1'b0;
+    axi_previous_bvalid = 1'b0;
+    axi_previous_rvalid = 1'b0;
     axi_reset_fall_edge = NEVER;
     axi_reset_exempt = 1'b0;
     axi_reset_until = -1;
@@ -1253,7 +1247,7 @@ module sf_top_tb;
   endtask
 
   // shared test steps
-  function automatic int pick_pct();
+  function automatic int pick_percent();
     case ($urandom_range(3))
       0: return 25;
       1: return 50;
@@ -1330,8 +1324,11 @@ module sf_top_tb;
     build_small_pool(2, 11, 24);
     set_weights(15, 30, 15, 15, 10, 8, 7);
     for (int phase = 0; phase < 12; phase++) begin
-      start_traffic(pick_pct(), pick_pct());
+      start_traffic(pick_percent(), pick_percent());
       set_random_credits();
+      if (trace)
+        $display("%0d: phase %0d, valid %0d%% and %0d%%, credit modes %0d and %0d, delay up to %0d", cycle, phase,
+                 valid_percent[0], valid_percent[1], credit_mode[0], credit_mode[1], credit_delay_max);
       if ($urandom_range(3) == 0) begin
         set_credits(CREDIT_HOLD);
         run_for(150, 1, "random traffic, credits held");
@@ -1367,13 +1364,13 @@ module sf_top_tb;
     hot_line = random_line(1, 0, 8'h5A);
     set_weights(25, 45, 8, 10, 4, 4, 4);
     set_credits(CREDIT_PROMPT);
-    hot_pct[0] = 75;
-    hot_pct[1] = 50;
+    hot_percent[0] = 75;
+    hot_percent[1] = 50;
     start_traffic(100, 100);
     run_for(1000, 0);
     hot_window(4000, "hot line mixed with random lines");
-    hot_pct[0] = 100;
-    hot_pct[1] = 100;
+    hot_percent[0] = 100;
+    hot_percent[1] = 100;
     run_for(300, 0);
     hot_window(2000, "hot line alone");
     drain("hot line");
@@ -1387,7 +1384,6 @@ module sf_top_tb;
     logic [7:0]  txn;
     logic [31:0] status;
     int          answered;
-    int          stream_worst;
 
     // Both ports to one bank every cycle: replay issues and double enqueues
     pool.delete();
@@ -1425,21 +1421,27 @@ module sf_top_tb;
     send(1, line_a, OP_READ_SHARED, 6'd12, txn);
     send(0, line_b, OP_INVALIDATE, 6'd3, txn);
     send(1, line_a, OP_LOOKUP, 6'd20, txn);
+
+    // same-line pairs in one cycle, each followed at once by another request of the line
+    send_pair(line_a, OP_READ_UNIQUE, 6'd21, line_a, OP_READ_UNIQUE, 6'd22);
+    send(1, line_a, OP_READ_UNIQUE, 6'd23, txn);
+    send_pair(line_b, OP_READ_SHARED, 6'd24, line_b, OP_READ_UNIQUE, 6'd25);
+    send(0, line_b, OP_READ_SHARED, 6'd26, txn);
+    send(1, line_b, OP_EVICT, 6'd25, txn);
     wait_cycles(60);
     if (responses_total != answered)
       report_error("responses sent with every credit in use");
     reg_read(REG_STATUS, status);
-    if (status[13:8] != 8)
-      report_error($sformatf("%0d replay entries in use behind a full response buffer, expected 8", status[13:8]));
+    if (status[13:8] != 15)
+      report_error($sformatf("%0d replay entries in use behind a full response buffer, expected 15", status[13:8]));
     set_credits(CREDIT_PROMPT);
     drain("failing replay issue");
-    check_counters("failing replay issue", 8);
+    check_counters("failing replay issue", 15);
 
-    // Starvation: a replayed request behind a stream of writes that takes one sub-bank on
-    // every other cycle. Without the hold rule a failing entry retries at the same parity
-    // each time and the stream keeps the write queue full for it. With the rule an entry
-    // waits only for older entries (31 at most), each served within eight cycles (one slot
-    // turn or one write-queue pop), so 300 cycles bound every request.
+    // Starvation: replayed requests against a port stream to one sub-bank, first writes on
+    // every other cycle, then lookups on every cycle. With the hold rule an entry waits only
+    // for older entries (31 at most), each served within eight cycles (one slot turn or one
+    // write-queue pop), so 300 cycles bound every request.
     pool.delete();
     for (int index = 0; index < 64; index++)
       pool.push_back(random_line(1, 0, 8'(index % 16)));
@@ -1465,8 +1467,7 @@ module sf_top_tb;
     wait_cycles(300);
     port_every[0] = 0;
     drain("stream to one sub-bank");
-    stream_worst = max_latency;
-    $display("stream to one sub-bank: longest latency %0d cycles", stream_worst);
+    $display("stream to one sub-bank: longest latency %0d cycles", max_latency);
     latency_limit = 4000;
     check_counters("stream to one sub-bank");
   endtask
@@ -1635,8 +1636,8 @@ module sf_top_tb;
     int          release_edge;
     int          accepted_before;
     accepted_before = accepted_total;
-    axi_bready_pct = write_case ? 0 : 100;
-    axi_rready_pct = write_case ? 100 : 0;
+    bready_percent = write_case ? 0 : 100;
+    rready_percent = write_case ? 100 : 0;
     fork
       begin
         if (write_case)
@@ -1654,8 +1655,8 @@ module sf_top_tb;
           axi_reset_pulse(20, release_edge);
           begin
             wait_axi_edges(8);
-            axi_bready_pct = 100;
-            axi_rready_pct = 100;
+            bready_percent = 100;
+            rready_percent = 100;
             axi_read(REG_SF_ID, data, resp);
             if (resp !== RESP_OKAY || data !== SF_ID_VALUE)
               report_error($sformatf("first read after the AXI reset answered %0d with %08h", resp, data));
@@ -1669,7 +1670,7 @@ module sf_top_tb;
     if (accepted_total == accepted_before)
       report_error("core traffic stopped during the AXI reset");
     if (write_case)
-      reg_expect(REG_ERR_INJECT, 32'h0000_0102, "ERR_INJECT written previous_answers the AXI reset");
+      reg_expect(REG_ERR_INJECT, 32'h0000_0102, "ERR_INJECT written before the AXI reset");
   endtask
 
   task automatic test_reset_axi_tap();
@@ -1767,7 +1768,7 @@ module sf_top_tb;
     set_credits(CREDIT_PROMPT);
     tap_set_run(1'b1, previous);
     if (previous)
-      report_error("MBIST_CTRL captured run = 1 previous_answers the first start");
+      report_error("MBIST_CTRL captured run = 1 before the first start");
     wait_status(3'b010, 400, "MBIST start");
     start = cycle;
     do begin
@@ -1785,8 +1786,8 @@ module sf_top_tb;
       report_error($sformatf("MBIST ended busy %0d fail %0d map %011h", status[0], status[2], status[43:3]));
     if (cycles < MARCH_MIN_CYCLES || cycles >= 40000)
       report_error($sformatf("MBIST took %0d cycles, expected %0d to 39999", cycles, MARCH_MIN_CYCLES));
-    if (out_count != 0)
-      report_error($sformatf("%0d requests accepted previous_answers the MBIST drain left unanswered", out_count));
+    if (pending_count != 0)
+      report_error($sformatf("%0d requests accepted before the MBIST drain left unanswered", pending_count));
     close_ports_from_now();
     reg_expect(REG_STATUS, 32'h4, "STATUS after MBIST");
     run_for(600, 0);
@@ -1864,14 +1865,14 @@ module sf_top_tb;
     send_wait(1, line_a[0], OP_LOOKUP, 6'd6, response);
     reg_expect(REG_CE, 32'd2, "CE_COUNT after the corrected word was written");
 
-    // The flip lands on the even way of the word written, here the neighbour of the new line.
+    // The flip lands on the even way of the word written, here the neighbor of the new line.
     inject(1, 2'b01, 1'b0, 1'b0);
     send_wait(0, line_a[1], OP_READ_UNIQUE, 6'd12, response);
     send_wait(1, line_a[0], OP_LOOKUP, 6'd2, response);
     if (response[15:14] != STATUS_OK || !response[16])
-      report_error("single error in the neighbouring way not corrected");
+      report_error("single error in the neighboring way not corrected");
     send_wait(0, line_a[0], OP_READ_SHARED, 6'd2, response);
-    reg_expect(REG_CE, 32'd4, "CE_COUNT after the neighbour's error");
+    reg_expect(REG_CE, 32'd4, "CE_COUNT after the neighbor's error");
 
     // double error: the whole set answers UE and nothing changes
     inject(1, 2'b11, 1'b0, 1'b0);
@@ -1976,7 +1977,7 @@ module sf_top_tb;
       report_error($sformatf("write with read offered together: %0d %0d %08h", axi_job_bresp, axi_job_rresp,
                              axi_job_rdata));
     if (axi_read_accept_edge <= axi_b_edge)
-      report_error("read accepted previous_answers the write it met was answered");
+      report_error("read accepted before the write it met was answered");
     reg_write(REG_ERR_INJECT, 32'h0);
 
     // read-only registers ignore writes
@@ -2009,8 +2010,8 @@ module sf_top_tb;
 
     // traffic with back-pressure on B and R
     set_weights(15, 30, 15, 15, 10, 8, 7);
-    axi_bready_pct = 30;
-    axi_rready_pct = 30;
+    bready_percent = 30;
+    rready_percent = 30;
     start_traffic(80, 80);
     set_random_credits();
     run_for(2000, 1, "traffic with AXI back-pressure");
@@ -2034,8 +2035,8 @@ module sf_top_tb;
       reg_write(addr, 32'hFFFF_FFFF);
       reg_expect(addr, 32'h0, "counter after a write");
     end
-    axi_bready_pct = 100;
-    axi_rready_pct = 100;
+    bready_percent = 100;
+    rready_percent = 100;
   endtask
 
   // sustained lookup workload
@@ -2078,7 +2079,7 @@ module sf_top_tb;
       seed = 1;
     void'($urandom(seed));
     trace = $test$plusargs("trace");
-    watchdog_cycles = 400000;
+    watchdog_cycles = 100000;
     $display("test %s seed %0d clk period %0d ps", test_name, seed, period_ps);
 
     power_on();

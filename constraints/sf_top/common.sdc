@@ -14,10 +14,6 @@ proc registers {patterns} {
   return $cells
 }
 
-proc register_outputs {patterns} {
-  return [get_pins -of_objects [registers $patterns] -filter "direction == output"]
-}
-
 # clocks
 create_clock -name clk -period $clk_period [get_ports clk]
 # axi_clk is clk divided by two outside the block. Its rising edges meet every
@@ -36,11 +32,15 @@ set_case_analysis $scan_mode_value [get_ports scan_mode]
 # clock gate is open.
 set_case_analysis $scan_enable_value [get_ports scan_en]
 # MBIST select: the controller's bist_mode register and the registers that carry
-# it to the payload wrapper and the partitions. Low in func and high in mbist,
+# it to the partitions and the payload wrapper. Low in func and high in mbist,
 # where the wrappers take their pins from the controller. Shift and capture leave
-# it free, because a scan pattern can load either value.
+# it free, because a scan pattern can load either value. Synthesis may merge the
+# wrapper's register into a link stage with the same input, so that one is
+# taken where it is found.
 if {$bist_select_value ne ""} {
-  foreach pin [register_outputs {u_mbist_ctrl.bist_mode_reg u_replay_queue.u_payload_ram.test_mode_reg g_bank*.u_link.*_mode_reg}] {
+  set select_registers [registers {u_mbist_ctrl.bist_mode_reg g_bank*.u_link.*_mode_reg}]
+  lappend select_registers {*}[get_cells -quiet u_replay_queue.u_payload_ram.test_mode_reg]
+  foreach pin [get_pins -of_objects $select_registers -filter "direction == output"] {
     set_case_analysis [expr {[get_name $pin] eq "QN" ? 1 - $bist_select_value : $bist_select_value}] $pin
   }
 }

@@ -70,11 +70,24 @@ proc clock_root {iterm} {
   return ""
 }
 
+# The number of chains is the width of the scan input port.
+proc scan_port_width {in_port} {
+  set width 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match "$in_port\\\[*\\\]" [$bterm getName]]} {
+      incr width
+    }
+  }
+  return $width
+}
+
 # Stitch the scan flip-flops into chains by location: the core is cut into as many vertical slices
 # of equal flop count as there are chains, and each slice is walked in rows of row_pitch, serpentine.
-# A DLLx1 lockup latch goes where a chain passes to another clock.
-proc scan_stitch_chains {chains in_port out_port row_pitch latch_master buffer_master} {
+# A DLLx1 lockup latch goes where a chain passes to another clock. SDFH has only QN, so every flop
+# inverts the shifted data: the patterns and the shift test take each position's parity.
+proc scan_stitch_chains {in_port out_port row_pitch latch_master buffer_master} {
   set block [ord::get_db_block]
+  set chains [scan_port_width $in_port]
   set dbu [$block getDbUnitsPerMicron]
   set flops {}
   foreach inst [$block getInsts] {
@@ -101,6 +114,10 @@ proc scan_stitch_chains {chains in_port out_port row_pitch latch_master buffer_m
     set order {}
     foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
       lappend order [lindex $item 2]
+    }
+    # A chain must not end on a synchronizer's first stage, which the crossing check rejects.
+    if {[string match *sync_meta* [[lindex $order end 0] getName]] && [llength $order] > 1} {
+      set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
     }
 
     set previous [[$block findBTerm "$in_port\[$chain\]"] getNet]

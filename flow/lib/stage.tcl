@@ -49,11 +49,17 @@ proc load_stage {stage} {
 proc save_stage {stage} {
   write_db $::build/$stage.odb
   write_verilog $::build/$stage.v
+  write_def $::build/$stage.def
 }
 
 proc report_stage {stage} {
   set file $::build/reports/$stage.rpt
-  sta::redirect_file_begin $file
+  set handle [open $file w]
+  if {![[sta::find_clock $::clock_port] is_propagated]} {
+    puts $handle "Clocks are ideal before the tree: these slacks leave out skew and insertion delay.\n"
+  }
+  close $handle
+  sta::redirect_file_append_begin $file
   foreach {side corner} {max slow min fast} {
     report_checks -path_delay $side -corner $corner -group_path_count 20 \
       -fields {slew capacitance fanout input_pin} -digits 1

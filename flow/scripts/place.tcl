@@ -16,7 +16,7 @@ scan_swap_flops $scan_enable $scan_exclude
 # The chains are stitched ahead of the timing-driven placement, because odb edits after it
 # crashed the next repair_design.
 global_placement -density $place_density
-scan_stitch_chains $scan_chains scan_in scan_out $scan_row_pitch DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+scan_stitch_chains scan_in scan_out $scan_row_pitch DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
 # global placement
 global_placement -timing_driven -density $place_density
@@ -30,9 +30,10 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# electrical repair
+# electrical and timing repair
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 
 # legalization
 detailed_placement

@@ -14,15 +14,19 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # scan flip-flops
 scan_swap_flops $scan_enable $scan_exclude
 
+# scan chains in the order of a first placement
+# The chains are stitched ahead of the timing-driven placement, because odb edits after it
+# crashed the next repair_design.
+global_placement -density $place_density
+scan_stitch_chains scan_in scan_out $scan_row_pitch DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
 # global placement
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -density $place_density
 
-# scan chains in placement order
-scan_stitch_chains $scan_chains scan_in scan_out $scan_row_pitch DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
-
-# electrical repair
+# electrical and timing repair
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 
 # legalization
 # A few cells pulled toward the outer channels end up over u_bank1 or u_bank2,
@@ -31,11 +35,7 @@ detailed_placement -max_displacement {200 30}
 optimize_mirroring
 check_placement
 
-save_stage place
-
 # timing with ideal clocks
 estimate_parasitics -placement
 report_stage place
-
-# trial global route for the congestion picture
-global_route -allow_congestion -congestion_report_file $::build/reports/place_congestion.rpt
+save_stage place

@@ -79,14 +79,31 @@ foreach inst [$block getInsts] {
 puts [format "entry columns %.3f um wide" $column_width]
 
 # pair regions
-# A pair's slice logic stays in its column and in a strip of the band under the pair. Over a macro
-# M1 to M5 have no horizontal track, so a slice cell placed beyond a neighbouring macro would leave
-# a net to its macro pins that no route can take.
-set strip_height 12.0
+# The cells at a pair's macro pins stay in its column: the wrappers' pin multiplexers and MBIST
+# compare, and the read multiplexers that take the macros' outputs. Over a macro M1 to M5 have no
+# horizontal track, so every net between the band and the macro pins climbs the column. With these
+# cells at the column's foot, the write data broadcast to all pairs runs along the band, and each
+# read bit comes down the column once for both sub-banks. The rest of the slice is left to the
+# timing-driven placer: held in the columns as well, the sub-bank select and the cycle-5 round trip
+# through the band's hit logic missed by up to 340 ps.
 set pair_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp $pair_logic_name [string map {\\ {}} [$inst getName]] -> k]} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp $pair_logic_name $name -> k]} {
     dict lappend pair_cells $k $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  regexp $entry_macro_name [string map {\\ {}} [$inst getName]] -> k sub
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set reader [$load getInst]
+      if {$reader ne $inst && [$reader getGroup] eq "NULL" && $reader ni [dict get $pair_cells $k]} {
+        dict lappend pair_cells $k $reader
+      }
+    }
   }
 }
 set dbu_per_um [expr {double($dbu)}]
@@ -94,13 +111,12 @@ proc dbu {value} {
   return [expr {round($value * $::dbu_per_um)}]
 }
 dict for {k insts} $pair_cells {
+  # The box spans the pair's macros, which leave only the column's rows to place on.
   set x [expr {$core_margin + $k * (2 * $entry_width + $column_width)}]
   set region [odb::dbRegion_create $block pair_$k]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [dbu [expr {$x + $entry_width + $macro_halo}]] [dbu [expr {$entry_y - $macro_halo}]] \
-    [dbu [expr {$x + $entry_width + $column_width - $macro_halo}]] [dbu [expr {$die_height - $core_margin}]]
-  odb::dbBox_create $region [dbu $x] [dbu [expr {$entry_y - $macro_halo - $strip_height}]] \
-    [dbu [expr {$x + 2 * $entry_width + $column_width}]] [dbu [expr {$entry_y - $macro_halo}]]
+  odb::dbBox_create $region [dbu $x] [dbu $entry_y] \
+    [dbu [expr {$x + 2 * $entry_width + $column_width}]] [dbu [expr {$die_height - $core_margin}]]
   set group [odb::dbGroup_create $region pair_$k]
   foreach inst $insts {
     $group addInst $inst

@@ -22,18 +22,17 @@ set rtl_files {
 set macros {fakeram_256x128 fakeregfile_128x64}
 set entry_macro_name {^g_pair\[(\d)\]\.u_slice\.g_ram\[(\d)\]\.}
 set plru_macro_name {^u_plru\.g_ram\[(\d)\]\.}
-set pair_logic_name {^g_pair\[(\d)\]\.u_slice\.}
+set pair_logic_name {^g_pair\[(\d)\]\.u_slice\.g_ram\[\d\]\.u_ram\.}
 set clock_port clk
 
 # constraints
-set modes {func mbist shift capture}
 set flow_mode func
 
 # synthesis
 set synth_vts {LVT RVT}
 set clock_period 1111
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-set synth_keep_modules {sf_bank_slice}
+set synth_keep_modules {sf_entry_ram}
 
 # floorplan
 set die_height 150.12
@@ -61,9 +60,9 @@ set place_vts {LVT RVT SLVT}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set place_density 0.60
 set routing_adjustment 0.25
+set setup_margin 0
 
 # scan
 set scan_enable scan_en
-set scan_chains 5
 set scan_row_pitch 10.0
 set scan_exclude {}

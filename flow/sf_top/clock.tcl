@@ -41,6 +41,7 @@ proc move_sink {iterm net} {
 
 # Mean arrival of the clock at one pin at the slow corner, in ps.
 proc pin_arrival {pin_name} {
+  sta::worst_slack_cmd max
   set pin [get_pins $pin_name]
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [sta::time_sta_ui [dict get $arrivals clk slow]]
@@ -131,13 +132,15 @@ foreach iterm $axi_sinks {
 }
 
 # trees below the taps, gated branches included
+# The net names go in as one plain string: CTS splits it at spaces, and a Tcl
+# list would brace the escaped brackets of the generated names.
 set tree_nets [list clock_tap_clk axi_clock_tap_clk [[[$block findBTerm tap_tck] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list [list $delay_buffer $branch_buffer $trunk_buffer] \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list [list $delay_buffer $branch_buffer $trunk_buffer] \
   -root_buf $trunk_buffer -sink_clustering_enable -apply_ndr none
 
 # payload macro on the register tree: the leaf net of the nearest register

@@ -18,9 +18,9 @@ if {$problems ne ""} {
   error "$mode: check_setup is not clean"
 }
 
-set setup [sta::worst_slack_scene [sta::find_scene slow] max]
-set hold [sta::worst_slack_scene [sta::find_scene fast] min]
+set setup [sta::worst_slack -max -corner slow]
+set hold [sta::worst_slack -min -corner fast]
 set handle [open $::build/reports/mode_$mode.txt w]
 puts $handle [format "%-8s check_setup clean, setup_wns %.1f ps (slow), hold_wns %.1f ps (fast), ideal clocks, synthesized netlist" \
-  $mode [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  $mode $setup $hold]
 close $handle

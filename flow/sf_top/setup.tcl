@@ -37,6 +37,7 @@ set flow_mode func
 set synth_vts {LVT RVT}
 set clock_period 1111
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set synth_keep_modules {}
 
 # floorplan
 set core_margin 2.16
@@ -66,9 +67,9 @@ set place_vts {LVT RVT SLVT}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set place_density 0.60
 set routing_adjustment 0.25
+set setup_margin 0
 
 # scan
 set scan_enable scan_en
-set scan_chains 20
 set scan_row_pitch 10.0
 set scan_exclude {u_tap.*}

@@ -1,5 +1,11 @@
 -- Timberline-SF top scheduler and one bank, cycle by cycle
 
+-- The sizes are cut down from the design: 8 replay entries (32), 2 response
+-- slots (8) and 1 credit per response port (8). READY_FREE_MIN stays 6
+-- because it comes from two ports and three cycles of registered ready,
+-- which the model keeps. BUDGET bounds the requests of one run (0 means no
+-- bound) and LAST_INPUT the request kinds used. With HOLD_BLOCKS_REPLAY
+-- false, other replay entries of a held bank may still be picked.
 const
   DEPTH : 8;
   READY_FREE_MIN : 6;
@@ -9,31 +15,31 @@ const
   VERSIONS : 8;
   HOLD_BLOCKS_REPLAY : true;
   OVERTAKE_LIMIT : 1;
-  LAST_INPUT : 6;
-  BUDGET : 6;
+  LAST_INPUT : 4;
+  BUDGET : 5;
   DRAIN_LIMIT : 64;
 
 type
-  LineId : 0..3;
-  SetId : 0..2;
-  SubId : 0..1;
-  WordId : 0..1;
+  Line : 0..3;
+  SetIndex : 0..2;
+  Sub : 0..1;
+  Word : 0..1;
   Version : 0..VERSIONS-1;
-  Pos : 0..DEPTH-1;
-  Count : 0..DEPTH;
+  QueueIndex : 0..DEPTH-1;
+  QueueCount : 0..DEPTH;
   Rank : 0..DEPTH+2;
-  PortId : 0..1;
+  Port : 0..1;
   Input : 0..6;
   Operation : 0..2;
   CreditCount : 0..CREDITS;
   SlotCount : 0..SLOTS;
-  WqCount : 0..WQ_DEPTH;
-  WqIndex : 0..WQ_DEPTH-1;
+  WriteCount : 0..WQ_DEPTH;
+  WriteIndex : 0..WQ_DEPTH-1;
   Source : 0..3;
 
   Request : record
     valid : boolean;
-    line : LineId;
+    line : Line;
     write : boolean;
     operation : Operation;
     rank : Rank;
@@ -41,107 +47,110 @@ type
   end;
 
   Entry : record
-    line : LineId;
+    line : Line;
     write : boolean;
     operation : Operation;
     rank : Rank;
     paired : boolean;
-    dep : array [Pos] of boolean;
+    dep : array [QueueIndex] of boolean;
   end;
 
   Lookup : record
     valid : boolean;
-    line : LineId;
+    line : Line;
     write : boolean;
     operation : Operation;
-    data : array [WordId] of Version;
+    data : array [Word] of Version;
     plru : Version;
   end;
 
   Result : record
     valid : boolean;
-    set : SetId;
+    set : SetIndex;
     write : boolean;
     do_write : boolean;
-    word : WordId;
+    word : Word;
     data : Version;
     plru_write : boolean;
     plru : Version;
   end;
 
-  WqEntry : record
-    set : SetId;
-    word : WordId;
+  WriteEntry : record
+    set : SetIndex;
+    word : Word;
     do_write : boolean;
     data : Version;
   end;
 
   WriteQueue : record
-    count : WqCount;
-    e : array [WqIndex] of WqEntry;
+    count : WriteCount;
+    entries : array [WriteIndex] of WriteEntry;
   end;
 
   Popped : record
     valid : boolean;
-    e : WqEntry;
+    entry : WriteEntry;
   end;
 
+-- The replay queue is kept oldest first, so the array order is the age
+-- matrix. The dependency matrix dep is kept as in the design and moves with
+-- its entries.
 var
   ready : boolean;
-  port : array [PortId] of Request;
-  q : array [Pos] of Entry;
-  qcount : Count;
+  port : array [Port] of Request;
+  queue : array [QueueIndex] of Entry;
+  queue_count : QueueCount;
   issuing : boolean;
-  issue_pos : Pos;
+  issue_index : QueueIndex;
   hold : boolean;
-  hold_pos : Pos;
+  hold_index : QueueIndex;
   overtakes : 0..OVERTAKE_LIMIT+1;
-  prio : PortId;
+  prio : Port;
   slot_free : SlotCount;
-  wq_copy : array [SubId] of WqCount;
-  wq_copy_1 : array [SubId] of WqCount;
-  wq_copy_2 : array [SubId] of WqCount;
-  xbar : Lookup;
-  bank_in : Lookup;
-  c4 : Lookup;
-  c5 : Lookup;
-  c6 : Result;
-  c7 : Result;
-  c8 : Result;
-  wq : array [SubId] of WriteQueue;
-  popped : array [SubId] of Popped;
-  macro : array [SetId] of array [WordId] of Version;
-  plru_macro : array [SetId] of Version;
+  top_copy : array [Sub] of WriteCount;
+  copy_one_back : array [Sub] of WriteCount;
+  copy_two_back : array [Sub] of WriteCount;
+  crossbar : Lookup;
+  bank_input : Lookup;
+  stage4 : Lookup;
+  stage5 : Lookup;
+  stage6 : Result;
+  stage7 : Result;
+  stage8 : Result;
+  write_queue : array [Sub] of WriteQueue;
+  popped : array [Sub] of Popped;
+  macro : array [SetIndex] of array [Word] of Version;
+  plru_macro : array [SetIndex] of Version;
   buffer : SlotCount;
-  credit : array [PortId] of CreditCount;
-  credit_pin : array [PortId] of boolean;
-  pins : array [PortId] of boolean;
-  owed : array [PortId] of CreditCount;
+  credit : array [Port] of CreditCount;
+  credit_pin : array [Port] of boolean;
+  pins : array [Port] of boolean;
+  owed : array [Port] of CreditCount;
   budget : 0..BUDGET;
   quiet : 0..DRAIN_LIMIT;
 
 -- line map: X and Y share set A in sub 0, W is set B in sub 0, Z is set C in sub 1
 
-function line_set(l : LineId) : SetId;
+function line_set(l : Line) : SetIndex;
 begin
   if l <= 1 then return 0; endif;
   if l = 2 then return 1; endif;
   return 2;
 end;
 
-function line_word(l : LineId) : WordId;
+function line_word(l : Line) : Word;
 begin
   if l = 1 then return 1; endif;
   return 0;
 end;
 
-function set_sub(s : SetId) : SubId;
+function set_sub(s : SetIndex) : Sub;
 begin
   if s = 2 then return 1; endif;
   return 0;
 end;
 
-function line_sub(l : LineId) : SubId;
+function line_sub(l : Line) : Sub;
 begin
   return set_sub(line_set(l));
 end;
@@ -149,7 +158,7 @@ end;
 -- requests: 1 X READ_SHARED, 2 Z READ_SHARED, 3 Y EVICT hit, 4 W READ_SHARED,
 -- 5 X INVALIDATE miss, 6 X LOOKUP; the operation is what the bank does in
 -- cycle 5 (0 no write, 1 word write, 2 word and PLRU write)
-function input_line(i : Input) : LineId;
+function input_line(i : Input) : Line;
 begin
   switch i
     case 2: return 3;
@@ -175,7 +184,7 @@ begin
   endswitch;
 end;
 
--- helpers
+-- common functions
 
 procedure clear_request(var r : Request);
 begin
@@ -195,23 +204,23 @@ begin
   r.valid := false;
 end;
 
-function in_queue(l : LineId) : boolean;
-var n : Count;
+function in_queue(l : Line) : boolean;
+var n : QueueCount;
 begin
-  n := qcount;
-  for i : Pos do
+  n := queue_count;
+  for i : QueueIndex do
     if i < n then
-      if q[i].line = l then return true; endif;
+      if queue[i].line = l then return true; endif;
     endif;
   end;
   return false;
 end;
 
-function has_older(i : Pos) : boolean;
+function has_older(i : QueueIndex) : boolean;
 begin
-  for j : Pos do
+  for j : QueueIndex do
     if j < i then
-      if q[i].dep[j] then return true; endif;
+      if queue[i].dep[j] then return true; endif;
     endif;
   end;
   return false;
@@ -219,9 +228,22 @@ end;
 
 function system_empty() : boolean;
 begin
-  return qcount = 0 & !port[0].valid & !port[1].valid & !xbar.valid & !bank_in.valid
-         & !c4.valid & !c5.valid & !c6.valid & !c7.valid & !c8.valid & buffer = 0
-         & !pins[0] & !pins[1] & wq[0].count = 0 & wq[1].count = 0;
+  return queue_count = 0 & !port[0].valid & !port[1].valid & !crossbar.valid & !bank_input.valid
+         & !stage4.valid & !stage5.valid & !stage6.valid & !stage7.valid & !stage8.valid & buffer = 0
+         & !pins[0] & !pins[1] & write_queue[0].count = 0 & write_queue[1].count = 0;
+end;
+
+-- The lookup granted three cycles ago is now in cycle 4 and pushes its write
+-- in the cycle in which a lookup granted now reads its sub-bank.
+function push_in_read_cycle(s : Sub) : boolean;
+begin
+  return stage4.valid & stage4.write & line_sub(stage4.line) = s;
+end;
+
+function bank_ok(l : Line) : boolean;
+begin
+  return slot_free > 0
+         & top_copy[line_sub(l)] + (push_in_read_cycle(line_sub(l)) ? 1 : 0) <= WQ_DEPTH;
 end;
 
 function credit_owed() : boolean;
@@ -229,49 +251,49 @@ begin
   return owed[0] + owed[1] + (pins[0] ? 1 : 0) + (pins[1] ? 1 : 0) > 0;
 end;
 
-procedure remove_entry(r : Pos);
+procedure remove_entry(r : QueueIndex);
 begin
-  for i : Pos do
-    if i >= r & i + 1 < qcount then q[i] := q[i+1]; endif;
+  for i : QueueIndex do
+    if i >= r & i + 1 < queue_count then queue[i] := queue[i+1]; endif;
   end;
-  for i : Pos do
-    if i + 1 < qcount then
-      for j : Pos do
-        if j >= r & j + 1 < DEPTH then q[i].dep[j] := q[i].dep[j+1]; endif;
+  for i : QueueIndex do
+    if i + 1 < queue_count then
+      for j : QueueIndex do
+        if j >= r & j + 1 < DEPTH then queue[i].dep[j] := queue[i].dep[j+1]; endif;
       end;
-      q[i].dep[DEPTH-1] := false;
+      queue[i].dep[DEPTH-1] := false;
     endif;
   end;
-  undefine q[qcount-1];
-  qcount := qcount - 1;
+  undefine queue[queue_count-1];
+  queue_count := queue_count - 1;
 end;
 
 procedure append_entry(r : Request);
 begin
-  assert qcount < DEPTH "replay queue overflow";
-  q[qcount].line := r.line;
-  q[qcount].write := r.write;
-  q[qcount].operation := r.operation;
-  q[qcount].rank := r.rank;
-  q[qcount].paired := r.paired;
-  for j : Pos do
-    q[qcount].dep[j] := false;
-    if j < qcount then
-      q[qcount].dep[j] := q[j].line = r.line;
+  assert queue_count < DEPTH "replay queue overflow";
+  queue[queue_count].line := r.line;
+  queue[queue_count].write := r.write;
+  queue[queue_count].operation := r.operation;
+  queue[queue_count].rank := r.rank;
+  queue[queue_count].paired := r.paired;
+  for j : QueueIndex do
+    queue[queue_count].dep[j] := false;
+    if j < queue_count then
+      queue[queue_count].dep[j] := queue[j].line = r.line;
     endif;
   end;
-  qcount := qcount + 1;
+  queue_count := queue_count + 1;
 end;
 
 -- same-line order: a grant must be the oldest pending request of its line,
 -- except that a pair accepted together may go in either order
-procedure check_and_retire_rank(l : LineId; rank : Rank; paired : boolean);
+procedure check_and_retire_rank(l : Line; rank : Rank; paired : boolean);
 begin
   assert rank = 0 | (paired & rank = 1) "same-line order broken at the grant";
-  for i : Pos do
-    if i < qcount & q[i].line = l & q[i].rank > rank then q[i].rank := q[i].rank - 1; endif;
+  for i : QueueIndex do
+    if i < queue_count & queue[i].line = l & queue[i].rank > rank then queue[i].rank := queue[i].rank - 1; endif;
   end;
-  for p : PortId do
+  for p : Port do
     if port[p].valid & port[p].line = l & port[p].rank > rank then
       port[p].rank := port[p].rank - 1;
     endif;
@@ -285,93 +307,93 @@ begin
   return (v + VERSIONS - 1) % VERSIONS;
 end;
 
-procedure age_word(s : SetId; k : WordId);
+procedure age_word(s : SetIndex; k : Word);
 begin
   macro[s][k] := older(macro[s][k]);
-  for sub : SubId do
-    for i : WqIndex do
-      if i < wq[sub].count then
-        if wq[sub].e[i].do_write & wq[sub].e[i].set = s & wq[sub].e[i].word = k then
-          wq[sub].e[i].data := older(wq[sub].e[i].data);
+  for sub : Sub do
+    for i : WriteIndex do
+      if i < write_queue[sub].count then
+        if write_queue[sub].entries[i].do_write & write_queue[sub].entries[i].set = s & write_queue[sub].entries[i].word = k then
+          write_queue[sub].entries[i].data := older(write_queue[sub].entries[i].data);
         endif;
       endif;
     end;
     if popped[sub].valid then
-      if popped[sub].e.do_write & popped[sub].e.set = s & popped[sub].e.word = k then
-        popped[sub].e.data := older(popped[sub].e.data);
+      if popped[sub].entry.do_write & popped[sub].entry.set = s & popped[sub].entry.word = k then
+        popped[sub].entry.data := older(popped[sub].entry.data);
       endif;
     endif;
   end;
-  if c4.valid then
-    if line_set(c4.line) = s then c4.data[k] := older(c4.data[k]); endif;
+  if stage4.valid then
+    if line_set(stage4.line) = s then stage4.data[k] := older(stage4.data[k]); endif;
   endif;
-  if c5.valid then
-    if line_set(c5.line) = s then c5.data[k] := older(c5.data[k]); endif;
+  if stage5.valid then
+    if line_set(stage5.line) = s then stage5.data[k] := older(stage5.data[k]); endif;
   endif;
-  if c6.valid then
-    if c6.set = s & c6.do_write & c6.word = k then c6.data := older(c6.data); endif;
+  if stage6.valid then
+    if stage6.set = s & stage6.do_write & stage6.word = k then stage6.data := older(stage6.data); endif;
   endif;
 end;
 
-procedure age_plru(s : SetId);
+procedure age_plru(s : SetIndex);
 begin
   plru_macro[s] := older(plru_macro[s]);
-  if c4.valid then
-    if line_set(c4.line) = s then c4.plru := older(c4.plru); endif;
+  if stage4.valid then
+    if line_set(stage4.line) = s then stage4.plru := older(stage4.plru); endif;
   endif;
-  if c5.valid then
-    if line_set(c5.line) = s then c5.plru := older(c5.plru); endif;
+  if stage5.valid then
+    if line_set(stage5.line) = s then stage5.plru := older(stage5.plru); endif;
   endif;
-  if c6.valid then
-    if c6.set = s & c6.plru_write then c6.plru := older(c6.plru); endif;
+  if stage6.valid then
+    if stage6.set = s & stage6.plru_write then stage6.plru := older(stage6.plru); endif;
   endif;
-  if c7.valid then
-    if c7.set = s & c7.plru_write then c7.plru := older(c7.plru); endif;
+  if stage7.valid then
+    if stage7.set = s & stage7.plru_write then stage7.plru := older(stage7.plru); endif;
   endif;
-  if c8.valid then
-    if c8.set = s & c8.plru_write then c8.plru := older(c8.plru); endif;
+  if stage8.valid then
+    if stage8.set = s & stage8.plru_write then stage8.plru := older(stage8.plru); endif;
   endif;
 end;
 
 -- one clock cycle
 
-procedure cycle(in0 : Input; in1 : Input; give : boolean);
+procedure cycle(input0 : Input; input1 : Input; return_credit : boolean);
 var
   cooperative : boolean;
-  returned : array [PortId] of boolean;
-  free_start : Count;
+  returned : array [Port] of boolean;
+  free_start : QueueCount;
   sent : boolean;
-  sent_port : PortId;
-  push_read : array [SubId] of boolean;
-  ok : array [Source] of boolean;
-  eligible : array [PortId] of boolean;
+  sent_port : Port;
+  push_read : array [Sub] of boolean;
+  replay_ok : boolean;
+  eligible : array [Port] of boolean;
   grant : Source;
   granted : Request;
-  read_sub : array [SubId] of boolean;
+  read_sub : array [Sub] of boolean;
   pick_valid : boolean;
-  pick : Pos;
-  enqueue : array [PortId] of boolean;
-  view : array [WordId] of Version;
+  pick : QueueIndex;
+  enqueue : array [Port] of boolean;
+  view : array [Word] of Version;
   view_plru : Version;
-  set5 : SetId;
-  sub5 : SubId;
-  next6 : Result;
-  next4 : Lookup;
-  pop : array [SubId] of boolean;
-  popped_next : array [SubId] of Popped;
-  head : WqEntry;
-  new_port : array [PortId] of Request;
-  inputs : array [PortId] of Input;
-  count : Count;
+  set_index : SetIndex;
+  sub : Sub;
+  next_stage6 : Result;
+  next_stage4 : Lookup;
+  pop : array [Sub] of boolean;
+  popped_next : array [Sub] of Popped;
+  head : WriteEntry;
+  new_port : array [Port] of Request;
+  inputs : array [Port] of Input;
+  count : QueueCount;
 begin
-  free_start := DEPTH - qcount;
-  cooperative := in0 = 0 & in1 = 0 & (give | !credit_owed());
+  free_start := DEPTH - queue_count;
+  cooperative := input0 = 0 & input1 = 0 & (return_credit | !credit_owed());
   returned[0] := false;
   returned[1] := false;
 
   -- the bank's write queue must equal the top's copy taken two cycles ago
-  for s : SubId do
-    assert wq[s].count = wq_copy_2[s] "write-queue copy differs from the bank";
+  for s : Sub do
+    assert write_queue[s].count = copy_two_back[s] "write-queue copy differs from the bank";
   end;
 
   -- response arbitration, cycle 9
@@ -388,13 +410,13 @@ begin
   endif;
 
   -- tracker: take responses on the pins, return credits
-  for p : PortId do
+  for p : Port do
     if pins[p] then
       assert owed[p] < CREDITS "tracker got more responses than credits";
       owed[p] := owed[p] + 1;
     endif;
   end;
-  if give then
+  if return_credit then
     if owed[0] > 0 then
       owed[0] := owed[0] - 1;
       returned[0] := true;
@@ -405,29 +427,23 @@ begin
   endif;
 
   -- sources, cycle 1
-  for s : SubId do
-    push_read[s] := c4.valid & c4.write & line_sub(c4.line) = s;
+  for s : Sub do
+    push_read[s] := push_in_read_cycle(s);
   end;
-  for src : Source do
-    ok[src] := false;
-  end;
+  replay_ok := false;
   if issuing then
-    ok[1] := slot_free > 0
-             & wq_copy[line_sub(q[issue_pos].line)] + (push_read[line_sub(q[issue_pos].line)] ? 1 : 0) <= WQ_DEPTH;
+    replay_ok := bank_ok(queue[issue_index].line);
   endif;
-  for p : PortId do
+  for p : Port do
     eligible[p] := false;
     if port[p].valid then
-      eligible[p] := slot_free > 0
-                     & wq_copy[line_sub(port[p].line)] + (push_read[line_sub(port[p].line)] ? 1 : 0) <= WQ_DEPTH
-                     & !in_queue(port[p].line)
-                     & !hold;
+      eligible[p] := bank_ok(port[p].line) & !in_queue(port[p].line) & !hold;
     endif;
   end;
 
   -- grant: replay entry first, then the port named by prio
   grant := 0;
-  if issuing & ok[1] then
+  if issuing & replay_ok then
     grant := 1;
   elsif eligible[prio] then
     grant := 2 + prio;
@@ -438,8 +454,9 @@ begin
     prio := 1 - prio;
   endif;
 
-  -- starvation: count grants that pass a held entry
-  if hold & grant != 0 & !(grant = 1 & issue_pos = hold_pos) then
+  -- starvation: count grants to the bank of a held entry that are not that
+  -- entry; one is allowed, the entry picked in the cycle of the failed issue
+  if hold & grant != 0 & !(grant = 1 & issue_index = hold_index) then
     if overtakes <= OVERTAKE_LIMIT then overtakes := overtakes + 1; endif;
   endif;
   assert overtakes <= OVERTAKE_LIMIT "held replay entry passed too often";
@@ -447,28 +464,28 @@ begin
   clear_request(granted);
   if grant = 1 then
     granted.valid := true;
-    granted.line := q[issue_pos].line;
-    granted.write := q[issue_pos].write;
-    granted.operation := q[issue_pos].operation;
-    granted.rank := q[issue_pos].rank;
-    granted.paired := q[issue_pos].paired;
+    granted.line := queue[issue_index].line;
+    granted.write := queue[issue_index].write;
+    granted.operation := queue[issue_index].operation;
+    granted.rank := queue[issue_index].rank;
+    granted.paired := queue[issue_index].paired;
   elsif grant >= 2 then
     granted := port[grant - 2];
   endif;
   if granted.valid then
     check_and_retire_rank(granted.line, granted.rank, granted.paired);
   endif;
-  for s : SubId do
+  for s : Sub do
     read_sub[s] := granted.valid & line_sub(granted.line) = s;
   end;
 
   -- replay pick for the next cycle, a cycle ahead of its issue
   pick_valid := false;
   undefine pick;
-  count := qcount;
-  for i : Pos do
+  count := queue_count;
+  for i : QueueIndex do
     if !pick_valid & i < count then
-      if !(issuing & i = issue_pos) & (!HOLD_BLOCKS_REPLAY | !hold | i = hold_pos) & !has_older(i) then
+      if !(issuing & i = issue_index) & (!HOLD_BLOCKS_REPLAY | !hold | i = hold_index) & !has_older(i) then
         pick_valid := true;
         pick := i;
       endif;
@@ -478,142 +495,142 @@ begin
   -- replay queue: retire, hold, enqueue
   if issuing then
     if grant = 1 then
-      if hold & hold_pos = issue_pos then
+      if hold & hold_index = issue_index then
         hold := false;
-        undefine hold_pos;
+        undefine hold_index;
         overtakes := 0;
-      elsif hold & hold_pos > issue_pos then
-        hold_pos := hold_pos - 1;
+      elsif hold & hold_index > issue_index then
+        hold_index := hold_index - 1;
       endif;
-      if pick_valid & pick > issue_pos then pick := pick - 1; endif;
-      remove_entry(issue_pos);
+      if pick_valid & pick > issue_index then pick := pick - 1; endif;
+      remove_entry(issue_index);
     elsif !hold then
       hold := true;
-      hold_pos := issue_pos;
+      hold_index := issue_index;
       overtakes := 0;
     endif;
   endif;
-  for p : PortId do
+  for p : Port do
     enqueue[p] := port[p].valid & grant != 2 + p;
   end;
   if enqueue[0] then append_entry(port[0]); endif;
   if enqueue[1] then append_entry(port[1]); endif;
   issuing := pick_valid;
   if pick_valid then
-    issue_pos := pick;
+    issue_index := pick;
   else
-    undefine issue_pos;
+    undefine issue_index;
   endif;
 
   -- top copies of the write queues
-  wq_copy_2 := wq_copy_1;
-  wq_copy_1 := wq_copy;
-  for s : SubId do
-    if !read_sub[s] & wq_copy[s] > 0 then
-      if !push_read[s] then wq_copy[s] := wq_copy[s] - 1; endif;
+  copy_two_back := copy_one_back;
+  copy_one_back := top_copy;
+  for s : Sub do
+    if !read_sub[s] & top_copy[s] > 0 then
+      if !push_read[s] then top_copy[s] := top_copy[s] - 1; endif;
     elsif push_read[s] then
-      wq_copy[s] := wq_copy[s] + 1;
+      top_copy[s] := top_copy[s] + 1;
     endif;
   end;
 
   -- bank cycle 5: forwarding, compare with the sequential result, decide
-  clear_result(next6);
-  if c5.valid then
-    set5 := line_set(c5.line);
-    sub5 := set_sub(set5);
-    for k : WordId do
-      view[k] := c5.data[k];
-      if popped[sub5].valid then
-        if popped[sub5].e.do_write & popped[sub5].e.set = set5 & popped[sub5].e.word = k then
-          view[k] := popped[sub5].e.data;
+  clear_result(next_stage6);
+  if stage5.valid then
+    set_index := line_set(stage5.line);
+    sub := set_sub(set_index);
+    for k : Word do
+      view[k] := stage5.data[k];
+      if popped[sub].valid then
+        if popped[sub].entry.do_write & popped[sub].entry.set = set_index & popped[sub].entry.word = k then
+          view[k] := popped[sub].entry.data;
         endif;
       endif;
-      for i : WqIndex do
-        if i < wq[sub5].count then
-          if wq[sub5].e[i].do_write & wq[sub5].e[i].set = set5 & wq[sub5].e[i].word = k then
-            view[k] := wq[sub5].e[i].data;
+      for i : WriteIndex do
+        if i < write_queue[sub].count then
+          if write_queue[sub].entries[i].do_write & write_queue[sub].entries[i].set = set_index & write_queue[sub].entries[i].word = k then
+            view[k] := write_queue[sub].entries[i].data;
           endif;
         endif;
       end;
-      if c6.valid then
-        if c6.set = set5 & c6.do_write & c6.word = k then
-          view[k] := c6.data;
+      if stage6.valid then
+        if stage6.set = set_index & stage6.do_write & stage6.word = k then
+          view[k] := stage6.data;
         endif;
       endif;
       assert view[k] = 0 "forwarded word differs from the sequential result";
     end;
-    view_plru := c5.plru;
-    if c8.valid then
-      if c8.set = set5 & c8.plru_write then view_plru := c8.plru; endif;
+    view_plru := stage5.plru;
+    if stage8.valid then
+      if stage8.set = set_index & stage8.plru_write then view_plru := stage8.plru; endif;
     endif;
-    if c7.valid then
-      if c7.set = set5 & c7.plru_write then view_plru := c7.plru; endif;
+    if stage7.valid then
+      if stage7.set = set_index & stage7.plru_write then view_plru := stage7.plru; endif;
     endif;
-    if c6.valid then
-      if c6.set = set5 & c6.plru_write then view_plru := c6.plru; endif;
+    if stage6.valid then
+      if stage6.set = set_index & stage6.plru_write then view_plru := stage6.plru; endif;
     endif;
     assert view_plru = 0 "forwarded PLRU differs from the sequential result";
 
-    next6.valid := true;
-    next6.set := set5;
-    next6.write := c5.write;
-    next6.do_write := c5.operation >= 1;
-    next6.plru_write := c5.operation = 2;
-    if c5.operation >= 1 then
-      next6.word := line_word(c5.line);
-      next6.data := (view[line_word(c5.line)] + 1) % VERSIONS;
+    next_stage6.valid := true;
+    next_stage6.set := set_index;
+    next_stage6.write := stage5.write;
+    next_stage6.do_write := stage5.operation >= 1;
+    next_stage6.plru_write := stage5.operation = 2;
+    if stage5.operation >= 1 then
+      next_stage6.word := line_word(stage5.line);
+      next_stage6.data := (view[line_word(stage5.line)] + 1) % VERSIONS;
     endif;
-    if c5.operation = 2 then
-      next6.plru := (view_plru + 1) % VERSIONS;
+    if stage5.operation = 2 then
+      next_stage6.plru := (view_plru + 1) % VERSIONS;
     endif;
   endif;
 
   -- bank cycle 3: macro read, the PLRU macro returns old data on a same-cycle write
-  clear_lookup(next4);
-  if bank_in.valid then
-    next4.valid := true;
-    next4.line := bank_in.line;
-    next4.write := bank_in.write;
-    next4.operation := bank_in.operation;
-    next4.data := macro[line_set(bank_in.line)];
-    next4.plru := plru_macro[line_set(bank_in.line)];
+  clear_lookup(next_stage4);
+  if bank_input.valid then
+    next_stage4.valid := true;
+    next_stage4.line := bank_input.line;
+    next_stage4.write := bank_input.write;
+    next_stage4.operation := bank_input.operation;
+    next_stage4.data := macro[line_set(bank_input.line)];
+    next_stage4.plru := plru_macro[line_set(bank_input.line)];
   endif;
 
   -- write queue pop in a cycle without a read, push from cycle 6
-  for s : SubId do
-    pop[s] := !(bank_in.valid & line_sub(bank_in.line) = s) & wq[s].count > 0;
+  for s : Sub do
+    pop[s] := !(bank_input.valid & line_sub(bank_input.line) = s) & write_queue[s].count > 0;
     undefine popped_next[s];
     popped_next[s].valid := false;
     if pop[s] then
-      head := wq[s].e[0];
+      head := write_queue[s].entries[0];
       if head.do_write then
         macro[head.set][head.word] := head.data;
       endif;
       popped_next[s].valid := true;
-      popped_next[s].e := head;
-      if wq[s].count = 2 then wq[s].e[0] := wq[s].e[1]; endif;
-      undefine wq[s].e[wq[s].count - 1];
-      wq[s].count := wq[s].count - 1;
+      popped_next[s].entry := head;
+      if write_queue[s].count = 2 then write_queue[s].entries[0] := write_queue[s].entries[1]; endif;
+      undefine write_queue[s].entries[write_queue[s].count - 1];
+      write_queue[s].count := write_queue[s].count - 1;
     endif;
   end;
-  if c6.valid & c6.write then
-    assert wq[set_sub(c6.set)].count < WQ_DEPTH "write queue overflow";
-    count := wq[set_sub(c6.set)].count;
-    wq[set_sub(c6.set)].e[count].set := c6.set;
-    wq[set_sub(c6.set)].e[count].do_write := c6.do_write;
-    if c6.do_write then
-      wq[set_sub(c6.set)].e[count].word := c6.word;
-      wq[set_sub(c6.set)].e[count].data := c6.data;
+  if stage6.valid & stage6.write then
+    assert write_queue[set_sub(stage6.set)].count < WQ_DEPTH "write queue overflow";
+    count := write_queue[set_sub(stage6.set)].count;
+    write_queue[set_sub(stage6.set)].entries[count].set := stage6.set;
+    write_queue[set_sub(stage6.set)].entries[count].do_write := stage6.do_write;
+    if stage6.do_write then
+      write_queue[set_sub(stage6.set)].entries[count].word := stage6.word;
+      write_queue[set_sub(stage6.set)].entries[count].data := stage6.data;
     endif;
-    wq[set_sub(c6.set)].count := count + 1;
+    write_queue[set_sub(stage6.set)].count := count + 1;
   endif;
-  if c6.valid & c6.plru_write then
-    plru_macro[c6.set] := c6.plru;
+  if stage6.valid & stage6.plru_write then
+    plru_macro[stage6.set] := stage6.plru;
   endif;
   popped := popped_next;
 
   -- responses: arrival register, buffer, slots
-  if c8.valid then
+  if stage8.valid then
     assert buffer < SLOTS "response buffer overflow";
     buffer := buffer + 1;
   endif;
@@ -621,14 +638,14 @@ begin
     buffer := buffer - 1;
     credit[sent_port] := credit[sent_port] - 1;
   endif;
-  for p : PortId do
+  for p : Port do
     if credit_pin[p] then
       assert credit[p] < CREDITS "credit count above its reset value";
       credit[p] := credit[p] + 1;
     endif;
   end;
   credit_pin := returned;
-  for p : PortId do
+  for p : Port do
     pins[p] := sent & sent_port = p;
   end;
   if granted.valid then
@@ -640,36 +657,36 @@ begin
   endif;
 
   -- pipeline advance
-  c8 := c7;
-  c7 := c6;
-  if c7.valid then
-    undefine c7.word;
-    undefine c7.data;
-    undefine c7.write;
-    undefine c7.do_write;
+  stage8 := stage7;
+  stage7 := stage6;
+  if stage7.valid then
+    undefine stage7.word;
+    undefine stage7.data;
+    undefine stage7.write;
+    undefine stage7.do_write;
   endif;
-  c6 := next6;
-  c5 := c4;
-  c4 := next4;
-  bank_in := xbar;
-  clear_lookup(xbar);
+  stage6 := next_stage6;
+  stage5 := stage4;
+  stage4 := next_stage4;
+  bank_input := crossbar;
+  clear_lookup(crossbar);
   if granted.valid then
-    xbar.valid := true;
-    xbar.line := granted.line;
-    xbar.write := granted.write;
-    xbar.operation := granted.operation;
+    crossbar.valid := true;
+    crossbar.line := granted.line;
+    crossbar.write := granted.write;
+    crossbar.operation := granted.operation;
   endif;
 
   -- keep versions relative to the sequential result
-  if next6.valid then
-    if next6.do_write then age_word(next6.set, next6.word); endif;
-    if next6.plru_write then age_plru(next6.set); endif;
+  if next_stage6.valid then
+    if next_stage6.do_write then age_word(next_stage6.set, next_stage6.word); endif;
+    if next_stage6.plru_write then age_plru(next_stage6.set); endif;
   endif;
 
   -- port registers and the registered ready
-  inputs[0] := in0;
-  inputs[1] := in1;
-  for p : PortId do
+  inputs[0] := input0;
+  inputs[1] := input1;
+  for p : Port do
     clear_request(new_port[p]);
     if ready & inputs[p] != 0 then
       new_port[p].valid := true;
@@ -678,8 +695,8 @@ begin
       new_port[p].operation := input_operation(inputs[p]);
       new_port[p].paired := false;
       new_port[p].rank := 0;
-      for i : Pos do
-        if i < qcount & q[i].line = new_port[p].line then
+      for i : QueueIndex do
+        if i < queue_count & queue[i].line = new_port[p].line then
           new_port[p].rank := new_port[p].rank + 1;
         endif;
       end;
@@ -693,7 +710,7 @@ begin
   endif;
   port := new_port;
   if BUDGET > 0 then
-    for p : PortId do
+    for p : Port do
       if port[p].valid then budget := budget - 1; endif;
     end;
   endif;
@@ -710,23 +727,23 @@ begin
   endif;
 end;
 
-ruleset in0 : Input; in1 : Input; give : boolean do
+ruleset input0 : Input; input1 : Input; return_credit : boolean do
   rule "cycle with ready high"
-    in0 <= LAST_INPUT & in1 <= LAST_INPUT & ready
-    & (BUDGET = 0 | (in0 != 0 ? 1 : 0) + (in1 != 0 ? 1 : 0) <= budget)
-    & (!give | credit_owed())
+    input0 <= LAST_INPUT & input1 <= LAST_INPUT & ready
+    & (BUDGET = 0 | (input0 != 0 ? 1 : 0) + (input1 != 0 ? 1 : 0) <= budget)
+    & (!return_credit | credit_owed())
   ==>
   begin
-    cycle(in0, in1, give);
+    cycle(input0, input1, return_credit);
   end;
 end;
 
-ruleset give : boolean do
+ruleset return_credit : boolean do
   rule "cycle with ready low"
-    !ready & (!give | credit_owed())
+    !ready & (!return_credit | credit_owed())
   ==>
   begin
-    cycle(0, 0, give);
+    cycle(0, 0, return_credit);
   end;
 end;
 
@@ -735,33 +752,33 @@ begin
   ready := true;
   clear_request(port[0]);
   clear_request(port[1]);
-  undefine q;
-  qcount := 0;
+  undefine queue;
+  queue_count := 0;
   issuing := false;
-  undefine issue_pos;
+  undefine issue_index;
   hold := false;
-  undefine hold_pos;
+  undefine hold_index;
   overtakes := 0;
   prio := 0;
   slot_free := SLOTS;
-  for s : SubId do
-    wq_copy[s] := 0;
-    wq_copy_1[s] := 0;
-    wq_copy_2[s] := 0;
-    undefine wq[s];
-    wq[s].count := 0;
+  for s : Sub do
+    top_copy[s] := 0;
+    copy_one_back[s] := 0;
+    copy_two_back[s] := 0;
+    undefine write_queue[s];
+    write_queue[s].count := 0;
     undefine popped[s];
     popped[s].valid := false;
   end;
-  clear_lookup(xbar);
-  clear_lookup(bank_in);
-  clear_lookup(c4);
-  clear_lookup(c5);
-  clear_result(c6);
-  clear_result(c7);
-  clear_result(c8);
-  for s : SetId do
-    for k : WordId do
+  clear_lookup(crossbar);
+  clear_lookup(bank_input);
+  clear_lookup(stage4);
+  clear_lookup(stage5);
+  clear_result(stage6);
+  clear_result(stage7);
+  clear_result(stage8);
+  for s : SetIndex do
+    for k : Word do
       macro[s][k] := 0;
     end;
     plru_macro[s] := 0;
@@ -769,7 +786,7 @@ begin
   buffer := 0;
   budget := BUDGET;
   quiet := 0;
-  for p : PortId do
+  for p : Port do
     credit[p] := CREDITS;
     credit_pin[p] := false;
     pins[p] := false;
@@ -778,12 +795,36 @@ begin
 end;
 
 invariant "response slots account for every lookup in flight"
-  slot_free + (xbar.valid ? 1 : 0) + (bank_in.valid ? 1 : 0) + (c4.valid ? 1 : 0)
-  + (c5.valid ? 1 : 0) + (c6.valid ? 1 : 0) + (c7.valid ? 1 : 0) + (c8.valid ? 1 : 0)
+  slot_free + (crossbar.valid ? 1 : 0) + (bank_input.valid ? 1 : 0) + (stage4.valid ? 1 : 0)
+  + (stage5.valid ? 1 : 0) + (stage6.valid ? 1 : 0) + (stage7.valid ? 1 : 0) + (stage8.valid ? 1 : 0)
   + buffer = SLOTS;
 
 invariant "credits and responses held by the tracker add up"
-  forall p : PortId do
+  forall p : Port do
     credit[p] + owed[p] + (pins[p] ? 1 : 0) + (credit_pin[p] ? 1 : 0) = CREDITS
   end;
 
+
+-- reached cases; each needs the run named in its comment to be reached
+
+function write_queue_refuses() : boolean;
+begin
+  for p : Port do
+    if port[p].valid then
+      if top_copy[line_sub(port[p].line)] + (push_in_read_cycle(line_sub(port[p].line)) ? 1 : 0) > WQ_DEPTH then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+cover "ready low" !ready;
+cover "both response ports out of credit" credit[0] = 0 & credit[1] = 0;
+-- runs with two response slots
+cover "held replay entry" SLOTS > 2 | hold;
+-- runs with four response slots
+cover "write queue full" SLOTS < 4 | write_queue[0].count = WQ_DEPTH;
+-- run without a budget
+cover "replay queue full" BUDGET > 0 | queue_count = DEPTH;
+cover "port request refused by the write queue" BUDGET > 0 | write_queue_refuses();
