@@ -58,7 +58,18 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=hotline +seed=4",
+      "+test=collide +seed=5",
+      "+test=credits +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_axi_tap +seed=8",
+      "+test=mbist +seed=9",
+      "+test=errors +seed=10",
+      "+test=axi +seed=11",
+      "+test=workload +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

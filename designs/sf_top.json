@@ -79,7 +79,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=hotline +seed=4",
+      "+test=collide +seed=5",
+      "+test=credits +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_axi_tap +seed=8",
+      "+test=mbist +seed=9",
+      "+test=errors +seed=10",
+      "+test=axi +seed=11",
+      "+test=workload +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
@@ -87,7 +98,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeregfile_128x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "sf_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -9,4 +9,6 @@ model-test:
 	python3 -m pytest -q model/test_reference.py
 
 model-throughput:
-	python3 model/sf_throughput.py
+	mkdir -p $(MODEL_BUILD)
+	python3 model/sf_throughput.py --rules rtl specification >$(MODEL_BUILD)/throughput.txt
+	cat $(MODEL_BUILD)/throughput.txt

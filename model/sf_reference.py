@@ -3,27 +3,17 @@
 from dataclasses import dataclass, field, replace
 from types import MappingProxyType
 
-NUM_BANKS = 4
 WAYS = 8
-PAIRS = 24
 
 LOOKUP = 0
 READ_SHARED = 1
 READ_UNIQUE = 2
 EVICT = 3
 INVALIDATE = 4
-OPCODE_NAMES = {
-    LOOKUP: "LOOKUP",
-    READ_SHARED: "READ_SHARED",
-    READ_UNIQUE: "READ_UNIQUE",
-    EVICT: "EVICT",
-    INVALIDATE: "INVALIDATE",
-}
 
 STATE_I = 0
 STATE_S = 1
 STATE_E = 2
-STATE_RESERVED = 3
 
 STATUS_OK = 0
 STATUS_UE = 1
@@ -265,6 +255,12 @@ def flip_plru_parity(state, bank, sub, set_index):
 
 def lookup(state, request):
     """Apply one request; return (response, new state, events)."""
+    # The bank still reads the set of an illegal request, but it counts no
+    # corrected, uncorrectable or PLRU parity error for it.
+    if not request.legal:
+        response = Response(request.txn_id, request.core_id, STATUS_ILLEGAL)
+        return response, state, Events(illegal=True)
+
     bank = bank_of(request.line_addr)
     sub = line_sub(request.line_addr)
     set_index = line_set(request.line_addr)
@@ -282,11 +278,6 @@ def lookup(state, request):
     ue = UNCORRECTABLE in classes
     bits, plru_error = plru_bits(current.plru)
 
-    # We answer an illegal request before looking at errors: its status says
-    # nothing about the set, but the read still counts what it found.
-    if not request.legal:
-        response = Response(request.txn_id, request.core_id, STATUS_ILLEGAL)
-        return response, state, Events(ce, ue, plru_error, illegal=True)
     if ue:
         response = Response(request.txn_id, request.core_id, STATUS_UE)
         return response, state, Events(ce, ue, plru_error)

@@ -3,8 +3,10 @@
 import argparse
 import random
 import sys
+import time
 from collections import deque
 from concurrent.futures import ProcessPoolExecutor
+from dataclasses import dataclass, replace
 
 from sf_reference import (EVICT, INVALIDATE, LOOKUP, READ_SHARED, READ_UNIQUE,
                           bank_of, line_sub)
@@ -14,18 +16,64 @@ RSP_BUF_DEPTH = 8
 RSP_CREDITS = 8
 READY_FREE_MIN = 6
 WQ_DEPTH = 2
+WAIT_LIMIT = 4
+GUARD_CYCLES = 16
 
 # Cycle offsets from the grant (cycle 1): the write-queue push of a write-type
-# lookup is in its cycle 6, the buffer write at the end of cycle 8, and the
-# response arbitration in cycle 9.
-PUSH_DELAY = 5
+# lookup lands in the read cycle of a grant made three cycles later, and the
+# response is written into its buffer at the end of cycle 8.
+PUSH_DELAY = 3
 BUFFER_DELAY = 7
 
-OPCODE_MIX = ((READ_SHARED, 40), (READ_UNIQUE, 20), (EVICT, 20), (LOOKUP, 10), (INVALIDATE, 10))
+# The tracker raises rspN_credit while the response is on the pins, so with
+# the pin register a credit spent in cycle t is counted at the end of t+2.
+CREDIT_DELAY = 2
+
+OPCODE_MIXES = {
+    "weighted": ((READ_SHARED, 40), (READ_UNIQUE, 20), (EVICT, 20), (LOOKUP, 10), (INVALIDATE, 10)),
+    "even": ((LOOKUP, 20), (READ_SHARED, 20), (READ_UNIQUE, 20), (EVICT, 20), (INVALIDATE, 20)),
+}
+
+TRAFFIC_MIXES = {
+    "uniform": 0.0,
+    "hot 10%": 0.10,
+    "hot 25%": 0.25,
+}
+
+
+@dataclass(frozen=True)
+class Rules:
+    arbiter: str
+    pick: str
+    guard: bool
+    settle: bool
+    hold: str
+    prio: str
+
+
+# Arbiter: "fullest" serves the fullest buffers first with a four-cycle age
+# guard, "round-robin" serves non-empty buffers in order from rr.
+# Pick: "spare" takes the oldest candidate whose bank has two free slots,
+# "oldest" the oldest candidate.
+# Hold: "bank" keeps one hold per bank, "single" one hold in all, both of
+# which also keep the pick off other entries of a held bank; "ports" stops
+# only the port requests.
+# Prio: "eligible" flips whenever both ports are eligible for the bank,
+# "granted" only when one of them is then granted.
+# Guard closes a bank to port requests after 16 cycles with a candidate of the
+# bank and fewer than two free slots, until a replay entry of the bank is
+# granted. Settle keeps a new entry out of the pick in the cycle after its
+# allocation, because the RTL writes its age and waiting flags a cycle late.
+RULE_SETS = {
+    "rtl": Rules(arbiter="fullest", pick="spare", guard=True, settle=True, hold="bank", prio="eligible"),
+    "specification": Rules(arbiter="round-robin", pick="oldest", guard=False, settle=False, hold="single",
+                           prio="granted"),
+}
 
 
 class Entry:
-    __slots__ = ("line", "bank", "sub", "write", "accepted")
+    __slots__ = ("line", "bank", "sub", "write", "accepted", "previous", "queued", "holder",
+                 "candidate_from")
 
     def __init__(self, line, bank, sub, write, accepted):
         self.line = line
@@ -33,14 +81,18 @@ class Entry:
         self.sub = sub
         self.write = write
         self.accepted = accepted
+        self.previous = None
+        self.queued = False
+        self.holder = False
+        self.candidate_from = 0
 
 
 class Workload:
-    def __init__(self, seed, hot_fraction=0.0):
+    def __init__(self, seed, hot_fraction=0.0, opcode_mix="weighted"):
         self.rng = random.Random(seed)
         self.hot_fraction = hot_fraction
         self.hot_line = self.rng.getrandbits(42)
-        self.opcodes = [op for op, weight in OPCODE_MIX for _ in range(weight)]
+        self.opcodes = [op for op, weight in OPCODE_MIXES[opcode_mix] for _ in range(weight)]
 
     def request(self, cycle):
         rng = self.rng
@@ -49,282 +101,358 @@ class Workload:
             opcode = READ_SHARED
         else:
             line = rng.getrandbits(42)
-            opcode = self.opcodes[rng.randrange(100)]
+            opcode = self.opcodes[rng.randrange(len(self.opcodes))]
         return Entry(line, bank_of(line), line_sub(line), opcode != LOOKUP, cycle)
 
 
-class Scheduler:
-    def __init__(self, depth, workload, hold_blocks_replay=False, credit_delay=2):
-        self.depth = depth
-        self.workload = workload
-        self.hold_blocks_replay = hold_blocks_replay
-        self.credit_delay = credit_delay
+def simulate(depth, workload, rules, cycles, warmup):
+    """Run warmup + cycles clock cycles and return the counts of the window."""
+    fullest = rules.arbiter == "fullest"
+    spare_first = rules.pick == "spare"
+    use_guard = rules.guard
+    settle_delay = 2 if rules.settle else 1
+    one_hold_per_bank = rules.hold == "bank"
+    hold_stops_pick = rules.hold != "ports"
+    flip_on_eligible = rules.prio == "eligible"
+    scan_all = use_guard or spare_first
+    banks = range(NUM_BANKS)
+    queues = range(2 * NUM_BANKS)
 
-        self.ready = True
-        self.ports = [None, None]
-        self.queue = []
-        self.queue_lines = {}
-        self.issuing = None
-        self.hold_entry = None
-        self.prio = [0] * NUM_BANKS
+    # registered state
+    ready = True
+    ports = (None, None)
+    queue = []
+    tails = {}
+    issuing = None
+    held = [False] * NUM_BANKS
+    hold_start = [0] * NUM_BANKS
+    prio = [0] * NUM_BANKS
+    passed = [0] * NUM_BANKS
+    guard = [False] * NUM_BANKS
+    slot_free = [RSP_BUF_DEPTH] * NUM_BANKS
+    wq_count = [0] * (2 * NUM_BANKS)
+    history = [[] for _ in range(8)]
+    buffers = [deque() for _ in banks]
+    head_wait = [0] * NUM_BANKS
+    credits = [RSP_CREDITS, RSP_CREDITS]
+    credit_returns = deque([(0, 0)] * CREDIT_DELAY)
+    rr = 0
 
-        self.slot_free = [RSP_BUF_DEPTH] * NUM_BANKS
-        self.wq_copy = [[0, 0] for _ in range(NUM_BANKS)]
-        self.grant_history = deque([[] for _ in range(BUFFER_DELAY)], maxlen=BUFFER_DELAY)
-        self.buffers = [deque() for _ in range(NUM_BANKS)]
-        self.credits = [RSP_CREDITS, RSP_CREDITS]
-        self.credit_returns = deque([[0, 0] for _ in range(credit_delay)], maxlen=credit_delay)
-        self.rr = 0
+    # counts over the window
+    accepted = 0
+    enqueued = 0
+    failed_issues = 0
+    ready_low = 0
+    first_low = None
+    sent = 0
+    latency_total = 0
+    worst_latency = 0
+    worst_hold = 0
+    worst_head_wait = 0
+    guard_closures = 0
+    guard_bank_cycles = 0
+    held_bank_cycles = 0
+    queue_peak = 0
 
-        self.accepted = 0
-        self.enqueued = 0
-        self.issues = 0
-        self.failed_issues = 0
-        self.sent = 0
-        self.ready_low = 0
-        self.occupancy = [0] * (depth + 1)
-        self.worst_latency = 0
-        self.latency_total = 0
-        self.worst_hold = 0
-        self.hold_start = 0
-
-    def _remove(self, entry):
-        self.queue.remove(entry)
-        count = self.queue_lines[entry.line] - 1
-        if count:
-            self.queue_lines[entry.line] = count
-        else:
-            del self.queue_lines[entry.line]
-
-    def _pick(self, held_bank):
-        seen = set()
-        for entry in self.queue:
-            if entry.line in seen:
-                continue
-            seen.add(entry.line)
-            if entry is self.issuing:
-                continue
-            if held_bank is not None and entry.bank == held_bank and entry is not self.hold_entry:
-                continue
-            return entry
-        return None
-
-    def step(self, cycle, measure):
-        queue_size = len(self.queue)
+    for cycle in range(warmup + cycles):
+        measure = cycle >= warmup
+        queue_size = len(queue)
+        if not ready:
+            if first_low is None:
+                first_low = cycle
+            if measure:
+                ready_low += 1
         if measure:
-            self.occupancy[queue_size] += 1
-            if not self.ready:
-                self.ready_low += 1
+            held_bank_cycles += sum(held)
+            if queue_size > queue_peak:
+                queue_peak = queue_size
 
-        # pushes that land in the read cycle of this cycle's grants
-        push = [[0, 0] for _ in range(NUM_BANKS)]
-        for bank, sub, write, _ in self.grant_history[-(PUSH_DELAY - 2)]:
+        # bank availability
+        push = [0] * (2 * NUM_BANKS)
+        for bank, sub, write, _ in history[(cycle - PUSH_DELAY) & 7]:
             if write:
-                push[bank][sub] = 1
+                push[2 * bank + sub] = 1
+        bank_ok = [slot_free[q >> 1] > 0 and not (wq_count[q] == WQ_DEPTH and push[q]) for q in queues]
+        slot_spare = [free > 1 for free in slot_free]
 
-        def bank_ok(entry):
-            return (self.slot_free[entry.bank] > 0
-                    and self.wq_copy[entry.bank][entry.sub] + push[entry.bank][entry.sub] <= WQ_DEPTH)
-
-        # arbitration in cycle 1
-        held_bank = self.hold_entry.bank if self.hold_entry is not None else None
+        # issuing replay entry
         grants = [None] * NUM_BANKS
-        issuing = self.issuing
+        issue_granted = False
+        issue_bank = None
         if issuing is not None:
-            self.issues += 1
-            if bank_ok(issuing):
-                grants[issuing.bank] = issuing
-            else:
-                self.failed_issues += 1
-        eligible = [None, None]
-        for port, request in enumerate(self.ports):
-            if request is None:
-                continue
-            eligible[port] = (bank_ok(request)
-                              and request.line not in self.queue_lines
-                              and request.bank != held_bank)
-        for bank in range(NUM_BANKS):
-            choices = [port for port in (0, 1)
-                       if eligible[port] and self.ports[port].bank == bank]
-            if len(choices) == 2:
-                first = self.prio[bank]
-                self.prio[bank] ^= 1
-            elif choices:
-                first = choices[0]
-            else:
-                continue
+            issue_bank = issuing.bank
+            if bank_ok[2 * issue_bank + issuing.sub]:
+                grants[issue_bank] = issuing
+                issue_granted = True
+            elif measure:
+                failed_issues += 1
+
+        # port requests
+        request0, request1 = ports
+        eligible0 = (request0 is not None
+                     and bank_ok[2 * request0.bank + request0.sub]
+                     and request0.line not in tails
+                     and not held[request0.bank]
+                     and not guard[request0.bank])
+        eligible1 = (request1 is not None
+                     and bank_ok[2 * request1.bank + request1.sub]
+                     and request1.line not in tails
+                     and not held[request1.bank]
+                     and not guard[request1.bank])
+        if eligible0 and eligible1 and request0.bank == request1.bank:
+            bank = request0.bank
             if grants[bank] is None:
-                grants[bank] = self.ports[first]
+                grants[bank] = request1 if prio[bank] else request0
+                prio[bank] ^= 1
+            elif flip_on_eligible:
+                prio[bank] ^= 1
+        else:
+            if eligible0 and grants[request0.bank] is None:
+                grants[request0.bank] = request0
+            if eligible1 and grants[request1.bank] is None:
+                grants[request1.bank] = request1
 
         # replay pick for the next cycle
-        picked = self._pick(held_bank if self.hold_blocks_replay else None)
+        picked = None
+        spare_pick = None
+        candidate_bank = [False] * NUM_BANKS
+        for entry in queue:
+            if entry is issuing or entry.candidate_from > cycle:
+                continue
+            previous = entry.previous
+            if previous is not None and previous.queued:
+                continue
+            bank = entry.bank
+            if hold_stops_pick and held[bank] and not entry.holder:
+                continue
+            candidate_bank[bank] = True
+            if picked is None:
+                picked = entry
+                if not scan_all:
+                    break
+            if spare_pick is None and slot_spare[bank]:
+                spare_pick = entry
+        if spare_first and spare_pick is not None:
+            picked = spare_pick
 
-        # queue and hold updates
+        # retire or hold the issuing entry
         if issuing is not None:
-            if grants[issuing.bank] is issuing:
-                self._remove(issuing)
-                if self.hold_entry is issuing:
-                    self.worst_hold = max(self.worst_hold, cycle - self.hold_start)
-                    self.hold_entry = None
-            elif self.hold_entry is None:
-                self.hold_entry = issuing
-                self.hold_start = cycle
-        for port in (0, 1):
-            request = self.ports[port]
-            if request is not None and grants[request.bank] is not request:
-                self.queue.append(request)
-                self.queue_lines[request.line] = self.queue_lines.get(request.line, 0) + 1
-                self.enqueued += 1
-        assert len(self.queue) <= self.depth, "replay queue overflow"
-        self.issuing = picked
+            if issue_granted:
+                issuing.queued = False
+                queue.remove(issuing)
+                if tails[issuing.line] is issuing:
+                    del tails[issuing.line]
+                if issuing.holder:
+                    issuing.holder = False
+                    held[issue_bank] = False
+                    if measure:
+                        worst_hold = max(worst_hold, cycle - hold_start[issue_bank])
+            elif not (held[issue_bank] if one_hold_per_bank else any(held)):
+                issuing.holder = True
+                held[issue_bank] = True
+                hold_start[issue_bank] = cycle
 
-        # write-queue copies
-        reads = [[0, 0] for _ in range(NUM_BANKS)]
+        # enqueue port requests that were not granted
+        # Entries of one line leave in order, so a new entry only waits for
+        # the youngest queued entry of its line.
+        for request in ports:
+            if request is not None and grants[request.bank] is not request:
+                request.previous = tails.get(request.line)
+                tails[request.line] = request
+                request.queued = True
+                request.candidate_from = cycle + settle_delay
+                queue.append(request)
+                if measure:
+                    enqueued += 1
+        if len(queue) > depth:
+            raise RuntimeError(f"replay queue overflow in cycle {cycle}")
+        issuing = picked
+
+        # starvation guard
+        if use_guard:
+            for bank in banks:
+                if not candidate_bank[bank] or (issue_granted and issue_bank == bank):
+                    passed[bank] = 0
+                elif not slot_spare[bank] and passed[bank] < GUARD_CYCLES:
+                    passed[bank] += 1
+                    if passed[bank] == GUARD_CYCLES and measure:
+                        guard_closures += 1
+                guard[bank] = passed[bank] == GUARD_CYCLES
+            if measure:
+                guard_bank_cycles += sum(guard)
+
+        # response slots and write-queue copies
+        reads = [0] * (2 * NUM_BANKS)
         granted = []
-        for bank, entry in enumerate(grants):
+        for bank in banks:
+            entry = grants[bank]
             if entry is not None:
-                reads[bank][entry.sub] = 1
+                reads[2 * bank + entry.sub] = 1
+                slot_free[bank] -= 1
                 granted.append((bank, entry.sub, entry.write, entry.accepted))
-                self.slot_free[bank] -= 1
-        for bank in range(NUM_BANKS):
-            for sub in (0, 1):
-                level = self.wq_copy[bank][sub]
-                pop = 1 if (not reads[bank][sub] and level > 0) else 0
-                level += push[bank][sub] - pop
-                assert 0 <= level <= WQ_DEPTH, "write queue overflow"
-                self.wq_copy[bank][sub] = level
+        for q in queues:
+            level = wq_count[q]
+            if level and not reads[q]:
+                level -= 1
+            level += push[q]
+            if level > WQ_DEPTH:
+                raise RuntimeError(f"write queue overflow in cycle {cycle}")
+            wq_count[q] = level
 
         # response arbitration in cycle 9
-        candidates = [(self.rr + i) % NUM_BANKS for i in range(NUM_BANKS)
-                      if self.buffers[(self.rr + i) % NUM_BANKS]]
+        levels = [len(buffer) for buffer in buffers]
+        if fullest:
+            order = sorted((bank for bank in banks if levels[bank]),
+                           key=lambda bank: (head_wait[bank] < WAIT_LIMIT, -levels[bank], (bank - rr) & 3))
+        else:
+            order = [(rr + i) & 3 for i in banks if levels[(rr + i) & 3]]
+        served = [False] * NUM_BANKS
         returned = [0, 0]
+        next_candidate = 0
         for port in (0, 1):
-            if self.credits[port] == 0 or not candidates:
+            if credits[port] == 0 or next_candidate == len(order):
                 continue
-            bank = candidates.pop(0)
-            accepted = self.buffers[bank].popleft()
-            self.slot_free[bank] += 1
-            self.credits[port] -= 1
+            bank = order[next_candidate]
+            next_candidate += 1
+            served[bank] = True
+            rr = (bank + 1) & 3
+            response_accepted = buffers[bank].popleft()
+            slot_free[bank] += 1
+            credits[port] -= 1
             returned[port] = 1
-            self.rr = (bank + 1) % NUM_BANKS
             if measure:
-                latency = cycle + 1 - accepted
-                self.sent += 1
-                self.latency_total += latency
-                self.worst_latency = max(self.worst_latency, latency)
-        for port, count in enumerate(self.credit_returns[0]):
-            self.credits[port] = min(RSP_CREDITS, self.credits[port] + count)
-        self.credit_returns.append(returned)
+                latency = cycle + 1 - response_accepted
+                sent += 1
+                latency_total += latency
+                if latency > worst_latency:
+                    worst_latency = latency
+        for bank in banks:
+            if levels[bank] and not served[bank]:
+                head_wait[bank] += 1
+                if measure and head_wait[bank] > worst_head_wait:
+                    worst_head_wait = head_wait[bank]
+            else:
+                head_wait[bank] = 0
+
+        # credits
+        back0, back1 = credit_returns.popleft()
+        credits[0] = min(RSP_CREDITS, credits[0] + back0)
+        credits[1] = min(RSP_CREDITS, credits[1] + back1)
+        credit_returns.append(tuple(returned))
 
         # buffer writes at the end of cycle 8
-        for bank, _, _, accepted in self.grant_history[-BUFFER_DELAY]:
-            self.buffers[bank].append(accepted)
-            assert len(self.buffers[bank]) <= RSP_BUF_DEPTH, "response buffer overflow"
-        self.grant_history.append(granted)
+        for bank, _, _, response_accepted in history[(cycle - BUFFER_DELAY) & 7]:
+            buffers[bank].append(response_accepted)
+            if len(buffers[bank]) > RSP_BUF_DEPTH:
+                raise RuntimeError(f"response buffer overflow in cycle {cycle}")
+        history[cycle & 7] = granted
 
         # port registers and ready
-        if self.ready:
-            self.ports = [self.workload.request(cycle), self.workload.request(cycle)]
+        if ready:
+            ports = (workload.request(cycle), workload.request(cycle))
             if measure:
-                self.accepted += 2
+                accepted += 2
         else:
-            self.ports = [None, None]
-        self.ready = self.depth - queue_size >= READY_FREE_MIN
+            ports = (None, None)
+        ready = depth - queue_size >= READY_FREE_MIN
 
-
-def run(config):
-    name, depth, hot_fraction, fixed, cycles, seed = config
-    scheduler = Scheduler(depth, Workload(seed, hot_fraction), hold_blocks_replay=fixed)
-    warmup = 1000
-    window = 2000
-    first_low = None
-    full_windows = 0
-    window_accepted = 0
-    for cycle in range(cycles + warmup):
-        measure = cycle >= warmup
-        before = scheduler.accepted
-        scheduler.step(cycle, measure)
-        if first_low is None and not scheduler.ready:
-            first_low = cycle + 1
-        if measure:
-            window_accepted += scheduler.accepted - before
-            if (cycle - warmup) % window == window - 1:
-                full_windows += window_accepted == 2 * window
-                window_accepted = 0
-    total = sum(scheduler.occupancy)
-    tail = {}
-    running = 0
-    for level in range(depth, -1, -1):
-        running += scheduler.occupancy[level]
-        tail[level] = running / total
     return {
-        "name": name,
-        "depth": depth,
-        "fixed": fixed,
-        "rate": scheduler.accepted / cycles,
-        "replay_rate": scheduler.enqueued / cycles,
-        "failed_rate": scheduler.failed_issues / cycles,
-        "ready_low": scheduler.ready_low / cycles,
+        "rate": accepted / cycles,
+        "ready_low": ready_low,
         "first_low": first_low,
-        "full_windows": full_windows / (cycles // window),
-        "max_occupancy": max(level for level in range(depth + 1) if scheduler.occupancy[level]),
-        "tail": tail,
-        "mean_latency": scheduler.latency_total / max(scheduler.sent, 1),
-        "worst_latency": scheduler.worst_latency,
-        "worst_hold": scheduler.worst_hold,
+        "enqueued": enqueued / cycles,
+        "failed_issues": failed_issues / cycles,
+        "mean_latency": latency_total / max(sent, 1),
+        "worst_latency": worst_latency,
+        "worst_hold": worst_hold,
+        "worst_head_wait": worst_head_wait,
+        "held_bank_cycles": held_bank_cycles,
+        "guard_closures": guard_closures,
+        "guard_bank_cycles": guard_bank_cycles,
+        "queue_peak": queue_peak,
     }
 
 
+def run(config):
+    rule_name, rules, mix, depth, opcode_mix, cycles, warmup, seed = config
+    start = time.monotonic()
+    workload = Workload(seed, TRAFFIC_MIXES[mix], opcode_mix)
+    result = simulate(depth, workload, rules, cycles, warmup)
+    result.update(rules=rule_name, mix=mix, depth=depth, seconds=time.monotonic() - start)
+    return result
+
+
+def print_table(header, rows):
+    print("| " + " | ".join(header) + " |")
+    print("|" + "|".join("---" for _ in header) + "|")
+    for row in rows:
+        print("| " + " | ".join(row) + " |")
+
+
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--cycles", type=int, default=200_000)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rules", nargs="+", choices=sorted(RULE_SETS), default=["rtl"],
+                        help="rtl: scheduling as in the RTL; specification: round-robin "
+                             "response arbitration, oldest-first pick, one hold in all")
+    parser.add_argument("--hold", choices=("bank", "single", "ports"),
+                        help="override the hold rule of the rule sets")
+    parser.add_argument("--prio", choices=("eligible", "granted"),
+                        help="override when prio flips")
+    parser.add_argument("--depth", nargs="+", type=int, default=[16, 32])
+    parser.add_argument("--mix", nargs="+", choices=list(TRAFFIC_MIXES), default=list(TRAFFIC_MIXES))
+    parser.add_argument("--opcodes", choices=sorted(OPCODE_MIXES), default="weighted")
+    parser.add_argument("--cycles", type=int, default=1_000_000)
+    parser.add_argument("--warmup", type=int, default=1000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     configs = []
-    for fixed in (False, True):
-        for name, hot in (("uniform", 0.0), ("hot 10%", 0.10), ("hot 25%", 0.25)):
-            for depth in (16, 32):
-                configs.append((name, depth, hot, fixed, args.cycles, args.seed))
+    for rule_name in args.rules:
+        rules = RULE_SETS[rule_name]
+        if args.hold:
+            rules = replace(rules, hold=args.hold)
+        if args.prio:
+            rules = replace(rules, prio=args.prio)
+        for mix in args.mix:
+            for depth in args.depth:
+                configs.append((rule_name, rules, mix, depth, args.opcodes, args.cycles, args.warmup, args.seed))
+
+    start = time.monotonic()
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(run, configs))
+    elapsed = time.monotonic() - start
 
-    print(f"{args.cycles} cycles after 1000 of warm-up, seed {args.seed}, both ports valid every cycle")
+    overrides = "".join(f", {name} {value}" for name, value in (("hold", args.hold), ("prio", args.prio)) if value)
+    print(f"{args.cycles} cycles after {args.warmup} of warm-up, seed {args.seed}, {args.opcodes} opcodes"
+          f"{overrides}, both ports valid every cycle")
     print()
-    header = ("mix", "hold stops", "depth", "rate", "enqueued", "failed issues", "ready low",
-              "first low", "2k windows at 2.0", "mean latency", "worst latency", "worst hold")
-    print("| " + " | ".join(header) + " |")
-    print("|" + "|".join("---" for _ in header) + "|")
-    for result in results:
-        row = (result["name"],
-               "ports and replay" if result["fixed"] else "ports",
-               str(result["depth"]),
-               f"{result['rate']:.4f}",
-               f"{result['replay_rate']:.3f}",
-               f"{result['failed_rate']:.3f}",
-               f"{result['ready_low']:.4f}",
-               str(result["first_low"]),
-               f"{result['full_windows']:.2f}",
-               f"{result['mean_latency']:.1f}",
-               str(result["worst_latency"]),
-               str(result["worst_hold"]))
-        print("| " + " | ".join(row) + " |")
-
+    print_table(("mix", "rules", "depth", "lookups per cycle", "ready low per 1M", "first low",
+                 "mean latency", "worst latency"),
+                [(result["mix"], result["rules"], str(result["depth"]),
+                  f"{result['rate']:.5f}",
+                  f"{result['ready_low'] * 1_000_000 / args.cycles:.0f}",
+                  str(result["first_low"]),
+                  f"{result['mean_latency']:.1f}",
+                  str(result["worst_latency"]))
+                 for result in results])
     print()
-    print("Replay queue occupancy, fraction of cycles at or above d - n entries")
+    print_table(("mix", "rules", "depth", "enqueued per cycle", "failed issues per cycle",
+                 "held bank-cycles", "worst hold", "guard closures", "guard bank-cycles",
+                 "worst head wait", "queue peak"),
+                [(result["mix"], result["rules"], str(result["depth"]),
+                  f"{result['enqueued']:.3f}",
+                  f"{result['failed_issues']:.3f}",
+                  str(result["held_bank_cycles"]),
+                  str(result["worst_hold"]),
+                  str(result["guard_closures"]),
+                  str(result["guard_bank_cycles"]),
+                  str(result["worst_head_wait"]),
+                  str(result["queue_peak"]))
+                 for result in results])
     print()
-    steps = (12, 10, 8, 6, 4, 2, 0)
-    header = ("mix", "hold stops", "depth") + tuple(f"d-{n}" if n else "d" for n in steps)
-    print("| " + " | ".join(header) + " |")
-    print("|" + "|".join("---" for _ in header) + "|")
-    for result in results:
-        depth = result["depth"]
-        row = (result["name"],
-               "ports and replay" if result["fixed"] else "ports",
-               str(depth)) + tuple(f"{result['tail'][depth - n]:.1e}" for n in steps)
-        print("| " + " | ".join(row) + " |")
-
+    slowest = max(result["seconds"] for result in results)
+    print(f"{len(results)} runs on {args.jobs} processes in {elapsed:.0f} s, slowest run {slowest:.0f} s")
     return 0
 
 

@@ -175,6 +175,26 @@ def test_plru_parity_error_is_counted_and_repaired():
     assert plru_bits(state.get(2, 0, 9).plru) == (plru_touch(0, 0), False)
 
 
+def test_illegal_request_counts_no_error():
+    state = FilterState()
+    line = make_line(0x42, 11, 1, 3)
+    _, state, _ = lookup(state, Request(line, READ_SHARED, 1, 0))
+    state = flip_entry_bits(state, 3, 1, 11, 0, 1)
+    state = flip_entry_bits(state, 3, 1, 11, 1, 3)
+    state = flip_plru_parity(state, 3, 1, 11)
+
+    for opcode, core in ((7, 0), (READ_SHARED, 50)):
+        before = state
+        response, state, events = lookup(state, Request(line, opcode, 2, core))
+        assert response == Response(2, core, STATUS_ILLEGAL)
+        assert events.illegal and state is before
+        assert not (events.ce or events.ue or events.plru_error)
+
+    response, state, events = lookup(state, Request(line, LOOKUP, 3, 0))
+    assert response.status == STATUS_UE
+    assert events.ue and events.plru_error
+
+
 @pytest.mark.parametrize("opcode", [READ_SHARED, READ_UNIQUE, EVICT, INVALIDATE, LOOKUP])
 def test_request_packing(opcode):
     request = Request((1 << 41) | 0x2AB, opcode, 0xC3, 47)

@@ -15,6 +15,7 @@ module sf_replay_queue
   input  logic                  core_reset,
   input  logic                  scan_en,
 
+  input  logic [1:0]            port_valid,
   input  logic [1:0][REQ_W-1:0] port_data,
   input  logic [1:0][1:0]       port_bank,
   input  logic [1:0]            port_writes,
@@ -121,7 +122,9 @@ module sf_replay_queue
   // Queued entries of one line leave in order, so a new entry only has to wait
   // for the youngest queued entry of its line, the one with the tail flag.
   // When both ports enqueue the same line, port 1 waits for port 0. The port 0
-  // register keeps stale data while it is empty, so same_line alone proves nothing.
+  // register keeps stale data while it is empty, so same_line alone proves
+  // nothing. A port request that hits a queued entry is always enqueued, so
+  // the tail moves on a hit without waiting for the grant.
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       port_tail[port] = port_hit[port] & tail;
@@ -132,8 +135,8 @@ module sf_replay_queue
     end
     port_waits[0] = |(port_tail[0] & ~release_entry);
     port_waits[1] = |(port_tail[1] & ~release_entry);
-    if (same_line && enqueue[0]) begin
-      port_waits[1] = 1'b1;
+    if (same_line && port_valid[0]) begin
+      port_waits[1] = enqueue[0];
       port_previous[1] = first_free_index;
     end
   end
@@ -223,7 +226,7 @@ module sf_replay_queue
     for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
       if (allocate[entry]) begin
         tail[entry] <= second_free[entry] || !(enqueue[1] && same_line);
-      end else if ((enqueue[0] && port_hit[0][entry]) || (enqueue[1] && port_hit[1][entry])) begin
+      end else if ((port_valid[0] && port_hit[0][entry]) || (port_valid[1] && port_hit[1][entry])) begin
         tail[entry] <= 1'b0;
       end
     end
@@ -295,9 +298,9 @@ module sf_replay_queue
 
   // hold after a failed issue
   // An entry that fails its issue holds its bank until it is granted. New port
-  // requests to the bank are enqueued and no other entry of the bank is
-  // picked, because younger entries could otherwise take every cycle in which
-  // the bank is free, since the failed entry can only issue every other cycle.
+  // requests to the bank are enqueued and no other entry of the bank is picked.
+  // The failed entry can issue only every other cycle, so without this younger
+  // entries of the bank could take every cycle in which the bank is free.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       if (core_reset) begin

@@ -1,4 +1,4 @@
-// Request port register with its registered ready
+// Request port register with its registered ready and bank
 module sf_req_port
   import sf_pkg::*;
 (
@@ -11,7 +11,8 @@ module sf_req_port
   input  logic [REQ_W-1:0] req_data,
 
   output logic             port_valid,
-  output logic [REQ_W-1:0] port_data
+  output logic [REQ_W-1:0] port_data,
+  output logic [1:0]       port_bank
 );
 
   logic accept;
@@ -28,9 +29,11 @@ module sf_req_port
     end
   end
 
+  // The bank hash is done on the way in, so that cycle 1 starts with the bank.
   always_ff @(posedge clk) begin
     if (accept) begin
       port_data <= req_data;
+      port_bank <= bank_of(req_line_addr(req_data));
     end
   end
 

@@ -13,8 +13,8 @@ module sf_scheduler
 
   input  logic [1:0]                  port_valid,
   input  logic [1:0][REQ_W-1:0]       port_data,
+  input  logic [1:0][1:0]             port_bank,
   input  logic [1:0]                  port_match,
-  output logic [1:0][1:0]             port_bank,
   output logic [1:0]                  port_writes,
 
   input  logic                        issue_valid,
@@ -58,8 +58,11 @@ module sf_scheduler
   logic [NUM_BANKS-1:0]              grant_sub;
   logic [NUM_BANKS-1:0]              grant_writes;
   logic [NUM_BANKS-1:0]              both_want;
+  logic [NUM_BANKS-1:0][3:0]         slot_kept;
+  logic [NUM_BANKS-1:0][3:0]         slot_taken;
   logic [2*NUM_BANKS-1:0]            wq_read;
-  logic [2*NUM_BANKS-1:0]            wq_pop;
+  logic [1:0]                        wq_with_read [2 * NUM_BANKS];
+  logic [1:0]                        wq_without_read [2 * NUM_BANKS];
   logic                              idle;
 
   // request fields
@@ -67,7 +70,6 @@ module sf_scheduler
     for (int port = 0; port < 2; port++) begin
       logic [REQ_W-1:0] request;
       request = port_data[port];
-      port_bank[port] = bank_of(req_line_addr(request));
       port_sub[port] = request[0];
       port_writes[port] = is_write_type(req_opcode(request), req_core_id(request));
     end
@@ -144,12 +146,20 @@ module sf_scheduler
   end
 
   // response slots
+  // Both results are formed ahead of the grant, which only selects one.
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      slot_kept[bank] = slot_free[bank] + 4'(rsp_sent[bank]);
+      slot_taken[bank] = slot_free[bank] + 4'(rsp_sent[bank]) - 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       if (core_reset) begin
         slot_free[bank] <= 4'(RSP_BUF_DEPTH);
       end else begin
-        slot_free[bank] <= slot_free[bank] - 4'(bank_grant[bank]) + 4'(rsp_sent[bank]);
+        slot_free[bank] <= bank_grant[bank] ? slot_taken[bank] : slot_kept[bank];
       end
     end
   end
@@ -158,10 +168,13 @@ module sf_scheduler
   // wq_count is the occupancy at the start of the bank's read cycle of a
   // request granted now, and wq_push[2] is the push at the end of that cycle
   // from a write-type lookup granted three cycles ago.
+  // A read blocks the pop, so the count with and without a read is formed
+  // ahead of the grant.
   always_comb begin
     for (int queue = 0; queue < 2 * NUM_BANKS; queue++) begin
       wq_read[queue] = bank_grant[queue / 2] && (grant_sub[queue / 2] == queue[0]);
-      wq_pop[queue] = !wq_read[queue] && (wq_count[queue] != 2'd0);
+      wq_with_read[queue] = wq_count[queue] + 2'(wq_push[queue][2]);
+      wq_without_read[queue] = wq_count[queue] + 2'(wq_push[queue][2]) - 2'(wq_count[queue] != 2'd0);
     end
   end
 
@@ -171,7 +184,7 @@ module sf_scheduler
         wq_count[queue] <= 2'd0;
         wq_push[queue] <= 3'd0;
       end else begin
-        wq_count[queue] <= wq_count[queue] + 2'(wq_push[queue][2]) - 2'(wq_pop[queue]);
+        wq_count[queue] <= wq_read[queue] ? wq_with_read[queue] : wq_without_read[queue];
         wq_push[queue] <= {wq_push[queue][1:0], wq_read[queue] && grant_writes[queue / 2]};
       end
     end

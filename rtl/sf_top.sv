@@ -285,7 +285,8 @@ module sf_top
     .req_ready (req0_ready),
     .req_data  (req0_data),
     .port_valid(port_valid[0]),
-    .port_data (port_data[0])
+    .port_data (port_data[0]),
+    .port_bank (port_bank[0])
   );
 
   sf_req_port u_req_port1 (
@@ -296,7 +297,8 @@ module sf_top
     .req_ready (req1_ready),
     .req_data  (req1_data),
     .port_valid(port_valid[1]),
-    .port_data (port_data[1])
+    .port_data (port_data[1]),
+    .port_bank (port_bank[1])
   );
 
   // replay queue
@@ -306,6 +308,7 @@ module sf_top
     .clk              (clk),
     .core_reset       (core_reset),
     .scan_en          (scan_en),
+    .port_valid       (port_valid),
     .port_data        (port_data),
     .port_bank        (port_bank),
     .port_writes      (port_writes),
@@ -341,8 +344,8 @@ module sf_top
     .core_reset    (core_reset),
     .port_valid    (port_valid),
     .port_data     (port_data),
-    .port_match    (port_match),
     .port_bank     (port_bank),
+    .port_match    (port_match),
     .port_writes   (port_writes),
     .issue_valid   (issue_valid),
     .issue_bank    (issue_bank),

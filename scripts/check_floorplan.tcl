@@ -1,5 +1,4 @@
-# Floorplan targets of a placed block and its flow settings
-#   openroad -no_init -exit scripts/check_floorplan.tcl   (BLOCK, CHECK_DB and CHECK_SETUP select the inputs)
+# Floorplan and scan targets of a placed block and its flow settings (BLOCK, CHECK_DB, CHECK_SETUP)
 
 set block_name [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "sf_bank"}]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/$block_name/place.odb"}]
@@ -99,6 +98,22 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {$unplaced == 0 && [llength $cells] > 0}] placed "[llength $cells] cells, $unplaced instances unplaced"
+
+# supplies
+set open_supply {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend open_supply [$inst getName]
+      break
+    }
+  }
+}
+result [expr {![llength $open_supply]}] supplies \
+  [expr {[llength $open_supply] ? "[llength $open_supply] instances with a supply pin off its net, e.g. [lindex $open_supply 0]" : "every supply pin on a net of its kind"}]
 
 # macros inside the core and on the grid
 set grid [$tech getManufacturingGrid]

@@ -31,6 +31,11 @@ model = ["sim/models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.v"]
 
+# the top's payload macro, simulated with the top's testbench
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/models/fakeregfile_32x46.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

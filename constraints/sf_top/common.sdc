@@ -25,12 +25,18 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
+# The flow's own constraints leave every test input free, so that scan paths
+# are repaired too; each sign-off mode holds them below.
 # scan_mode: low in func and mbist, high in shift and capture, where it also
 # keeps the TAP's run bit away from the MBIST controller.
-set_case_analysis $scan_mode_value [get_ports scan_mode]
+if {$scan_mode_value ne ""} {
+  set_case_analysis $scan_mode_value [get_ports scan_mode]
+}
 # scan_en: high only in shift, where every scan flip-flop takes SI and every
 # clock gate is open.
-set_case_analysis $scan_enable_value [get_ports scan_en]
+if {$scan_enable_value ne ""} {
+  set_case_analysis $scan_enable_value [get_ports scan_en]
+}
 # MBIST select: the controller's bist_mode register and the registers that carry
 # it to the partitions and the payload wrapper. Low in func and high in mbist,
 # where the wrappers take their pins from the controller. Shift and capture leave

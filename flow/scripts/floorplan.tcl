@@ -9,7 +9,7 @@ read_verilog $::build/synth.v
 link_design $design
 read_mode $flow_mode
 
-# outline, macros, pins
+# outline, macros, regions, pins
 source flow/$::env(BLOCK)/floorplan.tcl
 
 # taps

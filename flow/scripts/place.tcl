@@ -40,6 +40,11 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+# supplies of the scan flip-flops and buffers added since the floorplan
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # timing with ideal clocks
 estimate_parasitics -placement
 report_stage place

@@ -1,4 +1,4 @@
-# sf_bank outline, macros, pins and blockages
+# sf_bank outline, macros, pair regions and pins
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -79,57 +79,74 @@ foreach inst [$block getInsts] {
 puts [format "entry columns %.3f um wide" $column_width]
 
 # pair regions
-# The cells at a pair's macro pins stay in its column: the wrappers' pin multiplexers and MBIST
-# compare, and the read multiplexers that take the macros' outputs. Over a macro M1 to M5 have no
-# horizontal track, so every net between the band and the macro pins climbs the column. With these
-# cells at the column's foot, the write data broadcast to all pairs runs along the band, and each
-# read bit comes down the column once for both sub-banks. The rest of the slice is left to the
-# timing-driven placer: held in the columns as well, the sub-bank select and the cycle-5 round trip
-# through the band's hit logic missed by up to 340 ps.
-set pair_cells {}
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp $pair_logic_name $name -> k]} {
-    dict lappend pair_cells $k $inst
-  }
-}
+# Over a macro M1 to M5 have no horizontal track, so every net between the band and a pair's macro
+# pins climbs the pair's column. The cells that drive the macros' inputs (the wrappers' pin
+# multiplexers) stand in the band at the column's foot, so that the write data broadcast to all
+# four pairs runs along the band and not across the macros at the height of their pins. The cells
+# that read the macros' outputs (read multiplexers and the MBIST compare) and the rest of the
+# wrappers stay in the column, so that each read bit comes down once for both sub-banks. The rest of
+# the slice is left to the timing-driven placer: held in the columns as well, the sub-bank select
+# and the cycle-5 round trip through the band's hit logic missed by up to 340 ps.
+set foot_height 8.0
+set column_cells {}
+set foot_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
   regexp $entry_macro_name [string map {\\ {}} [$inst getName]] -> k sub
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      set reader [$load getInst]
-      if {$reader ne $inst && [$reader getGroup] eq "NULL" && $reader ni [dict get $pair_cells $k]} {
-        dict lappend pair_cells $k $reader
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} continue
+      if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+        dict set foot_cells $cell $k
+      } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
+        dict set column_cells $cell $k
       }
     }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp $pair_logic_name [string map {\\ {}} [$inst getName]] -> k] && ![dict exists $foot_cells $inst]} {
+    dict set column_cells $inst $k
   }
 }
 set dbu_per_um [expr {double($dbu)}]
 proc dbu {value} {
   return [expr {round($value * $::dbu_per_um)}]
 }
-dict for {k insts} $pair_cells {
-  # The box spans the pair's macros, which leave only the column's rows to place on.
-  set x [expr {$core_margin + $k * (2 * $entry_width + $column_width)}]
-  set region [odb::dbRegion_create $block pair_$k]
+proc pair_group {name cells k boxes} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [dbu $x] [dbu $entry_y] \
-    [dbu [expr {$x + 2 * $entry_width + $column_width}]] [dbu [expr {$die_height - $core_margin}]]
-  set group [odb::dbGroup_create $region pair_$k]
-  foreach inst $insts {
-    $group addInst $inst
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
   }
-  puts "pair $k region: [llength $insts] cells"
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  dict for {inst pair} $cells {
+    if {$pair == $k} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "$name: $count cells"
+}
+for {set k 0} {$k < 4} {incr k} {
+  set x [expr {$core_margin + $k * (2 * $entry_width + $column_width)}]
+  set column_x [expr {$x + $entry_width}]
+  # The column's box spans the pair's macros, which leave only the column's rows to place on.
+  pair_group pair_$k $column_cells $k [list [list $x $entry_y [expr {$x + 2 * $entry_width + $column_width}] [expr {$die_height - $core_margin}]]]
+  pair_group pair_${k}_foot $foot_cells $k [list [list $column_x [expr {$entry_y - $macro_halo - $foot_height}] [expr {$column_x + $column_width}] [expr {$entry_y - $macro_halo}]]]
 }
 
 # PLRU macros
-# A facing pair on the south edge, centred under the entry row, sub-bank 0 mirrored as above,
-# with a column as wide as the entry pairs' inside its halos.
+# A facing pair in the south-west corner, sub-bank 0 mirrored as above, with a column as wide as
+# the entry pairs' inside its halos. The band's logic gathers towards the pins in the east, and a
+# pair in the middle of the south edge sat in its way: M1 to M4 have no track over it either.
 set plru_width 8.36
 set plru_column [expr {7.0 + 2 * $macro_halo}]
-set plru_x [nanometres [expr {$core_margin + ($core_width - 2 * $plru_width - $plru_column) / 2}]]
+set plru_x $core_margin
 set plru_y [on_pin_grid [expr {$core_margin + 0.047}]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue

@@ -142,13 +142,14 @@ foreach bank [list $west_bank $east_bank] channel [list $west_gap $east_gap] fro
 puts "channels: $count repeaters for the outer partitions"
 
 # west-edge ports
-# Clock ports get their own tree, and the scan stitcher rewires and buffers
-# scan_in and scan_out itself.
+# Clock ports get their own tree. The scan stitcher rewires and buffers scan_in
+# and scan_out itself, and the scan swap hangs every flip-flop's SE on the
+# scan_en port, which repair then buffers as one tree.
 set count 0
 foreach bterm [$block getBTerms] {
   set pin_name [$bterm getName]
   if {$pin_name in $clock_ports || [$bterm getSigType] ne "SIGNAL"} continue
-  if {[string match scan_in* $pin_name] || [string match scan_out* $pin_name]} continue
+  if {[string match scan_* $pin_name] && $pin_name ne "scan_mode"} continue
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
   if {$pin_x > [lindex $west_channel 1]} continue
   set net [$bterm getNet]

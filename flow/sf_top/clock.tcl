@@ -47,20 +47,29 @@ proc pin_arrival {pin_name} {
   return [sta::time_sta_ui [dict get $arrivals clk slow]]
 }
 
-# Puts one more delay buffer at the head of a chain: the chain's input net
-# then drives the new buffer, which drives the old head.
-proc lengthen_chain {chain_name head_iterm} {
+# Puts one more delay buffer between a net and all its loads but the named
+# instances. The tree builder clones tap buffers, so a chain ahead of a tap
+# must take the clones along.
+proc lengthen_chain {chain_name net keep} {
   global delay_buffer
-  set net [$head_iterm getNet]
-  set count [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] ${chain_name}_*]]
+  set block [ord::get_db_block]
+  set count [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] ${chain_name}_*]]
   if {$count > 40} {
     error "$chain_name: forty delay buffers do not balance the clock"
   }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[$head_iterm getInst] getLocation] x y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $keep} {
+      lappend loads $iterm
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
   set output [clock_buffer ${chain_name}_$count $delay_buffer [expr {$x / double($dbu) - 0.5}] [expr {$y / double($dbu)}] $net]
-  move_sink $head_iterm $output
-  return [[[ord::get_db_block] findInst ${chain_name}_$count] findITerm A]
+  foreach iterm $loads {
+    move_sink $iterm $output
+  }
+  return ${chain_name}_$count
 }
 
 # partitions west to east and their clock pins
@@ -170,27 +179,40 @@ close $handle
 
 # The inner partitions are driven from buffers beside them and the outer ones
 # through the channels; delay buffers ahead of the inner ones even them out.
-foreach near [list $bank1 $bank2] far [list $bank0 $bank3] {
-  set head [[$block findInst clock_[$near getName]] findITerm A]
+foreach near [list $bank1 $bank2] far [list $bank0 $bank3] side [list $west $east] {
   while {[pin_arrival [$far getName]/$clock_port] - [pin_arrival [$near getName]/$clock_port] > 10} {
-    set head [lengthen_chain clock_delay_[$near getName] $head]
+    lengthen_chain clock_delay_[$near getName] $side [list clock_[$far getName]]
     estimate_parasitics -placement
   }
 }
-set pins_mean 0.0
-foreach bank $banks {
-  set pins_mean [expr {$pins_mean + [pin_arrival [$bank getName]/$clock_port] / 4}]
+# The top's registers are clocked when the partitions' registers are: at the
+# mean pin arrival plus the partition's insertion delay. Delay buffers go ahead
+# of the tap or ahead of the split, whichever side is early.
+proc partition_arrival {} {
+  global banks clock_port partition_latency
+  set sum 0.0
+  foreach bank $banks {
+    set sum [expr {$sum + [pin_arrival [$bank getName]/$clock_port]}]
+  }
+  return [expr {$sum / [llength $banks] + [dict get $partition_latency slow]}]
 }
-set target [expr {$pins_mean + [dict get $partition_latency slow]}]
 
-# Delay buffers ahead of each tap until its registers meet the partitions'.
-foreach tap_name {clock_tap axi_clock_tap} clock {clk axi_clk} {
-  set head [[$block findInst $tap_name] findITerm A]
-  while {$target - [mean_clock_arrival $clock slow] > 10} {
-    set head [lengthen_chain ${tap_name}_delay $head]
-    estimate_parasitics -placement
+set split_head clock_split
+while {abs([mean_clock_arrival clk slow] - [partition_arrival]) > 10} {
+  if {[mean_clock_arrival clk slow] < [partition_arrival]} {
+    lengthen_chain clk_tap_delay $spine [list $split_head]
+  } else {
+    set tap_side [lsearch -all -inline -not [lmap iterm [$spine getITerms] { [$iterm getInst] getName }] $split_head]
+    set split_head [lengthen_chain clk_split_delay $spine $tap_side]
   }
+  estimate_parasitics -placement
 }
-puts [format "clock: partition pins %s ps, partition insertion %.1f ps, top registers clk %.1f ps, axi_clk %.1f ps (slow)" \
+
+# axi_clk follows the clk registers that it exchanges data with.
+while {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow] > 10} {
+  lengthen_chain axi_clk_tap_delay $axi_gap {}
+  estimate_parasitics -placement
+}
+puts [format "clock: partition pins %s ps, partition registers %.1f ps, top registers clk %.1f ps, axi_clk %.1f ps (slow)" \
   [join [lmap bank $banks { format %.1f [pin_arrival [$bank getName]/$clock_port] }] /] \
-  [dict get $partition_latency slow] [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]
+  [partition_arrival] [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]

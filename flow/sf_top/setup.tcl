@@ -31,7 +31,7 @@ set clock_ports {clk axi_clk tap_tck}
 
 # constraints
 set modes {func mbist shift capture}
-set flow_mode func
+set flow_mode flow
 
 # synthesis
 set synth_vts {LVT RVT}

@@ -1,4 +1,4 @@
-# sf_top stages on the partition's views: make -f flow/sf_top/top.mk synth|floorplan|place|bumps|pin_orders|modes
+# sf_top stages on the partition's views: make -f flow/sf_top/top.mk synth|floorplan|place|cts|bumps|pin_orders|modes
 
 TOP := sf_top
 PARTITION := sf_bank
@@ -42,6 +42,11 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/scripts/top_place.tcl $(
 	$(call top_stage,place,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_place.tcl)
 	@cat $(TOP_BUILD)/reports/place.summary
 
+# clock trunk, trees and timing repair
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(PARTITION_VIEWS)/$(PARTITION)/clock_latency.txt flow/scripts/top_cts.tcl $(top_libs) $(top_files) $(top_sdc)
+	$(call top_stage,cts,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_cts.tcl)
+	@cat $(TOP_BUILD)/reports/cts.summary
+
 # bump list for sign-off's power sources
 $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/floorplan.odb flow/$(TOP)/write_bumps.tcl flow/$(TOP)/bumps.tcl flow/$(TOP)/setup.tcl
 	$(call top_stage,bumps,$(OPENROAD) -no_init -exit flow/$(TOP)/write_bumps.tcl)
@@ -51,7 +56,7 @@ $(TOP_BUILD)/pin_order_mesh_stop.txt: $(TOP_BUILD)/place.odb flow/$(TOP)/pin_ord
 	$(call top_stage,pin_order,$(OPENROAD) -no_init -exit flow/$(TOP)/pin_order.tcl)
 
 # every mode's constraints on the synthesized netlist, one session a mode
-top_modes = func mbist shift capture
+top_modes = flow func mbist shift capture
 $(TOP_BUILD)/reports/mode_%.txt: $(TOP_BUILD)/synth.v $(partition_views) flow/$(TOP)/read_mode.tcl $(top_sdc)
 	$(call top_stage,mode_$*,MODE=$* $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/$(TOP)/read_mode.tcl)
 
@@ -61,8 +66,9 @@ $(TOP_BUILD)/reports/modes.txt: $(foreach mode,$(top_modes),$(TOP_BUILD)/reports
 synth: $(TOP_BUILD)/synth.v
 floorplan: $(TOP_BUILD)/floorplan.odb
 place: $(TOP_BUILD)/place.odb
+cts: $(TOP_BUILD)/cts.odb
 bumps: $(TOP_BUILD)/bumps.toml
 pin_orders: $(TOP_BUILD)/pin_order_mesh_stop.txt
 modes: $(TOP_BUILD)/reports/modes.txt
 
-.PHONY: synth floorplan place bumps pin_orders modes
+.PHONY: synth floorplan place cts bumps pin_orders modes

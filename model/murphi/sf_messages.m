@@ -306,17 +306,11 @@ begin
   queue_count := queue_count - 1;
 end;
 
--- the oldest queued entry with no older entry of its line
-function replay_candidate() : QueueCount;
+-- a queued entry can issue when no older entry has its line
+function replay_ready(i : QueueIndex) : boolean;
 begin
-  for i : QueueIndex do
-    if i < queue_count then
-      if !exists j : QueueIndex do j < i & queue[j].line = queue[i].line endexists then
-        return i;
-      endif;
-    endif;
-  end;
-  return QUEUE_DEPTH;
+  if i >= queue_count then return false; endif;
+  return !exists j : QueueIndex do j < i & queue[j].line = queue[i].line endexists;
 end;
 
 -- core pairs: a pair may re-read a line while its eviction of that line
@@ -509,20 +503,18 @@ end;
 -- scheduling cycle: grant at most one of the replay entry and the two
 -- port requests, queue the port requests that lose
 
-ruleset choice : Choice do
+ruleset choice : Choice; index : QueueIndex do
   rule "filter schedules"
-    (port_valid[0] | port_valid[1] | queue_count > 0)
+    (choice = 1 | index = 0)
     & ((choice = 0 & (port_valid[0] | port_valid[1]))
-       | (choice = 1 & queue_count > 0 & buffer_count < SLOTS)
+       | (choice = 1 & buffer_count < SLOTS & replay_ready(index))
        | (choice >= 2 & port_valid[choice - 2] & buffer_count < SLOTS
           & !line_queued(port[choice - 2].line)))
   ==>
   var
-    index : QueueCount;
     granted : Request;
   begin
     if choice = 1 then
-      index := replay_candidate();
       granted := queue[index];
       retire_rank(granted);
       dequeue(index);
