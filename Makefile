@@ -6,19 +6,21 @@ NUM_THREADS ?= 4
 export NUM_THREADS
 
 BUILD := build
+CI_OUT := $(BUILD)/ci
 
 help:
 	@echo "make sim        testbench runs on the RTL (Verilator)"
-	@echo "make model      Murphi models and the reference model's tests"
-	@echo "make place      sf_bank and sf_top through placement"
+	@echo "make model      Murphi models (rumur), outside CI"
+	@echo "make model-test reference model tests"
+	@echo "make bank       sf_bank through placement"
+	@echo "make top        sf_top through placement, on the partition's views"
 	@echo "make ci         what CI runs on every landing"
-	@echo "make signoff    every level to GDS, then signoff and our own checks"
 
 # testbench on RTL
 BENCH_TOP   := sf_top_tb
 RTL_FILES    = rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS   = $(sort $(wildcard sim/models/*.v)) $(sort $(wildcard sim/cells/*.v))
-BENCH_FILES  = $(sort $(wildcard tb/*.sv))
+BENCH_FILES  = tb/sf_ref_pkg.sv tb/sf_top_tb.sv
 SIM_DIR     := $(BUILD)/sim
 
 $(SIM_DIR)/V$(BENCH_TOP): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
@@ -30,4 +32,29 @@ $(SIM_DIR)/V$(BENCH_TOP): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
 sim: $(SIM_DIR)/V$(BENCH_TOP)
 	scripts/run_bench.sh $(SIM_DIR)/V$(BENCH_TOP) tb/runs.txt $(SIM_DIR)
 
-.PHONY: help sim
+# models
+model model-test model-throughput:
+	$(MAKE) -f model/model.mk $@
+
+# flow, one block at a time
+bank:
+	$(MAKE) -f flow/flow.mk place BLOCK=sf_bank
+
+top:
+	$(MAKE) -f flow/sf_top/top.mk place
+
+# CI: function checks with mutants, the partition through global placement,
+# early sign-off on every level, and our own floorplan check
+ci:
+	rm -rf $(CI_OUT)
+	signoff run signoff/sf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/sf_top_function -j $(NUM_THREADS)
+	signoff run signoff/sf_bank.toml --only lock,design,bench,mutants --out $(CI_OUT)/sf_bank_function -j $(NUM_THREADS)
+	$(MAKE) model-test
+	$(MAKE) -f flow/flow.mk place BLOCK=sf_bank
+	$(MAKE) -f flow/flow.mk check_floorplan BLOCK=sf_bank
+	signoff run signoff/sf_bank.toml --early build/sf_bank/place.odb --out $(CI_OUT)/sf_bank_early -j $(NUM_THREADS)
+	$(MAKE) -f flow/sf_top/top.mk synth
+	signoff run signoff/sf_top.toml --early build/sf_top/synth.v --out $(CI_OUT)/sf_top_early -j $(NUM_THREADS)
+	@echo "ci: every step passed"
+
+.PHONY: help sim model model-test model-throughput bank top ci

@@ -7,8 +7,9 @@ no part in it and were given only the Statement of Work and the
 architecture. Each worked concrete cases through it step by step,
 recomputed its budgets and reported only faults that a failing case could
 show. Rows R1 to R10 are that review, and rows C1 to C4 come from the same
-kind of review of later changes to the architecture. No requirement was
-eased.
+kind of review of later changes to the architecture. Rows M1 and M2 were
+found later by the Murphi models, as counterexamples to the rules then
+written. No requirement was eased.
 
 The models are run by ``make model`` (message model and pipeline model) and
 by ``model/sf_throughput.py`` (throughput model). Testbench runs are named
@@ -37,8 +38,8 @@ by their ``test`` plusarg.
        two enqueues, but the payload macro has one write port and held one
        payload per word, so one request's identity was lost.
      - high
-     - Two payloads per word, both written in one access with the bit mask.
-       A single enqueue takes a whole word, so words in use never exceed
+     - Two payloads per word, both written in one access. A single enqueue
+       also takes and writes a whole word, so words in use never exceed
        entries in use.
      - pipeline model, ``test=collide``
    * - R3
@@ -114,7 +115,8 @@ by their ``test`` plusarg.
        made one cycle ahead let the entry retry only in the busy cycles.
      - high
      - After a failed attempt the bank is held, and new port requests to it
-       are queued until the held entry is granted.
+       are queued until the held entry is granted. This fix is completed by
+       M1.
      - pipeline model, ``test=collide``
    * - C2
      - A core reset that withdrew BVALID or RVALID broke AXI, which forbids
@@ -140,3 +142,28 @@ by their ``test`` plusarg.
        request ports stay closed until a core reset, which sweeps the
        filter. This replaces the sweep after MBIST of R7.
      - ``test=mbist``
+   * - M1
+     - The hold of C1 kept only port requests off the held bank. The failed
+       entry can be replayed only every other cycle, and the port requests
+       queued behind the hold became younger replay entries of the same
+       bank. They took each slot that freed while the held entry was not
+       being replayed, so it failed again without bound. In the pipeline
+       model, with one bank and two slots, two younger entries took the held
+       bank within 13 cycles.
+     - high
+     - One hold per bank. While a bank is held, the replay pick takes no
+       entry of that bank other than the held one, so only an entry picked
+       before the hold was set can pass it once.
+     - pipeline model (at most one grant to a held bank by another source),
+       ``test=collide``
+   * - M2
+     - A core pair sends an EVICT of a line and then reads it again. The
+       mesh stop puts both on the two ports in one cycle, the read is
+       granted and the EVICT is queued. The EVICT then clears the pair's
+       presence bit while the pair holds the line in S, which breaks
+       inclusion.
+     - high
+     - A rule for the mesh stop (Interfaces, section System rules), which
+       keeps one pair's requests for a line in separate cycles and in order.
+       The filter keeps that order through the replay queue.
+     - message model, with the mesh stop keeping the rule

@@ -259,4 +259,6 @@ Passing through Test-Logic-Reset (five cycles of TMS 1, or ``tap_trst_n``)
 clears the run bit and stops the run too, so the TAP must stay out of that
 state during a run. A stopped run leaves the block closed until a core
 reset, like a finished one. The run bit may stay 1 through the core reset,
-because the controller starts only on a new rising edge.
+because the controller starts only on a new rising edge. For the same
+reason a second run before the core reset needs the run bit shifted to 0
+and then to 1 again (step 4 twice, first with TDI 0).

@@ -333,7 +333,7 @@ registers.
      - RO
      - 0x0000_0000
      - [0] open (rises after the sweep), [1] MBIST busy, [2] closed after
-       MBIST, [13:8] replay entries in use
+       MBIST, [13:8] replay entries in use (registered, one cycle late)
    * - 0x008
      - ERR_INJECT
      - RW
@@ -370,29 +370,41 @@ registers.
      - ILLEGAL_COUNT
      - RO, write clears
      - 0
-     - illegal requests, counted when their response arrives at the top
+     - responses with status 10, counted in the response port registers
    * - 0x024
      - LOOKUP_COUNT
      - RO, write clears
      - 0
-     - responses sent on both ports
+     - responses sent on both ports, counted in the response port
+       registers
    * - 0x028
      - REPLAY_COUNT
      - RO, write clears
      - 0
-     - requests enqueued in the replay queue
+     - requests enqueued in the replay queue, counted one cycle after the
+       enqueue
 
-A write to ERR_INJECT with bit 31 set sends one injection with the fields
-of that write and does not change the value read back. A read returns the
-last value written with bit 31 clear. The entry flip goes to the bank in
-bits 9:8 and flips entry bit 0, bit 1 or both of way 2k in that bank's
-next macro write with ``do_write`` set, k being the macro written. The PLRU
+CE_COUNT, UE_COUNT and PLRU_ERR_COUNT add the error events of all four
+banks, up to four in a cycle. What raises an event is given in the
+Specification, section Error protection. PAYLOAD_CE_COUNT counts a corrected
+payload once, when its entry is granted, so an attempt that fails and reads
+the word again does not count it twice. ILLEGAL_COUNT and LOOKUP_COUNT count
+at most two responses in a cycle.
+
+A write to ERR_INJECT with bit 31 set sends one injection with the fields of
+that write and does not change the value read back. A read returns the last
+value written with bit 31 clear. The entry flip goes to the bank in bits 9:8
+and flips entry bit 0, bit 1 or both of way 2k in that bank's next macro
+write with ``do_write`` set, k being the macro written. When both sub-banks
+of the bank write in the same cycle, the flip goes to sub-bank 0. The PLRU
 flip goes to the same bank and inverts the parity bit of its next PLRU
-write. The payload flip inverts bit 0 of the next payload half written in
-the replay queue. Each injection waits until it is applied, and a core
-reset discards it. For example, writing 0x8000_0203 makes the next entry
-write of bank 2 uncorrectable, and writing 0x8000_0008 gives one corrected
-payload error.
+write. The payload flip inverts bit 0 of the payload of the next request
+enqueued in the replay queue, port 0's when both ports enqueue in that
+cycle. Each injection waits until it is applied. A second injection that
+arrives while one of the same kind is waiting is ORed into it, and a core
+reset discards a waiting injection. For example, writing 0x8000_0203 makes
+the next entry write of bank 2 uncorrectable, and writing 0x8000_0008 gives
+one corrected payload error.
 
 
 TAP
@@ -457,10 +469,13 @@ the falling edge of ``tap_tck``. The TAP is not scanned.
      - core cycles from the start to done, saturating at 65,535
 
 A rising edge of the run bit starts a run whenever the controller is not
-busy, and a falling edge while busy stops it. Test-Logic-Reset clears the
-run bit. The run bit reaches the core through a synchroniser and is blocked
-while ``scan_mode`` is 1. The status fields cross into the ``tap_tck``
-domain through a synchroniser per bit, and the core reset clears them.
+busy, also while the block is closed after an earlier run, and a falling
+edge while busy stops it. A stopped run leaves busy, done and fail at 0, the
+fail map as it stood at the stop, and the cycles up to the stop.
+Test-Logic-Reset clears the run bit. The run bit reaches the core through a
+synchroniser and is blocked while ``scan_mode`` is 1. The status fields
+cross into the ``tap_tck`` domain through a synchroniser per bit, and the
+core reset clears them.
 
 
 Partition ports
@@ -655,16 +670,17 @@ which their bank answers them.
    * - Two requests accepted in one cycle for different banks
      - Each is granted in the next cycle unless the replay entry of that
        cycle takes its bank, its bank lacks a response slot or write queue
-       room, its bank is held, or its line is queued. The order of their
-       responses is free.
+       room, its bank is held or closed by the starvation guard, or its line
+       is queued. The order of their responses is free.
    * - Two requests accepted in one cycle for one bank, different lines
-     - At most one is granted, chosen by the bank's priority bit, which
-       alternates each time both are eligible. The other is queued. Either
-       order of responses is correct.
+     - At most one is granted, chosen by the bank's priority bit
+       (Specification, section Grants). The other is queued. Either order
+       of responses is correct.
    * - Two requests accepted in one cycle for one line
      - As above. The bank answers them one after the other, and the second
        sees the first's update. If both are queued, port 0's goes first.
-       Either order is correct.
+       Either order is correct, because the two come from different core
+       pairs (section System rules).
    * - New request for a queued line
      - Queued behind every older queued request of that line, including one
        being replayed in that cycle. Answered after them.
@@ -678,8 +694,9 @@ which their bank answers them.
        other banks are not affected.
    * - Failed replay attempt
      - The entry stays queued and its bank is held until that entry is
-       granted. Meanwhile each new request to that bank is queued. Other
-       replay entries may still be granted to it.
+       granted. Meanwhile each new request to that bank is queued, and no
+       other replay entry of the bank is picked (Specification, section
+       Hold rule).
    * - Several queued requests for one line
      - Replayed in acceptance order. A failed attempt of the older one never
        lets a younger one of that line go first.
@@ -707,7 +724,8 @@ which their bank answers them.
        appear in the same cycle.
    * - Responses of different banks
      - Order free. Two can appear in one cycle, one on each port. Port 0 is
-       served first, from the banks in round-robin order.
+       served first, and each port takes the bank with the fullest buffer
+       (Specification, section Arbitration).
    * - Illegal request
      - Ordered and answered like any request, with status 10 and no change.
        It takes a response slot but no write queue room.
@@ -727,9 +745,8 @@ which their bank answers them.
        run, finished or stopped, the request ports stay closed until a core
        reset, with STATUS showing closed after MBIST.
    * - Error injection during traffic
-     - Applied to the next qualifying write of the selected bank (either
-       sub-bank) or to the next payload written, whichever set or entry
-       that is.
+     - Applied to the next write or enqueue that qualifies (section
+       Registers), whatever set or entry that is.
 
 
 Resets
@@ -764,9 +781,8 @@ Core reset alone
        the close. An access already accepted and waiting for the register
        block ends with SLVERR, a read returning 0, and a write so ended may
        or may not have been done. A write or read response already valid
-       stays valid until taken. After release the channels accept again
-       once the close has ended. An access that reaches the register block
-       before it has left reset waits and then completes normally.
+       stays valid until taken. The close lasts until the core logic has
+       left reset, and the channels accept again after that.
    * - TAP and MBIST
      - The TAP keeps running. A running MBIST is abandoned and its status
        cleared. A run bit left high does not start a new run.
@@ -785,13 +801,14 @@ AXI reset alone
    * - Where
      - Outcome
    * - AXI4-Lite
-     - The synchronised reset rises two ``axi_clk`` edges after
-       ``s_axi_aresetn`` falls. From the next edge all readies,
-       ``s_axi_bvalid`` and ``s_axi_rvalid`` are low until the synchronised
-       reset ends, two edges after release. An access offered from the
-       first cycle after release is then accepted. An access pending in the
-       register handshake when the slave is cleared gets no response, and a
-       write so ended may or may not have been done.
+     - ``s_axi_bvalid``, ``s_axi_rvalid`` and all readies are low from the
+       third ``axi_clk`` edge after ``s_axi_aresetn`` falls, because the
+       synchroniser takes two edges (the fourth if the fall comes too close
+       to an edge). They stay low until the synchronised reset ends, two
+       edges after release. An access offered from the first cycle after
+       release is then accepted. An access pending when the slave is
+       cleared gets no response. It is done if it had already been handed to
+       the register block, and not otherwise.
    * - Everything else
      - No effect. Lookups, registers, counters, the TAP and MBIST go on.
 
@@ -827,6 +844,13 @@ The neighbours must keep these rules. The block does not check them.
      - Reason
    * - ``txn_id`` is unique among the outstanding lookups of both ports.
      - Responses may leave on either port and, across banks, in any order.
+   * - The mesh stop never presents two requests of one core pair for one
+       line in the same cycle, and it presents the requests of a pair for a
+       line in the order in which the pair sent them.
+     - Two requests accepted in one cycle may be answered in either order.
+       If a pair's EVICT of a line and its new read of that line came in one
+       cycle, the read could be served first, and the EVICT would then clear
+       the presence bit of a pair that holds the line (Design Review, M2).
    * - The tracker returns one credit per response received, at most one per
        cycle on each port, and never more than 8 outstanding on a port.
      - A surplus credit lets the block send a response that the tracker

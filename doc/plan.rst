@@ -25,8 +25,9 @@ configuration and error counters, and an IEEE 1149.1 TAP starts and reads
 the memory BIST.
 
 Without contention a request accepted in cycle 0 has its response on the
-pins in cycle 10. The block sustains two lookups per cycle with 32 replay
-entries.
+pins in cycle 10. With 32 replay entries the block takes two requests per
+cycle on uniform traffic, except on the few cycles in a million in which
+ready falls (see section Verification).
 
 
 Structure
@@ -286,8 +287,9 @@ For example, touching way 5 (binary 101) sets t0 = 0 (way 5 is right of the
 root), t2 = 1 (left at node 2) and t5 = 0 (right at node 5). A later
 victim search then goes left at the root, towards ways 0 to 3.
 
-A parity mismatch on read is counted as a PLRU error, and the lookup uses
-all-zero tree bits. The next touch writes new bits with correct parity.
+A lookup that reads a byte with a parity mismatch uses all-zero tree bits
+(the error is counted as given in section Error protection). The next
+touch writes new bits with correct parity.
 
 Response
 --------
@@ -348,8 +350,8 @@ positions 3 to 23 in ascending order. A stored half holds ``p`` in bits
 half 0 in bits 22:0 and half 1 in bits 45:23.
 
 On read, a syndrome that is not 0 and names a position from 1 to 23 flips
-the bit at that position, and one corrected payload error is counted. A
-double error is not detected.
+the bit at that position, which is a corrected payload error. A double
+error is not detected.
 
 
 Pipeline
@@ -367,11 +369,12 @@ high). The table shows a lookup that meets no contention.
      - Work
    * - 0
      - top
-     - The request is captured in its port register at the end of the cycle.
+     - The request is hashed to its bank on the way in and captured with the
+       bank number in its port register at the end of the cycle.
    * - 1
      - top
-     - Hash, compare with all valid replay addresses, arbitrate, and either
-       load the crossbar output register of the bank or enqueue.
+     - Compare with all valid replay addresses, arbitrate, and either load
+       the crossbar output register of the bank or enqueue.
    * - 2
      - wire
      - The crossbar register drives the bank's ``req_*`` pins. The bank's
@@ -414,21 +417,22 @@ allows 11 cycles from request port to response port, so we are one cycle
 inside the limit.
 
 As an example, port 0 accepts a READ_SHARED from core 6 (pair 3) for line
-0x48_D159_E26B in cycle 0. In cycle 1 the hash gives bank 0. No replay entry
-holds this line, bank 0 has response slots and room in the write queue of
-its sub-bank 1, bank 0 is not held, and neither the replay queue nor port 1
-has a request for bank 0, so the request is granted. In cycle 2 the request
-crosses ``u_bank1`` to ``u_bank0``. In cycle 3 the bank sends set 0x35 to
-the four entry macros of sub-bank 1 and address 0x1A to its PLRU macro (an
-odd set, so bits 39:32). In cycle 4 the eight ways are corrected. Suppose
-way 5 holds the tag with state S and presence 0x00_0001 (pair 0). In cycle 5
-way 5 hits, the new presence is 0x00_0009 and the state stays S. In cycle 6
-the new word of macro 2 (ways 4 and 5) is pushed to the write queue, the
-PLRU byte with way 5 touched is written, and the response register holds hit
-= 1, state 01 and presence 0x00_0001. The response reaches the top in cycle
-7, the buffer of bank 0 in cycle 8, and wins port 0 in cycle 9. It is on the
-pins in cycle 10. The queued word is written to macro 2 at address 0x35 in
-the first later cycle in which sub-bank 1 of bank 0 has no read.
+0x48_D159_E26B in cycle 0, and the hash gives bank 0. In cycle 1 no replay
+entry holds this line, bank 0 has response slots and room in the write queue
+of its sub-bank 1, bank 0 is not held or closed by the starvation guard, and
+neither the replay queue nor port 1 has a request for bank 0, so the request
+is granted. In cycle 2 the request crosses ``u_bank1`` to ``u_bank0``. In
+cycle 3 the bank sends set 0x35 to the four entry macros of sub-bank 1 and
+address 0x1A to its PLRU macro (an odd set, so bits 39:32). In cycle 4 the
+eight ways are corrected. Suppose way 5 holds the tag with state S and
+presence 0x00_0001 (pair 0). In cycle 5 way 5 hits, the new presence is
+0x00_0009 and the state stays S. In cycle 6 the new word of macro 2 (ways 4
+and 5) is pushed to the write queue, the PLRU byte with way 5 touched is
+written, and the response register holds hit = 1, state 01 and presence
+0x00_0001. The response reaches the top in cycle 7, the buffer of bank 0 in
+cycle 8, and wins port 0 in cycle 9. It is on the pins in cycle 10. The
+queued word is written to macro 2 at address 0x35 in the first later cycle
+in which sub-bank 1 of bank 0 has no read.
 
 
 Scheduling at the top
@@ -451,15 +455,17 @@ take it only when ``bank_ok(b,s)`` holds:
 
 For each bank b, R is granted first when it targets b and ``bank_ok``
 holds. Otherwise the bank goes to one of the port requests that target it
-and are eligible. When both are eligible, ``prio[b]`` names the winner, and
-``prio[b]`` flips in every cycle in which both port requests are eligible
-for bank b. A port request is eligible when ``bank_ok`` holds, when its line
-address matches no valid replay entry (all ``REPLAY_DEPTH`` entries are
-compared, R included) and when bank b is not held.
+and are eligible. A port request is eligible when ``bank_ok`` holds, when
+its line address matches no valid replay entry (all ``REPLAY_DEPTH``
+entries are compared, R included), when bank b is not held (see Hold rule)
+and when the starvation guard has not closed bank b. When both port requests
+are eligible for bank b, ``prio[b]`` names the winner. ``prio[b]`` flips in
+every cycle in which both are eligible for bank b, also when R takes the
+bank.
 
 A port request that is not granted is enqueued, which is always possible
 (see Ready). When both port requests are enqueued in one cycle, P0 is the
-older. If they carry the same line address, P1 depends on P0.
+older.
 
 The crossbar output register of each bank holds valid, sub, set, tag,
 opcode, ``txn_id`` and ``core_id``.
@@ -467,56 +473,111 @@ opcode, ``txn_id`` and ``core_id``.
 Replay queue
 ------------
 
-Each entry keeps its line address, bank, sub-bank, write-type flag, payload
-word index and half in flip-flops. An age matrix orders the entries, and a
-dependency matrix ``dep[i][j]`` records that entry i waits for an older
-entry j with the same line address. ``dep`` is set at enqueue from the
-address compares, and column j is cleared when slot j is allocated again.
+Each entry keeps its line address, bank, write-type flag, payload word index
+and half, and the index of its predecessor in flip-flops that are clocked
+only when the entry is allocated. P0 always takes the lowest free entry and
+P1 the next lowest, also when only one of them is enqueued, so the entry
+input multiplexers are steered from registers alone. An age matrix orders
+the entries.
+
+Requests for one line must leave the queue in acceptance order. Each entry
+records as its predecessor the youngest queued entry of its line at the time
+it was enqueued, and a waiting flag says that the predecessor is still
+queued. The flag clears when the predecessor is granted. A tail flag marks
+the youngest queued entry of each line, so the address compare of a port
+request, masked with the tail flags, names its predecessor directly. A port
+request that matches a queued entry is always enqueued, so the tail flag
+moves to the new entry as soon as the match is seen. When P0 and P1 carry
+the same line and P0 is enqueued, P0's new entry is P1's predecessor.
+Because the entries of one line leave in order, an entry has a queued
+predecessor when, and only when, an older entry of its line is queued. This
+gives the same order as a full dependency matrix between all entries, with
+one index per entry instead.
 
 The replay pick is made one cycle ahead, because the payload macro needs a
-cycle to read. In cycle t the pick for cycle t+1 takes the oldest valid
-entry that is not the one being replayed in cycle t and that has no valid
-older entry with the same line address. The pick reads that entry's payload
-word in cycle t, and in cycle t+1 the corrected half goes to the crossbar.
-Address, bank, sub-bank and the write-type flag come from flip-flops.
+cycle to read. In cycle t the pick for cycle t+1 chooses among the
+*candidates*, the valid entries that
+
+* are not waiting for a predecessor,
+* are not the entry being replayed in cycle t,
+* were not enqueued in cycle t-1, and
+* do not belong to a held bank, unless they hold it.
+
+It takes the oldest candidate whose bank has at least two free response
+slots, and the oldest candidate of all when there is none. Because a bank
+takes at most one grant in cycle t, an entry picked with two free slots
+still finds one when it is replayed. With the oldest candidate alone, an
+entry could be picked for a bank without a free slot, and each failed
+attempt costs a replay cycle and sets a hold.
+
+The pick reads the entry's payload word in cycle t, and in cycle t+1 the
+corrected half goes to the crossbar. The entry's bank, sub-bank and
+write-type flag are loaded into flip-flops at the pick, so that the grant in
+cycle 1 does not wait for a 32-way multiplexer. Its line address comes from
+the entry's flip-flops.
+
+A new entry writes its age bits and waiting flag one cycle after its
+allocation, which keeps the fan-out of the enqueue decision out of cycle 1.
+This is why it cannot be picked in the cycle after its enqueue.
 
 The pick must skip the entry being replayed, because whether that entry is
 granted is not known when the next pick is made. This puts order at risk.
 If entries E1 and E2 hold the same line and E1 is being replayed, the next
-oldest entry could be E2, which would overtake E1 should E1 fail. The
-dependency keeps E2 out of the pick while E1 is valid, so a failed attempt
-costs a cycle and never reorders a line.
+oldest entry could be E2, which would overtake E1 should E1 fail. E2 waits
+for its predecessor E1 until E1 is granted, so a failed attempt costs a
+cycle and never reorders a line.
 
 Each enqueue operation, one or two requests in a cycle, takes one free
-payload word (a word is free when no valid entry uses it). A single enqueue
-writes half 0 only, through the bit mask. A double enqueue writes both
-halves in one access, P0 in half 0. Because a single enqueue also takes a
-whole word, the words in use never exceed the entries in use. With at
-least two entries free at every enqueue, at most 30 of the 32 words are in
-use, so a pair always finds a word.
+payload word (a word is free when neither half is in use) and writes all 46
+bits with P0's payload in half 0 and P1's in half 1, also when only one of
+them is enqueued. Only the write enable and an injected flip depend on the
+grant. An entry records its word and its half (its port). Because a single
+enqueue also takes a whole word, the words in use never exceed the entries
+in use. With at least two entries free at every enqueue, at most 30 of the
+32 words are in use, so a pair always finds a word.
 
 Hold rule
 ---------
 
 A replay entry that is not granted has failed its attempt. It stays queued,
-and its bank becomes *held* (hold valid, hold bank, hold entry) until that
-entry is granted. While a bank is held, new port requests to it are not
-eligible and are enqueued. Other replay entries are not held back.
+and if its bank is not already held, the bank becomes *held* by that entry
+until the entry is granted. The banks are held separately, with a held flag
+per bank and a holder flag on the entry. While a bank is held, new port
+requests to it are not eligible and are enqueued, and the pick takes no
+entry of that bank other than the holder. A failed attempt by another entry
+of a held bank leaves the hold where it is. Only the entry picked in the
+cycle of the first failure can make such an attempt.
 
-Without the hold, a replayed request could starve. The one-ahead pick lets
-a failed entry try again only every other cycle. A stream of new requests
-to the same sub-bank that fills the write queue every other cycle can then
-make each of its attempts fall in a busy cycle. With the hold, new
-requests stop competing for the bank until the held entry is through.
+Without the hold, a replayed request could starve. The pick never takes the
+entry being replayed, so a failed entry can try again only every other
+cycle. A stream of new requests to the same sub-bank that fills the write
+queue every other cycle can then make each of its attempts fall in a busy
+cycle. Holding the bank against port requests alone is not enough. Those
+requests are enqueued instead, and as younger replay entries of the bank
+they take the other cycles and keep the slots or the write queue full in the
+cycles in which the held entry is replayed (Design Review, M1). With the
+pick restricted as well, nothing but the held entry reads the bank. It takes
+the first slot that frees, and its write queue drains.
+
+Starvation guard
+----------------
+
+The pick passes over the entries of a bank with fewer than two free slots,
+and a stream of port requests could keep such a bank short of slots for
+good. Each bank therefore counts the cycles in which it has a candidate
+and fewer than two free slots. The count clears when the bank has no
+candidate left or one of its replay entries is granted. When it reaches 16,
+the bank is closed to port requests, as under a hold, until one of its
+replay entries is granted or it has no candidate left.
 
 Ready
 -----
 
 ``reqN_ready`` is registered. It is high in cycle t+1 when the block is
 open and at least six replay entries were free at the start of cycle t
-(the registered count). The block is open when the core is neither closing
-nor in reset, all banks have finished their sweeps, and no MBIST drain or run
-is in progress or has closed the block.
+(counted from the entries' valid flags). The block is open when the core is
+neither closing nor in reset, all banks have finished their sweeps, and no
+MBIST drain or run is in progress or has closed the block.
 
 Six entries are needed because that many requests can still arrive after
 the free count is read. The count read at the start of cycle t misses
@@ -624,11 +685,23 @@ Arbitration
 -----------
 
 In cycle 9 the ports with a credit count above 0 are served in the order
-port 0, port 1. The candidates are the banks with a non-empty buffer, in
-round-robin order from ``rr``. The first served port takes the first
-candidate and the second port the next one. ``rr`` then moves to one past
-the last bank served. At most one response leaves a bank per cycle, and any
-response may leave on either port.
+port 0, port 1. Each served port takes, among the banks with a non-empty
+buffer that are not yet served in this cycle, the bank with the most
+responses in its buffer (the arrival register is not counted). A bank whose
+head response has waited four cycles without being served goes ahead of
+banks that have not. Ties go in round-robin order from ``rr``, which then
+moves to one past the bank of the last port served. At most one response
+leaves a bank per cycle, and any response may leave on either port.
+
+The two ports together carry exactly the offered rate of two responses per
+cycle, so any cycle in which fewer than two buffers hold a response loses
+output for good. The backlog then grows into the response slots and the
+replay queue until ready falls. Round-robin arbitration drained one buffer
+while the others filled, and the buffers then ran dry one at a time. In the
+throughput model it lost about 0.1% of the rate at 32 entries and let the
+replay queue fill (see section Verification). Serving the fullest buffer
+keeps as many buffers non-empty as possible, and the four-cycle limit bounds
+the wait of a head response.
 
 Credits
 -------
@@ -692,30 +765,39 @@ Error protection
 
 Each entry carries the SEC-DED check described above. When any of the
 eight ways of a set holds a double error, the lookup reports status 01,
-writes nothing and does not update the PLRU, and one uncorrectable error is
-counted. Note that such a set keeps answering status 01 until a core reset
-sweeps it, because no lookup of it writes. Corrected single errors are
-counted once per lookup (at most one event however many ways were
-corrected). The lookup uses the corrected data, and if it writes the
-macro word that held the error, the word is stored corrected.
+writes nothing and does not update the PLRU. Note that such a set keeps
+answering status 01 until a core reset sweeps it, because no lookup of it
+writes. A way with a single error is used corrected, and if the lookup
+writes the macro word that held the error, the word is stored corrected.
+
+Each bank raises three error events, each at most once per lookup and only
+for a legal lookup. An illegal request raises none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Event
+     - Raised by a legal lookup that
+   * - ``err_ce``
+     - finds a single error in one or more ways of its set, also when
+       another way is uncorrectable
+   * - ``err_ue``
+     - finds a double error in some way of its set
+   * - ``err_plru``
+     - reads a PLRU byte with bad parity, whatever its opcode
+
+Only data that the lookup takes from the macros counts. A macro word or
+PLRU byte that forwarding replaces raises no event, and a double error in
+a replaced word does not give status 01. A lookup can raise ``err_ce`` and
+``err_ue`` together.
 
 The PLRU byte carries one parity bit and the replay payload a Hamming code,
-both described above.
-
-Error injection is for testing the counters and the status path. A write
-to ERR_INJECT with bit 31 set sends one injection:
-
-* An entry injection goes to one bank and flips entry bit 0, bit 1 or both
-  of way 2k in the next macro write of that bank with ``do_write`` set (k
-  being the macro written). One flip gives a corrected error on the next
-  lookup of that set, two give an uncorrectable one.
-* A PLRU injection flips the parity bit of the next PLRU write of that
-  bank.
-* A payload injection flips bit 0 of the next payload half written in the
-  replay queue, which is corrected when the entry is replayed.
-
-Each injection waits in the bank, or in the replay queue, until it is
-applied, and a core reset discards it.
+both described above. Error injection through ERR_INJECT flips stored bits
+so that the counters and the status path can be tested. One entry flip
+gives a corrected error on the next lookup of that set, and two give an
+uncorrectable one. What each injection flips, and when, is given in the
+Interfaces document, section Registers.
 
 
 Invalidation sweep
@@ -739,21 +821,26 @@ the comparators and sticky fail bits sit. The payload macro has its own
 comparator at the top.
 
 The TAP's run bit enters the core domain through a synchroniser, gated by
-``scan_mode`` ahead of it. A rising edge starts a run and a falling edge
-while busy stops it. The edge register resets to 1, so a run bit left high
-through a core reset does not start a new run. A run goes as follows:
+``scan_mode`` ahead of it. Its edges start and stop runs as given in the
+Interfaces document, section TAP. The edge register resets to 1, so a run
+bit left high through a core reset does not start a new run. A run goes as
+follows:
 
 1. Busy is set, done is cleared and the request ports close.
-2. The controller waits until the block is drained, that is until the
-   replay queue, the lookups in flight, all write queue copies, the
-   response buffers and the arrival registers are empty.
+2. The controller ignores ``drained`` for eight cycles, because requests
+   accepted just before the close take a few cycles to show in it. It then
+   waits until the block is drained, that is until the replay queue and
+   both port registers are empty, every bank has all eight response slots
+   free (no lookup in flight and no response in an arrival register or
+   buffer), and every write queue copy is empty with no push due.
 3. ``bist_mode`` switches the wrappers to BIST. After four cycles a
    ``bist_clear`` pulse clears the fail bits.
 4. March C- runs on addresses 0 to 255 for all macros at once, one
    operation per cycle: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
    down(r1,w0), up(r0).
-5. After eight more cycles for the last compares, done is set, busy is
-   cleared, fail is the OR of all fail bits, and ``bist_mode`` returns to 0.
+5. Eight cycles after the last operation, which leaves time for the last
+   compares to reach the top, done is set, busy is cleared, fail is the OR
+   of all fail bits, and ``bist_mode`` returns to 0.
 
 The PLRU macros take only the operations on addresses below 128 and the
 payload macro only those below 32. A subrange of a march is still a march
@@ -831,11 +918,13 @@ two clock edges after the pin falls and closes the request ports and the AXI
 address and data channels. ``RESET_STAGES`` cycles later, ``core_reset``
 resets the core logic of the top, and each bank gets ``bank_rst_n`` from its
 own pipeline registers with the same delay, so that they can be placed along
-the strip. The order matters. A port closes with a reset synchronised to its
-own clock, the logic behind it resets only after the port has closed, and
-the port reopens only after the logic has left reset and the banks have
-swept. Gating the outputs with the raw reset pins, as first planned, would
-race the neighbours' sampling edges, so no output is gated by a pin.
+the strip. After release, ``core_close`` stays high until ``core_reset``
+has fallen, so no port reopens while the logic behind it is still in reset.
+The order matters. A port closes with a reset synchronised to its own
+clock, the logic behind it resets only after the port has closed, and the
+port reopens only after the logic has left reset and the banks have swept.
+Gating the outputs with the raw reset pins, as first planned, would race
+the neighbours' sampling edges, so no output is gated by a pin.
 
 ``s_axi_aresetn`` is synchronised in the ``axi_clk`` domain, and
 ``tap_trst_n`` resets the TAP asynchronously.
@@ -1171,22 +1260,160 @@ here, not padded.
 Verification
 ============
 
-Two Murphi models, run by ``make model``, check the protocol before the
-RTL of the scheduler and the bank. The message model covers the ports, replay
-order, same-address order, credits and the inclusion of each holder in the
-presence vector. The pipeline model follows the scheduler and the bank
-cycle by cycle, with the replay queue, the write queues, forwarding and the
-response buffers, and with only the stalls and forwarding stated here. The
-throughput model (``model/sf_throughput.py``) gives the lookup rate at 16
-and 32 replay entries. What the models find, and what each leaves out, is
-recorded in this section once they have run.
+Models
+------
+
+Two Murphi models, run by ``make model``, check the protocol. The message
+model follows two core pairs with their caches, the mesh stop, the filter
+and the tracker at the level of messages. It checks the inclusion of each
+holder in the presence vector, ownership, same-line order, credits, and that
+no request is left without an answer. The pipeline model follows the
+scheduler and one bank cycle by cycle, with the replay queue, the hold, the
+write queues, forwarding and the response buffers. It checks forwarded words
+and PLRU bits against the sequential result, the top's write queue copies
+against the bank's queues, the capacity of every queue, same-line order,
+and that no other source takes a held bank more than once while it is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Run
+     - Sizes
+     - States
+     - Result
+   * - ``messages``
+     - two pairs, two lines, one set of one way, two response slots, one
+       credit per port
+     - 10,269,552
+     - pass
+   * - ``pipeline``
+     - one bank, 8 replay entries, two slots, four request kinds, five
+       requests
+     - 1,491,637
+     - pass
+   * - ``pipeline_forwarding``
+     - as above with four slots, all six request kinds, four requests
+     - 717,933
+     - pass
+   * - ``pipeline_capacity``
+     - four slots, READ_SHARED of one line without bound
+     - 428,251
+     - pass
+
+With the hold rule as first written, the pipeline model found the
+starvation trace M1, and with a pair's requests split over both ports in one
+cycle the message model found M2 (Design Review). Both runs pass with the
+fixes. The checks of capacity, forwarding, the write queue copies,
+same-line order, inclusion and credits were each seen to fail once on a copy
+of a model with the rule they guard removed.
+
+The message model leaves out LOOKUP and illegal requests, entry errors, the
+PLRU, more than one way or bank, cycle timing, reset and MBIST. The pipeline
+model has one bank, so the four-to-two arbitration, the pick's preference
+for banks with two free slots and the starvation guard are not in it. It
+keeps same-line order with a dependency matrix and lets a new entry be
+picked in the cycle after its enqueue. Payload words, entry errors, reset,
+MBIST and the sweep are left out too.
+
+Throughput
+----------
+
+The throughput model (``model/sf_throughput.py --rules rtl``) follows the
+top's scheduling cycle by cycle with the rules of this document: the four
+banks with their slots, write queue copies and response buffers, the replay
+queue with its pick, hold and guard, the response arbitration, and eight
+credits per port returned at once. Both ports are valid in every cycle with
+random line addresses and 40% READ_SHARED, 20% READ_UNIQUE, 20% EVICT, 10%
+LOOKUP and 10% INVALIDATE. The hot mixes send a READ_SHARED to one line
+with a probability of 10% or 25%. The figures below are from 1,000,000
+cycles after 1,000 of warm-up with seed 1, as run by
+``make model-throughput``. Latency counts from acceptance to the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 16 16 15 15
+
+   * - Mix
+     - Entries
+     - Lookups per cycle
+     - Cycles with ready low
+     - Enqueues per cycle
+     - Mean latency
+     - Worst latency
+   * - uniform
+     - 16
+     - 1.99907
+     - 465
+     - 0.694
+     - 14.9
+     - 32
+   * - uniform
+     - 32
+     - 1.99998
+     - 9
+     - 0.923
+     - 22.0
+     - 68
+   * - hot 10%
+     - 16
+     - 1.95875
+     - 20,623
+     - 0.768
+     - 14.8
+     - 42
+   * - hot 10%
+     - 32
+     - 1.96538
+     - 17,309
+     - 0.858
+     - 22.9
+     - 73
+   * - hot 25%
+     - 16
+     - 1.44258
+     - 278,709
+     - 0.680
+     - 16.9
+     - 51
+   * - hot 25%
+     - 32
+     - 1.44413
+     - 277,937
+     - 0.684
+     - 28.0
+     - 104
+
+At 32 entries ready falls on a few cycles in a million, so the long-run
+rate is just under 2.0 (1.99998, which gives ``80 x rate - depth`` =
+127.998). At 16 entries the rate of 1.99907 gives 143.9. About 0.8 requests
+per cycle go through the replay queue (0.69 to 0.92 on the uniform mix), not
+0.5 as first estimated. A single hot line caps the rate whatever the rules.
+Its queued requests leave one at a time, at most one every two cycles,
+and at 25% of the traffic it alone offers 0.5 per cycle.
+
+With the rules as first written (round-robin arbitration, the oldest
+candidate picked, one hold for the whole block, ``--rules specification``)
+the same run gives 1.9975 at 32 entries, with ready low on 1,269 cycles,
+and 1.9930 at 16 entries. Failed replay attempts at 32 entries on the
+uniform mix were 0.171 per cycle, against 0.071 with the rules of this
+document.
+The starvation guard closes a bank 1,115 times at 32 entries on the uniform
+mix and never at 16 entries. No buffer head waits more than four cycles.
+
+Testbench
+---------
 
 The self-checking testbench applies each request to a reference filter in
 the order in which its response appears, separately for each bank. This
 predicts all fields, victims included, because a bank's responses leave in
-its processing order. Its sustained workload run prints
-``FIGURE lookups_per_cycle`` (accepted requests per cycle over a steady
-window with both ports valid every cycle) and ``FIGURE replay_depth`` (read
-from CAPABILITY), and the MBIST run prints ``FIGURE mbist_cycles``. The
-goals are a rate of at least 1.8 and ``80 x rate - depth >= 128``, so at
-32 entries the rate must be 2.0, and at most 40,000 MBIST cycles.
+its processing order. Its sustained workload run (``test=workload``) keeps
+both ports valid in every cycle. It prints ``FIGURE lookups_per_cycle``, the
+accepted requests per cycle over a window of 5,000 cycles that starts after
+1,000 cycles of traffic, and ``FIGURE replay_depth``, read from CAPABILITY.
+The MBIST run prints ``FIGURE mbist_cycles``. The goals are a
+rate of at least 1.8 and ``80 x rate - depth >= 128``, so at 32 entries the
+rate must be 2.0, and at most 40,000 MBIST cycles. At 32 entries the
+workload run with seed 12 accepts 10,000 requests in the 5,000-cycle window
+and prints 2.0000. Ready does not fall within so short a window, although
+it does over a million cycles in the throughput model.

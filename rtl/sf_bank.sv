@@ -268,7 +268,7 @@ module sf_bank
       .bist_clear       (bist_clear_q),
       .bist_fail        ({bist_fail[4+k], bist_fail[k]}),
       .valid_c4         (valid_c4),
-      .sub_c4           (sub_c4),
+      .sub_c3           (sub_c3),
       .forward_push_c4  (forward_push_c4[k]),
       .forward_queue_c4 (queue_hit_c4[0][k] || queue_hit_c4[1][k]),
       .forward_data_c4  (queue_data_c4[0][k] | queue_data_c4[1][k]),
@@ -319,12 +319,19 @@ module sf_bank
     .bist_fail       (bist_fail[9:8])
   );
 
+  // bank number, tied at the top and registered like every other input
+  logic [1:0] bank_id_q;
+
+  always_ff @(posedge clk) begin
+    bank_id_q <= cfg_bank_id;
+  end
+
   // response
   sf_bank_response u_response (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .cfg_bank_id     (cfg_bank_id),
+    .cfg_bank_id     (bank_id_q),
     .valid_c6        (valid_c6),
     .status_c6       (status_c6),
     .hit_c6          (hit_c6),

@@ -26,9 +26,9 @@ module sf_bank_slice
   input  logic                            bist_clear,
   output logic [1:0]                      bist_fail,
 
-  // lookup in cycle 4
+  // lookup in cycle 3 and 4
+  input  logic                            sub_c3,
   input  logic                            valid_c4,
-  input  logic                            sub_c4,
   input  logic                            forward_push_c4,
   input  logic                            forward_queue_c4,
   input  logic [2*DATA_W-1:0]             forward_data_c4,
@@ -82,7 +82,15 @@ module sf_bank_slice
   logic [1:0]           double_error;
   logic                 forwarded_c4;
 
-  assign read_word = rdata[sub_c4];
+  // Each slice keeps its own copy of the sub-bank select, because one register
+  // driving the read multiplexers of all four columns cost about 200 ps.
+  logic read_sub_c4;
+
+  always_ff @(posedge clk) begin
+    read_sub_c4 <= sub_c3;
+  end
+
+  assign read_word = rdata[read_sub_c4];
 
   for (genvar way = 0; way < 2; way++) begin : g_correct
     sf_secded_correct u_correct (

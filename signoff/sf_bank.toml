@@ -7,6 +7,39 @@ synth = "build/sf_bank/synth.v"
 odb = "build/sf_bank/final.odb"
 gds = "build/sf_bank/final.gds"
 
+# Port budgets of the partition, derived from the top's cycles 2 and 7 in the
+# specification's timing budgets: 30% of the period inside, 70% outside.
+[[timing.port]]
+name = ["req_*", "cfg_*", "bist_*", "rsp_*", "err_*"]
+modes = ["func", "mbist", "capture"]
+input_ns = [0.0, 0.778]
+output_ns = [0.0, 0.778]
+
+# the synchronous reset fans out to every resettable register
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "mbist", "capture"]
+input_ns = [0.0, 0.555]
+
+# scan shift at 10 ns: functional ports at 40% of the period, as at the top
+[[timing.port]]
+name = ["req_*", "cfg_*", "bist_*", "rsp_*", "err_*", "rst_n"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# scan pins at 40% of their clock's period in every mode
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# drivers and loads as at the top
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sf_bank/func.sdc"]

@@ -1,4 +1,4 @@
-# sf_top constraints shared by the four modes
+# sf_top constraints shared by the sign-off modes and the flow
 
 # Registers are found by name in the flat netlist. A pattern that matches
 # nothing stops the read, so a renamed register cannot drop a constraint.
@@ -26,7 +26,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
 # The flow's own constraints leave every test input free, so that scan paths
-# are repaired too; each sign-off mode holds them below.
+# are repaired too. Each sign-off mode holds them as below.
 # scan_mode: low in func and mbist, high in shift and capture, where it also
 # keeps the TAP's run bit away from the MBIST controller.
 if {$scan_mode_value ne ""} {

@@ -31,8 +31,11 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 # electrical and timing repair
+# The failing paths are listed before timing repair too: they show the logic that repair hides.
 estimate_parasitics -placement
 repair_design
+report_checks -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
+  -slack_max 0 -format summary > $::build/reports/place_unrepaired.rpt
 repair_timing -setup -setup_margin $setup_margin
 
 # legalization

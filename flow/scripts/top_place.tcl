@@ -23,6 +23,14 @@ scan_stitch_chains scan_in scan_out $scan_row_pitch DLLx1_ASAP7_75t_R BUFx2_ASAP
 # global placement
 global_placement -timing_driven -density $place_density
 
+# The channel repeaters stay FIRM through global placement. Repair may now size
+# them, so legalization must be free to move them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # electrical and timing repair
 estimate_parasitics -placement
 repair_design

@@ -3,12 +3,12 @@
 # a spine down the column to the height of the partitions' clock pins, where a
 # split buffer sends one trunk west and one east. Each trunk drives the inner
 # partition's pin from a buffer beside it and the outer partition's pin from a
-# repeater in the channel, so every partition pin is three buffers from the
-# root. The top's own registers hang on a tap that the tree builder works
-# below, and a chain of delay buffers ahead of the tap holds them back until
-# the partitions' registers are clocked: pin arrival plus the partition's
-# insertion delay from its timing view. axi_clk gets the same treatment from
-# its west-edge pin, balanced to the clk registers.
+# repeater in the channel, so every partition pin is four buffers from the
+# port. The top's own registers hang on a tap that the tree builder works
+# below. Delay buffers ahead of the tap or ahead of the split then clock the
+# top's registers when the partitions' registers are clocked: pin arrival plus
+# the partition's insertion delay from its timing view. axi_clk gets a trunk of
+# its own from its west-edge pin and is balanced to the clk registers.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -110,7 +110,7 @@ set trunk [clock_buffer clock_split $trunk_buffer $column_middle $split_y $spine
 # west and east trunks
 set west [clock_buffer clock_west $branch_buffer [expr {$column_left + 2}] $split_y $trunk]
 set east [clock_buffer clock_east $branch_buffer [expr {$column_right - 3}] $split_y $trunk]
-foreach bank [list $bank0 $bank1 $bank2 $bank3] side [list $west $west $east $east] name {far near near far} {
+foreach bank [list $bank0 $bank1 $bank2 $bank3] side [list $west $west $east $east] {
   set pin [$bank findITerm $clock_port]
   lassign [$pin getAvgXY] found x y
   set x [expr {$x / double($dbu) + ([$bank getOrient] eq "MY" ? -2 : 1)}]
@@ -119,22 +119,20 @@ foreach bank [list $bank0 $bank1 $bank2 $bank3] side [list $west $west $east $ea
 }
 
 # the top's registers, clock gates and lockup latches
-set tap [clock_buffer clock_tap $trunk_buffer $column_middle [expr {$split_y + 10}] $spine]
-set tap_net [$block findNet clock_tap_clk]
+set tap_net [clock_buffer clock_tap $trunk_buffer $column_middle [expr {$split_y + 10}] $spine]
 foreach iterm $sinks {
   if {[$iterm getInst] eq [$block findInst clock_root]} continue
   if {[[[$iterm getInst] getMaster] getName] eq $partitions} continue
   move_sink $iterm $tap_net
 }
 
-# axi_clk: buffer in the west channel, repeater beside u_bank0's channel side
+# axi_clk: buffer in the west channel, repeater in the channel between u_bank0 and u_bank1
 set axi_net [[$block findBTerm axi_clk] getNet]
 lassign [[$block findBTerm axi_clk] getFirstPinLocation] found axi_x axi_y
 set axi_sinks [$axi_net getITerms]
 set axi_edge [clock_buffer axi_clock_edge $trunk_buffer [expr {[[$bank0 getBBox] xMin] / double($dbu) - 3}] [expr {$axi_y / double($dbu)}] $axi_net]
 set axi_gap [clock_buffer axi_clock_gap $trunk_buffer [expr {[[$bank1 getBBox] xMin] / double($dbu) - 3}] [expr {$axi_y / double($dbu)}] $axi_edge]
-set axi_tap [clock_buffer axi_clock_tap $branch_buffer [expr {$column_middle - 5}] [expr {$axi_y / double($dbu)}] $axi_gap]
-set axi_tap_net [$block findNet axi_clock_tap_clk]
+set axi_tap_net [clock_buffer axi_clock_tap $branch_buffer [expr {$column_middle - 5}] [expr {$axi_y / double($dbu)}] $axi_gap]
 foreach iterm $axi_sinks {
   if {[$iterm getInst] eq [$block findInst axi_clock_edge]} continue
   move_sink $iterm $axi_tap_net
@@ -143,7 +141,7 @@ foreach iterm $axi_sinks {
 # trees below the taps, gated branches included
 # The net names go in as one plain string: CTS splits it at spaces, and a Tcl
 # list would brace the escaped brackets of the generated names.
-set tree_nets [list clock_tap_clk axi_clock_tap_clk [[[$block findBTerm tap_tck] getNet] getName]]
+set tree_nets [list [$tap_net getName] [$axi_tap_net getName] [[[$block findBTerm tap_tck] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]

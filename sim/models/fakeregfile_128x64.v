@@ -12,12 +12,22 @@ module fakeregfile_128x64 (rclk, wclk, ren_in, wen_in, raddr_in, waddr_in, wdata
 
   reg [63:0] mem [0:127];
 
+  // stuck-at-1 read bit for MBIST runs (+stuck_plru_bit=N)
+  reg [63:0] stuck_mask;
+  integer    stuck_bit;
+
+  initial begin
+    stuck_mask = 64'd0;
+    if ($value$plusargs("stuck_plru_bit=%d", stuck_bit))
+      stuck_mask[stuck_bit] = 1'b1;
+  end
+
   always @(posedge wclk)
     if (wen_in)
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
 
   always @(posedge rclk)
     if (ren_in)
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] | stuck_mask;
 
 endmodule
