@@ -52,7 +52,10 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) -f flow/flow.mk place BLOCK=sf_bank
 	$(MAKE) -f flow/flow.mk check_floorplan BLOCK=sf_bank
+	! CHECK_SETUP=tests/cases/check_floorplan_wrong_layer.tcl openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1
+	grep -q "^FAIL routing_layers" $(BUILD)/check_floorplan_bad.log
 	signoff run signoff/sf_bank.toml --early build/sf_bank/place.odb --out $(CI_OUT)/sf_bank_early -j $(NUM_THREADS)
+	$(MAKE) -f flow/flow.mk views BLOCK=sf_bank
 	$(MAKE) -f flow/sf_top/top.mk synth
 	signoff run signoff/sf_top.toml --early build/sf_top/synth.v --out $(CI_OUT)/sf_top_early -j $(NUM_THREADS)
 	@echo "ci: every step passed"

@@ -85,3 +85,13 @@ check_floorplan: $(FLOW_BUILD)/place.odb
 
 .PHONY: synth floorplan place cts route final image congestion check_floorplan FORCE
 FORCE:
+
+# partition views for the level above: LEF and one Liberty file a corner, each in its own session
+VIEW_STAGE ?= place
+view_corners = slow typical fast
+$(FLOW_BUILD)/$(BLOCK)_%.lib: $(FLOW_BUILD)/$(VIEW_STAGE).odb flow/scripts/views.tcl $(block_sdc)
+	$(call run_stage,views_$*,VIEW_CORNER=$* VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) -log $(FLOW_BUILD)/logs/views_$*.log flow/scripts/views.tcl)
+
+views: $(foreach corner,$(view_corners),$(FLOW_BUILD)/$(BLOCK)_$(corner).lib)
+
+.PHONY: views

@@ -83,10 +83,11 @@ module sf_bank_slice
   logic                 forwarded_c4;
 
   // Each slice keeps its own copy of the sub-bank select, because one register
-  // driving the read multiplexers of all four columns cost about 200 ps.
+  // driving the read multiplexers of all four columns cost about 200 ps. The keep
+  // attribute stops synthesis from merging the four copies again.
   logic read_sub_c4;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     read_sub_c4 <= sub_c3;
   end
 

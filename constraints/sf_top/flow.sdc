@@ -8,3 +8,9 @@ set scan_mode_value ""
 set scan_enable_value ""
 set bist_select_value ""
 source [file join [file dirname [info script]] common.sdc]
+
+# scan_en only switches between shift and capture, under the 10 ns shift clock,
+# where the shift mode holds it to its budget. Here its setup is left out, so
+# that repair buffers its net for slew without sizing that tree for the core
+# clock, and its hold stays checked.
+set_false_path -setup -from [get_ports scan_en]

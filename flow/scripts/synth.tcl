@@ -82,7 +82,7 @@ set flops 0
 set support 0
 set handle [open $stat_file]
 foreach line [split [read $handle] \n] {
-  if {![regexp {^\s+(\d+)\s+(?:[\d.]+\s+)?(\S+_ASAP7_75t_\S+|fake\S+)$} $line -> count cell]} continue
+  if {![regexp {^\s+(\d+)\s+(?:[-\d.eE+]+\s+)?(\S+_ASAP7_75t_\S+|fake\S+)$} $line -> count cell]} continue
   incr all $count
   if {[regexp {^(DFF|SDF)} $cell]} { incr flops $count }
   if {[regexp {^(BUF|TIE|HB)} $cell]} { incr support $count }

@@ -10,6 +10,11 @@
 # the partition's insertion delay from its timing view. axi_clk gets a trunk of
 # its own from its west-edge pin and is balanced to the clk registers.
 
+# The clocks are propagated before the first timing update of the session. A
+# register's arrival read later would otherwise mix in the ideal clock's
+# arrival over the unbuffered net.
+set_propagated_clock [all_clocks]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_buffer BUFx12f_ASAP7_75t_L
@@ -20,7 +25,7 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# One clock buffer at a location; detailed placement legalizes it.
+# One clock buffer at a location, legalized later by detailed placement
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -169,20 +174,40 @@ foreach iterm $macro_clocks {
 
 # balance
 estimate_parasitics -placement
-set_propagated_clock [all_clocks]
 set latency_file [file dirname [partition_lef $partitions]]/clock_latency.txt
 set handle [open $latency_file]
 set partition_latency [dict create {*}[read $handle]]
 close $handle
 
-# The inner partitions are driven from buffers beside them and the outer ones
-# through the channels; delay buffers ahead of the inner ones even them out.
-foreach near [list $bank1 $bank2] far [list $bank0 $bank3] side [list $west $east] {
-  while {[pin_arrival [$far getName]/$clock_port] - [pin_arrival [$near getName]/$clock_port] > 10} {
-    lengthen_chain clock_delay_[$near getName] $side [list clock_[$far getName]]
-    estimate_parasitics -placement
+# Each balance adds delay buffers in steps sized from the measured gap and the
+# delay that the last step gave a buffer, and stops within 15 ps or after ten
+# steps. The summary below gives what is left.
+set buffer_delay 25.0
+proc delay_steps {gap} {
+  return [expr {max(1, int(abs($gap) / $::buffer_delay))}]
+}
+
+proc learn_delay {before after count} {
+  if {abs($before - $after) > 5} {
+    set ::buffer_delay [expr {abs($before - $after) / $count}]
   }
 }
+
+# The inner partitions are driven from buffers beside them and the outer ones
+# through the channels. Delay buffers ahead of the inner ones even them out.
+foreach near [list $bank1 $bank2] far [list $bank0 $bank3] side [list $west $east] {
+  for {set step 0} {$step < 10} {incr step} {
+    set gap [expr {[pin_arrival [$far getName]/$clock_port] - [pin_arrival [$near getName]/$clock_port]}]
+    if {$gap < 15} break
+    set count [delay_steps $gap]
+    for {set i 0} {$i < $count} {incr i} {
+      lengthen_chain clock_delay_[$near getName] $side [list clock_[$far getName]]
+    }
+    estimate_parasitics -placement
+    learn_delay $gap [expr {[pin_arrival [$far getName]/$clock_port] - [pin_arrival [$near getName]/$clock_port]}] $count
+  }
+}
+
 # The top's registers are clocked when the partitions' registers are: at the
 # mean pin arrival plus the partition's insertion delay. Delay buffers go ahead
 # of the tap or ahead of the split, whichever side is early.
@@ -196,20 +221,32 @@ proc partition_arrival {} {
 }
 
 set split_head clock_split
-while {abs([mean_clock_arrival clk slow] - [partition_arrival]) > 10} {
-  if {[mean_clock_arrival clk slow] < [partition_arrival]} {
-    lengthen_chain clk_tap_delay $spine [list $split_head]
-  } else {
-    set tap_side [lsearch -all -inline -not [lmap iterm [$spine getITerms] { [$iterm getInst] getName }] $split_head]
-    set split_head [lengthen_chain clk_split_delay $spine $tap_side]
+for {set step 0} {$step < 10} {incr step} {
+  set gap [expr {[mean_clock_arrival clk slow] - [partition_arrival]}]
+  if {abs($gap) < 15} break
+  set count [delay_steps $gap]
+  for {set i 0} {$i < $count} {incr i} {
+    if {$gap < 0} {
+      lengthen_chain clk_tap_delay $spine [list $split_head]
+    } else {
+      set tap_side [lsearch -all -inline -not [lmap iterm [$spine getITerms] { [$iterm getInst] getName }] $split_head]
+      set split_head [lengthen_chain clk_split_delay $spine $tap_side]
+    }
   }
   estimate_parasitics -placement
+  learn_delay $gap [expr {[mean_clock_arrival clk slow] - [partition_arrival]}] $count
 }
 
 # axi_clk follows the clk registers that it exchanges data with.
-while {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow] > 10} {
-  lengthen_chain axi_clk_tap_delay $axi_gap {}
+for {set step 0} {$step < 10} {incr step} {
+  set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
+  if {$gap < 15} break
+  set count [delay_steps $gap]
+  for {set i 0} {$i < $count} {incr i} {
+    lengthen_chain axi_clk_tap_delay $axi_gap {}
+  }
   estimate_parasitics -placement
+  learn_delay $gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}] $count
 }
 puts [format "clock: partition pins %s ps, partition registers %.1f ps, top registers clk %.1f ps, axi_clk %.1f ps (slow)" \
   [join [lmap bank $banks { format %.1f [pin_arrival [$bank getName]/$clock_port] }] /] \

@@ -51,7 +51,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set pin_layer_north_south M5
 set pin_layer_west M4
-set channel_buffer BUFx4_ASAP7_75t_R
+set channel_buffer BUFx8_ASAP7_75t_R
 
 # power grid
 set bump_pitch 50.0

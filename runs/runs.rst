@@ -1,0 +1,114 @@
+====
+Runs
+====
+
+Every run that decided something, in order. Slacks are at the slow corner (setup)
+and the fast corner (hold) in the functional mode, with 5% OCV, 10% on the macros
+and 35 ps of setup uncertainty. Before the clock tree the clocks are ideal.
+Overflow is from a trial global route of the placed database. Cell counts leave out
+buffers and ties, as the sign-off size figure does.
+
+Physical runs
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, utilization
+   * - B1
+     - 01bf8a6
+     - ``sf_bank``
+     - placement
+     - -187.1
+     - -10,682
+     - -1.7
+     - not run
+     - not routed
+     - first full-size synthesis
+   * - B2
+     - 091984a
+     - ``sf_bank``
+     - placement
+     - -11.0
+     - -142.5
+     - -1.7
+     - 6,203
+     - not routed
+     - 16,899 logged (17,062 by the corrected count), 54.9%
+   * - B3
+     - 76b086c
+     - ``sf_bank``
+     - placement
+     - -3.4
+     - -9.0
+     - -1.7
+     - 4,911
+     - not routed
+     - 17,062, 54.8%
+   * - B4
+     - (this commit)
+     - ``sf_bank``
+     - placement
+     - -1.3
+     - -2.0
+     - -1.8
+     - not run
+     - not routed
+     - 16,936, 55%
+   * - T1
+     - 091984a
+     - ``sf_top``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 32,176 (flops 8,276)
+
+Function and model runs
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What
+     - Result
+   * - F1
+     - 091984a
+     - ``signoff run --only lock,design,bench`` at both levels
+     - pass; ``bench_lookups_per_cycle`` 2.0, ``bench_mbist_cycles`` 2585, ``bench_replay_depth`` 32
+   * - F2
+     - 091984a
+     - ``signoff run --only mutants`` at both levels
+     - ``sf_bank`` pass; ``sf_top`` 23 of 30 (bar 26) and 11 of 20 in control logic (bar 14)
+   * - M1
+     - 91ec8fe
+     - Murphi message model (``make model``)
+     - pass, 10,269,552 states, 116 s
+   * - M2
+     - 91ec8fe
+     - Murphi pipeline model, three sizes
+     - pass, 1,491,637 + 717,933 + 428,251 states, 49 s in all
+   * - M3
+     - 091984a
+     - throughput model, 10^6 cycles, seed 1, uniform traffic
+     - 1.99998 at depth 32, 1.99907 at depth 16 (implemented rules); 1.99746 and 1.99303 with the rules as first written
+
+Records
+=======
+
+* ``bank_placement.rst``: runs B1 to B4 of the partition.
+* ``throughput.rst``: run M3 and the scheduling changes it led to.
+* ``mutants.rst``: run F2 and the testbench changes for its survivors.

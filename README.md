@@ -1,0 +1,90 @@
+# Timberline-SF
+
+Timberline-SF is the snoop filter of one home slice in a 48-core server mesh. It
+tracks which of the 24 core pairs may hold each line homed at the slice, takes two
+lookups per cycle from the mesh stop on its north edge, and answers the home tracker
+on its south edge with hit, state, presence and any back-invalidation victim. It is
+built in ASAP7 for a 900 MHz core clock as one top level, `sf_top`, holding four
+copies of one hardened partition, `sf_bank`, with 41 SRAM macros, full scan, memory
+BIST and an IEEE 1149.1 TAP. The specification is `doc/plan.rst`, the ports and
+registers are in `doc/interface.rst`.
+
+![sf_bank placed](runs/sf_bank_place.png)
+
+*`sf_bank` after placement: the eight 256x128 entry macros as four facing pairs along
+the north edge, the logic band below, the two PLRU register files in the south-west
+corner, pins on the east edge (run B3 in `runs/runs.rst`).*
+
+The design is **not signed off**. It has reached placement at both levels; clock
+trees, routing, GDS and the full sign-off run are the next work.
+
+## Targets and measured results
+
+Each figure names the run that made it (see `runs/runs.rst`).
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` placed setup WNS -1.3 ps, TNS -2.0 ps (ideal clocks) | B4 |
+| placement goal | WNS no worse than -56 ps | met at `sf_bank` | B4 |
+| hold at FF | met | `sf_bank` placed -1.7 ps on input ports (ideal clocks; repaired after the tree) | B3 |
+| lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
+| lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
+| MBIST | within 40,000 core cycles | 2,585 cycles (RTL) | bench `test=mbist` |
+| partition utilization | 54% | 54.8% placed | B3 |
+| partition size | 26,000 cells planned | 17,062 at synthesis | B3 |
+| top size | 17,000 cells planned | 32,176 at synthesis (`REPLAY_DEPTH` 32) | T1 |
+| whole block | 121,000 cells planned | 100,424 at synthesis | B3, T1 |
+| SLVT share | at most 28% | not measured yet | |
+| scan chains | at most 400 flops, within 2% | `sf_bank`: 6 chains of 334 to 335 | B3 |
+| static IR drop | 2.0% top, 0.4% partition | not run yet | |
+| sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench and mutants | CI |
+
+## Open items
+
+- Clock trees, routing, fill, GDS and hand-off views at both levels, and the whole
+  sign-off run, are not done yet.
+- Trial global routing of the placed `sf_bank` overflows by 4,911 (M3 3,425), at the
+  feet of the four macro columns where about 400 nets a column meet the band (run B3).
+- The top's mutation score is below the bars (23 of 30 and 11 of 20, run F2) and the
+  testbench is being strengthened for the survivors.
+- Over a million cycles ready falls on about nine cycles at 32 entries, so the long-run
+  rate is just under 2.0 (model M3); the testbench's window reads 2.0000.
+- The top's own logic is nearly twice its planned 17,000 cells: the four 8-entry
+  response buffers (3,584 flops) and the 32-entry replay queue with its 2 x 32 address
+  compares need it. The specification's size table records the measured counts.
+
+## Building
+
+The tools are those of the machine image: Yosys (with `read_slang`), OpenROAD, OpenSTA,
+Verilator, Icarus Verilog, KLayout, rumur (Debian package, for `make model` only),
+Python 3 with pytest, and the sign-off command `signoff`, which is the project's
+sign-off. The ASAP7 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: what CI runs on every landing |
+| `make sim` | the testbench's twelve runs on the RTL |
+| `make model` | the Murphi message and pipeline models (outside CI, a few minutes) |
+| `make model-test` | the reference model's tests |
+| `make bank` | `sf_bank` from RTL through placement |
+| `make top` | `sf_top` through placement on the partition's views |
+
+`make ci` runs `signoff run --only lock,design,bench,mutants` at both levels, the
+reference model's tests, `sf_bank` through placement, our floorplan check
+(`scripts/check_floorplan.tcl`, with a bad case that must fail), the partition's
+views, the top's synthesis, and `signoff run --early` at both levels.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `sim/` | our simulation models of the three SRAM macros and the clock gate cell |
+| `tb/` | the top-level testbench and its reference filter |
+| `model/` | Murphi models, the Python reference and throughput models |
+| `constraints/` | SDC for the four modes at each level |
+| `flow/` | our Tcl flow library, stage scripts and per-block setup, floorplan, power and clock files |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `designs/` | design descriptions for the sign-off command |
+| `doc/` | specification, interfaces, design review, integration notes |
+| `runs/` | run table, run records and the layout pictures |
