@@ -68,12 +68,22 @@ Physical runs
      - 091984a
      - ``sf_top``
      - synthesis
-     -
-     -
-     -
-     -
-     -
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
      - 32,176 (flops 8,276)
+   * - C1
+     - 7cccea6
+     - both
+     - ``sf_bank`` placement, ``sf_top`` synthesis (``make ci``, 8 threads)
+     - -1.3
+     - -2.0
+     - -1.8
+     - not run
+     - not routed
+     - ``sf_bank`` 16,946 and 54.8%, ``sf_top`` 32,564
 
 Function and model runs
 =======================
@@ -93,6 +103,10 @@ Function and model runs
      - 091984a
      - ``signoff run --only mutants`` at both levels
      - ``sf_bank`` pass; ``sf_top`` 23 of 30 (bar 26) and 11 of 20 in control logic (bar 14)
+   * - C1
+     - 7cccea6
+     - ``make ci`` in a fresh clone, empty HOME, 21.5 minutes
+     - pass; ``sf_top`` mutants 24 of 30 and 11 of 20 (open), ``sf_bank`` mutants pass, early sign-off passes at both levels
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)

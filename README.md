@@ -24,18 +24,18 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` placed setup WNS -1.3 ps, TNS -2.0 ps (ideal clocks) | B4 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` placed setup WNS -1.3 ps, TNS -2.0 ps (ideal clocks) | B4, C1 |
 | placement goal | WNS no worse than -56 ps | met at `sf_bank` | B4 |
-| hold at FF | met | `sf_bank` placed -1.7 ps on input ports (ideal clocks; repaired after the tree) | B3 |
+| hold at FF | met | `sf_bank` placed -1.8 ps on input ports (ideal clocks; repaired after the tree) | B4, C1 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
 | MBIST | within 40,000 core cycles | 2,585 cycles (RTL) | bench `test=mbist` |
-| partition utilization | 54% | 54.8% placed | B3 |
-| partition size | 26,000 cells planned | 17,062 at synthesis | B3 |
-| top size | 17,000 cells planned | 32,176 at synthesis (`REPLAY_DEPTH` 32) | T1 |
-| whole block | 121,000 cells planned | 100,424 at synthesis | B3, T1 |
+| partition utilization | 54% | 54.8% placed | C1 |
+| partition size | 26,000 cells planned | 16,946 at synthesis | C1 |
+| top size | 17,000 cells planned | 32,564 at synthesis (`REPLAY_DEPTH` 32) | C1 |
+| whole block | 121,000 cells planned | 100,348 at synthesis | C1 |
 | SLVT share | at most 28% | not measured yet | |
-| scan chains | at most 400 flops, within 2% | `sf_bank`: 6 chains of 334 to 335 | B3 |
+| scan chains | at most 400 flops, within 2% | `sf_bank`: 6 chains of 335 to 336; the top's not stitched yet | C1 |
 | static IR drop | 2.0% top, 0.4% partition | not run yet | |
 | sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench and mutants | CI |
 
