@@ -61,15 +61,15 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=hotline +seed=4",
-      "+test=collide +seed=5",
-      "+test=credits +seed=6",
+      "+test=hotline-credits +seed=4",
+      "+test=collide-streams-errors +seed=5",
       "+test=reset_core +seed=7",
-      "+test=reset_axi_tap +seed=8",
+      "+test=axi-reset_axi_tap +seed=11",
       "+test=mbist +seed=9",
-      "+test=errors +seed=10",
-      "+test=axi +seed=11",
-      "+test=workload +seed=12"
+      "+test=workload +seed=12",
+      "+test=mbist_fault +seed=13 +stuck_entry_bit=77",
+      "+test=mbist_fault +seed=14 +stuck_plru_bit=35",
+      "+test=mbist_fault +seed=15 +stuck_payload_bit=30"
     ]
   },
   "spec": "doc/plan.rst",

@@ -14,7 +14,8 @@ while read -r plusargs; do
   log="$out/run$number.log"
   timeout 120 "$binary" $plusargs +period_ns=1.111 >"$log" 2>&1
   status=$?
-  last=$(tail -n 1 "$log")
+  # Verilator closes with its own report lines, which start with "- "
+  last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
     echo "pass  $plusargs"

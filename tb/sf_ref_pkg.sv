@@ -1,4 +1,4 @@
-// Reference snoop filter and format helpers for the top-level testbench
+// Reference snoop filter, scheduling model and format helpers for the top-level testbench
 package sf_ref_pkg;
 
   // opcodes and states
@@ -349,6 +349,396 @@ package sf_ref_pkg;
       end
 
       return response;
+    endfunction
+
+  endclass
+
+  // Cycle model of the top's scheduling: grants, replay queue, hold, starvation
+  // guard, response slots, write queue copies, response arbitration and credits.
+  // It is stepped once per clk edge with the port registers and the credit pins,
+  // and predicts the response port registers and ready.
+  class sf_schedule_model;
+
+    localparam int ENTRIES = 32;
+    localparam int GUARD_CYCLES = 16;
+    localparam int WAIT_LIMIT = 4;
+
+    int          depth = 32;
+
+    // replay entries
+    bit          entry_valid    [ENTRIES];
+    logic [41:0] entry_line     [ENTRIES];
+    int          entry_bank     [ENTRIES];
+    bit          entry_sub      [ENTRIES];
+    bit          entry_writes   [ENTRIES];
+    logic [7:0]  entry_txn      [ENTRIES];
+    longint      entry_age      [ENTRIES];
+    int          entry_previous [ENTRIES];
+    bit          entry_waiting  [ENTRIES];
+    bit          entry_settle   [ENTRIES];
+    bit          entry_holder   [ENTRIES];
+    longint      next_age;
+    int          issue;
+
+    // scheduler state
+    int          slot_free [4];
+    int          wq_count  [8];
+    bit [2:0]    wq_push   [8];
+    bit          prio      [4];
+    int          passed    [4];
+    bit          held      [4];
+
+    // responses from grant to port
+    int          pipeline_edge [$];
+    int          pipeline_bank [$];
+    logic [7:0]  pipeline_txn  [$];
+    logic [7:0]  buffer    [4][$];
+    int          waited    [4];
+    int          rr;
+    int          credits   [2];
+    bit          credit_in [2];
+
+    // prediction for the next edge
+    bit          send      [2];
+    logic [7:0]  send_txn  [2];
+    bit          ready_next;
+
+    // what the last step decided, for traces
+    logic [7:0]  granted_txn [$];
+    logic [7:0]  enqueued_txn [$];
+
+    // event counts
+    int          grant_count;
+    int          replay_grant_count;
+    int          enqueue_count;
+    int          failed_issue_count;
+    int          queue_block_count;
+    int          slot_block_count;
+    int          guard_count;
+    int          hold_count;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      for (int index = 0; index < ENTRIES; index++) begin
+        entry_valid[index] = 1'b0;
+        entry_waiting[index] = 1'b0;
+        entry_settle[index] = 1'b0;
+        entry_holder[index] = 1'b0;
+        entry_previous[index] = -1;
+      end
+      next_age = 0;
+      issue = -1;
+      for (int bank = 0; bank < 4; bank++) begin
+        slot_free[bank] = 8;
+        prio[bank] = 1'b0;
+        passed[bank] = 0;
+        held[bank] = 1'b0;
+        buffer[bank].delete();
+        waited[bank] = 0;
+      end
+      for (int queue = 0; queue < 8; queue++) begin
+        wq_count[queue] = 0;
+        wq_push[queue] = '0;
+      end
+      pipeline_edge.delete();
+      pipeline_bank.delete();
+      pipeline_txn.delete();
+      rr = 0;
+      for (int port = 0; port < 2; port++) begin
+        credits[port] = 8;
+        credit_in[port] = 1'b0;
+        send[port] = 1'b0;
+        send_txn[port] = '0;
+      end
+      ready_next = 1'b1;
+    endfunction
+
+    function void clear_counts();
+      grant_count = 0;
+      replay_grant_count = 0;
+      enqueue_count = 0;
+      failed_issue_count = 0;
+      queue_block_count = 0;
+      slot_block_count = 0;
+      guard_count = 0;
+      hold_count = 0;
+    endfunction
+
+    function int used();
+      int count;
+      count = 0;
+      for (int index = 0; index < ENTRIES; index++)
+        count += int'(entry_valid[index]);
+      return count;
+    endfunction
+
+    function bit bank_ok(int bank, bit sub);
+      return slot_free[bank] > 0 && wq_count[2 * bank + int'(sub)] + int'(wq_push[2 * bank + int'(sub)][2]) <= 2;
+    endfunction
+
+    // One clk cycle. The port registers hold the requests accepted at the
+    // previous edge, and credit_pin is the value registered at this edge.
+    function void step(int now, bit port_valid [2], logic [59:0] port_request [2], bit credit_pin [2]);
+      logic [41:0] port_line [2];
+      int          port_bank [2];
+      bit          port_sub [2];
+      bit          port_writes [2];
+      bit          match [2];
+      bit          eligible [2];
+      bit          granted [2];
+      bit          enqueue [2];
+      int          new_entry [2];
+      bit          issue_ok;
+      int          issue_bank;
+      bit          grant_any [4];
+      bit          grant_sub [4];
+      bit          grant_writes [4];
+      bit          both_want [4];
+      bit          candidate [ENTRIES];
+      bit          candidate_bank [4];
+      bit          spare [4];
+      int          pick;
+      bit          head [4];
+      int          rank [4];
+      bit          taken [4];
+      int          take [2];
+      int          ahead;
+
+      granted_txn.delete();
+      enqueued_txn.delete();
+
+      // response arbitration over the buffer heads
+      for (int bank = 0; bank < 4; bank++) begin
+        head[bank] = buffer[bank].size() != 0;
+        taken[bank] = 1'b0;
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        ahead = 0;
+        for (int other = 0; other < 4; other++)
+          if (other != bank && head[other] && beats(other, bank))
+            ahead++;
+        rank[bank] = head[bank] ? ahead : -1;
+      end
+      take[0] = -1;
+      take[1] = -1;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (credits[0] > 0 && rank[bank] == 0)
+          take[0] = bank;
+        if (credits[1] > 0 && rank[bank] == (credits[0] > 0 ? 1 : 0))
+          take[1] = bank;
+      end
+      for (int port = 0; port < 2; port++) begin
+        send[port] = take[port] >= 0;
+        if (send[port]) begin
+          send_txn[port] = buffer[take[port]].pop_front();
+          taken[take[port]] = 1'b1;
+        end
+      end
+      for (int bank = 0; bank < 4; bank++)
+        waited[bank] = (!head[bank] || taken[bank]) ? 0 : (waited[bank] < WAIT_LIMIT ? waited[bank] + 1 : WAIT_LIMIT);
+      if (send[1])
+        rr = (take[1] + 1) % 4;
+      else if (send[0])
+        rr = (take[0] + 1) % 4;
+      for (int port = 0; port < 2; port++) begin
+        credits[port] = credits[port] - int'(send[port]) + int'(credit_in[port]);
+        if (credits[port] > 8)
+          credits[port] = 8;
+        credit_in[port] = credit_pin[port];
+      end
+
+      // ready for the next cycle, from the entries in use at the start of this one
+      ready_next = used() <= depth - 6;
+
+      // requests of this cycle
+      for (int port = 0; port < 2; port++) begin
+        port_line[port] = port_request[port][41:0];
+        port_bank[port] = int'(line_bank(port_line[port]));
+        port_sub[port] = port_line[port][0];
+        port_writes[port] = request_writes(port_request[port]);
+        match[port] = 1'b0;
+        for (int index = 0; index < ENTRIES; index++)
+          if (entry_valid[index] && entry_line[index] == port_line[port])
+            match[port] = 1'b1;
+        eligible[port] = port_valid[port] && bank_ok(port_bank[port], port_sub[port]) && !match[port] &&
+                         !held[port_bank[port]] && passed[port_bank[port]] != GUARD_CYCLES;
+        if (port_valid[port] && !match[port] && !held[port_bank[port]] && passed[port_bank[port]] != GUARD_CYCLES &&
+            !bank_ok(port_bank[port], port_sub[port])) begin
+          if (slot_free[port_bank[port]] == 0)
+            slot_block_count++;
+          else
+            queue_block_count++;
+        end
+      end
+      issue_ok = issue >= 0 && bank_ok(entry_bank[issue], entry_sub[issue]);
+      issue_bank = issue >= 0 ? entry_bank[issue] : -1;
+
+      // one grant per bank: the replay entry first, then the ports by priority
+      granted[0] = 1'b0;
+      granted[1] = 1'b0;
+      for (int bank = 0; bank < 4; bank++) begin
+        bit issue_here;
+        bit want [2];
+        bit pick_port [2];
+        issue_here = issue_ok && issue_bank == bank;
+        for (int port = 0; port < 2; port++)
+          want[port] = eligible[port] && port_bank[port] == bank;
+        pick_port[0] = !issue_here && want[0] && (!want[1] || !prio[bank]);
+        pick_port[1] = !issue_here && want[1] && (!want[0] || prio[bank]);
+        both_want[bank] = want[0] && want[1];
+        grant_any[bank] = issue_here || pick_port[0] || pick_port[1];
+        grant_sub[bank] = issue_here ? entry_sub[issue] : pick_port[0] ? port_sub[0] : port_sub[1];
+        grant_writes[bank] = issue_here ? entry_writes[issue] : pick_port[0] ? port_writes[0] : port_writes[1];
+        for (int port = 0; port < 2; port++)
+          if (pick_port[port]) begin
+            granted[port] = 1'b1;
+            pipeline_edge.push_back(now + 7);
+            pipeline_bank.push_back(bank);
+            pipeline_txn.push_back(request_txn(port_request[port]));
+            granted_txn.push_back(request_txn(port_request[port]));
+          end
+        if (issue_here) begin
+          pipeline_edge.push_back(now + 7);
+          pipeline_bank.push_back(bank);
+          pipeline_txn.push_back(entry_txn[issue]);
+          granted_txn.push_back(entry_txn[issue]);
+        end
+      end
+      for (int port = 0; port < 2; port++)
+        enqueue[port] = port_valid[port] && !granted[port];
+
+      // replay pick for the next cycle, from the state at the start of this one
+      for (int bank = 0; bank < 4; bank++) begin
+        spare[bank] = slot_free[bank] > 1;
+        candidate_bank[bank] = 1'b0;
+      end
+      pick = -1;
+      for (int index = 0; index < ENTRIES; index++) begin
+        candidate[index] = entry_valid[index] && !entry_settle[index] && !entry_waiting[index] && index != issue &&
+                           !(held[entry_bank[index]] && !entry_holder[index]);
+        if (candidate[index]) begin
+          candidate_bank[entry_bank[index]] = 1'b1;
+          if (pick < 0 ||
+              (spare[entry_bank[index]] && !spare[entry_bank[pick]]) ||
+              (spare[entry_bank[index]] == spare[entry_bank[pick]] && entry_age[index] < entry_age[pick]))
+            pick = index;
+        end
+      end
+
+      // starvation guard
+      for (int bank = 0; bank < 4; bank++) begin
+        if (!candidate_bank[bank] || (issue_ok && issue_bank == bank))
+          passed[bank] = 0;
+        else if (!spare[bank] && passed[bank] != GUARD_CYCLES) begin
+          passed[bank]++;
+          if (passed[bank] == GUARD_CYCLES)
+            guard_count++;
+        end
+      end
+
+      // hold after a failed issue, and release of a granted entry
+      if (issue >= 0) begin
+        if (!issue_ok) begin
+          failed_issue_count++;
+          if (!held[issue_bank]) begin
+            entry_holder[issue] = 1'b1;
+            hold_count++;
+          end
+          held[issue_bank] = 1'b1;
+        end
+        else begin
+          if (entry_holder[issue])
+            held[issue_bank] = 1'b0;
+          entry_holder[issue] = 1'b0;
+          entry_valid[issue] = 1'b0;
+          replay_grant_count++;
+          for (int index = 0; index < ENTRIES; index++)
+            if (entry_valid[index] && entry_waiting[index] && entry_previous[index] == issue)
+              entry_waiting[index] = 1'b0;
+        end
+      end
+
+      // response slots, write queue copies and port priority
+      for (int bank = 0; bank < 4; bank++) begin
+        slot_free[bank] = slot_free[bank] - int'(grant_any[bank]) + int'(taken[bank]);
+        if (grant_any[bank])
+          grant_count++;
+        prio[bank] = prio[bank] ^ both_want[bank];
+      end
+      for (int queue = 0; queue < 8; queue++) begin
+        bit read;
+        bit push;
+        read = grant_any[queue / 2] && int'(grant_sub[queue / 2]) == queue % 2;
+        push = wq_push[queue][2];
+        if (read)
+          wq_count[queue] = wq_count[queue] + int'(push);
+        else
+          wq_count[queue] = wq_count[queue] + int'(push) - int'(wq_count[queue] > 0);
+        wq_push[queue] = {wq_push[queue][1:0], read && grant_writes[queue / 2]};
+      end
+
+      // enqueue, port 0 first
+      for (int index = 0; index < ENTRIES; index++)
+        entry_settle[index] = 1'b0;
+      new_entry[0] = -1;
+      new_entry[1] = -1;
+      for (int port = 0; port < 2; port++) begin
+        int free;
+        int previous;
+        if (!enqueue[port])
+          continue;
+        free = -1;
+        for (int index = ENTRIES - 1; index >= 0; index--)
+          if (!entry_valid[index] && index != new_entry[0])
+            free = index;
+        if (free < 0)
+          continue;
+        previous = -1;
+        if (port == 1 && port_valid[0] && port_line[0] == port_line[1])
+          previous = new_entry[0];
+        else
+          for (int index = 0; index < ENTRIES; index++)
+            if (entry_valid[index] && entry_line[index] == port_line[port] &&
+                (previous < 0 || entry_age[index] > entry_age[previous]))
+              previous = index;
+        new_entry[port] = free;
+        entry_valid[free] = 1'b1;
+        entry_line[free] = port_line[port];
+        entry_bank[free] = port_bank[port];
+        entry_sub[free] = port_sub[port];
+        entry_writes[free] = port_writes[port];
+        entry_txn[free] = request_txn(port_request[port]);
+        entry_age[free] = next_age++;
+        entry_previous[free] = previous;
+        entry_waiting[free] = previous >= 0;
+        entry_settle[free] = 1'b1;
+        entry_holder[free] = 1'b0;
+        enqueue_count++;
+        enqueued_txn.push_back(entry_txn[free]);
+      end
+
+      // responses reach their buffers at the end of cycle 8
+      while (pipeline_edge.size() != 0 && pipeline_edge[0] <= now) begin
+        void'(pipeline_edge.pop_front());
+        buffer[pipeline_bank.pop_front()].push_back(pipeline_txn.pop_front());
+      end
+
+      issue = pick;
+    endfunction
+
+    // Arbiter order: a head that waited four cycles first, then the fullest
+    // buffer, then round-robin order from rr.
+    function bit beats(int bank, int other);
+      int key_bank;
+      int key_other;
+      key_bank = (waited[bank] == WAIT_LIMIT ? 16 : 0) + buffer[bank].size();
+      key_other = (waited[other] == WAIT_LIMIT ? 16 : 0) + buffer[other].size();
+      if (key_bank != key_other)
+        return key_bank > key_other;
+      return ((bank - rr + 4) % 4) < ((other - rr + 4) % 4);
     endfunction
 
   endclass

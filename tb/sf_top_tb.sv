@@ -85,8 +85,8 @@ module sf_top_tb;
 
   logic         scan_mode;
   logic         scan_en;
-  logic [19:0]  scan_in;
-  wire  [19:0]  scan_out;
+  logic [47:0]  scan_in;
+  wire  [47:0]  scan_out;
 
   sf_top dut (
     .clk           (clk),
@@ -208,6 +208,16 @@ module sf_top_tb;
   // reference filter and scoreboard
   sf_ref_model model;
 
+  // scheduling model, stepped at every edge while the ports behave as documented
+  sf_schedule_model schedule;
+  bit           schedule_on;
+  bit           schedule_ready_check;
+  bit           schedule_port_valid   [2];
+  logic [59:0]  schedule_port_request [2];
+  int           schedule_edges;
+  int           replay_expected;
+  bit           replay_exact;
+
   bit           checks_on;
   bit           pending_valid    [256];
   logic [59:0]  pending_request  [256];
@@ -226,6 +236,13 @@ module sf_top_tb;
   int  latency_limit;
   bit  exact_latency;
 
+  // transaction and core ids accepted, per bank
+  bit          txn_used   [256];
+  logic [7:0]  txn_ones   [4];
+  logic [7:0]  txn_zeros  [4];
+  logic [5:0]  core_ones  [4];
+  logic [5:0]  core_zeros [4];
+
   // counts since the counters were last cleared
   int  lookup_since_clear;
   int  illegal_since_clear;
@@ -243,6 +260,7 @@ module sf_top_tb;
   bit           presenting [2];
   logic [59:0]  presented  [2];
   logic [59:0]  directed   [2][$];
+  int           directed_gap [2][$];
   bit           traffic_on [2];
   int           valid_percent  [2];
   int           port_every [2];
@@ -412,6 +430,7 @@ module sf_top_tb;
   // request port monitor
   function automatic void accept_request(int port, logic [59:0] request);
     logic [7:0] txn;
+    int         bank;
     txn = request_txn(request);
     if (cycle >= req_closed_from && cycle <= req_closed_until)
       report_error($sformatf("port %0d accepted a request while closed (closed from edge %0d): %s",
@@ -424,6 +443,12 @@ module sf_top_tb;
     pending_port[txn] = port;
     pending_count++;
     accepted_total++;
+    txn_used[txn] = 1'b1;
+    bank = line_bank(request_line(request));
+    txn_ones[bank] |= txn;
+    txn_zeros[bank] |= ~txn;
+    core_ones[bank] |= request_core(request);
+    core_zeros[bank] |= ~request_core(request);
     accepted_since_clear++;
     if (trace)
       $display("%0d: port %0d accepts %s", cycle, port, request_text(request));
@@ -439,9 +464,66 @@ module sf_top_tb;
     if (taken[0] && taken[1] &&
         line_bank(request_line(req_data[0])) == line_bank(request_line(req_data[1])))
       same_bank_pairs_since_clear++;
-    for (int port = 0; port < 2; port++)
+    for (int port = 0; port < 2; port++) begin
       if (taken[port])
         accept_request(port, req_data[port]);
+      schedule_port_valid[port] = taken[port];
+      schedule_port_request[port] = req_data[port];
+    end
+  endfunction
+
+  // Compares the response port registers and ready with the scheduling model,
+  // then steps the model through this cycle.
+  function automatic void check_schedule();
+    bit credit_pin [2];
+    for (int port = 0; port < 2; port++) begin
+      if (rsp_valid[port] !== schedule.send[port] || (rsp_valid[port] && rsp_data[port][7:0] !== schedule.send_txn[port]))
+        report_error($sformatf("port %0d sends %s where the scheduling rules give %s", port,
+                               rsp_valid[port] ? $sformatf("txn %02h", rsp_data[port][7:0]) : "nothing",
+                               schedule.send[port] ? $sformatf("txn %02h", schedule.send_txn[port]) : "nothing"));
+      credit_pin[port] = rsp_credit[port];
+    end
+    if (schedule_ready_check && (req_ready[0] !== schedule.ready_next || req_ready[1] !== schedule.ready_next))
+      report_error($sformatf("ready %0d%0d with %0d replay entries in use, expected %0d", req_ready[1], req_ready[0],
+                             schedule.used(), schedule.ready_next));
+    schedule.step(cycle, schedule_port_valid, schedule_port_request, credit_pin);
+    schedule_edges++;
+    replay_expected += schedule.enqueued_txn.size();
+    if (trace && (schedule.granted_txn.size() != 0 || schedule.enqueued_txn.size() != 0))
+      $display("%0d: schedule grants %p, enqueues %p, %0d entries in use", cycle, schedule.granted_txn,
+               schedule.enqueued_txn, schedule.used());
+  endfunction
+
+  // The model starts from the state after a core reset, with the ports open.
+  task automatic start_schedule();
+    schedule.reset();
+    schedule_port_valid[0] = 1'b0;
+    schedule_port_valid[1] = 1'b0;
+    replay_expected = 0;
+    replay_exact = 1'b1;
+    schedule_ready_check = 1'b1;
+    schedule_on = 1'b1;
+  endtask
+
+  task automatic stop_schedule();
+    schedule_on = 1'b0;
+    schedule_ready_check = 1'b0;
+    replay_exact = 1'b0;
+  endtask
+
+  // Every bank must have seen every transaction and core id bit at 0 and at 1,
+  // and the run must have used all 256 transaction ids.
+  function automatic void check_id_coverage();
+    int unused;
+    unused = 0;
+    for (int index = 0; index < txn_space; index++)
+      unused += int'(!txn_used[index]);
+    if (unused != 0)
+      report_error($sformatf("bench: %0d transaction ids never used", unused));
+    for (int bank = 0; bank < 4; bank++)
+      if (txn_ones[bank] != 8'hFF || txn_zeros[bank] != 8'hFF || core_ones[bank] != 6'h3F || core_zeros[bank] != 6'h3F)
+        report_error($sformatf("bench: bank %0d saw transaction id bits %02h at 1 and %02h at 0, core id bits %02h and %02h",
+                               bank, txn_ones[bank], txn_zeros[bank], core_ones[bank], core_zeros[bank]));
   endfunction
 
   // response monitor
@@ -658,6 +740,8 @@ module sf_top_tb;
     if (axi_rising)
       axi_edges++;
     if (checks_on) begin
+      if (schedule_on)
+        check_schedule();
       monitor_responses();
       monitor_requests();
       if (cycle % 256 == 0)
@@ -679,8 +763,12 @@ module sf_top_tb;
   function automatic void drive_port(int port);
     logic [7:0] txn;
     if (!presenting[port]) begin
-      if (directed[port].size() != 0) begin
+      if (directed[port].size() != 0 && directed_gap[port][0] > 0) begin
+        directed_gap[port][0]--;
+      end
+      else if (directed[port].size() != 0) begin
         presented[port] = directed[port].pop_front();
+        void'(directed_gap[port].pop_front());
         presenting[port] = 1'b1;
       end
       else if (traffic_on[port] && txn_free.size() > 0 &&
@@ -841,9 +929,11 @@ module sf_top_tb;
   endtask
 
   // directed requests
-  task automatic send(int port, logic [41:0] line, logic [3:0] opcode, logic [5:0] core, output logic [7:0] txn);
+  task automatic send(int port, logic [41:0] line, logic [3:0] opcode, logic [5:0] core, output logic [7:0] txn,
+                      input int gap = 0);
     txn = take_txn();
     directed[port].push_back(make_request(line, opcode, txn, core));
+    directed_gap[port].push_back(gap);
   endtask
 
   task automatic wait_answer(logic [7:0] txn, int previous_answers, output logic [111:0] response);
@@ -948,6 +1038,8 @@ module sf_top_tb;
     accepted_since_clear = 0;
     same_bank_pairs_since_clear = 0;
     payload_ce_expected = 0;
+    replay_expected = 0;
+    replay_exact = schedule_on;
   endtask
 
   // Reads every counter while the filter is idle and compares it with the bench's counts
@@ -964,6 +1056,8 @@ module sf_top_tb;
       report_error($sformatf("%s: REPLAY_COUNT %0d outside %0d..%0d", where, replay,
                              replay_min > same_bank_pairs_since_clear ? replay_min : same_bank_pairs_since_clear,
                              accepted_since_clear));
+    if (replay_exact && replay != replay_expected)
+      report_error($sformatf("%s: REPLAY_COUNT %0d, the scheduling rules give %0d", where, replay, replay_expected));
     $display("%s: %0d accepted, %0d enqueued, %0d same-bank pairs, %0d illegal", where, accepted_since_clear, replay,
              same_bank_pairs_since_clear, illegal_since_clear);
   endtask
@@ -1072,6 +1166,7 @@ module sf_top_tb;
   task automatic core_reset(int hold, bit credit_noise);
     @(negedge clk);
     rst_n = 1'b0;
+    stop_schedule();
     reset_fall_cycle = cycle;
     if (trace)
       $display("%0d: rst_n falls", cycle);
@@ -1122,6 +1217,7 @@ module sf_top_tb;
     wait_open(REOPEN_MIN_EDGES + 100, "core reset release");
     if (cycle <= reset_rise_cycle + REOPEN_MIN_EDGES)
       report_error("ports open before the sweep can have finished");
+    start_schedule();
 
     // the requests held on the pins go in on the first open cycle
     wait_cycles(1);
@@ -1141,6 +1237,7 @@ module sf_top_tb;
 
   // power-on reset of every domain
   task automatic power_on();
+    logic [31:0] capability;
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
     tap_trst_n = 1'b0;
@@ -1172,12 +1269,22 @@ module sf_top_tb;
     s_axi_aresetn_seen = 1'b1;
     checks_on = 1'b1;
     wait_open(REOPEN_MIN_EDGES + 200, "power-on reset");
+    start_schedule();
+    reg_read(REG_CAPABILITY, capability);
+    schedule.depth = int'(capability[5:0]);
     tap_reset_fsm();
   endtask
 
   // per-run state
   task automatic init_state();
     model = new();
+    schedule = new();
+    schedule.clear_counts();
+    schedule_on = 1'b0;
+    schedule_ready_check = 1'b0;
+    schedule_edges = 0;
+    replay_expected = 0;
+    replay_exact = 1'b0;
     sampler_seeded = 1'b0;
     driver_seeded = 1'b0;
     error_count = 0;
@@ -1189,6 +1296,13 @@ module sf_top_tb;
     for (int index = 0; index < txn_space; index++) begin
       pending_valid[index] = 1'b0;
       txn_answers[index] = 0;
+      txn_used[index] = 1'b0;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      txn_ones[bank] = '0;
+      txn_zeros[bank] = '0;
+      core_ones[bank] = '0;
+      core_zeros[bank] = '0;
     end
     for (int port = 0; port < 2; port++) begin
       presenting[port] = 1'b0;
@@ -1323,7 +1437,7 @@ module sf_top_tb;
   task automatic test_random();
     build_small_pool(2, 11, 24);
     set_weights(15, 30, 15, 15, 10, 8, 7);
-    for (int phase = 0; phase < 12; phase++) begin
+    for (int phase = 0; phase < 18; phase++) begin
       start_traffic(pick_percent(), pick_percent());
       set_random_credits();
       if (trace)
@@ -1472,6 +1586,75 @@ module sf_top_tb;
     check_counters("stream to one sub-bank");
   endtask
 
+  // opcode and core of a mixed stream
+  function automatic logic [3:0] stream_opcode(int index, output logic [5:0] core);
+    core = 6'(index % 48);
+    case (index % 6)
+      0: return OP_LOOKUP;
+      1, 3: return 4'(1 + index % 4);
+      2: return 4'd6;
+      4: return 4'd7;
+      default: begin
+        core = 6'(48 + index % 16);
+        return 4'(1 + index % 4);
+      end
+    endcase
+  endfunction
+
+  // Request streams to one sub-bank at a time on an idle block. The write
+  // queue copy, the response slots and the port priority decide every grant,
+  // and the scheduling model checks the cycle and port of each response.
+  task automatic test_streams();
+    logic [7:0] txn;
+    logic [3:0] opcode;
+    logic [5:0] core;
+    int         blocked;
+    int         enqueued;
+
+    set_credits(CREDIT_PROMPT);
+    clear_counters();
+    for (int bank = 0; bank < 4; bank++)
+      for (int sub = 0; sub < 2; sub++) begin
+        blocked = schedule.queue_block_count;
+        enqueued = schedule.enqueue_count;
+
+        // write-type requests on every cycle from port 0
+        for (int index = 0; index < 16; index++)
+          send(0, random_line(bank, sub, 8'(8'hC0 + index)), 4'(1 + index % 4), 6'(index), txn);
+        drain("write stream");
+
+        // LOOKUP, write-type and illegal requests from port 1, with short gaps
+        for (int index = 0; index < 30; index++) begin
+          opcode = stream_opcode(index, core);
+          send(1, random_line(bank, sub, 8'(8'hC0 + index)), opcode, core, txn, index % 7 == 6 ? 1 + index % 3 : 0);
+        end
+        drain("mixed stream");
+
+        // both ports on every cycle, so one request of each pair is queued and replayed
+        for (int index = 0; index < 16; index++) begin
+          case (index % 3)
+            0: opcode = 4'd6;
+            1: opcode = 4'd7;
+            default: opcode = 4'(1 + index % 4);
+          endcase
+          send(0, random_line(bank, sub, 8'(8'hD0 + index)), 4'(1 + index % 4), 6'(index), txn);
+          send(1, random_line(bank, sub, 8'(8'hC0 + index)), opcode, 6'(index + 16), txn);
+        end
+        drain("stream on both ports");
+
+        // a single request on each port after the priority has moved
+        send(0, random_line(bank, sub, 8'hE0), OP_READ_SHARED, 6'd3, txn);
+        drain("single request on port 0");
+        send(1, random_line(bank, sub, 8'hE1), OP_READ_UNIQUE, 6'd5, txn);
+        drain("single request on port 1");
+
+        if (schedule.queue_block_count == blocked || schedule.enqueue_count == enqueued)
+          report_error($sformatf("bench: streams to bank %0d sub-bank %0d met no full write queue or queued nothing",
+                                 bank, sub));
+      end
+    check_counters("request streams");
+  endtask
+
   // credits withheld with both ports valid every cycle
   task automatic credit_stall(int capacity, string where);
     int          start_accepted;
@@ -1603,6 +1786,60 @@ module sf_top_tb;
     $display("%0d AXI accesses pending at a core close ended SLVERR", axi_slverr_seen);
     if (axi_slverr_seen == 0)
       report_error("no AXI access was caught pending at a core close");
+
+    plru_across_reset();
+  endtask
+
+  // PLRU bytes and waiting injections across a core reset. Before the reset we
+  // leave a PLRU byte with bad parity in one set of every sub-bank and arm
+  // injections that never land. After it, the sweep must have cleared those
+  // bytes and the reset must have dropped the injections.
+  task automatic plru_across_reset();
+    logic [41:0]  line [4][2];
+    logic [41:0]  fill [9];
+    logic [111:0] response;
+
+    set_credits(CREDIT_PROMPT);
+    clear_counters();
+    exact_latency = 1'b1;
+    for (int bank = 0; bank < 4; bank++)
+      for (int sub = 0; sub < 2; sub++) begin
+        line[bank][sub] = random_line(bank, sub, 8'h6C);
+        inject(bank, 2'b00, 1'b1, 1'b0);
+        send_wait(sub, line[bank][sub], OP_READ_SHARED, 6'(4 * bank + sub), response);
+        send_wait(1 - sub, line[bank][sub], OP_LOOKUP, 6'(4 * bank + sub + 2), response);
+      end
+    if (model.plru_count != 8)
+      report_error($sformatf("bench: %0d PLRU flips landed before the core reset, expected 8", model.plru_count));
+    check_counters("PLRU flips before the core reset");
+    for (int bank = 0; bank < 4; bank++)
+      inject(bank, 2'b11, 1'b1, 1'b0);
+    exact_latency = 1'b0;
+
+    core_reset(24, 1'b0);
+
+    exact_latency = 1'b1;
+    for (int bank = 0; bank < 4; bank++)
+      for (int sub = 0; sub < 2; sub++) begin
+        send_wait(sub, line[bank][sub], OP_LOOKUP, 6'(4 * bank + sub + 1), response);
+        send_wait(1 - sub, line[bank][sub], OP_READ_SHARED, 6'(4 * bank + sub + 3), response);
+        send_wait(sub, line[bank][sub], OP_LOOKUP, 6'(4 * bank + sub + 5), response);
+      end
+
+    // Nine tags in a set that the traffic used before the reset: the ninth
+    // evicts way 0, as in an empty filter, because eight allocations in order
+    // leave every tree bit at 0.
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 9; index++) begin
+        fill[index] = make_line(31'($urandom), 2'(bank), pool[20 * bank][8:1], pool[20 * bank][0]);
+        send_wait(index % 2, fill[index], OP_READ_SHARED, 6'(index + 10), response);
+      end
+      if (!response[43] || response[85:44] != fill[0])
+        report_error($sformatf("bank %0d: ninth tag after the core reset evicted %011h, expected way 0 (%011h)",
+                               bank, response[85:44], fill[0]));
+    end
+    exact_latency = 1'b0;
+    check_counters("PLRU and injections after the core reset");
   endtask
 
   // AXI reset and TAP reset alone
@@ -1751,21 +1988,15 @@ module sf_top_tb;
     check_counters(where);
   endtask
 
-  task automatic test_mbist();
+  // A complete run from the first start, checked against the fail map expected
+  task automatic mbist_full_run(logic [40:0] expected_map, bit report_figure);
     logic [59:0] status;
     bit          previous;
     int          start;
     int          cycles;
 
-    tap_check_idcode("after power-on");
-    build_small_pool(2, 10, 16);
-    set_weights(15, 30, 15, 15, 10, 8, 7);
-    start_traffic(80, 80);
-    set_random_credits();
-    run_for(800, 0);
-
-    // full run
     set_credits(CREDIT_PROMPT);
+    schedule_ready_check = 1'b0;
     tap_set_run(1'b1, previous);
     if (previous)
       report_error("MBIST_CTRL captured run = 1 before the first start");
@@ -1781,15 +2012,41 @@ module sf_top_tb;
     cycles = int'(status[59:44]);
     $display("MBIST status: busy %0d done %0d fail %0d map %011h cycles %0d", status[0], status[1], status[2],
              status[43:3], cycles);
-    $display("FIGURE mbist_cycles %0d", cycles);
-    if (status[0] || status[2] || status[43:3] != 0)
-      report_error($sformatf("MBIST ended busy %0d fail %0d map %011h", status[0], status[2], status[43:3]));
+    if (report_figure)
+      $display("FIGURE mbist_cycles %0d", cycles);
+    if (status[0] || status[2] != (expected_map != 0) || status[43:3] != expected_map)
+      report_error($sformatf("MBIST ended busy %0d fail %0d map %011h, expected fail %0d map %011h", status[0],
+                             status[2], status[43:3], expected_map != 0, expected_map));
     if (cycles < MARCH_MIN_CYCLES || cycles >= 40000)
       report_error($sformatf("MBIST took %0d cycles, expected %0d to 39999", cycles, MARCH_MIN_CYCLES));
     if (pending_count != 0)
       report_error($sformatf("%0d requests accepted before the MBIST drain left unanswered", pending_count));
     close_ports_from_now();
     reg_expect(REG_STATUS, 32'h4, "STATUS after MBIST");
+  endtask
+
+  task automatic test_mbist();
+    logic [59:0]  status;
+    bit           previous;
+    logic [7:0]   txn;
+
+    tap_check_idcode("after power-on");
+    build_small_pool(2, 10, 16);
+    set_weights(15, 30, 15, 15, 10, 8, 7);
+    start_traffic(80, 80);
+    set_random_credits();
+    run_for(800, 0);
+
+    // We leave valid lines in set 0 of every sub-bank, where each march
+    // begins. A BIST read outside the march would find them and fail, which a
+    // run over swept, all-zero macros would not show.
+    for (int bank = 0; bank < 4; bank++)
+      for (int sub = 0; sub < 2; sub++)
+        send(sub, random_line(bank, sub, 8'h00), OP_READ_SHARED, 6'(8 * bank + sub), txn);
+    run_for(100, 0);
+
+    // full run
+    mbist_full_run('0, 1'b1);
     run_for(600, 0);
 
     // The run bit stays 1 through this reset, and must not start another run.
@@ -1803,6 +2060,7 @@ module sf_top_tb;
     tap_set_run(1'b0, previous);
     if (!previous)
       report_error("MBIST_CTRL lost the run bit");
+    schedule_ready_check = 1'b0;
     tap_set_run(1'b1, previous);
     wait_status(3'b010, 400, "second MBIST start");
     wait_cycles(1200);
@@ -1819,6 +2077,7 @@ module sf_top_tb;
 
     // run stopped by the TAP reset
     start_traffic(80, 80);
+    schedule_ready_check = 1'b0;
     tap_set_run(1'b1, previous);
     wait_status(3'b010, 400, "third MBIST start");
     wait_cycles(1000);
@@ -1835,6 +2094,31 @@ module sf_top_tb;
     core_reset(24, 1'b0);
     stop_traffic();
     traffic_after_reset("traffic after MBIST stopped by the TAP reset");
+  endtask
+
+  // MBIST with a stuck read bit in every macro of one type, set by the
+  // plusargs of the macro models; no lookups run with these macros
+  task automatic test_mbist_fault();
+    logic [40:0] expected_map;
+    int          stuck_bit;
+
+    expected_map = '0;
+    if ($value$plusargs("stuck_entry_bit=%d", stuck_bit))
+      for (int bank = 0; bank < 4; bank++)
+        expected_map[10 * bank +: 8] = 8'hFF;
+    if ($value$plusargs("stuck_plru_bit=%d", stuck_bit))
+      for (int bank = 0; bank < 4; bank++)
+        expected_map[10 * bank + 8 +: 2] = 2'b11;
+    if ($value$plusargs("stuck_payload_bit=%d", stuck_bit))
+      expected_map[40] = 1'b1;
+    if (expected_map == 0)
+      report_error("faulty MBIST run without a stuck bit");
+
+    tap_check_idcode("after power-on");
+    mbist_full_run(expected_map, 1'b0);
+    run_for(200, 0);
+    core_reset(24, 1'b0);
+    wait_status(3'b001, 400, "STATUS after the core reset");
   endtask
 
   // error injection
@@ -1933,6 +2217,49 @@ module sf_top_tb;
     run_for(1500, 0);
     drain("traffic after errors");
     check_counters("traffic after errors");
+
+    counters_past_32();
+  endtask
+
+  // Error counters taken past 32, where the low five bits carry into the rest.
+  // A single or double error stays in the macro until the word is written, and
+  // a bad PLRU byte until the set is touched, so LOOKUPs count it again and again.
+  task automatic counters_past_32();
+    logic [41:0]  line_ce;
+    logic [41:0]  line_ue;
+    logic [41:0]  line_pair [2];
+    logic [111:0] response;
+    logic [7:0]   txn;
+
+    line_ce = random_line(0, 0, 8'h44);
+    line_ue = random_line(2, 1, 8'h45);
+    line_pair[0] = random_line(1, 0, 8'h46);
+    line_pair[1] = random_line(1, 1, 8'h46);
+    set_credits(CREDIT_PROMPT);
+    clear_counters();
+
+    inject(0, 2'b01, 1'b0, 1'b0);
+    send_wait(0, line_ce, OP_READ_SHARED, 6'd6, response);
+    inject(2, 2'b11, 1'b1, 1'b0);
+    send_wait(1, line_ue, OP_READ_UNIQUE, 6'd9, response);
+    for (int index = 0; index < 40; index++) begin
+      send(index % 2, line_ce, OP_LOOKUP, 6'(index), txn);
+      send(1 - index % 2, line_ue, OP_LOOKUP, 6'(index + 1), txn);
+    end
+    drain("repeated error reads");
+
+    for (int index = 0; index < 34; index++) begin
+      reg_write(REG_ERR_INJECT, 32'h8000_0008);
+      wait_cycles(30);
+      send_pair(line_pair[0], OP_LOOKUP, 6'(index), line_pair[1], OP_LOOKUP, 6'(index + 8));
+      drain("payload error");
+      payload_ce_expected++;
+    end
+
+    if (model.ce_count < 33 || model.ue_count < 33 || model.plru_count < 33)
+      report_error($sformatf("bench: error counts %0d, %0d and %0d do not pass 32", model.ce_count,
+                             model.ue_count, model.plru_count));
+    check_counters("counters past 32", 34);
   endtask
 
   // AXI register access
@@ -2072,6 +2399,9 @@ module sf_top_tb;
   endtask
 
   initial begin
+    string part;
+    int    part_start;
+
     init_state();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
@@ -2082,23 +2412,40 @@ module sf_top_tb;
     watchdog_cycles = 100000;
     $display("test %s seed %0d clk period %0d ps", test_name, seed, period_ps);
 
+    // A run may chain several tests, as in +test=collide-streams-errors.
     power_on();
-    case (test_name)
-      "random":        test_random();
-      "hotline":       test_hotline();
-      "collide":       test_collide();
-      "credits":       test_credits();
-      "reset_core":    test_reset_core();
-      "reset_axi_tap": test_reset_axi_tap();
-      "mbist":         test_mbist();
-      "errors":        test_errors();
-      "axi":           test_axi();
-      "workload":      test_workload();
-      default:         report_error($sformatf("unknown test %s", test_name));
-    endcase
+    part_start = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == "-") begin
+        part = test_name.substr(part_start, index - 1);
+        part_start = index + 1;
+        $display("%0d: test %s", cycle, part);
+        case (part)
+          "random":        test_random();
+          "hotline":       test_hotline();
+          "collide":       test_collide();
+          "streams":       test_streams();
+          "credits":       test_credits();
+          "reset_core":    test_reset_core();
+          "reset_axi_tap": test_reset_axi_tap();
+          "mbist":         test_mbist();
+          "mbist_fault":   test_mbist_fault();
+          "errors":        test_errors();
+          "axi":           test_axi();
+          "workload":      test_workload();
+          default:         report_error($sformatf("unknown test %s", part));
+        endcase
+      end
+    end
+    if (test_name != "mbist_fault")
+      check_id_coverage();
 
     $display("%0d requests accepted, %0d answered (%0d illegal), longest latency %0d, %0d cycles",
              accepted_total, responses_total, illegal_total, max_latency, cycle);
+    $display("scheduling model on %0d edges: %0d grants (%0d replays), %0d enqueues, %0d failed issues, %0d holds, %0d guard closures, %0d port requests short of a slot, %0d short of write queue room",
+             schedule_edges, schedule.grant_count, schedule.replay_grant_count, schedule.enqueue_count,
+             schedule.failed_issue_count, schedule.hold_count, schedule.guard_count, schedule.slot_block_count,
+             schedule.queue_block_count);
     end_run();
   end
 
