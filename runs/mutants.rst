@@ -1,6 +1,6 @@
-==================
-Mutants, run F2
-==================
+=========================
+Mutants, runs F2 and F3
+=========================
 
 The sign-off command's mutation check draws 30 mutants over all modules and 20 more
 in control logic, and the testbench's twelve runs must catch 26 and 14 of them. At the

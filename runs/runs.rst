@@ -74,6 +74,16 @@ Physical runs
      - not run
      - not routed
      - 32,176 (flops 8,276)
+   * - T2
+     - (this commit)
+     - ``sf_top``
+     - placement on the placed partition's views
+     - +11.4
+     - 0.0
+     - -8,710.7 (not read yet)
+     - not run
+     - not routed
+     - 422 channel repeaters for the outer partitions
    * - C1
      - 7cccea6
      - both
@@ -107,6 +117,10 @@ Function and model runs
      - 7cccea6
      - ``make ci`` in a fresh clone, empty HOME, 21.5 minutes
      - pass; ``sf_top`` mutants 24 of 30 and 11 of 20 (open), ``sf_bank`` mutants pass, early sign-off passes at both levels
+   * - F3
+     - f989943
+     - ``signoff run --only mutants`` at both levels, after the testbench changes
+     - ``sf_top`` 29 of 30 and 18 of 20; ``sf_bank`` 30 of 30 and 19 of 20
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)
@@ -125,4 +139,4 @@ Records
 
 * ``bank_placement.rst``: runs B1 to B4 of the partition.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.
-* ``mutants.rst``: run F2 and the testbench changes for its survivors.
+* ``mutants.rst``: runs F2 and F3 and the testbench changes between them.

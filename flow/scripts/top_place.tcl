@@ -15,31 +15,48 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 scan_swap_flops $scan_enable $scan_exclude
 
 # scan chains in the order of a first placement
-# The chains are stitched ahead of the timing-driven placement, because odb edits after it
+# The chains are stitched ahead of the final placement, because odb edits after it
 # crashed the next repair_design.
 global_placement -density $place_density
 scan_stitch_chains scan_in scan_out $scan_row_pitch DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
 # global placement
-global_placement -timing_driven -density $place_density
+# Timing-driven placement stops in its trial repair on a wire that crosses a
+# partition with no row along it (RSZ-2008), so the top is placed by wire
+# length and timing is left to repair.
+global_placement -density $place_density
 
 # The channel repeaters stay FIRM through global placement. Repair may now size
-# them, so legalization must be free to move them.
+# them, so legalization must be free to move them. The column region guided
+# global placement only.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
 }
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # electrical and timing repair
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# Rebuffering meets the same wires (RSZ-2008), so timing repair here sizes,
+# swaps and clones only. The channel repeaters and repair_design's buffers
+# carry the long wires.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 
 # legalization
 # A few cells pulled toward the outer channels end up over u_bank1 or u_bank2,
-# more than the default 27 um from a legal row, so they may move across the partition.
+# more than the default 27 um from a legal row, so they may move across the
+# partition. The long wires that such a move leaves get a second repair.
 detailed_placement -max_displacement {200 30}
+estimate_parasitics -placement
+repair_design
+detailed_placement
 optimize_mirroring
 check_placement
 

@@ -25,11 +25,11 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` placed setup WNS -1.3 ps, TNS -2.0 ps (ideal clocks) | B4, C1 |
-| placement goal | WNS no worse than -56 ps | met at `sf_bank` | B4 |
+| placement goal | WNS no worse than -56 ps | met at `sf_bank` (-1.3 ps) and `sf_top` (+11.4 ps, on the partition's placed views) | B4, T2 |
 | hold at FF | met | `sf_bank` placed -1.8 ps on input ports (ideal clocks; repaired after the tree) | B4, C1 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
-| MBIST | within 40,000 core cycles | 2,585 cycles (RTL) | bench `test=mbist` |
+| MBIST | within 40,000 core cycles | 2,588 cycles (RTL) | F3, bench `test=mbist` |
 | partition utilization | 54% | 54.8% placed | C1 |
 | partition size | 26,000 cells planned | 16,946 at synthesis | C1 |
 | top size | 17,000 cells planned | 32,564 at synthesis (`REPLAY_DEPTH` 32) | C1 |
@@ -37,16 +37,18 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | SLVT share | at most 28% | not measured yet | |
 | scan chains | at most 400 flops, within 2% | `sf_bank`: 6 chains of 335 to 336; the top's not stitched yet | C1 |
 | static IR drop | 2.0% top, 0.4% partition | not run yet | |
+| mutants | 26 of 30 and 14 of 20 caught | `sf_top` 29 and 18, `sf_bank` 30 and 19 | F3 |
 | sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench and mutants | CI |
 
 ## Open items
 
 - Clock trees, routing, fill, GDS and hand-off views at both levels, and the whole
   sign-off run, are not done yet.
+- The top's placement summary reports a fast-corner hold slack of -8,710.7 ps with
+  ideal clocks (run T2); the path behind it has not been read yet, and the top's own
+  scan chains are not stitched.
 - Trial global routing of the placed `sf_bank` overflows by 4,911 (M3 3,425), at the
   feet of the four macro columns where about 400 nets a column meet the band (run B3).
-- The top's mutation score is below the bars (23 of 30 and 11 of 20, run F2) and the
-  testbench is being strengthened for the survivors.
 - Over a million cycles ready falls on about nine cycles at 32 entries, so the long-run
   rate is just under 2.0 (model M3); the testbench's window reads 2.0000.
 - The top's own logic is nearly twice its planned 17,000 cells: the four 8-entry
