@@ -55,7 +55,7 @@ Physical runs
      - not routed
      - 17,062, 54.8%
    * - B4
-     - (this commit)
+     - 15150ef
      - ``sf_bank``
      - placement
      - -1.3
@@ -75,7 +75,7 @@ Physical runs
      - not routed
      - 32,176 (flops 8,276)
    * - T2
-     - (this commit)
+     - 40ecc89
      - ``sf_top``
      - placement on the placed partition's views
      - +11.4
