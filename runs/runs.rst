@@ -75,12 +75,12 @@ Physical runs
      - not routed
      - 32,176 (flops 8,276)
    * - T2
-     - 40ecc89
+     - this commit
      - ``sf_top``
      - placement on the placed partition's views
-     - +11.4
-     - 0.0
-     - -8,710.7 (not read yet)
+     - -293.0
+     - -6,564.7
+     - +11.9
      - not run
      - not routed
      - 422 channel repeaters for the outer partitions
@@ -140,3 +140,4 @@ Records
 * ``bank_placement.rst``: runs B1 to B4 of the partition.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.
 * ``mutants.rst``: runs F2 and F3 and the testbench changes between them.
+* ``top_placement.rst``: run T2 of the top.

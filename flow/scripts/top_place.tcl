@@ -27,18 +27,11 @@ scan_stitch_chains scan_in scan_out $scan_row_pitch DLLx1_ASAP7_75t_R BUFx2_ASAP
 global_placement -density $place_density
 
 # The channel repeaters stay FIRM through global placement. Repair may now size
-# them, so legalization must be free to move them. The column region guided
-# global placement only.
+# them, so legalization must be free to move them.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
-}
-foreach group [[ord::get_db_block] getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [[ord::get_db_block] getRegions] {
-  odb::dbRegion_destroy $region
 }
 
 # electrical and timing repair

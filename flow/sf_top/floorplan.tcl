@@ -155,19 +155,3 @@ foreach channel $channels {
     [expr {round($right * $dbu)}] [expr {round($core_top * $dbu)}]]
   $blockage setSoft
 }
-
-# logic column
-# Global placement keeps the top's logic inside the column, so a path between
-# two of its registers never crosses a partition. The region only guides global
-# placement and goes before repair, whose buffers and the channel repeaters
-# belong outside it.
-set region [odb::dbRegion_create $block logic_column]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($column_left * $dbu)}] [expr {round($core_margin * $dbu)}] \
-  [expr {round($column_right * $dbu)}] [expr {round($core_top * $dbu)}]
-set group [odb::dbGroup_create $region logic_column]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    $group addInst $inst
-  }
-}

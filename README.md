@@ -25,7 +25,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` placed setup WNS -1.3 ps, TNS -2.0 ps (ideal clocks) | B4, C1 |
-| placement goal | WNS no worse than -56 ps | met at `sf_bank` (-1.3 ps) and `sf_top` (+11.4 ps, on the partition's placed views) | B4, T2 |
+| placement goal | WNS no worse than -56 ps | met at `sf_bank` (-1.3 ps); missed at `sf_top` (-293.0 ps, TNS -6,565 ps, on the partition's placed views) | B4, T2 |
 | hold at FF | met | `sf_bank` placed -1.8 ps on input ports (ideal clocks; repaired after the tree) | B4, C1 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
@@ -44,9 +44,13 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 - Clock trees, routing, fill, GDS and hand-off views at both levels, and the whole
   sign-off run, are not done yet.
-- The top's placement summary reports a fast-corner hold slack of -8,710.7 ps with
-  ideal clocks (run T2); the path behind it has not been read yet, and the top's own
-  scan chains are not stitched.
+- `sf_top` misses the placement goal: -293.0 ps on the partition's placed views (run
+  T2). Timing-driven placement and rebuffering stop with RSZ-2008 on wires that cross
+  a partition, so the top places by wire length, and the AXI and register logic spread
+  across `u_bank1` (the worst path, `u_regs.acc_ack_reg` to `u_regs.inject_config`,
+  crosses it four times). A region that keeps the logic in the column stopped global
+  placement with GPL-0301 and was taken out. Chain ends to `scan_out` miss by 161 ps.
+- The top's partition chains are not connected to its scan ports yet.
 - Trial global routing of the placed `sf_bank` overflows by 4,911 (M3 3,425), at the
   feet of the four macro columns where about 400 nets a column meet the band (run B3).
 - Over a million cycles ready falls on about nine cycles at 32 entries, so the long-run
