@@ -9,7 +9,8 @@ recomputed its budgets and reported only faults that a failing case could
 show. Rows R1 to R10 are that review, and rows C1 to C4 come from the same
 kind of review of later changes to the architecture. Rows M1 and M2 were
 found later by the Murphi models, as counterexamples to the rules then
-written. No requirement was eased.
+written. Row C5 was found by the partition's trial global route. No
+requirement was eased.
 
 The models are run by ``make model`` (message model and pipeline model) and
 by ``model/sf_throughput.py`` (throughput model). Testbench runs are named
@@ -142,6 +143,20 @@ by their ``test`` plusarg.
        request ports stay closed until a core reset, which sweeps the
        filter. This replaces the sweep after MBIST of R7.
      - ``test=mbist``
+   * - C5
+     - The partition's write queues held their words in the band below the
+       macros, so every column carried 256 write-data nets up to its two
+       macros besides about 190 nets of the slice's own logic. The trial
+       global route of the placed partition (run B3) overflowed by 4,911,
+       all at the feet of the columns.
+     - high
+     - The queue keeps only set, macro and ``do_write``. The encoded word
+       stays in slice k, in a slot of the same index beside the macros it
+       is written to, and forwarding from the queue reads it there. The
+       queue's timing and the top's copy of its occupancy are unchanged.
+       Each slice holds four slots of 128 bits, 1,536 flip-flops more per
+       partition.
+     - all testbench runs; route of the partition (runs B5 onwards)
    * - M1
      - The hold of C1 kept only port requests off the held bank. The failed
        entry can be replayed only every other cycle, and the port requests

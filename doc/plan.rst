@@ -65,10 +65,10 @@ is a parameter of ``sf_top`` and may be set from 16 to 32.
      - 3
      - core reset pipeline stages after the synchroniser
    * - ``BANK_SCAN_CHAINS``
-     - 5
+     - 10
      - scan chains of one ``sf_bank`` (set at first synthesis)
    * - ``TOP_SCAN_CHAINS``
-     - 20
+     - 63
      - width of ``scan_in`` and ``scan_out`` at ``sf_top`` (set at first
        synthesis)
    * - ``IDCODE``
@@ -604,15 +604,25 @@ write-type lookup writes back one of them. The macros are single-port, so
 the write cannot happen in a fixed later cycle without colliding with the
 next read. Each sub-bank has a two-entry FIFO instead. A write-type lookup
 pushes one entry at the end of its cycle 6 with the set, the macro k, the
-new 128-bit decoded word (two ways of 57 bits) and ``do_write``.
+new 128-bit word (two ways of 57 bits, encoded to 2 x 64 bits) and
+``do_write``.
 ``do_write`` is 0 exactly when the lookup was uncorrectable or was an EVICT
 or INVALIDATE that missed. Every other write-type lookup writes its word,
 even when the value did not change.
 
 In any cycle in which the sub-bank has no read and the queue was not empty
 at the start of the cycle, the head is popped. If its ``do_write`` is set,
-it is encoded and written to macro k at its set, and the macro captures it
-at the end of that cycle. The invalidation sweep and MBIST use the macros
+its word is written to macro k at its set, and the macro captures it at the
+end of that cycle.
+
+The queue itself holds only the set, k and ``do_write`` of each entry. The
+word is encoded in slice k, next to the macros it belongs to, and kept there
+in a slot with the entry's index: each slice has two slots for each
+sub-bank. The queue tells slice k which slot to load at a push, which slot
+is the head, and which slot to forward from. This keeps the 2 x 128 write
+data bits of a pair inside its column. With the words in the band, every
+column carried them up to its macros besides the slice's own nets, and the
+partition did not route (design review, row C5). The invalidation sweep and MBIST use the macros
 only while the queue is empty.
 
 The top decides all reads, so it keeps an exact copy of each queue's
@@ -984,10 +994,15 @@ hold about 375 flip-flops each and never more than 400, and their lengths
 stay within 2% of each other across both levels (about 7 flip-flops at 375).
 They are stitched within a level where the counts allow and may cross
 between a partition and the top to balance lengths. A DLLx1 lockup latch
-goes wherever a chain changes clock or crosses between levels. The
-counts of 5 chains per bank and 20 at the top are set from the flip-flop
-counts at first synthesis and fixed at RTL freeze. Twenty chains of 375
-hold 7,500 flip-flops, and 8,000 at the most.
+goes wherever a chain changes clock or crosses between levels.
+
+The chain counts follow from the flip-flop counts at synthesis (run B5). A
+partition has 3,547 flip-flops, which ten chains of 354 or 355 hold. The
+top scans 8,069 of its 8,253 flip-flops (the TAP's 184 stay off), which 23
+chains of 350 or 351 hold. The shortest and longest chains then differ by
+1.4%. Each of the 40 partition chains has its own pair of top-level scan
+ports, so ``scan_in`` and ``scan_out`` are 40 + 23 = 63 bits wide. The counts are
+fixed at RTL freeze.
 
 The TAP controller, its registers and the ``tap_tck`` synchronisers stay
 off the chains. The TAP keeps working in test mode this way, and its
@@ -1028,10 +1043,11 @@ Partition layout
 Inside ``sf_bank`` the eight entry macros stand in a row along the north
 edge as four facing pairs. Macro k of sub-bank 0 is mirrored so that its
 pins face east, and macro k of sub-bank 1 faces west. A column of about
-7 um between them holds the read multiplexer, the two SEC-DED correctors
-and the two tag compares for ways 2k and 2k+1. The band below the macros
-holds the control, the write queues, the response register, the MBIST
-interface and the two PLRU macros. The pins lie on the edge that faces the
+7 um between them holds the read multiplexer, the two SEC-DED correctors,
+the two tag compares for ways 2k and 2k+1 and the write queue slots of its
+two macros. The band below the macros holds the control, the write queues'
+control, the response register, the MBIST interface and the two PLRU
+macros. The pins lie on the edge that faces the
 top-level column, at the height of the band.
 
 The width follows from the macro row. A ``fakeram_256x128`` is 16.72 by

@@ -2,9 +2,10 @@
 // macros and a PLRU macro. A request on req_* answers on rsp_* exactly five
 // cycles later. The entry macros are grouped into four facing pairs (one slice
 // each), and write-type lookups write their macro word later through a
-// two-entry write queue per sub-bank, which drains in cycles without a read.
+// two-entry write queue per sub-bank, which drains in cycles without a read. The
+// queue's words stay in the slices, next to the macros they are written to.
 module sf_bank
-  import sf_pkg::SET_W, sf_pkg::TAG_W, sf_pkg::OP_W, sf_pkg::TXN_W, sf_pkg::CORE_W, sf_pkg::RSP_W, sf_pkg::BANK_SCAN_CHAINS, sf_pkg::DATA_W, sf_pkg::ENTRY_W, sf_pkg::PAIRS;
+  import sf_pkg::SET_W, sf_pkg::TAG_W, sf_pkg::OP_W, sf_pkg::TXN_W, sf_pkg::CORE_W, sf_pkg::RSP_W, sf_pkg::BANK_SCAN_CHAINS, sf_pkg::DATA_W, sf_pkg::PAIRS, sf_pkg::WQ_DEPTH;
 (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -143,13 +144,11 @@ module sf_bank
   logic [3:0][DATA_W-1:0]      target_entry_c5;
   logic [7:0]                  plru_victim_c5;
   logic                        plru_error_c5;
-  logic [3:0][2*DATA_W-1:0]    word_c6;
   logic                        push_c6;
   logic                        push_write_c6;
   logic                        sub_c6;
   logic [SET_W-1:0]            set_c6;
   logic [3:0]                  push_word_c6;
-  logic [2*ENTRY_W-1:0]        push_codeword_c6;
   logic                        valid_c6;
   logic [1:0]                  status_c6;
   logic                        hit_c6;
@@ -196,13 +195,11 @@ module sf_bank
     .target_entry_c5 (target_entry_c5),
     .plru_victim_c5  (plru_victim_c5),
     .plru_error_c5   (plru_error_c5),
-    .word_c6         (word_c6),
     .push_c6         (push_c6),
     .push_write_c6   (push_write_c6),
     .sub_c6          (sub_c6),
     .set_c6          (set_c6),
     .push_word_c6    (push_word_c6),
-    .push_codeword_c6 (push_codeword_c6),
     .valid_c6        (valid_c6),
     .status_c6       (status_c6),
     .hit_c6          (hit_c6),
@@ -219,9 +216,9 @@ module sf_bank
   logic [1:0][3:0]                 mem_ce;
   logic [1:0][3:0]                 mem_we;
   logic [1:0][SET_W-1:0]           mem_addr;
-  logic [1:0][2*ENTRY_W-1:0]       mem_wdata;
-  logic [1:0][3:0]                 queue_hit_c4;
-  logic [1:0][3:0][2*DATA_W-1:0]   queue_data_c4;
+  logic [1:0][3:0][WQ_DEPTH-1:0]   slot_load;
+  logic [1:0]                      slot_head;
+  logic [1:0][3:0][WQ_DEPTH-1:0]   forward_slot_c4;
 
   for (genvar sub = 0; sub < 2; sub++) begin : g_queue
     sf_bank_wq u_wq (
@@ -236,17 +233,15 @@ module sf_bank
       .push_write_c6   (push_write_c6),
       .push_set_c6     (set_c6),
       .push_word_c6    (push_word_c6),
-      .push_codeword_c6 (push_codeword_c6),
-      .inject_flip     (entry_flip[sub]),
       .entry_write     (entry_write[sub]),
       .mem_ce          (mem_ce[sub]),
       .mem_we          (mem_we[sub]),
       .mem_addr        (mem_addr[sub]),
-      .mem_wdata       (mem_wdata[sub]),
+      .slot_load       (slot_load[sub]),
+      .slot_head       (slot_head[sub]),
       .lookup_c4       (valid_c4 && sub_c4 == 1'(sub)),
       .lookup_set_c4   (set_c4),
-      .forward_hit_c4  (queue_hit_c4[sub]),
-      .forward_data_c4 (queue_data_c4[sub])
+      .forward_slot_c4 (forward_slot_c4[sub])
     );
   end
 
@@ -259,7 +254,10 @@ module sf_bank
       .mem_ce           ({mem_ce[1][k], mem_ce[0][k]}),
       .mem_we           ({mem_we[1][k], mem_we[0][k]}),
       .mem_addr         (mem_addr),
-      .mem_wdata        (mem_wdata),
+      .slot_load        ({slot_load[1][k], slot_load[0][k]}),
+      .slot_head        (slot_head),
+      .slot_clear       (sweep_active),
+      .slot_flip        (entry_flip),
       .bist_mode        (bist_mode_q),
       .bist_valid       (bist_valid_q),
       .bist_write       (bist_write_q),
@@ -270,8 +268,7 @@ module sf_bank
       .valid_c4         (valid_c4),
       .sub_c3           (sub_c3),
       .forward_push_c4  (forward_push_c4[k]),
-      .forward_queue_c4 (queue_hit_c4[0][k] || queue_hit_c4[1][k]),
-      .forward_data_c4  (queue_data_c4[0][k] | queue_data_c4[1][k]),
+      .forward_slot_c4  ({forward_slot_c4[1][k], forward_slot_c4[0][k]}),
       .valid_c5         (valid_c5),
       .tag_c5           (tag_c5),
       .pair_c5          (pair_c5),
@@ -285,8 +282,7 @@ module sf_bank
       .way_hit_c5       (way_hit_c5[2*k +: 2]),
       .word_ce_c5       (word_ce_c5[k]),
       .word_ue_c5       (word_ue_c5[k]),
-      .target_entry_c5  (target_entry_c5[k]),
-      .word_c6          (word_c6[k])
+      .target_entry_c5  (target_entry_c5[k])
     );
   end
 

@@ -50,13 +50,11 @@ module sf_bank_lookup
   input  logic                       plru_error_c5,
 
   // write queue push in cycle 6
-  input  logic [3:0][2*DATA_W-1:0]   word_c6,
   output logic                       push_c6,
   output logic                       push_write_c6,
   output logic                       sub_c6,
   output logic [SET_W-1:0]           set_c6,
   output logic [3:0]                 push_word_c6,
-  output logic [2*ENTRY_W-1:0]       push_codeword_c6,
 
   // response in cycle 6
   output logic                       valid_c6,
@@ -259,24 +257,5 @@ module sf_bank_lookup
   end
 
   assign push_word_c6 = word_c6_sel;
-
-  // cycle 6: encode the word of the target macro
-  logic [2*DATA_W-1:0] push_data;
-
-  always_comb begin
-    push_data = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (word_c6_sel[k]) begin
-        push_data = push_data | word_c6[k];
-      end
-    end
-  end
-
-  for (genvar way = 0; way < 2; way++) begin : g_encode
-    sf_secded_encode u_encode (
-      .data     (push_data[way*DATA_W +: DATA_W]),
-      .codeword (push_codeword_c6[way*ENTRY_W +: ENTRY_W])
-    );
-  end
 
 endmodule

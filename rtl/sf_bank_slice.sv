@@ -3,7 +3,8 @@
 // lookup's sub-bank is corrected, unless a newer word is forwarded from the
 // lookup in cycle 6 or the write queue. In cycle 5 the word of the lookup now in
 // cycle 6 can replace it, both tags are compared, and the word is rebuilt with
-// the update applied to the way that the bank picks as target.
+// the update applied to the way that the bank picks as target. In cycle 6 the
+// word is encoded into the write queue slot that the sub-bank's queue names.
 module sf_bank_slice
   import sf_pkg::*;
 (
@@ -15,7 +16,12 @@ module sf_bank_slice
   input  logic [1:0]                      mem_ce,
   input  logic [1:0]                      mem_we,
   input  logic [1:0][SET_W-1:0]           mem_addr,
-  input  logic [1:0][2*ENTRY_W-1:0]       mem_wdata,
+
+  // write queue slots of sub-banks 0 and 1
+  input  logic [1:0][WQ_DEPTH-1:0]        slot_load,
+  input  logic [1:0]                      slot_head,
+  input  logic                            slot_clear,
+  input  logic [1:0][1:0]                 slot_flip,
 
   // MBIST
   input  logic                            bist_mode,
@@ -30,8 +36,7 @@ module sf_bank_slice
   input  logic                            sub_c3,
   input  logic                            valid_c4,
   input  logic                            forward_push_c4,
-  input  logic                            forward_queue_c4,
-  input  logic [2*DATA_W-1:0]             forward_data_c4,
+  input  logic [1:0][WQ_DEPTH-1:0]        forward_slot_c4,
 
   // lookup in cycle 5
   input  logic                            valid_c5,
@@ -47,11 +52,52 @@ module sf_bank_slice
   output logic [1:0]                      way_hit_c5,
   output logic                            word_ce_c5,
   output logic                            word_ue_c5,
-  output logic [DATA_W-1:0]               target_entry_c5,
-
-  // updated word of the lookup in cycle 6
-  output logic [2*DATA_W-1:0]             word_c6
+  output logic [DATA_W-1:0]               target_entry_c5
 );
+
+  logic [2*DATA_W-1:0] word_c6;
+
+  // write queue slots
+  // Every write of this pair's macros keeps its word here, so no word crosses
+  // between the macro column and the band below it. The sweep writes zeros, and
+  // error injection flips the two low bits of the head's codeword.
+  logic [2*ENTRY_W-1:0]                          codeword_c6;
+  logic [1:0][WQ_DEPTH-1:0][2*ENTRY_W-1:0]       slot_codeword;
+  logic [1:0][2*ENTRY_W-1:0]                     mem_wdata;
+
+  for (genvar way = 0; way < 2; way++) begin : g_encode
+    sf_secded_encode u_encode (
+      .data     (word_c6[way*DATA_W +: DATA_W]),
+      .codeword (codeword_c6[way*ENTRY_W +: ENTRY_W])
+    );
+  end
+
+  for (genvar sub = 0; sub < 2; sub++) begin : g_queue
+    for (genvar slot = 0; slot < WQ_DEPTH; slot++) begin : g_slot
+      logic slot_clk;
+
+      sf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_load[sub][slot]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_codeword[sub][slot] <= codeword_c6;
+      end
+    end
+
+    always_comb begin
+      if (slot_clear) begin
+        mem_wdata[sub] = '0;
+      end else if (slot_head[sub]) begin
+        mem_wdata[sub] = slot_codeword[sub][1] ^ {{(2*ENTRY_W-2){1'b0}}, slot_flip[sub]};
+      end else begin
+        mem_wdata[sub] = slot_codeword[sub][0] ^ {{(2*ENTRY_W-2){1'b0}}, slot_flip[sub]};
+      end
+    end
+  end
 
   // macros
   logic [1:0][2*ENTRY_W-1:0] rdata;
@@ -100,6 +146,23 @@ module sf_bank_slice
       .single_error (single_error[way]),
       .double_error (double_error[way])
     );
+  end
+
+  // forwarding from a write queue slot, data bits only
+  logic                forward_queue_c4;
+  logic [2*DATA_W-1:0] forward_data_c4;
+
+  always_comb begin
+    forward_queue_c4 = 1'b0;
+    forward_data_c4  = '0;
+    for (int sub = 0; sub < 2; sub++) begin
+      for (int slot = 0; slot < WQ_DEPTH; slot++) begin
+        if (forward_slot_c4[sub][slot]) begin
+          forward_queue_c4 = 1'b1;
+          forward_data_c4  = forward_data_c4 | {slot_codeword[sub][slot][ENTRY_W +: DATA_W], slot_codeword[sub][slot][0 +: DATA_W]};
+        end
+      end
+    end
   end
 
   assign forwarded_c4 = forward_push_c4 || forward_queue_c4;

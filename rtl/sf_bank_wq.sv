@@ -1,10 +1,10 @@
-// Write queue and macro port control of one sub-bank. Every write-type lookup
-// pushes {set, macro, do_write, new word} at the end of its cycle 6, and the
-// head is popped in every cycle without a read of this sub-bank; a pop with
-// do_write writes the word to its macro. The word arrives already encoded, so
-// the pop drives the macro pins almost straight from the slot. Because the
-// queue holds words that are newer than the macros, it also offers their data
-// bits to the lookup in cycle 4 for forwarding, the tail ahead of the head.
+// Write queue and macro port control of one sub-bank. Every lookup pushes
+// {set, macro, do_write} at the end of its cycle 6, and the head is popped in
+// every cycle without a read of this sub-bank; a pop with do_write writes the
+// word to its macro. The words themselves are held in the slice of their macro,
+// so they never leave the macro column: this queue only tells each slice which
+// slot to load, which slot is the head and which slot to forward to the lookup
+// in cycle 4, the tail ahead of the head.
 module sf_bank_wq
   import sf_pkg::*;
 (
@@ -25,23 +25,23 @@ module sf_bank_wq
   input  logic                           push_write_c6,
   input  logic [SET_W-1:0]               push_set_c6,
   input  logic [3:0]                     push_word_c6,
-  input  logic [2*ENTRY_W-1:0]           push_codeword_c6,
 
-  // error injection
-  input  logic [1:0]                     inject_flip,
+  // head write, for error injection
   output logic                           entry_write,
 
   // pins of the four macros
   output logic [3:0]                     mem_ce,
   output logic [3:0]                     mem_we,
   output logic [SET_W-1:0]               mem_addr,
-  output logic [2*ENTRY_W-1:0]           mem_wdata,
+
+  // word slots in the four slices
+  output logic [3:0][WQ_DEPTH-1:0]       slot_load,
+  output logic                           slot_head,
 
   // forwarding to the lookup in cycle 4
   input  logic                           lookup_c4,
   input  logic [SET_W-1:0]               lookup_set_c4,
-  output logic [3:0]                     forward_hit_c4,
-  output logic [3:0][2*DATA_W-1:0]       forward_data_c4
+  output logic [3:0][WQ_DEPTH-1:0]       forward_slot_c4
 );
 
   logic                               head;
@@ -51,8 +51,6 @@ module sf_bank_wq
   logic [WQ_DEPTH-1:0][SET_W-1:0]     slot_set;
   logic [WQ_DEPTH-1:0][3:0]           slot_word;
   logic [WQ_DEPTH-1:0]                slot_write;
-  logic [WQ_DEPTH-1:0][2*ENTRY_W-1:0] slot_codeword;
-  logic [WQ_DEPTH-1:0][2*DATA_W-1:0]  slot_data;
 
   // The top admits a read only while the queue stays within its two entries, so
   // a push into a full queue always meets a pop and reuses the head slot.
@@ -71,11 +69,10 @@ module sf_bank_wq
 
   // slot storage
   for (genvar slot = 0; slot < WQ_DEPTH; slot++) begin : g_slot
-    logic                 slot_clk;
-    logic [SET_W-1:0]     set_q;
-    logic [3:0]           word_q;
-    logic                 write_q;
-    logic [2*ENTRY_W-1:0] codeword_q;
+    logic             slot_clk;
+    logic [SET_W-1:0] set_q;
+    logic [3:0]       word_q;
+    logic             write_q;
 
     sf_clock_gate u_gate (
       .clk         (clk),
@@ -85,39 +82,35 @@ module sf_bank_wq
     );
 
     always_ff @(posedge slot_clk) begin
-      set_q      <= push_set_c6;
-      word_q     <= push_word_c6;
-      write_q    <= push_write_c6;
-      codeword_q <= push_codeword_c6;
+      set_q   <= push_set_c6;
+      word_q  <= push_word_c6;
+      write_q <= push_write_c6;
     end
 
-    assign slot_set[slot]      = set_q;
-    assign slot_word[slot]     = word_q;
-    assign slot_write[slot]    = write_q;
-    assign slot_codeword[slot] = codeword_q;
-    assign slot_data[slot]     = {codeword_q[ENTRY_W +: DATA_W], codeword_q[0 +: DATA_W]};
+    assign slot_set[slot]   = set_q;
+    assign slot_word[slot]  = word_q;
+    assign slot_write[slot] = write_q;
+
+    // only the target macro's slice keeps the word of a write
+    for (genvar k = 0; k < 4; k++) begin : g_load
+      assign slot_load[k][slot] = push_c6 && push_write_c6 && push_slot == 1'(slot) && push_word_c6[k];
+    end
   end
 
   // head and tail of the two slots
-  logic [SET_W-1:0]     head_set;
-  logic [3:0]           head_word;
-  logic                 head_write;
-  logic [2*ENTRY_W-1:0] head_codeword;
-  logic [2*DATA_W-1:0]  head_data;
-  logic [SET_W-1:0]     tail_set;
-  logic [3:0]           tail_word;
-  logic                 tail_write;
-  logic [2*DATA_W-1:0]  tail_data;
+  logic [SET_W-1:0] head_set;
+  logic [3:0]       head_word;
+  logic             head_write;
+  logic [SET_W-1:0] tail_set;
+  logic [3:0]       tail_word;
+  logic             tail_write;
 
-  assign head_set      = head ? slot_set[1] : slot_set[0];
-  assign head_word     = head ? slot_word[1] : slot_word[0];
-  assign head_write    = head ? slot_write[1] : slot_write[0];
-  assign head_codeword = head ? slot_codeword[1] : slot_codeword[0];
-  assign head_data     = head ? slot_data[1] : slot_data[0];
-  assign tail_set      = head ? slot_set[0] : slot_set[1];
-  assign tail_word     = head ? slot_word[0] : slot_word[1];
-  assign tail_write    = head ? slot_write[0] : slot_write[1];
-  assign tail_data     = head ? slot_data[0] : slot_data[1];
+  assign head_set   = head ? slot_set[1] : slot_set[0];
+  assign head_word  = head ? slot_word[1] : slot_word[0];
+  assign head_write = head ? slot_write[1] : slot_write[0];
+  assign tail_set   = head ? slot_set[0] : slot_set[1];
+  assign tail_word  = head ? slot_word[0] : slot_word[1];
+  assign tail_write = head ? slot_write[0] : slot_write[1];
 
   // head write
   assign entry_write = pop && head_write;
@@ -140,7 +133,8 @@ module sf_bank_wq
     end
   end
 
-  assign mem_wdata = sweep_active ? '0 : head_codeword ^ {{(2*ENTRY_W-2){1'b0}}, inject_flip};
+  // head slot for the slices
+  assign slot_head = head;
 
   // forwarding, tail first
   logic head_match;
@@ -151,13 +145,11 @@ module sf_bank_wq
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      forward_hit_c4[k] = (head_match && head_word[k]) || (tail_match && tail_word[k]);
+      forward_slot_c4[k] = '0;
       if (tail_match && tail_word[k]) begin
-        forward_data_c4[k] = tail_data;
+        forward_slot_c4[k][!head] = 1'b1;
       end else if (head_match && head_word[k]) begin
-        forward_data_c4[k] = head_data;
-      end else begin
-        forward_data_c4[k] = '0;
+        forward_slot_c4[k][head] = 1'b1;
       end
     end
   end

@@ -8,8 +8,8 @@ package sf_pkg;
   localparam int READY_FREE_MIN   = 6;
   localparam int WQ_DEPTH         = 2;
   localparam int RESET_STAGES     = 3;
-  localparam int BANK_SCAN_CHAINS = 6;
-  localparam int TOP_SCAN_CHAINS  = 48;
+  localparam int BANK_SCAN_CHAINS = 10;
+  localparam int TOP_SCAN_CHAINS  = 63;
 
   // identification
   localparam logic [31:0] IDCODE = 32'h1534_6001;
