@@ -35,6 +35,7 @@ module sf_top_tb;
   localparam int CREDIT_RANDOM = 1;
   localparam int CREDIT_HOLD   = 2;
   localparam int CREDIT_NOISE  = 3;
+  localparam int CREDIT_FLOOD  = 4;
 
   localparam int NEVER = 32'h7FFF_FFFF;
 
@@ -792,6 +793,7 @@ module sf_top_tb;
       case (credit_mode[port])
         CREDIT_HOLD: ;
         CREDIT_NOISE: credit_pin[port] = 1'($urandom_range(1));
+        CREDIT_FLOOD: credit_pin[port] = 1'b1;
         default: begin
           due = -1;
           foreach (credit_due[port][index])
@@ -1148,6 +1150,82 @@ module sf_top_tb;
     tap_instruction(IR_MBIST_CTRL);
     tap_scan(1'b0, 1, {63'd0, run}, value);
     previous = value[0];
+  endtask
+
+  // A scan that passes through Pause after bit pause_after (0 for none) and
+  // leaves it through Exit2. A count of 0 goes from Capture to Exit1 at once.
+  task automatic tap_scan_paused(bit instruction, int count, int pause_after, logic [63:0] data_in,
+                                 output logic [63:0] data_out);
+    bit tdo;
+    bit last;
+    bit pause;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    if (instruction)
+      tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (count == 0)
+      tap_step(1'b1, 1'b0, tdo);
+    else
+      tap_step(1'b0, 1'b0, tdo);
+    for (int index = 0; index < count; index++) begin
+      last = index == count - 1;
+      pause = index == pause_after - 1;
+      tap_step(last || pause, data_in[index], tdo);
+      data_out[index] = tdo;
+      if (!tap_tdo_en)
+        report_error("TDO not enabled during a shift");
+      if (pause) begin
+        repeat (3)
+          tap_step(1'b0, 1'b0, tdo);
+        if (tap_tdo_en)
+          report_error($sformatf("TDO enabled in Pause-%s", instruction ? "IR" : "DR"));
+        tap_step(1'b1, 1'b0, tdo);
+        if (!last)
+          tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // Paused and empty scans. The run bit holds run on entry, and an empty
+  // MBIST_CTRL scan must write back the value it captured.
+  task automatic tap_pause_states(bit run);
+    logic [63:0] value;
+
+    // shifts resumed from Pause
+    tap_scan_paused(1'b1, 4, 2, {60'd0, IR_IDCODE}, value);
+    if (value[3:0] !== 4'b0101)
+      report_error($sformatf("Capture-IR gave %04b in a scan paused after two bits", value[3:0]));
+    tap_scan_paused(1'b0, 32, 13, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      report_error($sformatf("IDCODE paused after 13 bits reads %08h", value[31:0]));
+
+    // Pause left for Update through Exit2
+    tap_scan_paused(1'b1, 4, 4, {60'd0, IR_BYPASS}, value);
+    if (value[3:0] !== 4'b0101)
+      report_error($sformatf("Capture-IR gave %04b in a scan paused at its end", value[3:0]));
+    tap_scan_paused(1'b0, 8, 8, 64'hA5, value);
+    if (value[7:0] !== 8'h4A)
+      report_error($sformatf("BYPASS paused at its end gave %02h, expected 4a", value[7:0]));
+
+    // Update-IR straight after Capture-IR loads 0101, which is BYPASS
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("before an empty IR scan");
+    tap_scan_paused(1'b1, 0, 0, 64'h0, value);
+    tap_scan_paused(1'b0, 8, 0, 64'hC3, value);
+    if (value[7:0] !== 8'h86)
+      report_error($sformatf("after an empty IR scan the data register gave %02h, expected BYPASS (86)", value[7:0]));
+
+    // empty MBIST_CTRL scan
+    tap_instruction(IR_MBIST_CTRL);
+    tap_scan_paused(1'b0, 0, 0, 64'h0, value);
+    tap_scan(1'b0, 1, {63'd0, run}, value);
+    if (value[0] !== run)
+      report_error($sformatf("MBIST_CTRL holds %0d after an empty scan, expected %0d", value[0], run));
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("after the paused scans");
   endtask
 
   task automatic tap_mbist_status(output logic [59:0] status);
@@ -1712,7 +1790,31 @@ module sf_top_tb;
     start_traffic(100, 100);
     run_for(600, 0);
     drain("credits withheld on port 0");
+    surplus_credits();
     check_counters("credits");
+  endtask
+
+  // Credits returned with none outstanding are dropped, so each port still
+  // sends exactly eight responses once the tracker withholds them.
+  task automatic surplus_credits();
+    logic [7:0] txn;
+    int         sent_before [2];
+    wait_credits_home();
+    set_credits(CREDIT_FLOOD);
+    wait_cycles(12);
+    set_credits(CREDIT_HOLD);
+    wait_cycles(4);
+    sent_before[0] = port_responses[0];
+    sent_before[1] = port_responses[1];
+    for (int index = 0; index < 32; index++)
+      send(index % 2, random_line(index % 4, (index / 4) % 2, 8'($urandom)), OP_LOOKUP, 6'($urandom_range(47)), txn);
+    wait_cycles(150);
+    for (int port = 0; port < 2; port++)
+      if (port_responses[port] - sent_before[port] != 8)
+        report_error($sformatf("port %0d sent %0d responses after surplus credits, expected 8", port,
+                               port_responses[port] - sent_before[port]));
+    set_credits(CREDIT_PROMPT);
+    drain("surplus credits");
   endtask
 
   // core reset alone in mid-traffic
@@ -2054,6 +2156,7 @@ module sf_top_tb;
     wait_status(3'b001, 400, "STATUS after the core reset, run bit still set");
     stop_traffic();
     traffic_after_reset("traffic after MBIST");
+    tap_pause_states(1'b1);
 
     // run stopped mid-march through the TAP
     start_traffic(80, 80);
