@@ -15,6 +15,7 @@ help:
 	@echo "make bank       sf_bank through placement"
 	@echo "make top        sf_top through placement, on the partition's views"
 	@echo "make ci         what CI runs on every landing"
+	@echo "make scan-shift, reset-xcheck, mbist-flat, checks-bad   netlist checks (sim/checks.mk)"
 
 # testbench on RTL
 BENCH_TOP   := sf_top_tb
@@ -32,6 +33,9 @@ $(SIM_DIR)/V$(BENCH_TOP): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
 sim: $(SIM_DIR)/V$(BENCH_TOP)
 	scripts/run_bench.sh $(SIM_DIR)/V$(BENCH_TOP) tb/runs.txt $(SIM_DIR)
 
+# netlist checks: scan shift, four-state reset, MBIST on the flat netlist
+include sim/checks.mk
+
 # models
 model model-test model-throughput:
 	$(MAKE) -f model/model.mk $@
@@ -43,21 +47,34 @@ bank:
 top:
 	$(MAKE) -f flow/sf_top/top.mk place
 
-# CI: function checks with mutants, the partition through global placement,
-# early sign-off on every level, and our own floorplan check
+# CI: function checks with coverage and mutants beside the partition's flow through global
+# placement, early sign-off on every level, and our own floorplan check
+FUNCTION_THREADS ?= 4
+
 ci:
 	rm -rf $(CI_OUT)
-	signoff run signoff/sf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/sf_top_function -j $(NUM_THREADS)
-	signoff run signoff/sf_bank.toml --only lock,design,bench,mutants --out $(CI_OUT)/sf_bank_function -j $(NUM_THREADS)
+	$(MAKE) -j2 ci-function ci-flow
+	@echo "ci: every step passed"
+
+ci-function:
+	signoff run signoff/sf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sf_top_function -j $(FUNCTION_THREADS)
+	signoff run signoff/sf_bank.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sf_bank_function -j $(FUNCTION_THREADS)
 	$(MAKE) model-test
+
+ci-flow:
 	$(MAKE) -f flow/flow.mk place BLOCK=sf_bank
 	$(MAKE) -f flow/flow.mk check_floorplan BLOCK=sf_bank
 	! CHECK_SETUP=tests/cases/check_floorplan_wrong_layer.tcl openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1
 	grep -q "^FAIL routing_layers" $(BUILD)/check_floorplan_bad.log
 	signoff run signoff/sf_bank.toml --early build/sf_bank/place.odb --out $(CI_OUT)/sf_bank_early -j $(NUM_THREADS)
+	$(MAKE) scan-shift LEVEL=sf_bank
+	$(MAKE) reset-xcheck LEVEL=sf_bank
+	! $(MAKE) scan-shift-bad > $(BUILD)/scan_shift_bad.log 2>&1
+	grep -q "forks at net" $(CHECKS_BUILD)/scan_shift_bad/report.txt
+	! $(MAKE) reset-xcheck-bad > $(BUILD)/reset_xcheck_bad.log 2>&1
+	grep -q "^  bist_fail .* X or Z" $(CHECKS_BUILD)/reset_xcheck_bad/report.txt
 	$(MAKE) -f flow/flow.mk views BLOCK=sf_bank
 	$(MAKE) -f flow/sf_top/top.mk synth
 	signoff run signoff/sf_top.toml --early build/sf_top/synth.v --out $(CI_OUT)/sf_top_early -j $(NUM_THREADS)
-	@echo "ci: every step passed"
 
-.PHONY: help sim model model-test model-throughput bank top ci
+.PHONY: help sim model model-test model-throughput bank top ci ci-function ci-flow
