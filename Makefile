@@ -66,6 +66,8 @@ ci-flow:
 	$(MAKE) -f flow/flow.mk check_floorplan BLOCK=sf_bank
 	! CHECK_SETUP=tests/cases/check_floorplan_wrong_layer.tcl openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1
 	grep -q "^FAIL routing_layers" $(BUILD)/check_floorplan_bad.log
+	! CHECK_EDIT=tests/cases/check_floorplan_all_slvt.tcl openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_slvt.log 2>&1
+	grep -q "^FAIL slvt_share" $(BUILD)/check_floorplan_slvt.log
 	signoff run signoff/sf_bank.toml --early build/sf_bank/place.odb --out $(CI_OUT)/sf_bank_early -j $(NUM_THREADS)
 	$(MAKE) scan-shift LEVEL=sf_bank
 	$(MAKE) reset-xcheck LEVEL=sf_bank

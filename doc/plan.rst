@@ -1068,6 +1068,20 @@ cells and macros over the core:
 The macros make up most of the area, so the height depends little on the
 cell mix. With 84 um of macro row, the band is about 66 um high.
 
+The flow keeps the planned height of 149 um and sets the width from the
+synthesized cell area, so the columns take whatever the macros leave. With the
+write queue's words in the slices (run B5), the cells take 2,979 um2 at
+synthesis and 259 um2 more as scan flip-flops. The core is then 188.7 by
+149.0 um, and each column is 13.7 um wide between its macros, 11.6 um inside
+the halos.
+
+A macro's read pins fill the lower 37 um of its pin edge in bit order, and its
+write pins the next 37 um. The floorplan holds each read multiplexer at its
+pin's height, and the write side of each bit (four slots and the pin
+multiplexers) in bit order over the column above the read pins. Without this
+the placer gathers the column's cells at its foot, where the trial global
+route then overflowed by 25,859 (run B5).
+
 A partition has 218 pins, mostly ``req_*`` (59 with valid), ``rsp_*``
 (113) and ``bist_*`` (23). At four M4 tracks (0.192 um) they take 42 um of
 the band's 66 um edge.

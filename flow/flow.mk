@@ -12,7 +12,10 @@ export BLOCK NUM_THREADS PLATFORM_DIR
 export BUILD_DIR = $(FLOW_BUILD)
 
 flow_libs = $(sort $(wildcard flow/lib/*.tcl))
-block_files = $(sort $(wildcard flow/$(BLOCK)/*.tcl))
+# A stage reads the block's settings and its own block files.
+stage_sources_floorplan = floorplan.tcl pdn.tcl
+stage_sources_cts = clock.tcl
+stage_files = flow/$(BLOCK)/setup.tcl $(wildcard $(addprefix flow/$(BLOCK)/,$(stage_sources_$(1))))
 block_sdc = $(sort $(wildcard constraints/$(BLOCK)/*.sdc))
 block_rtl = $(shell echo 'source flow/$(BLOCK)/setup.tcl; puts $$rtl_files' | tclsh)
 tool_settings = 'BLOCK=$(BLOCK)' 'NUM_THREADS=$(NUM_THREADS)' 'PLATFORM_DIR=$(PLATFORM_DIR)'
@@ -48,7 +51,7 @@ synth: $(FLOW_BUILD)/synth.v
 # OpenROAD stages, each from the database of the one before
 define openroad_stage
 $(FLOW_BUILD)/$(1).inputs: FORCE $(FLOW_BUILD)/$(2)
-	$$(call stamp,$(FLOW_BUILD)/$(2) flow/scripts/$(1).tcl $$(flow_libs) $$(block_files) $$(block_sdc),$$(tool_settings) '$$(shell $(OPENROAD) -version)')
+	$$(call stamp,$(FLOW_BUILD)/$(2) flow/scripts/$(1).tcl $$(flow_libs) $$(call stage_files,$(1)) $$(block_sdc),$$(tool_settings) '$$(shell $(OPENROAD) -version)')
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).inputs
 	$$(call run_stage,$(1),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) -log $(FLOW_BUILD)/logs/$(1).log flow/scripts/$(1).tcl)
@@ -95,3 +98,24 @@ $(FLOW_BUILD)/$(BLOCK)_%.lib: $(FLOW_BUILD)/$(VIEW_STAGE).odb flow/scripts/views
 views: $(foreach corner,$(view_corners),$(FLOW_BUILD)/$(BLOCK)_$(corner).lib)
 
 .PHONY: views
+
+# GDS: the kit's cell layouts merged into the final DEF by KLayout. The kit's SRAMs have no
+# layout, so their cells stay empty. LEF paths in the technology file count from the DEF's folder.
+FLOW_HOME ?= /opt/orfs/flow
+KLAYOUT ?= klayout
+gds_cells = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_parts ?=
+gds_lefs = $(shell echo 'source flow/lib/platform.tcl; source flow/$(BLOCK)/setup.tcl; puts [concat [cell_lefs $$place_vts] [macro_lefs $$macros]]' | tclsh)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_BUILD)/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/gds/klayout.lyt --lef-files $(gds_lefs) $(gds_part_lefs) --reference-dir $(FLOW_BUILD) \
+	  > $(FLOW_BUILD)/logs/gds.out 2>&1
+	$(call run_stage,gds,GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(BLOCK) -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(gds_cells) $(gds_parts)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/gds/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+gds: $(FLOW_BUILD)/final.gds
+
+.PHONY: gds

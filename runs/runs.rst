@@ -64,6 +64,66 @@ Physical runs
      - not run
      - not routed
      - 16,936, 55%
+   * - B5
+     - c91ff7c
+     - ``sf_bank``
+     - placement (write queue words in the columns)
+     - -1.4
+     - -1.4
+     - -2.4
+     - 25,859
+     - not routed
+     - 20,029, 54.3%
+   * - B6
+     - this commit
+     - ``sf_bank``
+     - placement, columns held in bands by bit
+     - -46.0
+     - -749.5
+     - -2.2
+     - 3,588
+     - not routed
+     - 20,029, 54.3%
+   * - B7
+     - not committed
+     - ``sf_bank``
+     - global placement diverged (GPL-0307), withdrawn
+     - 
+     - 
+     - 
+     - 
+     - 
+     - forwarding multiplexers banded too
+   * - B8
+     - not committed
+     - ``sf_bank``
+     - global placement diverged (GPL-0307), withdrawn
+     - 
+     - 
+     - 
+     - 
+     - 
+     - read multiplexers at their pins' height
+   * - B9
+     - not committed
+     - ``sf_bank``
+     - placement, withdrawn
+     - -1.0
+     - -1.0
+     - -1.2
+     - 241,642
+     - not routed
+     - six bands
+   * - K4
+     - this commit
+     - ``sf_bank``
+     - clock tree and repair on B6 (placement parasitics)
+     - -1.4
+     - -6.9
+     - +9.6
+     - 
+     - not routed
+     - 3,046 hold buffers, mean clock arrival 425.1 ps slow, 249.6 ps fast
    * - T1
      - 091984a
      - ``sf_top``
@@ -121,6 +181,14 @@ Function and model runs
      - f989943
      - ``signoff run --only mutants`` at both levels, after the testbench changes
      - ``sf_top`` 29 of 30 and 18 of 20; ``sf_bank`` 30 of 30 and 19 of 20
+   * - F4 to F6
+     - 03f64a4, c91ff7c
+     - coverage and mutants, ``runs/coverage.rst``
+     - coverage ``sf_top`` 99.8% lines and 99.7% branches, ``sf_bank`` 100%; mutants ``sf_top`` 28 of 30 and 18 of 20, ``sf_bank`` 30 of 30 and 19 of 20
+   * - N1 to N12
+     - c91ff7c
+     - netlist checks, ``runs/netlist_checks.rst``
+     - ``sf_bank`` scan shift 10 chains pass, reset checks pass, MBIST on the flat netlists 2,588 cycles; the top's stitched netlist unreadable (N11)
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)
@@ -138,6 +206,9 @@ Records
 =======
 
 * ``bank_placement.rst``: runs B1 to B4 of the partition.
+* ``bank_route.rst``: runs B5 to B9 and the clock tree trials K1 to K4 of the partition.
+* ``coverage.rst``: runs F4 to F6.
+* ``netlist_checks.rst``: runs N1 to N12.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.
 * ``mutants.rst``: runs F2 and F3 and the testbench changes between them.
 * ``top_placement.rst``: run T2 of the top.

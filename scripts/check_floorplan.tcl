@@ -1,4 +1,5 @@
-# Floorplan and scan targets of a placed block and its flow settings (BLOCK, CHECK_DB, CHECK_SETUP)
+# Floorplan and scan targets of a placed block and its flow settings (BLOCK, CHECK_DB, CHECK_SETUP,
+# and CHECK_EDIT, a script that changes the loaded database before the checks)
 
 set block_name [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "sf_bank"}]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/$block_name/place.odb"}]
@@ -6,7 +7,7 @@ set settings [expr {[info exists ::env(CHECK_SETUP)] ? $::env(CHECK_SETUP) : "fl
 
 # Targets of the plan: utilization in percent of the core (cells, taps and macros, no fill).
 set targets {
-  sf_bank {utilization 54.0 tolerance 2.0 tap_distance 30.0 chain_max 400 chain_spread 0.02}
+  sf_bank {utilization 54.0 tolerance 2.0 tap_distance 30.0 chain_max 400 chain_spread 0.02 slvt_max 28.0}
 }
 
 set passed 0
@@ -51,6 +52,10 @@ if {![file exists $database]} {
   finish
 }
 read_db $database
+if {[info exists ::env(CHECK_EDIT)] && [catch {source $::env(CHECK_EDIT)} message]} {
+  result 0 edit "$::env(CHECK_EDIT): $message"
+  finish
+}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -205,7 +210,7 @@ proc check_pairs {kind pattern edge} {
     set gap [expr {[um [$east_box xMin]] - [um [$west_box xMax]]}]
     lappend gaps [format %.2f $gap]
     set column [expr {round(($gap - 2 * $::macro_halo) * 1000) / 1000.0}]
-    if {$column < 7.0 || $column > 10.0} {
+    if {$column < 7.0 || $column > 14.0} {
       lappend faults "pair $pair leaves a column of [format %.2f $column] um inside its halos"
     }
     # Flush with the core edge to within one M4 track, where place_macro puts the pins on track.
@@ -298,6 +303,17 @@ result [expr {[dict size $heights] > 0 && ![llength $stray]}] pins_on_edge \
   [expr {[llength $stray] ? "off the $pin_edge edge, band or layer: [join [lrange $stray 0 9]]" : "[dict size $heights] pins on the $pin_edge edge on $pin_layer below [format %.2f [um $band_top]] um"}]
 result [expr {![llength $order_faults]}] pin_groups \
   [expr {[llength $order_faults] ? [join $order_faults {; }] : "north to south: [join [lmap group $pin_groups {join $group ,}] { | }]"}]
+
+# threshold voltage mix
+set slvt 0
+foreach inst $cells {
+  if {[string match *_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+set share [expr {[llength $cells] ? 100.0 * $slvt / [llength $cells] : 100.0}]
+result [expr {[llength $cells] > 0 && $share <= [dict get $target slvt_max]}] slvt_share \
+  [format "%d of %d cells SLVT, %.1f%% (at most %.0f%%)" $slvt [llength $cells] $share [dict get $target slvt_max]]
 
 # routing layers
 proc level {name} {

@@ -40,6 +40,16 @@ proc set_wire_parasitics {clock_layer} {
   set_wire_rc -clock -layer $clock_layer
 }
 
+# Global routing capacity: one adjustment for every signal layer, then any per-layer ones.
+proc set_routing_adjustments {} {
+  set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
+  if {[info exists ::layer_adjustments]} {
+    dict for {layer adjustment} $::layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+}
+
 proc load_stage {stage} {
   read_corners $::place_vts $::macros
   read_db $::build/$stage.odb
@@ -76,5 +86,15 @@ proc report_stage {stage} {
   puts $line
   set handle [open $::build/reports/$stage.summary w]
   puts $handle $line
+  close $handle
+}
+
+# Mean clock arrival at the registers at each corner, for the level above's clock tree
+proc write_clock_latency {file} {
+  set handle [open $file w]
+  puts $handle "# mean arrival of $::clock_port at the registers, ps"
+  foreach corner {slow fast} {
+    puts $handle [format "%s %.1f" $corner [mean_clock_arrival $::clock_port $corner]]
+  }
   close $handle
 }

@@ -7,7 +7,7 @@ load_stage floorplan
 set_dont_use_cells $place_dont_use
 set_wire_parasitics [lindex [split $clock_layers -] end]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_routing_adjustments
 
 # scan flip-flops
 scan_swap_flops $scan_enable $scan_exclude

@@ -11,10 +11,14 @@ foreach lib [concat [cell_libs $corner $place_vts] [macro_libs $macros]] {
   read_liberty $lib
 }
 read_db $::build/$stage.odb
+if {[file exists $::build/$stage.spef]} {
+  read_spef $::build/$stage.spef
+}
 
 # The model would count the clock port's driving cell into every arc, so the
 # constraints are read without port drivers here.
 set ::partition_views 1
+set ::clock_tree_built [expr {$stage ne "place"}]
 read_mode $flow_mode
 if {$stage ne "place"} {
   set_propagated_clock [all_clocks]

@@ -80,34 +80,116 @@ puts [format "entry columns %.3f um wide" $column_width]
 
 # pair regions
 # Over a macro M1 to M5 have no horizontal track, so every net between the band and a pair's macro
-# pins climbs the pair's column. The cells that drive the macros' inputs (the wrappers' pin
-# multiplexers) stand in the band at the column's foot, so that the write data broadcast to all
-# four pairs runs along the band and not across the macros at the height of their pins. The cells
-# that read the macros' outputs (read multiplexers and the MBIST compare) and the rest of the
-# wrappers stay in the column, so that each read bit comes down once for both sub-banks. The rest of
+# pins climbs the pair's column. The write path of a pair (slots, head multiplexer, encoder and the
+# wrappers' data multiplexers) and the cells that read the macros' outputs (read multiplexers and
+# the MBIST compare) stay in the column, so that only control and the corrected read come down.
+# The drivers of address, enable and write pins stand in the band at the column's foot. The rest of
 # the slice is left to the timing-driven placer: held in the columns as well, the sub-bank select
 # and the cycle-5 round trip through the band's hit logic missed by up to 340 ps.
 set foot_height 8.0
+set height_bands 8
+set band_height [expr {$entry_height / $height_bands}]
+set read_bands 2
+
+# The read pins fill the lower half of a macro's edge and the write pins the upper half, in bit
+# order. The write side holds four slots a bit and so takes the upper six bands of the column,
+# the read multiplexers the lower two, in the same bit order as the pins.
+proc bit_height {kind bit} {
+  if {$kind eq "read"} {
+    set band [expr {$::read_bands * ($bit + 0.5) / 128.0}]
+  } else {
+    set band [expr {$::read_bands + ($::height_bands - $::read_bands) * ($bit + 0.5) / 128.0}]
+  }
+  return [expr {$::entry_y + $band * $::band_height}]
+}
+
 set column_cells {}
 set foot_cells {}
+set write_seeds {}
+set pair_macros {}
+set cell_height {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
   regexp $entry_macro_name [string map {\\ {}} [$inst getName]] -> k sub
+  dict lappend pair_macros $k $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [[$iterm getMTerm] getName]
+    set data_pin [regexp {^(wd_in|rd_out)\[(\d+)\]} $pin -> kind bit]
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell eq $inst} continue
       if {[$iterm isInputSignal] && [$other isOutputSignal]} {
-        dict set foot_cells $cell $k
+        if {$data_pin} {
+          dict lappend write_seeds $k $cell
+          dict set cell_height $cell [bit_height write $bit]
+        } else {
+          dict set foot_cells $cell $k
+        }
       } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
         dict set column_cells $cell $k
+        dict set cell_height $cell [bit_height read $bit]
       }
     }
   }
 }
+
+# The write path is found backwards from the data pins: a cell joins when every load it drives is
+# already in the pair's write path or is one of the pair's macros. The pair's slot flip-flops join
+# as they are reached, and the walk stops at every other register, so shared MBIST and control
+# signals stay out.
+proc write_path {seeds macros slot_pattern} {
+  set members {}
+  foreach inst [concat $macros $seeds] {
+    dict set members $inst 1
+  }
+  set work $seeds
+  while {[llength $work]} {
+    set work [lassign $work inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach source [[$iterm getNet] getITerms] {
+        if {![$source isOutputSignal]} continue
+        set driver [$source getInst]
+        if {[dict exists $members $driver]} continue
+        set master [$driver getMaster]
+        if {[$master isBlock]} continue
+        set slot [regexp $slot_pattern [string map {\\ {}} [$driver getName]]]
+        if {[$master isSequential] && !$slot} continue
+        # A slot also feeds the forwarding multiplexers, which stay free.
+        set inside 1
+        foreach output [$driver getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+              set inside 0
+            }
+          }
+        }
+        if {$inside || $slot} {
+          dict set members $driver 1
+          lappend work $driver
+        }
+      }
+    }
+  }
+  return [dict keys $members]
+}
+dict for {k seeds} $write_seeds {
+  set pair [dict get $pair_macros $k]
+  set path [write_path [lsort -unique $seeds] $pair [format $slot_flop_name $k]]
+  foreach inst $path {
+    if {[lsearch -exact $pair $inst] < 0} {
+      dict set column_cells $inst $k
+    }
+    if {[regexp {slot_codeword\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index]} {
+      dict set cell_height $inst [bit_height write [expr {$index % 128}]]
+    }
+  }
+}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
   if {[regexp $pair_logic_name [string map {\\ {}} [$inst getName]] -> k] && ![dict exists $foot_cells $inst]} {
     dict set column_cells $inst $k
   }
@@ -124,19 +206,48 @@ proc pair_group {name cells k boxes} {
   }
   set group [odb::dbGroup_create $region $name]
   set count 0
+  set area 0.0
   dict for {inst pair} $cells {
     if {$pair == $k} {
       $group addInst $inst
       incr count
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / $::dbu_per_um / $::dbu_per_um}]
     }
   }
-  puts "$name: $count cells"
+  puts [format "%s: %d cells, %.0f um2" $name $count $area]
 }
+# Cells on a macro data pin, and the slots of each bit, are held in bands of the column's height
+# by bit (see bit_height). Left free, the placer gathered them at the foot of the column, and the
+# trial global route overflowed by 25,859 in the column's lower 25 um.
+# The other cells of the column (the encoder, the MBIST compare trees) are left to the placer,
+# which puts them by their nets. Regions must not overlap, or the placer diverges (GPL-0307).
+set banded {}
+set free 0
+dict for {inst k} $column_cells {
+  if {[dict exists $cell_height $inst]} {
+    set band [expr {min($height_bands - 1, max(0, int(([dict get $cell_height $inst] - $entry_y) / $band_height)))}]
+    dict set banded $inst [list $k $band]
+  } else {
+    incr free
+  }
+}
+puts "column cells left to the placer: $free"
 for {set k 0} {$k < 4} {incr k} {
   set x [expr {$core_margin + $k * (2 * $entry_width + $column_width)}]
   set column_x [expr {$x + $entry_width}]
-  # The column's box spans the pair's macros, which leave only the column's rows to place on.
-  pair_group pair_$k $column_cells $k [list [list $x $entry_y [expr {$x + 2 * $entry_width + $column_width}] [expr {$die_height - $core_margin}]]]
+  set right [expr {$x + 2 * $entry_width + $column_width}]
+  # A band's box spans the pair's macros, which leave only the column's rows to place on.
+  for {set band 0} {$band < $height_bands} {incr band} {
+    set cells {}
+    dict for {inst place} $banded {
+      if {$place eq [list $k $band]} {
+        dict set cells $inst $k
+      }
+    }
+    set bottom [expr {$entry_y + $band * $band_height}]
+    pair_group pair_${k}_$band $cells $k [list [list $x $bottom $right [expr {$bottom + $band_height}]]]
+  }
   pair_group pair_${k}_foot $foot_cells $k [list [list $column_x [expr {$entry_y - $macro_halo - $foot_height}] [expr {$column_x + $column_width}] [expr {$entry_y - $macro_halo}]]]
 }
 

@@ -23,6 +23,7 @@ set macros {fakeram_256x128 fakeregfile_128x64}
 set entry_macro_name {^g_pair\[(\d)\]\.u_slice\.g_ram\[(\d)\]\.}
 set plru_macro_name {^u_plru\.g_ram\[(\d)\]\.}
 set pair_logic_name {^g_pair\[(\d)\]\.u_slice\.g_ram\[\d\]\.u_ram\.}
+set slot_flop_name {^g_pair\[%d\]\.u_slice\.slot_codeword}
 set clock_port clk
 
 # constraints
@@ -60,7 +61,18 @@ set place_vts {LVT RVT SLVT}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set place_density 0.60
 set routing_adjustment 0.25
+# Every net between a macro column and the band runs on M3 or M5 in a column 13.7 um wide. With
+# 25% kept back there too, the trial global route of B6 overflowed by 3,588 at the line where the
+# read and write bands meet; with 10% on the vertical layers, by 246.
+set layer_adjustments {M3 0.10 M5 0.10}
 set setup_margin 0
+# Flat timing reads hold inside a block a few picoseconds worse than the block alone.
+set hold_margin 10
+
+# fill
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set physical_cells {FILLER* DECAP* TAPCELL*}
 
 # scan
 set scan_enable scan_en

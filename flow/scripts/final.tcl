@@ -1,0 +1,23 @@
+# Extraction, final timing in every corner, and the block's netlist and parasitics
+source flow/lib/stage.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set_thread_count $::env(NUM_THREADS)
+
+set ::clock_tree_built 1
+load_stage route
+
+# parasitics
+# The kit has one set of extraction rules, so both corners read the same file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::build/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::build/final.spef
+}
+
+report_stage final
+save_stage final
+
+# insertion delay for the level above, extracted parasitics
+write_clock_latency $::build/clock_latency.txt
+write_verilog -remove_cells $physical_cells $::build/final_netlist.v

@@ -1,0 +1,44 @@
+# Global route with repair, antenna repair, detailed route and fill
+source flow/lib/stage.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set_thread_count $::env(NUM_THREADS)
+
+set ::clock_tree_built 1
+load_stage cts
+set_dont_use_cells $place_dont_use
+set_wire_parasitics [lindex [split $clock_layers -] end]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_adjustments
+
+# global route
+global_route -congestion_report_file $::build/reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# repair on global-route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $::build/reports/route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage global_route_repaired
+
+# antennas ahead of detailed routing
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement
+
+# detailed route
+set route_layers [split $signal_layers -]
+detailed_route -output_drc $::build/reports/route_drc.rpt -drc_report_iter_step 5 \
+  -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
+  -save_guide_updates -verbose 1
+check_antennas -report_file $::build/reports/route_antennas.rpt
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage route

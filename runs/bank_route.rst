@@ -1,0 +1,151 @@
+==========================================
+sf_bank from placement to route, B5 to B9
+==========================================
+
+These runs take the partition past placement. They start from the trial global
+route of B3, which overflowed by 4,911 at the feet of the macro columns, and end
+at the first routed partition. Slacks are at the slow corner (setup) and the fast
+corner (hold) in the functional mode.
+
+Write data in the columns (B5)
+==============================
+
+In B3 every column carried 256 write-data nets from the write queues in the band
+up to its two macros, beside about 190 nets of the slice's own logic. A count of
+the nets with pins both above and below the macro row's lower edge in the B4
+database gave 1,024 nets on ``wd_in`` pins and 631 nets driven from the columns,
+about 450 a column, where M3 and M5 offer about 400 tracks after the 25%
+adjustment. The queue now keeps only set, macro and ``do_write``, and each slice
+encodes its own word and holds it in a slot of the entry's index (design review,
+row C5; commit c91ff7c). The partition grew from 16,946 to 20,029 cells and from
+2,011 to 3,547 flip-flops, and the core from 178.1 to 188.7 um wide at 54%.
+
+Placed as before, with only the macro pins' readers and drivers held in the
+columns, the placer gathered the slots and their multiplexers at the foot of each
+column, and the trial global route got worse:
+
+.. code-block:: text
+
+   M2   437256   161438   36.92%   8 /  1 / 5451
+   M3   571212   249879   43.75%   1 / 11 / 16135
+   M4   440373   103598   23.53%   7 /  2 / 669
+   M5   418987    82854   19.77%   1 / 10 / 3604
+   Total                           17 / 24 / 25859
+
+Of the 25,859, 24,295 lay between the macro row's lower edge (65.6 um) and 90 um.
+
+Columns held in bands (B6)
+==========================
+
+The floorplan now holds the cells on each macro data pin, and the slots of each
+bit, in eighths of the column's height by bit: the read multiplexers in the lower
+two bands, the write side in the upper six, in the bit order of the pins. The
+write path is found by a backward walk from the ``wd_in`` pins. The other column
+cells are left to the placer, because a whole-column region that overlaps the
+bands made global placement diverge (GPL-0307).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+   * - B4 (old queue)
+     - -1.3
+     - -2.0
+     - -1.8
+     - 4,911 (B3)
+   * - B5
+     - -1.4
+     - -1.4
+     - -2.4
+     - 25,859
+   * - B6
+     - -46.0
+     - -749.5
+     - -2.2
+     - 3,588
+
+B6's overflow (M3 1,974, M5 739, M2 581, M4 294) is mostly vertical (2,723) and
+lies between 80 and 90 um, where the read bands end and the write bands begin. Each
+slot bit goes down to its forwarding multiplexer, which the placer puts near the
+band. The worst unrepaired path is cycle 5, ``u_lookup.forward_same_c5`` to the
+``word_c6`` registers of all four slices (-174 ps before repair).
+
+A trial global route of the same B6 database with 10% kept back on the vertical
+layers M3 and M5, in place of 25%, overflowed by 246 (M3 132, M4 59, M5 55). The
+columns' cells fill about 40% of their rows, so the detailed router needs less room
+there for pin access than elsewhere. The partition's flow now keeps 10% back on M3
+and M5 and 25% on M2 and M4.
+
+Forwarding multiplexers in the bands too (B7, withdrawn)
+========================================================
+
+Holding the forwarding multiplexers beside their slots would bring one bit a
+column down instead of four. Global placement diverged with it (GPL-0307), also
+with a smaller step (``-max_phi_coef 1.03``), so it was withdrawn and B6 stands.
+
+Read multiplexers at their pins' height (B8 and B9, withdrawn)
+===============================================================
+
+In B6 the read multiplexers of bits 73 to 127 stand in the lower two bands
+(up to 21 um) while their pins reach 37 um, and the write side starts at 21 um.
+A count across the line 21 um above the macros' lower edge in column 1 found
+532 nets: 136 slot inputs, 110 ``rd_out`` pins above the line whose readers stand
+below it, 65 slot outputs going down to the forwarding multiplexers, and the rest
+control.
+
+B8 held each read multiplexer at its pin's height and spread the write side over
+the upper 47 um, in eight equal bands. Global placement diverged (GPL-0307); each
+read band held about 12 um2 of cells. B9 used two read bands and four write bands.
+It converged and placed at setup -1.0 ps, TNS -1.0 ps and hold -1.2 ps, but global
+placement ended at a wire length of about 518,000 um, where B6's detailed placement
+had about 264,000 um, and its trial global route overflowed by 241,642 (M3 at 94.7%
+of its tracks). Both were withdrawn, and B6 is the committed floorplan.
+
+Clock tree (K1 to K4)
+=====================
+
+The entry macros' clock pins sit on their top edge, 80 um above the band, and
+``fakeram_256x128`` asks for 50 ps of setup and hold on every input. The tree
+builder treats the 32 clock gates as macro sinks beside the macros. Trials on the
+B5 placement, before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Macro clocks
+     - Setup WNS (ps)
+     - Hold WNS (ps), endpoints
+     - Arrival, macros and flip-flops (ps, slow)
+   * - K1
+     - the tree builder's macro tree
+     - -94.8
+     - -72.2, 591
+     - 415 to 500 and 397 to 483
+   * - K2
+     - nearest leaf net of the register tree
+     - -74.9
+     - -92.3, 1,498
+     - 324 to 448 and 345 to 453
+   * - K3
+     - two levels above that leaf
+     - -141.8
+     - -211.2, 1,932
+     - 402 to 606 and 351 to 580
+
+A first K2 picked leaf nets behind clock gates, so the macros would have been
+clocked only when a slot loaded; its hold repair stopped at 5,592 buffers
+(RSZ-0060). The leaf nets lie 80 to 100 um from the macros' pins in K2 and K3.
+K1 stays: the macros and gates take the macro tree (``flow/sf_bank/clock.tcl``).
+Most of K1's hold misses are the inputs, whose budget starts at the mean clock
+arrival with no delay, and the scan inputs.
+
+On B6, the tree with timing repair (K4) ended at setup -1.4 ps (TNS -6.9 ps) and
+hold +9.6 ps, after 1,403 resized cells and 3,046 hold buffers (1.4% area). The
+registers' mean clock arrival is 425.1 ps at the slow corner and 249.6 ps at the
+fast one. The cycle-4 read path started at -170.3 ps after the tree and is what
+repair worked on most.

@@ -13,10 +13,10 @@ registers are in `doc/interface.rst`.
 
 *`sf_bank` after placement: the eight 256x128 entry macros as four facing pairs along
 the north edge, the logic band below, the two PLRU register files in the south-west
-corner, pins on the east edge (run B3 in `runs/runs.rst`).*
+corner, pins on the east edge (run B6 in `runs/runs.rst`).*
 
-The design is **not signed off**. It has reached placement at both levels; clock
-trees, routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. The partition has reached its clock tree and the top
+its placement; routing, GDS and the full sign-off run are the next work.
 
 ## Targets and measured results
 
@@ -24,35 +24,36 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` placed setup WNS -1.3 ps, TNS -2.0 ps (ideal clocks) | B4, C1 |
-| placement goal | WNS no worse than -56 ps | met at `sf_bank` (-1.3 ps); missed at `sf_top` (-293.0 ps, TNS -6,565 ps, on the partition's placed views) | B4, T2 |
-| hold at FF | met | `sf_bank` placed -1.8 ps on input ports (ideal clocks; repaired after the tree) | B4, C1 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` after the clock tree and repair: setup WNS -1.4 ps, TNS -6.9 ps (placement parasitics) | K4 |
+| placement goal | WNS no worse than -56 ps | `sf_bank` -46.0 ps (TNS -749.5 ps, ideal clocks); `sf_top` see `runs/top_placement.rst` | B6 |
+| hold at FF | met | `sf_bank` +9.6 ps after the tree and repair | K4 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
-| MBIST | within 40,000 core cycles | 2,588 cycles (RTL) | F3, bench `test=mbist` |
-| partition utilization | 54% | 54.8% placed | C1 |
-| partition size | 26,000 cells planned | 16,946 at synthesis | C1 |
+| MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat synthesized and placed netlists | F3, N8, N10 |
+| partition utilization | 54% | 54.3% placed | B5 |
+| partition size | 26,000 cells planned | 20,029 at synthesis | B5 |
 | top size | 17,000 cells planned | 32,564 at synthesis (`REPLAY_DEPTH` 32) | C1 |
-| whole block | 121,000 cells planned | 100,348 at synthesis | C1 |
+| whole block | 121,000 cells planned | 112,680 at synthesis (4 x 20,029 + 32,564) | B5, C1 |
 | SLVT share | at most 28% | not measured yet | |
-| scan chains | at most 400 flops, within 2% | `sf_bank`: 6 chains of 335 to 336; the top's not stitched yet | C1 |
+| scan chains | at most 400 flops, within 2% | `sf_bank`: 10 chains of 354 to 355, shifted through in simulation; the top's not final | B5, N2 |
+| routing | no overflow | `sf_bank` trial global route overflows by 3,588 | B6 |
 | static IR drop | 2.0% top, 0.4% partition | not run yet | |
-| mutants | 26 of 30 and 14 of 20 caught | `sf_top` 29 and 18, `sf_bank` 30 and 19 | F3 |
-| sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench and mutants | CI |
+| coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
+| mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
+| sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, coverage, mutants and the early checks | CI |
 
 ## Open items
 
-- Clock trees, routing, fill, GDS and hand-off views at both levels, and the whole
-  sign-off run, are not done yet.
-- `sf_top` misses the placement goal: -293.0 ps on the partition's placed views (run
-  T2). Timing-driven placement and rebuffering stop with RSZ-2008 on wires that cross
-  a partition, so the top places by wire length, and the AXI and register logic spread
-  across `u_bank1` (the worst path, `u_regs.acc_ack_reg` to `u_regs.inject_config`,
-  crosses it four times). A region that keeps the logic in the column stopped global
-  placement with GPL-0301 and was taken out. Chain ends to `scan_out` miss by 161 ps.
-- The top's partition chains are not connected to its scan ports yet.
-- Trial global routing of the placed `sf_bank` overflows by 4,911 (M3 3,425), at the
-  feet of the four macro columns where about 400 nets a column meet the band (run B3).
+- The partition's trial global route overflows by 3,588 (M3 1,974), mostly where the
+  read bands of each macro column meet the write bands (run B6, `runs/bank_route.rst`).
+  Routing, fill, GDS, the hand-off views from the routed partition and the full sign-off
+  run are not done yet.
+- The write queue's words now stay in the macro columns (design review, row C5). This
+  added 1,536 flip-flops a partition and took the chain counts to 10 a partition and 63
+  at the top.
+- The top's placement, scan stitching through the partitions and clock trunk are in
+  `runs/top_placement.rst`. The top's netlists with partition chains can't yet be read
+  by the netlist checks (run N11 in `runs/netlist_checks.rst`).
 - Over a million cycles ready falls on about nine cycles at 32 entries, so the long-run
   rate is just under 2.0 (model M3); the testbench's window reads 2.0000.
 - The top's own logic is nearly twice its planned 17,000 cells: the four 8-entry
@@ -73,12 +74,15 @@ sign-off. The ASAP7 platform is read where it is installed (`$FLOW_HOME/platform
 | `make model` | the Murphi message and pipeline models (outside CI, a few minutes) |
 | `make model-test` | the reference model's tests |
 | `make bank` | `sf_bank` from RTL through placement |
+| `make -f flow/flow.mk cts BLOCK=sf_bank` | the partition's clock tree and repair (also `route`, `final`, `gds`) |
+| `make scan-shift`, `make reset-xcheck`, `make mbist-flat` | our netlist checks (`sim/checks.mk`); `make checks-bad` shows each failing on a bad input |
 | `make top` | `sf_top` through placement on the partition's views |
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` at both levels, the
-reference model's tests, `sf_bank` through placement, our floorplan check
-(`scripts/check_floorplan.tcl`, with a bad case that must fail), the partition's
-views, the top's synthesis, and `signoff run --early` at both levels.
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both levels
+and the reference model's tests, and beside them `sf_bank` through placement, our
+floorplan check (`scripts/check_floorplan.tcl`, with a bad case that must fail), the
+partition's scan shift and reset checks (each with a bad input that must fail), the
+partition's views, the top's synthesis, and `signoff run --early` at both levels.
 
 ## Layout of the repository
 
