@@ -13,7 +13,7 @@ help:
 	@echo "make model      Murphi models (rumur), outside CI"
 	@echo "make model-test reference model tests"
 	@echo "make bank       sf_bank through placement"
-	@echo "make top        sf_top through placement, on the partition's views"
+	@echo "make top        sf_top through placement and scan stitching, on the partition's views"
 	@echo "make ci         what CI runs on every landing"
 	@echo "make scan-shift, reset-xcheck, mbist-flat, checks-bad   netlist checks (sim/checks.mk)"
 
@@ -44,8 +44,11 @@ model model-test model-throughput:
 bank:
 	$(MAKE) -f flow/flow.mk place BLOCK=sf_bank
 
+# The top is placed on a snapshot of the partition's views from its clock tree stage.
 top:
-	$(MAKE) -f flow/sf_top/top.mk place
+	$(MAKE) -f flow/flow.mk cts BLOCK=sf_bank
+	$(MAKE) -f flow/flow.mk views BLOCK=sf_bank VIEW_STAGE=cts
+	$(MAKE) -f flow/sf_top/top.mk snapshot place scan_chains PARTITION_VIEWS=build/top_views PARTITION_STAGE=cts
 
 # CI: function checks with coverage and mutants beside the partition's flow through global
 # placement, early sign-off on every level, and our own floorplan check

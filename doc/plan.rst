@@ -1110,6 +1110,14 @@ column the same way. The partitions route on M1 to M5 and the top on M1 to
 M7, and M8 and M9 carry power only. The outline is resized at first
 synthesis and fixed at RTL freeze.
 
+The flow sizes the column from the synthesized area so that the top's cells
+fill half of its rows after the scan swap and timing repair. On the first
+partition views this gave a column of 85.4 um and a die of 841.6 by 154.4 um
+(run T9). Every net that crosses a partition runs between its own pair of
+fixed repeaters, one at each side of the partition, and the wire between
+them is not touched by repair. The top's routing stages block M1 to M5 over
+the partitions, so these wires take M6 and M7 as planned.
+
 Pins
 ----
 
@@ -1128,7 +1136,7 @@ Pins
      - 228
    * - west
      - AXI4-Lite with ``axi_clk`` and ``s_axi_aresetn``, TAP, scan
-     - 108 + 6 + 42 = 156
+     - 108 + 6 + 128 = 242
 
 The pin orders for the mesh stop and the home tracker are written by the
 project and handed over with the views (see the Integration Notes, section

@@ -144,6 +144,76 @@ Physical runs
      - not run
      - not routed
      - 422 channel repeaters for the outer partitions
+   * - T3
+     - 03f64a4
+     - ``sf_top``
+     - placement, T2 flow on the day's views
+     - -293.0
+     - -6,564.7
+     - +11.9
+     - not run
+     - not routed
+     - repeats T2
+   * - T4
+     - not committed
+     - ``sf_top``
+     - placement, crossings between repeater pairs; legalization failed (DPL-0036)
+     - -91.2 before legalization
+     - 
+     - 
+     - not run
+     - not routed
+     - 
+   * - T5
+     - not committed
+     - ``sf_top``
+     - placement with a column region; check_placement failed (DPL-0004)
+     - -91.2
+     - 
+     - 
+     - not run
+     - not routed
+     - 
+   * - T6, T7
+     - not committed
+     - ``sf_top``
+     - placement, soft channel blockages, supplies on the repeaters (T7)
+     - +4.1
+     - 0.0
+     - +7.9
+     - not run
+     - not routed
+     - 
+   * - T8
+     - not committed
+     - ``sf_top``
+     - placement, chain ends at the column's west edge
+     - -39.3
+     - -113.6
+     - +6.2
+     - M6 1,039 (partitions blocked on M1 to M5)
+     - not routed
+     - 
+   * - T9
+     - this commit
+     - ``sf_top``
+     - placement, far ends of crossings spread over the core height
+     - -7.7
+     - -24.1
+     - +7.1
+     - 2 (M4)
+     - not routed
+     - 48 chains of 335 to 337, 26 lockup latches, on the six-chain partition views
+   * - T9 tree
+     - this commit
+     - ``sf_top``
+     - clock trunk and repair, then a trial global route with propagated clocks
+     - -41.2
+     - -1,009.3
+     - -38.4
+     - 318 (M2 314)
+     - not routed
+     - not routed
    * - C1
      - 7cccea6
      - both
@@ -211,4 +281,5 @@ Records
 * ``netlist_checks.rst``: runs N1 to N12.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.
 * ``mutants.rst``: runs F2 and F3 and the testbench changes between them.
-* ``top_placement.rst``: run T2 of the top.
+* ``top_placement.rst``: runs T2 to T9 of the top.
+* ``top_route.rst``: the top's clock tree and trial routes on T7 to T9.

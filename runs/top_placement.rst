@@ -1,27 +1,235 @@
-=====================
-sf_top placement, T2
-=====================
+==========================
+sf_top placement, T2 to T9
+==========================
 
-The top was placed on the placed partition's LEF and per-corner Liberty views (die
-832.14 x 154.44 um, logic column 75.92 um wide from the synthesized area at 54%,
-``u_bank2`` and ``u_bank3`` mirrored, 422 channel repeaters for the outer
-partitions). Slow corner, functional mode, ideal clocks.
+The top is placed on the partition's LEF and per-corner Liberty views, with the
+four partitions fixed as macros (``u_bank2`` and ``u_bank3`` mirrored). Timing is
+at the slow corner in the flow's constraints (functional clocks, test inputs
+free), with ideal clocks, 5% OCV, 10% on the payload macro and 35 ps of setup
+uncertainty. Hold is at the fast corner. Runs T3 to T9 were made on 2026-12-20,
+with four threads, on the partition's placed views of that morning (six scan
+chains a partition) and the top's netlist synthesized against them (48 scan
+ports).
 
-Result: setup WNS -293.0 ps, TNS -6,564.7 ps, hold +11.9 ps at the fast corner.
+Results
+=======
 
-Diagnosis. Timing-driven global placement and rebuffering both stopped with RSZ-2008
-on wires that cross a partition, so the run places by wire length and repair only
-sizes, swaps and clones. The AXI and register logic was pulled toward the west
-channel repeaters and legalized on both sides of ``u_bank1``. The worst path,
-``u_regs.acc_ack_reg`` to ``u_regs.inject_config[23]_reg``, crosses ``u_bank1`` four
-times at about 80 ps each, and the counters of ``u_regs`` follow at down to -138 ps.
-Chain ends to ``scan_out`` miss their 444 ps budget to the west edge by 161 ps.
+.. list-table::
+   :header-rows: 1
 
-Tried and withdrawn. A region holding the column's logic stopped global placement
-with GPL-0301 (101% of an 11,400 um2 region for about 6,000 um2 of cells).
+   * - Run
+     - Change
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Outcome
+   * - T2
+     - flow as committed
+     - -293.0
+     - -6,564.7
+     - +11.9
+     - recorded before
+   * - T3
+     - T2's flow on the day's views
+     - -293.0
+     - -6,564.7
+     - +11.9
+     - repeats T2
+   * - T4
+     - crossings between repeater pairs, wider column
+     - -91.2 before legalization
+     - -91.2
+     - not reached
+     - legalization failed on 47 cells (DPL-0036)
+   * - T5
+     - T4 with a region for global placement
+     - -91.2 before the check
+     - -91.2
+     - not reached
+     - ``check_placement`` failed (DPL-0004)
+   * - T6
+     - T5 with soft channel blockages and a top flip-flop ahead of every ``u_bank3`` chain
+     - +4.1
+     - 0.0
+     - +7.9
+     - goal met, but no supplies on the dont_touch cells
+   * - T7
+     - T6 with those supplies connected
+     - +4.1
+     - 0.0
+     - +7.9
+     - goal met
+   * - T8
+     - T7 with both ends of every chain at the column's west edge
+     - -39.3
+     - -113.6
+     - +6.2
+     - goal met
+   * - T9
+     - T8 with the crossings' far ends spread over the core's height
+     - -7.7
+     - -24.1
+     - +7.1
+     - goal met, the database that the later stages start from
 
-Next. Keep the top's logic in the column (a larger region or blockages over the
-partitions for standard cells), then timing-driven placement again, and buffer the
-scan ends in the channels once the chains are stitched. An earlier placement on a
-stand-in partition view closed at about +11 ps, which is not a result for the real
-views.
+T3, the committed flow
+======================
+
+T3 repeats T2 on the day's views and gives the same figures. Its log shows more
+than the RSZ-2008 stops that T2 recorded. The first global placement diverged
+and went back to an early snapshot with a quarter of the cell area still
+overlapping::
+
+   [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
+   [WARNING GPL-0999] Revert to iter:  342 overflow: 0.247 HPWL: 508546524
+
+Legalization then moved cells up to 200 um (``Max displacement: +/- 3703 sites
+horizontally``), across ``u_bank1`` into the west gap. The worst paths were
+those of T2, with 1,116 endpoints failing before repair::
+
+   u_regs.inject_config[23]_reg/D (SDFHx1_ASAP7_75t_L) 1047.07 1340.11 -293.03 (VIOLATED)
+   scan_out[46] (output)                                 631.60  792.84 -161.24 (VIOLATED)
+   u_regs.counter[0][27]_reg/D (SDFHx1_ASAP7_75t_L)    1051.81 1189.65 -137.84 (VIOLATED)
+
+Causes and fixes
+================
+
+Crossings. Each net that crosses a partition now runs between two repeaters,
+one at each end of the crossing, placed at the floorplan by
+``flow/sf_top/repeaters.tcl``. For example, a net to ``u_bank0`` gets a repeater
+at the column's west edge and one in the gap beside the partition's pins, and a
+west-edge port gets one in the west channel, one in the gap and one at the
+column's edge. ``u_bank3`` is served in the same way from the east edge. The
+crossing wires and the repeaters in the channels are fixed and dont_touch, so
+the trial repair inside timing-driven global placement and the rebuffering of
+``repair_timing`` work only on the column's own nets. RSZ-2008 no longer
+appears, and placement is timing-driven again. The repeaters at the column's
+edges are fixed through global placement and may be sized afterwards. As
+dont_touch cells they stopped the trial repair (``RSZ-3006 Failed to insert
+buffer before loads`` on ``scan_en``), and as movable cells they were pulled over
+the partition by their crossings and took their loads along. The SE pins that
+the scan swap hangs on the ``scan_en`` port are moved to the net behind the
+port's repeaters.
+
+Column size. The column was sized at 54% of the synthesized area, which left
+global placement 58% of its free area at a target density of 0.60. It is now
+sized for 50% after the scan swap, ties and a 10% repair growth, which gives
+85.43 um instead of 75.92 um (die 841.6 by 154.4 um).
+
+Divergence. The wider column alone did not stop the divergence (T4 reverted at
+an overflow of 0.188). Neither did a density of 0.70, ``-max_phi_coef 1.02``, nor
+the partitions' clock pins and the west-edge clock ports taken off their nets,
+each tried on the T4 floorplan. With the partitions and channels around it the
+column is a tenth of the core. A region with the column's box, holding every
+movable cell, gives it a bin grid of its own, and global placement then
+converges (T5, overflow 0.099). The region is removed after the timing-driven
+placement so that it does not fence repair's buffers. For the region, global
+placement counts 5,188 um2 of the column as fixed and raises the target density
+to 0.82 (GPL-0302). We have not found what it counts there (the payload macro,
+taps and repeaters make 252 um2). So far the trial global route of T9, with an
+overflow of 2, is the check on it.
+
+Channels. Hard blockages over the channels (T5) failed ``check_placement`` on
+every fixed repeater, tap and tie inside them (``Placed in rows check failed
+(5290)``). The region does their work now, so the blockages are soft again, and
+the placement script fails if a movable cell ends outside the column.
+
+Supplies. ``global_connect`` skips dont_touch cells (ODB-0383), which left the
+1,148 repeaters and the ties in T6 without supplies. Their hold is lifted around
+it since T7, and the placement script fails on any open supply pin.
+
+Scan inputs of ``u_bank3``. In T4 and T5 one endpoint was left after repair,
+``u_bank3/scan_in[5]`` at -91.2 ps, a chain that ran from its west-edge port
+across four partitions into ``u_bank3``. Every chain into ``u_bank3`` now starts
+with a top flip-flop and a lockup latch.
+
+Chain ends. The trial global route of T7 (below) put ``scan_in`` to the first
+flip-flop of a chain at -191.8 ps and chain ends to ``scan_out`` at down to
+-71 ps, because the chains started and ended anywhere along a serpentine through
+the column, up to 85 um from its west edge. These paths are timed in the
+functional mode too, where the scan flip-flop's SI setup still applies (26 ps
+of slack at placement in T7, read with the functional constraints). Since T8 the
+few flip-flops ahead of the partition chains are the westmost ones, and each top
+chain walks east along the lower half of its band and back west along the upper
+half, so both of its ends lie at the column's west edge.
+
+T8 moves the worst path to the payload macro, from the scheduler
+(``u_scheduler.slot_free[14]_reg`` to ``u_replay_queue.u_payload_ram.u_macro``,
+-39.3 ps). The chain ends no longer appear among the 20 worst.
+
+Crossing heights. A trial route of T8 with the crossings kept on M6 (see the
+record of the top's routing) overflowed M6 by 1,039 over ``u_bank1``, below 40 um
+and around 100 um. The repeaters on both sides of a crossing stood at the height
+of the pin that they serve, and the partition's 211 pins lie within 55 um. The
+repeaters at the column's edge for the partition's outputs were worse, because
+at the floorplan their loads were not placed yet and the rows nearest 0 were
+taken. Since T9 a crossing starts beside its pin and ends at that pin's height
+spread over the core's height, so each crossing takes its own M7 jog.
+
+Trial global route
+==================
+
+The placed T7 database routed on M2 to M7 with an overflow of 3 (all on M6) after
+10 extra iterations::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              616951        180551           29.27%             0 /  0 /  0
+   M3              767822        282224           36.76%             0 /  0 /  0
+   M6             1172701        202522           17.27%             1 /  0 /  3
+   global route setup_wns -191.8 setup_tns -2938.2 hold_wns 13.1 (ps, ideal clocks, routed wires)
+
+That route is not a valid one, because the router laid the crossings on M2 and M3
+over the partitions. The record of the top's routing gives the cause, the
+blockages that now keep them on M6 and M7, and the routes of T8 and T9 with them.
+T9 routes with an overflow of 2 (on M4) and a setup WNS of -42.3 ps on the routed
+wires, with ideal clocks.
+
+Placement figures on these views are optimistic on paths out of the partitions.
+In ideal mode OpenSTA takes the view's clock tree path (428.6 ps) off the
+partition's output arcs, although the placed view's arcs do not contain it.
+The record of the top's routing gives the timing after the tree.
+
+Scan chains
+===========
+
+The chains are stitched after the first global placement by
+``top_scan_stitch`` in ``flow/lib/top_scan.tcl``. Each partition chain takes one
+top chain, and the top's flip-flops are shared out so that every chain, counted
+from port to port, is as long as the counts allow. A chain takes its flip-flops
+one clock after the other and gets a DLLx1 lockup latch, on the clock of the
+element before it, where it changes clock or enters a partition. It never ends
+on a synchroniser's first stage. In T9 the 48 chains hold 335 to 337 flip-flops
+(0.60% apart, 16,113 in all) with 26 lockup latches, as traced by
+``make -f flow/sf_top/top.mk scan_chains`` into ``reports/scan_chains.txt``.
+That script stops when a chain is open or when a chain is longer than 400 or
+the lengths are more than 2% apart. It stopped on a copy of the T7 database with
+one SI pin opened (``scan_in[28]: 0 scan successors on net _02790_ after 69
+elements``) and on a partition description with one chain of 400 (``48, 335 to
+401 flip-flops, 19.70% apart``).
+
+The partition's chain lengths come from its own description, which the same
+script traces from the partition's stitched database. The database behind the
+views used here had already been replaced when these runs were made, so its six
+lengths (five of 335 and one of 336) were entered as the partition's stitcher
+gives them, not traced. On the partition's next placement (3,547 flip-flops) the
+script traced ten chains of 354 and 355.
+
+With ten chains of 354 or 355 a partition, 48 ports cannot hold the block. The
+40 partition chains would leave eight chains for the top's 8,069 flip-flops,
+1,009 each. The top needs 23 chains of 350 or 351, so 63 ports (40 + 23) keep
+every chain under 400, and with the top flip-flop ahead of each ``u_bank3``
+chain the lengths run from 350 to 356, 1.7% apart. That comes from the balance
+procedure run on these counts, not from a placement.
+
+Not checked
+===========
+
+* The partition's views with ten scan chains were not out, so the top was not
+  synthesized or placed with 63 scan ports.
+* The partition's placed view has an unbuffered ``scan_en`` (2,124 fF) and
+  ``clk`` (418 fF) pin. The repeaters that drive them miss their slew and
+  capacitance limits (``scan_en_west_gap/Y`` 2,459 fF against 369 fF), and so do
+  two of repair's buffers on the inner partitions' ``scan_en``.
+* The crossing wires are estimated at the platform's average layer (32 ohm/um).
+  At that figure the repeaters at the far ends of 218 crossings in T9 see slews
+  of up to 548 ps against 320 ps. Slews on the routed wires were not checked.

@@ -141,8 +141,11 @@ if {[llength $placed] != [llength [lsort -unique $placed]] || [llength $placed] 
 }
 
 # channels
-# The channels beside u_bank0 and u_bank3 hold only repeaters and port buffers,
-# so global placement keeps logic out of them.
+# The channels hold only the repeaters, port buffers and ties that the floorplan
+# fixes there. Global placement keeps the column's cells in a region of their
+# own, so soft blockages are enough here. Hard ones failed check_placement on
+# every fixed cell inside them (DPL-0004). The partitions need none, because
+# tapcell cuts the rows under them.
 set channels [list \
   [list $core_margin $channel_width] \
   [list [expr {$channel_width + $bank_width}] [expr {2 * $channel_width + $bank_width}]] \

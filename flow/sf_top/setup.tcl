@@ -42,9 +42,12 @@ set synth_keep_modules {}
 # floorplan
 set core_margin 2.16
 set channel_width 9.72
-set target_utilization 0.54
-# Taps, the scan flip-flops' extra area and repair buffers come after synthesis.
-set placed_growth 0.05
+# The column is sized for 50% after the scan swap, ties and repair, so that
+# global placement at its density of 0.60 has room to spread. At 54% of the
+# synthesized area it was 58% full at the first placement and did not converge.
+set target_utilization 0.50
+# Ties and repair buffers come after synthesis, the scan twins are added apart.
+set placed_growth 0.10
 set payload_height 0.68
 set macro_halo 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -52,6 +55,8 @@ set tap_distance 25
 set pin_layer_north_south M5
 set pin_layer_west M4
 set channel_buffer BUFx8_ASAP7_75t_R
+# Repeaters at the column's edges stand within this depth of the partition.
+set column_edge_depth 6.0
 
 # power grid
 set bump_pitch 50.0
@@ -60,6 +65,7 @@ set bump_pad 16.0
 # routing
 set top_routing_layer M7
 set signal_layers M2-M7
+set partition_layers {M1 M2 M3 M4 M5}
 set clock_layers M4-M7
 
 # placement
@@ -71,5 +77,4 @@ set setup_margin 0
 
 # scan
 set scan_enable scan_en
-set scan_row_pitch 10.0
 set scan_exclude {u_tap.*}

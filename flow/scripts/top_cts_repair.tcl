@@ -1,0 +1,33 @@
+# Top timing repair on the clock tree, with the constraints read after the tree
+source flow/lib/stage.tcl
+source flow/lib/top_views.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set_thread_count $::env(NUM_THREADS)
+
+# Port budgets count from the mean arrival at the registers, so the
+# constraints are read with the tree in place and the clocks propagated. They
+# are read ahead of the parasitics: set_load on the ports after
+# estimate_parasitics crashed OpenSTA (signal 11).
+read_top_corners $place_vts $macros $partitions
+read_db $::build/cts_tree.odb
+set ::clock_tree_built 1
+read_mode $flow_mode
+
+source flow/$::env(BLOCK)/repeaters.tcl
+set_dont_use_cells $place_dont_use
+set_wire_parasitics [lindex [split $clock_layers -] end]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+# The chains to and from u_bank3 cross four partitions on wires that repair
+# may not touch. Repairing every endpoint in full did not finish its first
+# pass in 16 minutes, so setup repair works on the worst path of each endpoint
+# once, and hold repair follows.
+repair_timing -setup -repair_tns 0
+repair_timing -hold
+detailed_placement -max_displacement {200 30}
+check_placement
+connect_supplies
+
+save_stage cts
+estimate_parasitics -placement
+report_stage cts

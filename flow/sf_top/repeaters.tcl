@@ -1,0 +1,408 @@
+# sf_top repeater stations and crossing nets
+
+# A net that crosses a partition runs between two repeaters that stand in the
+# channels or at the column's edges. The wire between them has no row along
+# it, so it is dont_touch, and so are the repeaters in the channels, which are
+# fixed. Placement, repair and rebuffering then work only on the nets inside
+# the column, and the crossings keep the delay that the floorplan gives them.
+#
+# Zones west to east: 0 west edge (ports), 1 u_bank0's pins in the west gap,
+# 2 the column with u_bank1 and u_bank2, 3 u_bank3's pins in the east gap.
+# Stations: west channel, west gap, column west edge, column east edge, east gap.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set repeater_master [[ord::get_db] findMaster $channel_buffer]
+set repeater_width [$repeater_master getWidth]
+
+# partitions west to east
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partitions} {
+    lappend banks [list $inst [[$inst getBBox] xMin]]
+  }
+}
+set banks [lmap bank [lsort -integer -index 1 $banks] { lindex $bank 0 }]
+lassign $banks west_bank west_inner east_inner east_bank
+
+set core [$block getCoreArea]
+set edge_depth [expr {round($column_edge_depth * $dbu)}]
+set column_left [[$west_inner getBBox] xMax]
+set column_right [[$east_inner getBBox] xMin]
+# station: {left right fill_from_right}
+set stations [dict create \
+  west_channel [list [$core xMin] [[$west_bank getBBox] xMin] 0] \
+  west_gap [list [[$west_bank getBBox] xMax] [[$west_inner getBBox] xMin] 0] \
+  column_west [list $column_left [expr {$column_left + $edge_depth}] 0] \
+  column_east [list [expr {$column_right - $edge_depth}] $column_right 1] \
+  east_gap [list [[$east_inner getBBox] xMax] [[$east_bank getBBox] xMin] 1]]
+
+# Free row space at each station, filled one site at a time from the side
+# nearest the crossing.
+set used {}
+
+# Row pieces inside one station, cut to whole sites.
+proc row_spans {left right} {
+  set spans {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+    set origin [$box xMin]
+    set step [[$row getSite] getWidth]
+    set lo [expr {$origin + int(ceil(double(max($origin, $left) - $origin) / $step)) * $step}]
+    set hi [expr {$origin + ((min([$box xMax], $right) - $origin) / $step) * $step}]
+    lappend spans [list [$box yMin] $lo $hi [$row getOrient]]
+  }
+  return $spans
+}
+
+proc occupied {x y width} {
+  global used
+  foreach span [dict get $used $y] {
+    lassign $span lo hi
+    if {$x < $hi && $x + $width > $lo} {
+      return $hi
+    }
+  }
+  return ""
+}
+
+# Marks the fixed cells at the stations (taps, endcaps, repeaters, ties) as
+# used. Movable cells make room for them in the next placement.
+proc mark_existing {} {
+  global used stations
+  set used {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::partitions || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    dict for {name station} $stations {
+      lassign $station left right
+      if {[$box xMax] > $left && [$box xMin] < $right} {
+        if {![[$inst getMaster] isBlock]} {
+          dict lappend used [$box yMin] [list [$box xMin] [$box xMax]]
+          break
+        }
+        # a macro covers every row across its height
+        foreach span [row_spans [$box xMin] [$box xMax]] {
+          set row_y [lindex $span 0]
+          if {$row_y >= [$box yMin] && $row_y < [$box yMax]} {
+            dict lappend used $row_y [list [$box xMin] [$box xMax]]
+          }
+        }
+        break
+      }
+    }
+  }
+}
+
+# A legal spot for one cell at a station, in the row nearest y.
+proc station_spot {station y width} {
+  global used stations
+  lassign [dict get $stations $station] left right from_right
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set step [$site getWidth]
+  set rows [lsort -real -index 0 [lmap span [row_spans $left $right] { list [expr {abs([lindex $span 0] - $y)}] {*}$span }]]
+  foreach row $rows {
+    lassign $row distance row_y lo hi orient
+    if {![dict exists $used $row_y]} {
+      dict set used $row_y {}
+    }
+    if {$from_right} {
+      set x [expr {$hi - $width}]
+      while {$x >= $lo} {
+        if {[occupied $x $row_y $width] eq ""} break
+        set x [expr {$x - $step}]
+      }
+      if {$x < $lo} continue
+    } else {
+      set x $lo
+      while {$x + $width <= $hi} {
+        set next [occupied $x $row_y $width]
+        if {$next eq ""} break
+        set x [expr {$lo + int(ceil(double($next - $lo) / $step)) * $step}]
+      }
+      if {$x + $width > $hi} continue
+    }
+    dict lappend used $row_y [list $x [expr {$x + $width}]]
+    return [list $x $row_y $orient]
+  }
+  error "station $station is full"
+}
+
+proc fix_at {inst spot} {
+  lassign $spot x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+
+proc unique_name {name} {
+  set block [ord::get_db_block]
+  regsub -all {[\[\]\.]} $name _ name
+  set candidate $name
+  set count 1
+  while {[$block findInst $candidate] ne "NULL" || [$block findNet $candidate] ne "NULL"} {
+    set candidate ${name}_$count
+    incr count
+  }
+  return $candidate
+}
+
+# One repeater at a station: the net drives it, and it drives the given loads
+# (iterms and bterms) on a new net. Returns the new net.
+proc add_repeater {net loads station y name} {
+  global repeater_master repeater_width
+  set block [ord::get_db_block]
+  set name [unique_name ${name}_$station]
+  set inst [odb::dbInst_create $block $repeater_master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType SIGNAL
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  set spot [station_spot $station $y $repeater_width]
+  # A repeater at the column's edge stays where its crossing lands. Movable,
+  # it was pulled over the partition by the crossing and took its loads along.
+  # Repair may buffer its loads, so it is not dont_touch.
+  if {[string match column_* $station]} {
+    lassign $spot x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  } else {
+    fix_at $inst $spot
+    lappend ::held_nets $output
+  }
+  return $output
+}
+
+# Zone of one pin of a net.
+proc pin_zone {pin} {
+  global west_bank east_bank
+  if {[string match *dbBTerm* $pin]} {
+    lassign [$pin getFirstPinLocation] found x y
+    return [expr {$x <= [[$west_bank getBBox] xMin] ? 0 : 2}]
+  }
+  set inst [$pin getInst]
+  if {$inst eq $west_bank} { return 1 }
+  if {$inst eq $east_bank} { return 3 }
+  return 2
+}
+
+proc pin_y {pin} {
+  if {[string match *dbBTerm* $pin]} {
+    lassign [$pin getFirstPinLocation] found x y
+    return $y
+  }
+  lassign [$pin getAvgXY] found x y
+  return $y
+}
+
+proc pin_label {pin} {
+  if {[string match *dbBTerm* $pin]} {
+    return [$pin getName]
+  }
+  return [[$pin getInst] getName]_[[$pin getMTerm] getName]
+}
+
+# The station on one side of the crossing between zone and zone + step
+proc near_station {zone step} {
+  return [dict get {0,1 west_channel 1,-1 west_gap 1,1 west_gap 2,-1 column_west 2,1 column_east 3,-1 east_gap} $zone,$step]
+}
+
+proc far_station {zone step} {
+  return [near_station [expr {$zone + $step}] [expr {-$step}]]
+}
+
+proc is_repeater {iterm} {
+  return [expr {$iterm ne "" && [$iterm getInst] ne "NULL" && [[$iterm getInst] isDoNotTouch] \
+    && [[[$iterm getInst] getMaster] getName] eq $::channel_buffer}]
+}
+
+# Carries the loads beyond one zone across the partitions in one direction,
+# a repeater pair at each crossing.
+proc carry {net zone step loads name outer} {
+  while {[llength $loads]} {
+    set next [expr {$zone + $step}]
+    # A net that a repeater in a channel drives starts the next crossing
+    # itself. In the column a repeater at the edge starts it.
+    if {$zone == 2 || ![is_repeater [net_driver $net]]} {
+      set net [add_repeater $net [lmap load $loads { lindex $load 0 }] [near_station $zone $step] [station_y $outer $zone] $name]
+    }
+    lappend ::held_nets $net
+    set farther [lsearch -all -inline -not -index 1 $loads $next]
+    set net [add_repeater $net [lmap load $loads { lindex $load 0 }] [far_station $zone $step] [station_y $outer $next] $name]
+    set loads $farther
+    set zone $next
+  }
+}
+
+# Height of a repeater for the crossing of one outer pin: beside the pin in
+# its own zone, elsewhere spread over the core's height. The pins of a
+# partition lie within 55 um and the west-edge ports within 75 um, so crossings
+# at the pins' own heights crowded M6 over u_bank1 (an overflow of 1,039 in a
+# trial route of T8). Spread out, each crossing takes an M7 jog.
+proc station_y {pin zone} {
+  global pin_bands core
+  set y [pin_y $pin]
+  set own [pin_zone $pin]
+  if {$zone == $own} {
+    return $y
+  }
+  lassign [dict get $pin_bands [expr {$own == 0 ? "port" : "bank"}]] low high
+  set bottom [$core yMin]
+  set height [expr {[$core yMax] - $bottom}]
+  return [expr {$bottom + round(double($y - $low) / max(1, $high - $low) * $height)}]
+}
+
+proc pin_band {ys} {
+  return [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+
+set pin_bands [dict create]
+set ys {}
+foreach iterm [$west_bank getITerms] {
+  if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+    lappend ys [pin_y $iterm]
+  }
+}
+dict set pin_bands bank [pin_band $ys]
+set ys {}
+foreach bterm [$block getBTerms] {
+  lassign [$bterm getFirstPinLocation] found x y
+  if {$found && $x <= [[$west_bank getBBox] xMin]} {
+    lappend ys $y
+  }
+}
+dict set pin_bands port [pin_band $ys]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Puts repeaters on every crossing of one net. The repeaters are named after
+# the pin at the far end, or after the driver when that is outside the column.
+proc route_crossings {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads [list $iterm [pin_zone $iterm]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver $bterm
+    } else {
+      lappend loads [list $bterm [pin_zone $bterm]]
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  set zone [pin_zone $driver]
+  set west [lsort -integer -decreasing -index 1 [lmap load $loads { expr {[lindex $load 1] < $zone ? $load : [continue]} }]]
+  set east [lsort -integer -index 1 [lmap load $loads { expr {[lindex $load 1] > $zone ? $load : [continue]} }]]
+  if {![llength $west] && ![llength $east]} {
+    return 0
+  }
+
+  # A driver outside the column gets a repeater beside it, which drives every load.
+  set ::held_nets {}
+  if {$zone != 2} {
+    set name [pin_label $driver]
+    set all [lmap load $loads { lindex $load 0 }]
+    lappend ::held_nets $net
+    set net [add_repeater $net $all [near_station $zone [expr {$zone < 2 ? 1 : -1}]] [pin_y $driver] $name]
+  }
+  foreach side [list $west $east] step {-1 1} {
+    if {![llength $side]} continue
+    set outer [expr {$zone != 2 ? $driver : [lindex $side end 0]}]
+    carry $net $zone $step $side [pin_label $outer] $outer
+  }
+  foreach held $::held_nets {
+    $held setDoNotTouch 1
+  }
+  return 1
+}
+
+# global_connect skips dont_touch instances (ODB-0383), which would leave the
+# channel repeaters and ties without supplies, so their hold is lifted for it.
+proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
+
+# The global router does not take the partitions' obstructions from their
+# abstract (the resources of M2 to M5 fell by the layer adjustment alone, and
+# crossings were routed on M2 over the partitions). Routing blockages on the
+# partitions' own layers keep the top's wires on M6 and M7 there. They run to
+# the die's edges, or the router takes the core margins beside the partitions
+# on M2, and they stop short of the partitions' sides, where the pins are.
+proc block_partition_layers {layers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set margin [expr {round(0.4 * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::partitions} continue
+    set box [$inst getBBox]
+    foreach layer $layers {
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {[$box xMin] + $margin}] [$die yMin] [expr {[$box xMax] - $margin}] [$die yMax]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Every movable cell must end in the column.
+proc check_column {} {
+  global column_left column_right
+  set strays 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    if {$x < $column_left || $x > $column_right} {
+      incr strays
+    }
+  }
+  if {$strays} {
+    error "$strays movable cells placed outside the column"
+  }
+}
+
+proc check_supplies {} {
+  set unpowered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unpowered
+      }
+    }
+  }
+  if {$unpowered} {
+    error "$unpowered supply pins left open"
+  }
+}
