@@ -31,9 +31,13 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 # electrical and timing repair
+# The scan enable is a constant in every mode, which repair leaves alone, so its case analysis
+# is lifted while repair buffers it. Unbuffered, its port loads the level above with 3.7 pF.
 # The failing paths are listed before timing repair too: they show the logic that repair hides.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 report_checks -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
   -slack_max 0 -format summary > $::build/reports/place_unrepaired.rpt
 repair_timing -setup -setup_margin $setup_margin
