@@ -11,7 +11,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_routing_adjustments
 
 # global route
-global_route -congestion_report_file $::build/reports/route_congestion.rpt -verbose
+# The overflow left after a few rounds lies in gcells over the macros' pin edges, whose M4 capacity
+# is 0 although the detailed router reaches the pins from the column. Further rounds cannot remove
+# it, so routing goes on and the detailed router's DRC count decides.
+global_route -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $::build/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
 
@@ -21,7 +25,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $::build/reports/route_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::build/reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage global_route_repaired
 

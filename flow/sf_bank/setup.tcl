@@ -62,9 +62,9 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set place_density 0.60
 set routing_adjustment 0.25
 # Every net between a macro column and the band runs on M3 or M5 in a column 13.7 um wide. With
-# 25% kept back there too, the trial global route of B6 overflowed by 3,588 at the line where the
-# read and write bands meet; with 10% on the vertical layers, by 246.
-set layer_adjustments {M3 0.10 M5 0.10}
+# 25% kept back there too, trial global routes after the tree overflowed on M3 and M5 by 493 at
+# 10% and by 12 at 5%.
+set layer_adjustments {M3 0.05 M5 0.05}
 set setup_margin 0
 # Flat timing reads hold inside a block a few picoseconds worse than the block alone.
 set hold_margin 10
