@@ -1275,34 +1275,38 @@ Size
 ====
 
 The planned sizes are the project's own targets. The measured column holds the
-first full-size synthesis of each level by the project's flow, counted as the
-sign-off size figure counts (buffers and ties aside), with ``REPLAY_DEPTH`` at 32.
+full-size synthesis of each level by the project's flow, counted as the sign-off
+size figure counts (buffers and ties aside), with ``REPLAY_DEPTH`` at 32.
 
 +------------------+---------------+--------+------------------------------+
 | Level            | Planned cells | Macros | Cells at synthesis           |
 +==================+===============+========+==============================+
-| ``sf_bank``      | 26,000        | 10     | 16,946                       |
+| ``sf_bank``      | 26,000        | 10     | 20,029                       |
 +------------------+---------------+--------+------------------------------+
 | ``sf_top`` (own) | 17,000        | 1      | 32,564                       |
 +------------------+---------------+--------+------------------------------+
-| whole block      | 121,000       | 41     | 100,348                      |
+| whole block      | 121,000       | 41     | 112,680                      |
 +------------------+---------------+--------+------------------------------+
 
-The figures come from run C1 (``make ci`` on commit 7cccea6, eight threads). The
-whole block is 4 x 16,946 + 32,564 cells.
+The partition's count comes from run B5 (commit c91ff7c), after the write
+queue's words moved into the macro columns, and the top's from run C1 (commit
+7cccea6; its synthesis in run T10 gave the same count). The whole block is
+4 x 20,029 + 32,564 cells. At the first synthesis the partition had 16,946
+cells and the block 100,348.
 
 The two levels miss their planned sizes in opposite directions. The bank needs
 fewer cells than planned, because its datapath is eight correctors, eight tag
-compares and the forwarding multiplexers, and its 2,011 flip-flops are mostly
-pipeline and write-queue data. The top needs about twice its plan, because the
-four response buffers hold 4 x 8 x 112 = 3,584 flip-flops with their read
+compares and the forwarding multiplexers, and its 3,547 flip-flops are mostly
+pipeline registers and the write queue's words, which each column keeps for
+its own two macros. The top needs about twice its plan, because the four
+response buffers hold 4 x 8 x 112 = 3,584 flip-flops with their read
 multiplexers (about 9,200 cells) and the 32-entry replay queue compares each
 port's line address with every entry (2 x 32 x 42 bits) besides its age
 matrix and entry fields (about 15,000 cells). ``REPLAY_DEPTH`` moves the area
 the most. At 32, its largest allowed value, the block comes nearest the planned
 total of 121,000, and the throughput goal holds, so it stays at 32. Nothing is
 added to reach a size. The planned counts are corrected to the measured ones:
-17,000 cells a partition and 33,000 at the top, about 101,000 in all.
+20,000 cells a partition and 33,000 at the top, about 113,000 in all.
 
 
 Verification

@@ -1,6 +1,6 @@
-==========================================
-sf_bank from placement to route, B5 to B9
-==========================================
+===========================================
+sf_bank from placement to route, B5 to B10
+===========================================
 
 These runs take the partition past placement. They start from the trial global
 route of B3, which overflowed by 4,911 at the feet of the macro columns, and end
@@ -149,3 +149,47 @@ hold +9.6 ps, after 1,403 resized cells and 3,046 hold buffers (1.4% area). The
 registers' mean clock arrival is 425.1 ps at the slow corner and 249.6 ps at the
 fast one. The cycle-4 read path started at -170.3 ps after the tree and is what
 repair worked on most.
+
+The scan enable (B10, K5)
+=========================
+
+The partition's views showed 3,747 fF on ``scan_en``, because the enable is a
+constant in every mode and repair leaves constant nets alone. Placement now lifts
+the enable's case analysis while ``repair_design`` runs, and the port then drives
+nine loads. B10 is B6 with that change (commit 466b629): placed at setup -41.2 ps,
+TNS -907.5 ps and hold -2.2 ps, and after the tree and repair (K5) at setup
+-2.6 ps, TNS -12.0 ps and hold +9.7 ps, with the registers' mean clock arrival at
+424.7 ps (slow) and 249.2 ps (fast).
+
+First route (R1, on K4)
+=======================
+
+The first global route of K4 with 25% kept back everywhere ran 50 rounds of
+overflow removal for over 45 minutes and was stopped. Trial routes of the K4
+database then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept back on M2, M4 and on M3, M5
+     - Overflow
+     - In gcells with no capacity
+   * - 25% and 10%
+     - 1,345 (M4 547, M2 305, M3 301, M5 192)
+     - 879
+   * - 15% and 5%
+     - 599 (M4 470, M2 117, M3 6, M5 6)
+     - 587
+
+The gcells with no capacity lie over the macros' pin edges at 90 to 120 um: the
+pins sit on M4 at the macro's edge, inside gcells whose M4 tracks the macro
+blocks. The router reaches them from the column, so the partition now keeps 5%
+back on M3 and M5 and routes on past the overflow. R1 with these settings read
+setup -183.5 ps, TNS -66,689.8 ps and hold -8.5 ps on the global route's
+parasitics (overflow 779, M4 415, M2 352, M3 4, M5 8). The worst path runs from
+``u_lookup.tag_c5`` through the hit logic to ``u_lookup.target_entry_c6``: its
+launching register's clock arrives at 505.3 ps and the capturing one's at
+406.4 ps, and the tag bits drive 302 ps slews into the four columns. The repair
+that followed ran ``repair_design`` for 40 minutes, and the incremental global
+route after it stopped with GRT-0232, although the overflow had not changed in
+kind. The route stage now repairs timing only and routes the nets again whole.

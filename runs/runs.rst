@@ -124,6 +124,36 @@ Physical runs
      - 
      - not routed
      - 3,046 hold buffers, mean clock arrival 425.1 ps slow, 249.6 ps fast
+   * - B10
+     - 466b629
+     - ``sf_bank``
+     - placement, scan enable buffered
+     - -41.2
+     - -907.5
+     - -2.2
+     - 
+     - not routed
+     - 20,029, 54.3%
+   * - K5
+     - 466b629
+     - ``sf_bank``
+     - clock tree and repair on B10 (placement parasitics)
+     - -2.6
+     - -12.0
+     - +9.7
+     - 
+     - not routed
+     - mean clock arrival 424.7 ps slow, 249.2 ps fast
+   * - R1
+     - bbe7fb4
+     - ``sf_bank``
+     - global route of K4, stopped (GRT-0232 in the incremental route after repair)
+     - -183.5
+     - -66,689.8
+     - -8.5
+     - 779 (all but 12 over macro pin edges)
+     - not routed
+     - 
    * - T1
      - 091984a
      - ``sf_top``
@@ -214,6 +244,26 @@ Physical runs
      - 318 (M2 314)
      - not routed
      - not routed
+   * - T10
+     - this commit
+     - ``sf_top``
+     - placement on the partition's clock tree views (K4), 63 scan ports
+     - -246.0
+     - -2,133.6
+     - -11.9
+     - not run
+     - not routed
+     - 63 chains of 350 to 356 (1.7%); the views carry the partition's 425 ps insertion while the top's clocks are ideal
+   * - T11
+     - not committed
+     - ``sf_top``
+     - T10 with the partition's insertion as ideal latency on the top's clocks, withdrawn
+     - -364.4
+     - -8,775.5
+     - -437.0
+     - not run
+     - not routed
+     - 
    * - C1
      - 7cccea6
      - both

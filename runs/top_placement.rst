@@ -1,6 +1,6 @@
-==========================
-sf_top placement, T2 to T9
-==========================
+===========================
+sf_top placement, T2 to T12
+===========================
 
 The top is placed on the partition's LEF and per-corner Liberty views, with the
 four partitions fixed as macros (``u_bank2`` and ``u_bank3`` mirrored). Timing is
@@ -233,3 +233,21 @@ Not checked
 * The crossing wires are estimated at the platform's average layer (32 ohm/um).
   At that figure the repeaters at the far ends of 218 crossings in T9 see slews
   of up to 548 ps against 320 ps. Slews on the routed wires were not checked.
+
+On the ten-chain partition (T10 to T12)
+=======================================
+
+T10 placed the top with 63 scan ports on the partition's views written after
+its clock tree (K4). It read setup -246.0 ps, TNS -2,133.6 ps and hold
+-11.9 ps. The partition's arcs in those views hold its own insertion delay
+(425.1 ps at the slow corner), while the top's clocks are ideal, so every path
+from a partition to the top or to a port reads that much late. The worst
+unrepaired paths were the ends of ``u_bank3``'s chains to ``scan_out`` (-349 ps),
+which now run straight from the partition to their own ports.
+
+T11 gave the top's clocks the partition's insertion as ideal latency and the
+partitions' clock pins none. It read -364.4 ps and hold -437.0 ps, with the
+scan inputs into ``u_bank1`` and ``u_bank2`` worst (-418 ps), and was withdrawn.
+
+T12 places the top on the partition's placed views again, as T9 did, now from
+the ten-chain partition with its scan enable buffered (B10).

@@ -12,6 +12,21 @@ proc partition_lib {partition corner} {
   return $::partition_views/$partition/${partition}_$corner.lib
 }
 
+# The partition's mean clock arrival at its registers, from its clock_latency.txt, in ps
+proc partition_clock_latency {partition corner} {
+  set file [file dirname [partition_lef $partition]]/clock_latency.txt
+  set handle [open $file]
+  set latency ""
+  foreach line [split [read $handle] \n] {
+    regexp "^\\s*$corner\\s+(\[-\\d.\]+)" $line -> latency
+  }
+  close $handle
+  if {$latency eq ""} {
+    error "$file gives no $corner-corner latency"
+  }
+  return $latency
+}
+
 proc read_top_physical {vts macros partitions} {
   read_physical $vts $macros
   foreach partition $partitions {

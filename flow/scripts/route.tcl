@@ -19,13 +19,15 @@ global_route -congestion_iterations 5 -allow_congestion \
 estimate_parasitics -global_routing
 report_stage global_route
 
-# repair on global-route parasitics
-global_route -start_incremental
-repair_design
+# repair on global-route parasitics, then a second global route
+# Incremental global routing stops on the pin-edge overflow (GRT-0232) where the full route goes
+# on, and repair_design here ran for 40 minutes on the partition, so timing alone is repaired and
+# the nets are routed again whole.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::build/reports/route_congestion_repaired.rpt
+global_route -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $::build/reports/route_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route_repaired
 

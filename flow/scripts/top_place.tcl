@@ -7,6 +7,7 @@ source flow/$::env(BLOCK)/setup.tcl
 set_thread_count $::env(NUM_THREADS)
 
 load_top_stage floorplan
+
 set_dont_use_cells $place_dont_use
 set_wire_parasitics [lindex [split $clock_layers -] end]
 set_routing_layers -signal $signal_layers -clock $clock_layers

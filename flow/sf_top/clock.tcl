@@ -174,18 +174,8 @@ foreach iterm $macro_clocks {
 
 # balance
 estimate_parasitics -placement
-set latency_file [file dirname [partition_lef $partitions]]/clock_latency.txt
-set handle [open $latency_file]
-set partition_latency {}
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*(slow|fast)\s+([-\d.]+)} $line -> corner value]} {
-    dict set partition_latency $corner $value
-  }
-}
-close $handle
-if {![dict exists $partition_latency slow]} {
-  error "$latency_file gives no slow-corner latency"
-}
+set partition_latency [dict create slow [partition_clock_latency $partitions slow] \
+  fast [partition_clock_latency $partitions fast]]
 
 # Each balance adds delay buffers in steps sized from the measured gap and the
 # delay that the last step gave a buffer, and stops within 15 ps or after ten

@@ -13,7 +13,7 @@ registers are in `doc/interface.rst`.
 
 *`sf_bank` after placement: the eight 256x128 entry macros as four facing pairs along
 the north edge, the logic band below, the two PLRU register files in the south-west
-corner, pins on the east edge (run B6 in `runs/runs.rst`).*
+corner, pins on the east edge (run B10 in `runs/runs.rst`).*
 
 The design is **not signed off**. The partition has reached its clock tree and the top
 its placement; routing, GDS and the full sign-off run are the next work.
@@ -24,9 +24,9 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` after the clock tree and repair: setup WNS -1.4 ps, TNS -6.9 ps (placement parasitics) | K4 |
-| placement goal | WNS no worse than -56 ps | `sf_bank` -46.0 ps (TNS -749.5 ps, ideal clocks); `sf_top` see `runs/top_placement.rst` | B6 |
-| hold at FF | met | `sf_bank` +9.6 ps after the tree and repair | K4 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` after the clock tree and repair: setup WNS -2.6 ps, TNS -12.0 ps on placement parasitics; -183.5 ps on the first global route's | K5, R1 |
+| placement goal | WNS no worse than -56 ps | `sf_bank` -41.2 ps (TNS -907.5 ps, ideal clocks); `sf_top` -7.7 ps (TNS -24.1 ps) on the earlier six-chain partition views | B10, T9 |
+| hold at FF | met | `sf_bank` +9.7 ps after the tree and repair | K5 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
 | MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat synthesized and placed netlists | F3, N8, N10 |
@@ -35,8 +35,8 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | top size | 17,000 cells planned | 32,564 at synthesis (`REPLAY_DEPTH` 32) | C1 |
 | whole block | 121,000 cells planned | 112,680 at synthesis (4 x 20,029 + 32,564) | B5, C1 |
 | SLVT share | at most 28% | not measured yet | |
-| scan chains | at most 400 flops, within 2% | `sf_bank`: 10 chains of 354 to 355, shifted through in simulation; the top's not final | B5, N2 |
-| routing | no overflow | `sf_bank` trial global route overflows by 3,588 | B6 |
+| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.7%), 40 of them through the partitions; `sf_bank`'s 10 shifted through in simulation | T10, N2 |
+| routing | no overflow | `sf_bank` global route after the tree overflows by 779, all but 12 in gcells over the macros' pin edges | R1 |
 | static IR drop | 2.0% top, 0.4% partition | not run yet | |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
@@ -44,16 +44,25 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 ## Open items
 
-- The partition's trial global route overflows by 3,588 (M3 1,974), mostly where the
-  read bands of each macro column meet the write bands (run B6, `runs/bank_route.rst`).
-  Routing, fill, GDS, the hand-off views from the routed partition and the full sign-off
-  run are not done yet.
+- The partition is not routed. Its global route after the tree overflows by 779, all but
+  12 of it in gcells over the macros' pin edges whose M4 capacity is 0, and reads setup
+  -183.5 ps on the global route's parasitics: the hit logic from `u_lookup.tag_c5` to
+  `target_entry_c6` sees about 100 ps of clock skew between its gated branches and slow
+  tag broadcasts into the columns (run R1, `runs/bank_route.rst`). Fill, GDS, the
+  hand-off views from the routed partition and the full sign-off run are not done yet.
 - The write queue's words now stay in the macro columns (design review, row C5). This
   added 1,536 flip-flops a partition and took the chain counts to 10 a partition and 63
   at the top.
 - The top's placement, scan stitching through the partitions and clock trunk are in
-  `runs/top_placement.rst`. The top's netlists with partition chains can't yet be read
-  by the netlist checks (run N11 in `runs/netlist_checks.rst`).
+  `runs/top_placement.rst` and `runs/top_route.rst`. Its placement goal was met on the
+  earlier six-chain partition views (T9); on the partition's clock-tree views with 63
+  scan ports it is not settled yet (T10, T11). After the trunk, a trial route read
+  setup -41.2 ps and hold -38.4 ps with an overflow of 318 (T9). The top's netlists
+  with partition chains can't yet be read by the netlist checks (run N11 in
+  `runs/netlist_checks.rst`): repeaters share names with nets.
+- Scan outputs of the eastern partitions are held to 40% of the core clock in the
+  functional mode by the locked limits, and with a partition chain running straight to
+  its port they miss by up to 349 ps before the tree (T10).
 - Over a million cycles ready falls on about nine cycles at 32 entries, so the long-run
   rate is just under 2.0 (model M3); the testbench's window reads 2.0000.
 - The top's own logic is nearly twice its planned 17,000 cells: the four 8-entry
