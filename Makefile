@@ -44,11 +44,10 @@ model model-test model-throughput:
 bank:
 	$(MAKE) -f flow/flow.mk place BLOCK=sf_bank
 
-# The top is placed on a snapshot of the partition's views from its clock tree stage.
+# The top is placed on a snapshot of the partition's placed views.
 top:
-	$(MAKE) -f flow/flow.mk cts BLOCK=sf_bank
-	$(MAKE) -f flow/flow.mk views BLOCK=sf_bank VIEW_STAGE=cts
-	$(MAKE) -f flow/sf_top/top.mk snapshot place scan_chains PARTITION_VIEWS=build/top_views PARTITION_STAGE=cts
+	$(MAKE) -f flow/flow.mk views BLOCK=sf_bank VIEW_STAGE=place
+	$(MAKE) -f flow/sf_top/top.mk snapshot place scan_chains PARTITION_VIEWS=build/top_views PARTITION_STAGE=place
 
 # CI: function checks with coverage and mutants beside the partition's flow through global
 # placement, early sign-off on every level, and our own floorplan check

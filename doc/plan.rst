@@ -998,10 +998,13 @@ goes wherever a chain changes clock or crosses between levels.
 
 The chain counts follow from the flip-flop counts at synthesis (run B5). A
 partition has 3,547 flip-flops, which ten chains of 354 or 355 hold. The
-top scans 8,069 of its 8,253 flip-flops (the TAP's 184 stay off), which 23
-chains of 350 or 351 hold. The shortest and longest chains then differ by
-1.4%. Each of the 40 partition chains has its own pair of top-level scan
-ports, so ``scan_in`` and ``scan_out`` are 40 + 23 = 63 bits wide. The counts are
+top scans 8,069 of its 8,253 flip-flops (the TAP's 184 stay off). Each of
+the 40 partition chains has its own pair of top-level scan ports, and the
+top's flip-flops make 23 more chains, so ``scan_in`` and ``scan_out`` are
+40 + 23 = 63 bits wide. The scan inputs of ``u_bank3`` are four crossings
+from the west edge, so its chains start with a top flip-flop near the edge
+and a lockup latch ahead of the partition. As stitched in run T12 the 63
+chains hold 350 to 356 flip-flops, 1.71% apart, with 16 lockup latches. The counts are
 fixed at RTL freeze.
 
 The TAP controller, its registers and the ``tap_tck`` synchronisers stay

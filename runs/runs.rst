@@ -264,6 +264,16 @@ Physical runs
      - not run
      - not routed
      - 
+   * - T12
+     - this commit
+     - ``sf_top``
+     - placement on the ten-chain partition's placed views (B10), 63 scan ports
+     - -13.6
+     - -66.4
+     - +6.5
+     - not run
+     - not routed
+     - 63 chains of 350 to 356 (1.71%), 16 lockup latches
    * - C1
      - 7cccea6
      - both

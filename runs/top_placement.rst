@@ -249,5 +249,16 @@ T11 gave the top's clocks the partition's insertion as ideal latency and the
 partitions' clock pins none. It read -364.4 ps and hold -437.0 ps, with the
 scan inputs into ``u_bank1`` and ``u_bank2`` worst (-418 ps), and was withdrawn.
 
-T12 places the top on the partition's placed views again, as T9 did, now from
-the ten-chain partition with its scan enable buffered (B10).
+T12 placed the top on the partition's placed views again, as T9 did, now from
+the ten-chain partition with its scan enable buffered (B10), at setup -13.6 ps,
+TNS -66.4 ps and hold +6.5 ps, which meets the placement goal of -56 ps. The
+worst paths are chain ends to ``scan_out`` at the west edge (``scan_out[60]``,
+-13.6 ps), and before repair the request port's line address into the replay
+queue's compare (-139.7 ps). The 63 chains hold 350 to 356 flip-flops (1.71%
+apart) with 16 lockup latches, as traced from the database into
+``build/sf_top/reports/scan_chains.txt``.
+
+.. code-block:: text
+
+   place setup_wns -13.6 setup_tns -66.4 hold_wns 6.5 (ps, setup at slow, hold at fast)
+   # 63 chains, 350 to 356 flip-flops (1.71% apart), 22257 flip-flops in all

@@ -25,8 +25,8 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` after the clock tree and repair: setup WNS -2.6 ps, TNS -12.0 ps on placement parasitics; -183.5 ps on the first global route's | K5, R1 |
-| placement goal | WNS no worse than -56 ps | `sf_bank` -41.2 ps (TNS -907.5 ps, ideal clocks); `sf_top` -7.7 ps (TNS -24.1 ps) on the earlier six-chain partition views | B10, T9 |
-| hold at FF | met | `sf_bank` +9.7 ps after the tree and repair | K5 |
+| placement goal | WNS no worse than -56 ps | `sf_bank` -41.2 ps (TNS -907.5 ps, ideal clocks); `sf_top` -13.6 ps (TNS -66.4 ps) on the partition's placed views | B10, T12 |
+| hold at FF | met | `sf_bank` +9.7 ps after the tree and repair; `sf_top` +6.5 ps placed | K5, T12 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
 | MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat synthesized and placed netlists | F3, N8, N10 |
@@ -35,7 +35,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | top size | 17,000 cells planned | 32,564 at synthesis (`REPLAY_DEPTH` 32) | C1 |
 | whole block | 121,000 cells planned | 112,680 at synthesis (4 x 20,029 + 32,564) | B5, C1 |
 | SLVT share | at most 28% | not measured yet | |
-| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.7%), 40 of them through the partitions; `sf_bank`'s 10 shifted through in simulation | T10, N2 |
+| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 40 of them through the partitions, 16 lockup latches; `sf_bank`'s 10 shifted through in simulation | T12, N2 |
 | routing | no overflow | `sf_bank` global route after the tree overflows by 779, all but 12 in gcells over the macros' pin edges | R1 |
 | static IR drop | 2.0% top, 0.4% partition | not run yet | |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
@@ -54,15 +54,16 @@ Each figure names the run that made it (see `runs/runs.rst`).
   added 1,536 flip-flops a partition and took the chain counts to 10 a partition and 63
   at the top.
 - The top's placement, scan stitching through the partitions and clock trunk are in
-  `runs/top_placement.rst` and `runs/top_route.rst`. Its placement goal was met on the
-  earlier six-chain partition views (T9); on the partition's clock-tree views with 63
-  scan ports it is not settled yet (T10, T11). After the trunk, a trial route read
-  setup -41.2 ps and hold -38.4 ps with an overflow of 318 (T9). The top's netlists
+  `runs/top_placement.rst` and `runs/top_route.rst`. It meets the placement goal on the
+  partition's placed views (T12). The trunk and the top's routing have run only on the
+  earlier six-chain views, where a trial route after the trunk read setup -41.2 ps and
+  hold -38.4 ps with an overflow of 318 (T9). On the partition's clock-tree views the
+  top's ideal clocks leave out the partition's 425 ps insertion, so paths between the
+  levels read that much late before the trunk (T10). The top's netlists
   with partition chains can't yet be read by the netlist checks (run N11 in
   `runs/netlist_checks.rst`): repeaters share names with nets.
-- Scan outputs of the eastern partitions are held to 40% of the core clock in the
-  functional mode by the locked limits, and with a partition chain running straight to
-  its port they miss by up to 349 ps before the tree (T10).
+- Scan ports are held to 40% of the core clock in the functional mode by the locked
+  limits; the worst placed path of the top is a chain end to `scan_out` (-13.6 ps, T12).
 - Over a million cycles ready falls on about nine cycles at 32 entries, so the long-run
   rate is just under 2.0 (model M3); the testbench's window reads 2.0000.
 - The top's own logic is nearly twice its planned 17,000 cells: the four 8-entry
