@@ -193,3 +193,19 @@ launching register's clock arrives at 505.3 ps and the capturing one's at
 that followed ran ``repair_design`` for 40 minutes, and the incremental global
 route after it stopped with GRT-0232, although the overflow had not changed in
 kind. The route stage now repairs timing only and routes the nets again whole.
+
+Global route of K5 (R2, stopped)
+================================
+
+The route stage as committed in a5e886c ran on K5. Its global route overflowed
+by 864 (M4 530, M2 293, M3 30, M5 11), 822 of it in gcells with no capacity, and read setup -201.9 ps, TNS -76,911.4 ps
+and hold -21.6 ps on the global route's parasitics, against -2.6 ps, -12.0 ps and
++9.7 ps on the placement estimate after the tree. Timing repair started at 907
+failing endpoints, the worst into the slices' ``word_c6`` registers, and was
+stopped after about 10 minutes to free the machine; detailed routing was not
+reached.
+
+The gap between the two estimates is the next work on the partition. In R1 the
+worst path's launching and capturing registers are clocked about 100 ps apart on
+the routed clock nets, and the cycle-5 broadcasts into the four columns (the
+lookup's tag, pair and the forwarding selects) carry slews of 200 to 300 ps.

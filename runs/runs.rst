@@ -154,6 +154,16 @@ Physical runs
      - 779 (all but 12 over macro pin edges)
      - not routed
      - 
+   * - R2
+     - a5e886c
+     - ``sf_bank``
+     - global route of K5, timing repair stopped
+     - -201.9
+     - -76,911.4
+     - -21.6
+     - 864 (M4 530, M2 293)
+     - not routed
+     - 
    * - T1
      - 091984a
      - ``sf_top``

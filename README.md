@@ -24,7 +24,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` after the clock tree and repair: setup WNS -2.6 ps, TNS -12.0 ps on placement parasitics; -183.5 ps on the first global route's | K5, R1 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` after the clock tree and repair: setup WNS -2.6 ps, TNS -12.0 ps on placement parasitics; -201.9 ps on the global route's | K5, R2 |
 | placement goal | WNS no worse than -56 ps | `sf_bank` -41.2 ps (TNS -907.5 ps, ideal clocks); `sf_top` -13.6 ps (TNS -66.4 ps) on the partition's placed views | B10, T12 |
 | hold at FF | met | `sf_bank` +9.7 ps after the tree and repair; `sf_top` +6.5 ps placed | K5, T12 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
@@ -36,7 +36,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | whole block | 121,000 cells planned | 112,680 at synthesis (4 x 20,029 + 32,564) | B5, C1 |
 | SLVT share | at most 28% | not measured yet | |
 | scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 40 of them through the partitions, 16 lockup latches; `sf_bank`'s 10 shifted through in simulation | T12, N2 |
-| routing | no overflow | `sf_bank` global route after the tree overflows by 779, all but 12 in gcells over the macros' pin edges | R1 |
+| routing | no overflow | `sf_bank` global route after the tree overflows by 864, 822 of it in gcells over the macros' pin edges | R2 |
 | static IR drop | 2.0% top, 0.4% partition | not run yet | |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
@@ -44,11 +44,12 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 ## Open items
 
-- The partition is not routed. Its global route after the tree overflows by 779, all but
-  12 of it in gcells over the macros' pin edges whose M4 capacity is 0, and reads setup
-  -183.5 ps on the global route's parasitics: the hit logic from `u_lookup.tag_c5` to
-  `target_entry_c6` sees about 100 ps of clock skew between its gated branches and slow
-  tag broadcasts into the columns (run R1, `runs/bank_route.rst`). Fill, GDS, the
+- The partition is not routed. Its global route after the tree overflows by 864, 822 of
+  it in gcells over the macros' pin edges with no capacity, and reads setup -201.9 ps
+  on the global route's parasitics against -2.6 ps on the placement estimate (runs R1,
+  R2, `runs/bank_route.rst`). The cycle-5 paths from `u_lookup.tag_c5` into the four
+  columns see about 100 ps of skew between gated clock branches and slews of 200 to
+  300 ps on their broadcasts. Fill, GDS, the
   hand-off views from the routed partition and the full sign-off run are not done yet.
 - The write queue's words now stay in the macro columns (design review, row C5). This
   added 1,536 flip-flops a partition and took the chain counts to 10 a partition and 63
