@@ -329,6 +329,10 @@ Function and model runs
      - c91ff7c
      - netlist checks, ``runs/netlist_checks.rst``
      - ``sf_bank`` scan shift 10 chains pass, reset checks pass, MBIST on the flat netlists 2,588 cycles; the top's stitched netlist unreadable (N11)
+   * - C2
+     - f4049d3
+     - ``make ci`` in a fresh clone, empty HOME and environment, 18.5 minutes
+     - pass; coverage and mutants at both levels (``sf_top`` 28 of 30 and 18 of 20, ``sf_bank`` 30 of 30 and 19 of 20), ``sf_bank`` placed with 10 chains of 354 to 355 and our floorplan check 15 of 15, scan shift and reset checks with their bad inputs, early sign-off at both levels
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)

@@ -40,7 +40,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | static IR drop | 2.0% top, 0.4% partition | not run yet | |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
-| sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, coverage, mutants and the early checks | CI |
+| sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, coverage, mutants and the early checks | C2 |
 
 ## Open items
 
