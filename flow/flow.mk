@@ -1,4 +1,4 @@
-# Stages of one block: make synth|floorplan|place|cts|route|final BLOCK=name
+# Stages of one block: make synth|floorplan|place|cts|grt|route|final BLOCK=name
 
 BLOCK ?= sf_bank
 NUM_THREADS ?= 4
@@ -63,7 +63,8 @@ endef
 $(eval $(call openroad_stage,floorplan,synth.v))
 $(eval $(call openroad_stage,place,floorplan.odb))
 $(eval $(call openroad_stage,cts,place.odb))
-$(eval $(call openroad_stage,route,cts.odb))
+$(eval $(call openroad_stage,grt,cts.odb))
+$(eval $(call openroad_stage,route,grt.odb))
 $(eval $(call openroad_stage,final,route.odb))
 
 # trial global route and pictures of the placed block
@@ -86,7 +87,7 @@ congestion: $(FLOW_BUILD)/place_congestion.png
 check_floorplan: $(FLOW_BUILD)/place.odb
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts route final image congestion check_floorplan FORCE
+.PHONY: synth floorplan place cts grt route final image congestion check_floorplan FORCE
 FORCE:
 
 # partition views for the level above: LEF and one Liberty file a corner, each in its own session

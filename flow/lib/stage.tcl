@@ -35,9 +35,14 @@ proc read_mode {mode} {
 }
 
 # The platform estimates clock wires at its average layer (51 ohm/um); the tree runs on M5 (19 ohm/um).
-proc set_wire_parasitics {clock_layer} {
+# A stage may give its own per-micron figures instead, as {signal {kohm fF} clock {kohm fF}}.
+proc set_wire_parasitics {clock_layer {wire_rc {}}} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_layer
+  dict for {kind figures} $wire_rc {
+    lassign $figures resistance capacitance
+    set_wire_rc -$kind -resistance $resistance -capacitance $capacitance
+  }
 }
 
 # Global routing capacity: one adjustment for every signal layer, then any per-layer ones.

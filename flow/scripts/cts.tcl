@@ -4,8 +4,8 @@ source flow/$::env(BLOCK)/setup.tcl
 set_thread_count $::env(NUM_THREADS)
 
 load_stage place
-set_dont_use_cells $place_dont_use
-set_wire_parasitics [lindex [split $clock_layers -] end]
+set_dont_use_cells $tree_dont_use
+set_wire_parasitics [lindex [split $clock_layers -] end] $routed_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_routing_adjustments
 

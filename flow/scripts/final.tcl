@@ -6,6 +6,9 @@ set_thread_count $::env(NUM_THREADS)
 set ::clock_tree_built 1
 load_stage route
 
+# Extraction drops the router's patches, so the database and the DEF are written first.
+save_stage final
+
 # parasitics
 # The kit has one set of extraction rules, so both corners read the same file.
 define_process_corner -ext_model_index 0 X
@@ -16,7 +19,6 @@ foreach corner {slow fast} {
 }
 
 report_stage final
-save_stage final
 
 # insertion delay for the level above, extracted parasitics
 write_clock_latency $::build/clock_latency.txt

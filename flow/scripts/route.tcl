@@ -1,45 +1,17 @@
-# Global route with repair, antenna repair, detailed route and fill
+# Detailed route on the global route's guides, and fill
 source flow/lib/stage.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set_thread_count $::env(NUM_THREADS)
 
 set ::clock_tree_built 1
-load_stage cts
-set_dont_use_cells $place_dont_use
-set_wire_parasitics [lindex [split $clock_layers -] end]
+load_stage grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_routing_adjustments
-
-# global route
-# The overflow left after a few rounds lies in gcells over the macros' pin edges, whose M4 capacity
-# is 0 although the detailed router reaches the pins from the column. Further rounds cannot remove
-# it, so routing goes on and the detailed router's DRC count decides.
-global_route -congestion_iterations 5 -allow_congestion \
-  -congestion_report_file $::build/reports/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage global_route
-
-# repair on global-route parasitics, then a second global route
-# Incremental global routing stops on the pin-edge overflow (GRT-0232) where the full route goes
-# on, and repair_design here ran for 40 minutes on the partition, so timing alone is repaired and
-# the nets are routed again whole.
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -congestion_iterations 5 -allow_congestion \
-  -congestion_report_file $::build/reports/route_congestion_repaired.rpt -verbose
-estimate_parasitics -global_routing
-report_stage global_route_repaired
-
-# antennas ahead of detailed routing
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement
 
 # detailed route
-set route_layers [split $signal_layers -]
 detailed_route -output_drc $::build/reports/route_drc.rpt -drc_report_iter_step 5 \
-  -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
   -save_guide_updates -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed routing"
 check_antennas -report_file $::build/reports/route_antennas.rpt
 
 # fill

@@ -65,9 +65,20 @@ set routing_adjustment 0.25
 # 25% kept back there too, trial global routes after the tree overflowed on M3 and M5 by 493 at
 # 10% and by 12 at 5%.
 set layer_adjustments {M3 0.05 M5 0.05}
-set setup_margin 0
+# Repair aims 20 ps past zero, for the detours and vias that the wire estimate leaves out.
+set setup_margin 20
 # Flat timing reads hold inside a block a few picoseconds worse than the block alone.
 set hold_margin 10
+
+# clock tree and routing
+# The global route of K5 held 17% more wire capacitance than the placement estimate, 21% on the
+# clock nets, at about the same resistance per micron. From the tree on, the platform's signal
+# figures and M5's clock figures are raised by a fifth. Placement keeps the platform's, because
+# its timing-driven pass diverged (GPL-0307) with these.
+set routed_wire_rc {signal {0.0388 0.208} clock {0.0232 0.206}}
+# Scan flip-flops may be upsized from the tree on: an SDFHx1 drove the lookup's tag bits across
+# the partition with 280 ps slews.
+set tree_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 
 # fill
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
