@@ -16,6 +16,8 @@ help:
 	@echo "make top        sf_top through placement and scan stitching, on the partition's views"
 	@echo "make ci         what CI runs on every landing"
 	@echo "make scan-shift, reset-xcheck, mbist-flat, checks-bad   netlist checks (sim/checks.mk)"
+	@echo "make flat-timing, flat-timing-bad   flat timing across both levels (flow/flat.mk)"
+	@echo "make signoff    both levels from a clean checkout to GDS, sign-off and our own checks (hours)"
 
 # testbench on RTL
 BENCH_TOP   := sf_top_tb
@@ -36,6 +38,9 @@ sim: $(SIM_DIR)/V$(BENCH_TOP)
 # netlist checks: scan shift, four-state reset, MBIST on the flat netlist
 include sim/checks.mk
 
+# flat timing of the whole block across both levels
+include flow/flat.mk
+
 # models
 model model-test model-throughput:
 	$(MAKE) -f model/model.mk $@
@@ -48,6 +53,57 @@ bank:
 top:
 	$(MAKE) -f flow/flow.mk views BLOCK=sf_bank VIEW_STAGE=place
 	$(MAKE) -f flow/sf_top/top.mk snapshot place scan_chains PARTITION_VIEWS=build/top_views PARTITION_STAGE=place
+
+# Sign-off: both levels from a clean checkout to GDS, then the sign-off command and our own
+# checks on the final databases and netlists. The top is placed on the partition's placed
+# views and built from its tree on with the views of the routed partition. Every check runs,
+# and the target fails if any of them failed.
+SIGNOFF_THREADS ?= 8
+TOP_THREADS ?= 4
+PLACE_VIEWS := $(BUILD)/top_views
+TREE_VIEWS := $(BUILD)/top_tree_views
+BANK_FINAL := $(BUILD)/sf_bank/final_netlist.v
+TOP_FINAL := $(BUILD)/sf_top/final_netlist.v
+
+signoff:
+	$(MAKE) signoff-layout
+	$(MAKE) -k signoff-checks
+
+signoff-layout:
+	$(MAKE) -f flow/flow.mk place BLOCK=sf_bank NUM_THREADS=$(SIGNOFF_THREADS)
+	rm -f $(BUILD)/sf_bank/sf_bank_*.lib
+	$(MAKE) -f flow/flow.mk views BLOCK=sf_bank VIEW_STAGE=place NUM_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) -f flow/sf_top/top.mk snapshot PARTITION_VIEWS=$(PLACE_VIEWS) PARTITION_STAGE=place
+	$(MAKE) -f flow/flow.mk final gds BLOCK=sf_bank NUM_THREADS=$(SIGNOFF_THREADS)
+	rm -f $(BUILD)/sf_bank/sf_bank_*.lib
+	$(MAKE) -f flow/flow.mk views BLOCK=sf_bank VIEW_STAGE=final NUM_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) -f flow/sf_top/top.mk snapshot PARTITION_VIEWS=$(TREE_VIEWS) PARTITION_STAGE=final
+	$(MAKE) -f flow/sf_top/top.mk place scan_chains final gds bumps pin_orders \
+	  PARTITION_VIEWS=$(PLACE_VIEWS) TREE_VIEWS=$(TREE_VIEWS) NUM_THREADS=$(TOP_THREADS)
+
+signoff-checks: signoff-bank signoff-top signoff-netlists signoff-flat signoff-floorplan
+
+signoff-bank:
+	signoff run signoff/sf_bank.toml -j $(TOP_THREADS)
+
+# The top's check of its levels reads the partition's run, so the partition goes first.
+signoff-top: signoff-bank
+	signoff run signoff/sf_top.toml -j $(TOP_THREADS)
+
+signoff-netlists:
+	$(MAKE) scan-shift LEVEL=sf_bank NETLIST=$(BANK_FINAL)
+	$(MAKE) scan-shift LEVEL=sf_top NETLIST=$(TOP_FINAL) PARTITION_NETLISTS=$(BANK_FINAL)
+	$(MAKE) reset-xcheck LEVEL=sf_bank NETLIST=$(BANK_FINAL)
+	$(MAKE) reset-xcheck LEVEL=sf_top NETLIST=$(TOP_FINAL) PARTITION_NETLISTS=$(BANK_FINAL)
+	$(MAKE) mbist-flat TOP_NETLIST=$(TOP_FINAL) BANK_NETLIST=$(BANK_FINAL)
+	$(MAKE) checks-bad
+
+signoff-flat:
+	$(MAKE) flat-timing
+	$(MAKE) flat-timing-bad
+
+signoff-floorplan:
+	CHECK_DB=$(BUILD)/sf_bank/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 # CI: function checks with coverage and mutants beside the partition's flow through global
 # placement, early sign-off on every level, and our own floorplan check
@@ -81,4 +137,5 @@ ci-flow:
 	$(MAKE) -f flow/sf_top/top.mk synth
 	signoff run signoff/sf_top.toml --early build/sf_top/synth.v --out $(CI_OUT)/sf_top_early -j $(NUM_THREADS)
 
-.PHONY: help sim model model-test model-throughput bank top ci ci-function ci-flow
+.PHONY: help sim model model-test model-throughput bank top ci ci-function ci-flow signoff signoff-layout \
+  signoff-checks signoff-bank signoff-top signoff-netlists signoff-flat signoff-floorplan

@@ -1,0 +1,323 @@
+===============================
+Flat timing of sf_top, X1 to X8
+===============================
+
+``sf_top`` holds four copies of the hardened ``sf_bank``. The sign-off command times
+the top with each partition as its Liberty view and each partition on its own, so no
+path is ever timed through both netlists at once, and the clock arrival at the top's
+registers is never compared with the arrival at the partitions' registers. Our flat
+run does both. It links the top's final netlist with the partition's, reads the top's
+SPEF on the top and the partition's SPEF on each of ``u_bank0`` to ``u_bank3``, and
+times one mode at one corner in each OpenSTA session.
+
+Running
+=======
+
+The targets are in ``flow/flat.mk``. Each session writes ``report.txt``,
+``summary.txt`` and ``session.log`` under ``build/flat/MODE_CORNER/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - Does
+   * - ``make -f flow/flat.mk flat-timing``
+     - every mode (``func``, ``mbist``, ``shift``, ``capture``) at the slow and the
+       fast corner on ``build/sf_top/final_netlist.v``, ``build/sf_bank/final_netlist.v``
+       and their ``final.spef``, with the table in ``build/flat/summary.txt``
+   * - ``make -f flow/flat.mk flat-timing-bad``
+     - the four bad inputs below, each of which must fail for its own reason
+   * - ``make -f flow/flat.mk flat-timing-dev``
+     - every session on the placed top and the partition after its tree, with
+       ``FLAT_NO_SPEF=1``, in ``build/flat/dev/``
+   * - ``make -f flow/flat.mk flat-dev-inputs``
+     - the development netlists and placement-estimated SPEFs, which
+       ``FLAT_DEV=1`` hands to ``flat-timing-bad``
+
+Two sessions run at once with one thread each (``FLAT_JOBS``, ``FLAT_THREADS``).
+``flat-timing`` refuses ``FLAT_NO_SPEF`` and ``FLAT_DEV``, and passes only when all
+eight sessions say ``PASS`` with exit status 0. A session without SPEF says
+``NO-SPEF`` at best, with exit status 3, and its report opens with a warning that
+wires have no parasitics.
+
+What a session checks
+=====================
+
+A session reads the kit's Liberty files of the corner (SS for slow, FF for fast) for
+the threshold voltages and macros that the two levels' flow settings name, then
+the netlists, the SPEFs and ``constraints/sf_top/MODE.sdc``. The trees are built,
+so ``clock_tree_built`` is set and every clock is propagated, and the port budgets
+count from the mean arrival as the SDC measures it. The items fail as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Fails when
+   * - ``inputs``
+     - a netlist, a SPEF or the mode's SDC is missing or unreadable
+   * - ``link``
+     - ``read_verilog`` or ``link_design -no_black_boxes`` prints any warning or
+       error (the linker only warns of a missing module), or one of ``u_bank0`` to
+       ``u_bank3`` is not a linked ``sf_bank`` with cells in it
+   * - ``drivers``
+     - a net has two drivers, which timing would take through a loop and never report
+   * - ``spef``
+     - a SPEF names another design in its ``*DESIGN`` line, or ``read_spef`` fails
+   * - ``annotation LEVEL``
+     - fewer than 99% of the level's drivers are fully annotated
+       (``report_parasitic_annotation``; drivers without loads are left out)
+   * - ``setup``, ``hold``
+     - the worst slack is negative. Setup is checked at the slow corner and hold at
+       both, as the specification's timing budgets ask
+   * - ``clocked_registers``
+     - a register's clock pin sees no clock edge, so that its paths go untimed
+   * - ``clock_arrival``
+     - ``clk`` reaches no register at the top or in one of the partitions
+   * - ``error``
+     - anything else stops the session
+
+A failed link, netlist or annotation ends the session there. The report then gives
+WNS, TNS and violating endpoints per path group, the clock arrival table and the
+ten worst paths of each group with the clock paths expanded. The arrival of a
+register is its active edge midway between the early and the late latency, which is
+the figure that the port budgets use. The table gives the minimum, mean and maximum
+at the top's registers and at each partition's, the spread over all of them, and
+each partition's mean less the top's.
+
+In a flat netlist ``at_mean_arrival`` sees the partitions' registers too, so the top's
+port budgets count from the mean over both levels, where sign-off, with the
+partitions as Liberty views, counts from the top's registers alone. Port paths can
+therefore read apart from sign-off's by the difference of the two means, which the
+arrival table gives.
+
+Only the top's SDC is read. The partitions' port budgets give way to the real paths,
+and their own case analysis on the registered MBIST select
+(``u_bist.mode_q_reg``) is absent, so their MBIST paths are timed in every mode, not
+only in ``mbist``.
+
+Inputs of these runs
+====================
+
+Neither final netlist nor SPEF existed during this work. The runs used the placed
+top and the partition after its clock tree, copied to ``build/flat/dev/`` without
+their tap cells, which have no timing view (``write_verilog -remove_cells`` leaves
+them out of the final netlists). For the SPEF path we wrote placement estimates of
+the same databases (``tests/cases/flat_timing_estimate_spef.tcl``). These stand in
+for the final files to test the check and are no timing result. The flow was
+rerunning both levels during the work, so the inputs changed between runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - sha256 (first 16)
+     - Used in
+   * - top placement of 15:20, tap cells removed
+     - e2792f7f21cededb
+     - X1, X2
+   * - top placement of 16:16, tap cells removed
+     - 789b1482d046b9be
+     - X3
+   * - top placement of 16:55, tap cells removed
+     - ba7142cedd2eb180
+     - X4 to X8
+   * - partition after its tree (15:03), tap cells removed
+     - 5dfdbe7572ef08bc
+     - X1 to X3
+   * - partition after its tree (16:51), tap cells removed
+     - 6170857f6b212254
+     - X4 to X8
+   * - placement-estimated SPEF of the 16:16 top, of the partition (15:03)
+     - 88fdce078e35d434, a4356ef7f78e875a
+     - X3
+   * - placement-estimated SPEF of the 16:55 top, of the partition (16:51)
+     - a7aa53e1f34309e2, ec787a5f93e019f1
+     - X4, X7
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Inputs
+     - Result
+   * - X1
+     - 15:20 top, no SPEF, ``func`` slow
+     - ``FAIL drivers``, 70 nets with two drivers
+   * - X2
+     - the same with the port nets renamed in a copy, estimated SPEFs
+     - ``FAIL annotation top``, 95.74% of 38,111 drivers; every partition passed
+   * - X3
+     - 16:16 top, estimated SPEFs, ``func`` slow
+     - annotation 100.00% at the top (38,017 drivers) and in each partition (27,042);
+       stopped by us in the slack step
+   * - X4
+     - ``flat-timing-bad FLAT_DEV=1``
+     - all four bad inputs failed for their own reasons
+   * - X5
+     - ``flat-timing-dev``, all eight sessions without SPEF
+     - every session linked, read its SDC and timed; all fail on slack
+   * - X6
+     - ``flat-timing`` with no final files
+     - all eight sessions ``FAIL inputs``, the target fails
+   * - X7
+     - estimated SPEFs, ``func`` fast
+     - annotation 100.00% at every level; ran to its end in 1,090 s on one thread;
+       ``FAIL hold``, as the untreed top makes certain
+   * - X8
+     - no SPEF, ``shift`` fast, with the ``clocked_registers`` item
+     - ``FAIL clocked_registers``, 18,827 of 22,521 registers without a clock edge
+
+Shorts and names in the top's netlist (X1, X2)
+----------------------------------------------
+
+The placement of 15:20 still had the channel repeaters of run N11, which drive each
+output port's net while the cell that used to drive the port keeps the port's name.
+Linked in OpenSTA, this shorts the two drivers. X1 stopped there::
+
+   FAIL drivers                70 nets with two or more drivers, e.g. _54176_/Y and
+                               s_axi_rvalid_west_channel/Y; _54177_/Y and s_axi_arready_west_channel/Y; ...
+
+In a copy where those 70 nets were renamed (X2), with placement estimates of the
+15:20 top and of the partition, the partitions' SPEF annotated every driver that has
+loads. Their only unannotated drivers, 263 a partition, were the tree's dummy loads
+with open outputs, which the check now leaves out. The top's SPEF fell short. Its repeaters are named like the nets they drive, and
+OpenSTA reads a SPEF node ``NAME:1`` as pin ``1`` of instance ``NAME`` when such an
+instance exists. The 12,585 nodes that it could not find left 1,550 of the top's
+drivers partly annotated. Any SPEF of that netlist, extracted or estimated, would
+have failed the same way.
+
+The placement of 16:16 names those nets apart (``*_net``), and both faults are gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top placement
+     - Nets with two drivers
+     - Top drivers annotated
+   * - X1, X2
+     - 15:20
+     - 70
+     - 95.74%
+   * - X3
+     - 16:16
+     - 0
+     - 100.00%
+
+Bad inputs (X4)
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Made by
+     - Failed with
+   * - partition instance left unlinked
+     - ``tests/cases/flat_timing_unlinked.sed`` (``u_bank2`` refers to
+       ``sf_bank_unbuilt``)
+     - ``FAIL link``, module sf_bank_unbuilt not found for instance u_bank2
+   * - second driver on a net
+     - ``tests/cases/flat_timing_shorted.sed`` (a tie cell on ``rst_n``)
+     - ``FAIL drivers``, flat_timing_short/H and rst_n
+   * - partition SPEF of another netlist
+     - the top's SPEF given as the partition's
+     - ``FAIL spef`` (is for sf_top, not sf_bank) and ``FAIL annotation`` at 0.00%
+       in each partition
+   * - missing SPEF
+     - a partition SPEF that does not exist
+     - ``FAIL inputs``
+
+Development sweep (X5)
+----------------------
+
+Every mode's SDC read cleanly in the flat netlist, and every session linked, found
+no short and timed both levels. The slacks mean nothing yet. The placed top has no
+clock tree, so ``clk`` is one net from the port's driving cell to about 8,000 top
+registers and the four partition pins, with no wire parasitics::
+
+   mode     corner result   setup_wns   setup_tns  setup  hold_wns    hold_tns   hold annotated clk_spread
+   func     slow  FAIL       -4599.1 -15969082.7  15668   -4935.0 -28364309.5  18094         -    1864.1
+   func     fast  FAIL             -           -      -   -2268.4 -10621663.1  19263         -     452.5
+   mbist    slow  FAIL       -4599.1 -15976684.2  15681   -4935.0 -28380960.5  18107         -    1864.1
+   mbist    fast  FAIL             -           -      -   -2268.4 -10628648.9  19276         -     452.5
+   shift    slow  FAIL         590.0         0.0      0   -4841.1  -8367084.8   5411         -    1487.1
+   shift    fast  FAIL             -           -      -   -2246.9  -3459051.0   5401         -     436.9
+   capture  slow  FAIL       -4599.1 -15997946.4  15689   -4935.0 -28398184.6  18115         -    1864.1
+   capture  fast  FAIL             -           -      -   -2268.4 -10635659.3  19284         -     452.5
+
+The arrival table of ``func`` at the slow corner shows how the levels compare. Each
+partition's tree adds its own 163 ps of spread below its pin::
+
+   clock    level    registers      min     mean      max   spread
+   clk      top           8000   2981.6   4511.6   4845.8   1864.1
+   clk      u_bank0       3557   4305.4   4373.5   4468.7    163.4
+   clk      all          22228   2981.6   4423.2   4845.8   1864.1   partition mean less top mean: u_bank0 -138.1, ...
+
+With the estimated SPEFs (X7) the wires separate the four copies. The top's
+untreed ``clk`` net reaches each partition's pin at its own time, and each
+partition's tree spreads its registers by 68 ps at the fast corner::
+
+   clock    level    registers      min     mean      max   spread
+   clk      top           8000   1886.9   3724.0   4396.5   2509.6
+   clk      u_bank0       3557   4400.1   4435.7   4468.1     67.9
+   clk      u_bank1       3557   4238.7   4274.3   4306.5     67.8
+   clk      u_bank2       3557   4377.1   4412.7   4445.0     67.9
+   clk      u_bank3       3557   4537.4   4573.0   4605.5     68.0
+   clk      all          22228   1886.9   4172.0   4605.5   2718.6   partition mean less top mean:
+                                                                    u_bank0 +711.7, u_bank1 +550.3,
+                                                                    u_bank2 +688.7, u_bank3 +849.0
+
+Registers behind clock gates in shift (X8)
+-------------------------------------------
+
+In ``shift`` the arrival table of X5 counted 2,625 top registers and 194 in each
+partition on ``clk``, against 8,000 and 3,557 in the other modes. ``scan_en`` holds
+every clock gate's SE at 1 there, and OpenSTA passes no clock edge through such a
+gate, so the registers behind it (the first is
+``g_bank[0].u_rsp_buffer.g_entry[0].data[0]_reg``, on ``gated_clk``) were timed by
+nothing. The sweep had passed over them. The session now counts them and fails::
+
+   FAIL clocked_registers      registers without a clock edge, untimed: top 5375, u_bank0 3363,
+                               u_bank1 3363, u_bank2 3363, u_bank3 3363 of 22521
+
+The other modes give every one of the 22,521 registers a clock edge (X5's counts).
+The session now leaves ``scan_en`` free in ``shift`` after reading the SDC, so every
+gate passes the clock and each flip-flop's scan and functional inputs are both timed
+at the shift period. This is more than the mode asks for, never less. It has not
+been run since the change.
+
+Run time
+--------
+
+A session spends most of its time updating timing. Reading the SDC takes three full
+updates, because ``at_mean_arrival`` measures every register for each clock, and
+the first slack query takes one more at each side. Without parasitics a session
+took 2.5 to 10 minutes on one thread (``shift`` fastest, slow corners slowest), and
+the sweep 29 minutes with two at a time. With the estimated SPEFs, reading the SDC
+took 283 s on two threads and the first setup query another 410 s (X3), and a whole
+session at the fast corner took 1,090 s on one thread (X7). The top in
+these inputs has no clock tree, so ``clk`` is one net of about 8,000 pins, which the
+parasitic reduction handles slowly. The final netlists should time faster, but we
+have not seen them.
+
+Not checked
+===========
+
+* No final netlist or SPEF existed, so ``flat-timing`` has not run on its own
+  inputs and no flat slack or cross-level skew of the design is known.
+  The hold gap of 4 to 6 ps between a block timed flat and alone, which the
+  partition's ``hold_margin`` of 10 ps allows for, is not measured here.
+* In ``shift`` the scan enable is left free (see X8), which times the functional
+  inputs at the shift period as well. That session has not run since.
+* The figures of X5 come from a top without its clock tree and without wire
+  parasitics. They show that every mode's SDC reads and times flat, nothing more.
+* X5 and X7 ran before the ``clocked_registers`` item existed. X4 ran the current
+  checks up to the point where each bad input stops. Only X7 ran a session with
+  parasitics to its end, at the fast corner.
