@@ -122,7 +122,7 @@ foreach inst [$block getInsts] {
       if {$cell eq $inst} continue
       if {[$iterm isInputSignal] && [$other isOutputSignal]} {
         if {$data_pin} {
-          dict lappend write_seeds "$k $sub" $cell
+          dict lappend write_seeds $k $cell
           dict set cell_height $cell [bit_height write $bit]
         } else {
           dict set foot_cells $cell $k
@@ -176,20 +176,12 @@ proc write_path {seeds macros slot_pattern} {
   }
   return [dict keys $members]
 }
-# A cell on one sub-bank's write path only is kept on that macro's side of the column (see below).
-set write_side {}
-dict for {key seeds} $write_seeds {
-  lassign $key k sub
+dict for {k seeds} $write_seeds {
   set pair [dict get $pair_macros $k]
   set path [write_path [lsort -unique $seeds] $pair [format $slot_flop_name $k]]
   foreach inst $path {
     if {[lsearch -exact $pair $inst] < 0} {
       dict set column_cells $inst $k
-      if {[dict exists $write_side $inst] && [dict get $write_side $inst] != $sub} {
-        dict set write_side $inst both
-      } else {
-        dict set write_side $inst $sub
-      }
     }
     if {[regexp {slot_codeword\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index]} {
       dict set cell_height $inst [bit_height write [expr {$index % 128}]]
@@ -230,24 +222,12 @@ proc pair_group {name cells k boxes} {
 # trial global route overflowed by 25,859 in the column's lower 25 um.
 # The other cells of the column (the encoder, the MBIST compare trees) are left to the placer,
 # which puts them by their nets. Regions must not overlap, or the placer diverges (GPL-0307).
-# In the write bands each sub-bank's cells are held in the half of the column beside its macro.
-# Held in the whole width, they gathered on the side nearer the partition's middle at 80 to 130%
-# of the area, the other half stayed nearly empty, and detailed routing left 17,000 violations
-# after three passes. A cell on both sub-banks' write paths is left to the placer.
 set banded {}
 set free 0
 dict for {inst k} $column_cells {
   if {[dict exists $cell_height $inst]} {
     set band [expr {min($height_bands - 1, max(0, int(([dict get $cell_height $inst] - $entry_y) / $band_height)))}]
-    set side all
-    if {$band >= $read_bands} {
-      set side [expr {[dict exists $write_side $inst] ? [dict get $write_side $inst] : "both"}]
-    }
-    if {$side eq "both"} {
-      incr free
-      continue
-    }
-    dict set banded $inst [list $k $band $side]
+    dict set banded $inst [list $k $band]
   } else {
     incr free
   }
@@ -257,26 +237,16 @@ for {set k 0} {$k < 4} {incr k} {
   set x [expr {$core_margin + $k * (2 * $entry_width + $column_width)}]
   set column_x [expr {$x + $entry_width}]
   set right [expr {$x + 2 * $entry_width + $column_width}]
-  set middle [expr {$column_x + $column_width / 2}]
   # A band's box spans the pair's macros, which leave only the column's rows to place on.
   for {set band 0} {$band < $height_bands} {incr band} {
-    set bottom [expr {$entry_y + $band * $band_height}]
-    set top [expr {$bottom + $band_height}]
-    if {$band < $read_bands} {
-      set boxes [list all [list $x $bottom $right $top]]
-    } else {
-      set boxes [list 0 [list $x $bottom $middle $top] 1 [list $middle $bottom $right $top]]
-    }
-    foreach {side box} $boxes {
-      set cells {}
-      dict for {inst place} $banded {
-        if {$place eq [list $k $band $side]} {
-          dict set cells $inst $k
-        }
+    set cells {}
+    dict for {inst place} $banded {
+      if {$place eq [list $k $band]} {
+        dict set cells $inst $k
       }
-      set name pair_${k}_$band[expr {$side eq "all" ? "" : "_$side"}]
-      pair_group $name $cells $k [list $box]
     }
+    set bottom [expr {$entry_y + $band * $band_height}]
+    pair_group pair_${k}_$band $cells $k [list [list $x $bottom $right [expr {$bottom + $band_height}]]]
   }
   pair_group pair_${k}_foot $foot_cells $k [list [list $column_x [expr {$entry_y - $macro_halo - $foot_height}] [expr {$column_x + $column_width}] [expr {$entry_y - $macro_halo}]]]
 }
