@@ -80,14 +80,18 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/scripts/image.py
 $(FLOW_BUILD)/place_congestion.png: $(FLOW_BUILD)/reports/place_congestion.rpt flow/scripts/image.py
 	$(PYTHON_EXE) flow/scripts/image.py $(FLOW_BUILD)/place.def $@ --congestion=$< $(image_lefs) > $(FLOW_BUILD)/logs/image.out 2>&1
 
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/scripts/image.py
+	$(PYTHON_EXE) flow/scripts/image.py $(FLOW_BUILD)/final.def $@ $(image_lefs) > $(FLOW_BUILD)/logs/image_final.out 2>&1
+
 image: $(FLOW_BUILD)/place.png
+final_image: $(FLOW_BUILD)/final.png
 congestion: $(FLOW_BUILD)/place_congestion.png
 
 # floorplan targets on the placed database
 check_floorplan: $(FLOW_BUILD)/place.odb
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts grt route final image congestion check_floorplan FORCE
+.PHONY: synth floorplan place cts grt route final image final_image congestion check_floorplan FORCE
 FORCE:
 
 # partition views for the level above: LEF and one Liberty file a corner, each in its own session

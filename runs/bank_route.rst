@@ -209,3 +209,133 @@ The gap between the two estimates is the next work on the partition. In R1 the
 worst path's launching and capturing registers are clocked about 100 ps apart on
 the routed clock nets, and the cycle-5 broadcasts into the four columns (the
 lookup's tag, pair and the forwarding selects) carry slews of 200 to 300 ps.
+
+Wire estimate raised from the tree on (K6, R3)
+==============================================
+
+R2's worst path lost 231 ps of data delay between the placement estimate and the
+global route, with the clocks about where they were. A global route of K5 in a
+session of its own (2026-12-20, 8 threads) put the wire capacitance of every net
+beside the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets by estimated wire capacitance
+     - Nets
+     - Global route against estimate
+   * - under 2 fF
+     - 21,089
+     - 1.25
+   * - 2 to 5 fF
+     - 3,313
+     - 1.16
+   * - 5 to 10 fF
+     - 1,526
+     - 1.18
+   * - 10 to 20 fF
+     - 1,161
+     - 1.12
+   * - clock nets
+     - 720
+     - 1.21
+   * - all
+     - 27,136
+     - 1.17
+
+The layers' share of the routed demand gives about the platform's 32 ohm/um, so
+the extra lies in length (detours round the columns and the macros' pin edges)
+rather than in the layers. The tree, its repair and the global route's repair now
+see the platform's signal figures and M5's clock figures raised by a fifth
+(``routed_wire_rc``), and may upsize scan flip-flops. The worst path's launching
+register was an ``SDFHx1`` driving 21 fF across the partition at a 280 ps slew,
+because every ``SDF*`` cell was kept from repair. Placement keeps the platform's
+figures: with the raised ones its timing-driven pass diverged (GPL-0307). Repair
+aims 20 ps past zero everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+   * - B11
+     - placement, ideal clocks
+     - -4.6
+     - -10.1
+     - -2.2
+   * - K6
+     - tree and repair, raised estimate
+     - +12.9
+     - 0.0
+     - +9.1
+   * - R3
+     - global route of K6
+     - -85.6
+     - -16,949.1
+     - -4.4
+   * - R3
+     - after repair on the global route (14 slew fixes, 549 cells resized, 33 buffers, 10 hold buffers)
+     - +19.9
+     - 0.0
+     - +6.2
+   * - R3
+     - second global route
+     - -46.9
+     - -528.8
+     - +3.3
+
+The overflow is unchanged in kind (864, then 903, nearly all in gcells over the
+macros' pin edges). The tree placed 3,131 hold buffers, as K5 did (3,046). The
+registers' mean clock arrival rose from 424.7 ps to 465.4 ps (slow) and from
+249.2 ps to 274.3 ps (fast) with the raised clock figures.
+
+Detailed routing of R3, stopped
+===============================
+
+R3 went on to detailed routing from its second global route (2026-12-20, 8
+threads). The first pass took 22 minutes and left 31,391 violations, the next two
+18,363 and 17,472 at about 20 minutes each, and the run was stopped::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0   3101    267   3174     57   1029     54    213
+   eolKeepOut           0   5928      0   3635      0   2396      0    324
+
+The cell density of the global-routed database in 2 x 5 um bins shows the cause.
+In every column the write bands were filled to 80 to 130% in the half nearer the
+partition's middle (x 160 to 164 um in column 3, 365 slot flip-flops, 373 gates and
+138 hold buffers in 4.2 x 60 um), while the other half stayed nearly empty. Each
+band's region spanned the column's whole width, and the placer pulled both
+sub-banks' slots towards the logic in the band.
+
+In the write bands each sub-bank's slots and their multiplexers were then held in
+the half of the column beside their own macro, whose write pins they drive; the
+read bands keep the whole width (B12). The same bins after placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column 3, y 85 to 145 um
+     - x 160 to 164 um
+     - x 164 to 168 um
+     - x 168 to 172 um
+   * - R3 (global route)
+     - 60 to 130%
+     - 20 to 95%
+     - 0 to 40%
+   * - B12 (placement)
+     - 1 to 101%
+     - 17 to 106%
+     - 16 to 84%
+
+B12 placed at setup +17.3 ps, TNS 0.0 ps and hold -1.9 ps (ideal clocks).
+
+After the tree (K7) the partition read setup -28.9 ps and TNS -202.4 ps, the
+worst paths now being request inputs behind seven hold buffers, and its global
+route (R4) overflowed by 14,098 (M3 9,543, M2 2,387) at setup -120.8 ps and hold
+-43.7 ps. Demand rose from 573,205 to 649,318: every slot still feeds the
+forwarding multiplexers in the band, so the slots held in the far half of a column
+add a crossing of the column for each bit. The change was withdrawn, R4 was
+stopped in its repair, and the partition goes on from R3's global route.
