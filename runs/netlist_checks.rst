@@ -205,6 +205,19 @@ are the bank's chains 6 to 9, which the 6-chain views did not have. The chains
 that the top did stitch shift correctly through the partitions and their lockup
 latches.
 
+The top's channel step now names each repeater's output net ``<instance>_net``,
+moves a port's name with the port to the repeater's net, and removes the tie and
+buffer that synthesis had left on a freed ``scan_out`` port. Every stage of the top
+checks the names before it saves and stops on a clash (``check_names`` in
+``flow/sf_top/top.mk``); on T12's database it reports 70 nets with a port's name and
+1,550 instances with a net's or port's name. N13 ran the scan shift on the T15
+placement (sha256 08b92108721b22d3) beside the partition's placed netlist that its
+views came from (sha256 1f069c2cac271f1b)::
+
+   PASS coverage: all 22257 scan flip-flops are on one chain each
+   lengths 350 to 356, pattern 728 bits, 1086 shift cycles, total 153.5 s
+   64 passed, 0 failed
+
 Reset
 =====
 
@@ -398,6 +411,9 @@ Run times
    * - N12
      - ``scan-shift``, the diagnostic copy of N11's netlist
      - 142 s (trace 17 s, compile 17 s, 1,086 shift cycles 108 s)
+   * - N13
+     - ``scan-shift``, ``sf_top`` T15 placement with the partition's placed netlist
+     - 154 s, 63 chains and coverage pass
 
 Not checked
 ===========
@@ -405,9 +421,8 @@ Not checked
 * The simulations have no delays. Hold along the chains, the lockup latches'
   timing and the scan ends' budget are for static timing.
 * The scan check shifts only. Capture is not simulated.
-* The top netlist with chains through the partitions cannot be read (N11), so
-  neither the scan shift nor the reset and MBIST runs have passed on it. N12 ran
-  on a renamed copy only.
+* The top netlist with chains through the partitions passes the scan shift from
+  T15 on (N13). The reset and MBIST runs have not been repeated on it.
 * The top netlists come from the 6-chain partition views, and no partition
   netlist of that generation was left (see Inputs). Every top-level run must be
   repeated once the top is rebuilt on the current views, with the partition

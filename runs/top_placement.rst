@@ -1,5 +1,5 @@
 ===========================
-sf_top placement, T2 to T12
+sf_top placement, T2 to T15
 ===========================
 
 The top is placed on the partition's LEF and per-corner Liberty views, with the
@@ -262,3 +262,82 @@ apart) with 16 lockup latches, as traced from the database into
 
    place setup_wns -13.6 setup_tns -66.4 hold_wns 6.5 (ps, setup at slow, hold at fast)
    # 63 chains, 350 to 356 flip-flops (1.71% apart), 22257 flip-flops in all
+
+Legal netlist names (T13, T15)
+==============================
+
+The placed netlists of T12 and before could not be read back as Verilog (run
+N11 in the record of the netlist checks). The name check that the top's stages
+now run before they save a database (``check_names`` in
+``flow/sf_top/repeaters.tcl``, also ``make -f flow/sf_top/top.mk check_names
+NAMES_DB=...`` on any database) stopped on the T12 database::
+
+   names clash in the netlist: 70 nets with a port's name, 1550 instances with a
+   net's or port's name, first: net s_axi_arready is not the port s_axi_arready; ...
+
+There were two causes. A channel repeater and its output net were created with
+one name, which Verilog does not allow in one module. A repeater now drives a
+net named after it with ``_net`` added, and new names are checked against
+instances, nets and ports. The other cause is the 70 output ports (the seven AXI
+and TAP outputs of N11 and all 63 ``scan_out`` bits). When a repeater took an
+output port off its net, the driver's net kept the port's name, so
+``write_verilog`` wrote the port twice, once as that net and once through an
+``assign`` from the repeater. The port's name now moves with the port to the
+repeater's net. For ``scan_out``, synthesis had put a buffer between each port
+and its tie, which the stitcher left behind on a net of the port's name. The
+stitcher now removes the whole constant cone that drove a freed scan port.
+
+T13 placed the top with these changes and the constraints of T12. T15 placed it
+again after two constraint changes made for the clock tree: ``rst_n`` counted
+from the clock's edge, and no setup outside shift on paths that start at a
+lockup latch (see the record of the top's routing). The third change, no setup
+outside shift on paths into the partitions' scan inputs, came after T15's
+placement. Both were made on 2026-12-20 with four threads, on the
+partition's placed views of run B10 (``build/top_views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Names
+   * - T12
+     - -13.6
+     - -66.4
+     - +6.5
+     - 70 nets and 1,550 instances clash
+   * - T13
+     - -15.2
+     - -243.5
+     - +6.8
+     - no clash
+   * - T15
+     - -15.6
+     - -62.1
+     - +6.8
+     - no clash
+
+T15 keeps TNS and hold at or better than T12, and setup WNS is 2.0 ps worse. The
+three worst endpoints of T15 are the payload macro's inputs from
+``u_scheduler.slot_free[2]_reg``, whose clock is only hung on the register tree
+after the tree is built. No chain end is among the ten worst. Besides the names, the
+netlist lost only the 126 ties and buffers of the freed scan ports. We have not
+traced how that moved the placement. T13's larger TNS came from the half-cycle paths out of the
+lockup latches, whose setup T15's constraints leave to the shift mode.
+
+.. code-block:: text
+
+   place setup_wns -15.6 setup_tns -62.1 hold_wns 6.8 (ps, setup at slow, hold at fast)
+   names: 44226 instances, 38613 nets, 611 ports, no clash
+
+The scan shift check now reads the placed netlist, with the partition's placed
+netlist that the views came from::
+
+   make -f sim/checks.mk scan-shift LEVEL=sf_top NETLIST=build/sf_top/place.v \
+     PARTITION_NETLISTS=<partition place.v of the views>
+
+On T13 and on T15 it passed all 63 chains and the coverage item (``64 passed, 0
+failed``), 350 to 356 flip-flops a chain, 22,257 scan flip-flops, 1,086 shift
+cycles in 142 s and 154 s.

@@ -1,8 +1,8 @@
-=======================================
-sf_top clock tree and routing, T7 to T9
-=======================================
+========================================
+sf_top clock tree and routing, T7 to T15
+========================================
 
-These runs start from the placed databases of T7 to T9 (see the top's placement
+Runs T7 to T9 start from the placed databases of T7 to T9 (see the top's placement
 record). They were made on 2026-12-20 with four threads, on the partition's
 placed views of that morning, before the partition had a clock tree of its own.
 
@@ -165,3 +165,236 @@ Not reached
 * The overflow after the tree (314 on M2 over ``u_bank0``, 2 on M4, 2 on M6),
   the hold misses at the fast corner and the setup misses on the routed wires
   are open.
+
+On the partition's views after its tree (T14, T15)
+==================================================
+
+From T14 on, the top's tree and everything after it read views written from the
+partition's database after its own tree (K5). They were written in our own
+folder, one corner a session with four threads, from a copy of that database
+(``build/top_views/tree``). Their arcs carry the partition's insertion, and
+the clock pin is a 1.2 fF load (418 fF on the placed view). The partition's
+``clock_latency.txt`` gives 424.7 ps at the slow corner and 249.2 ps at the
+fast one. Placement stays on the placed views of B10, because with ideal clocks
+the tree views read every path out of a partition 425 ps late (T10). The make
+variable ``TREE_VIEWS`` names the views for the tree and the later stages.
+These runs were made on 2026-12-20 with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow
+   * - T14
+     - tree on the T13 placement, repair stopped
+     - -234.2
+     - not reached
+     - not reached
+     - not routed
+   * - T15
+     - tree and repair on the T15 placement
+     - -56.4
+     - -1,681.8
+     - -23.5
+     - not routed
+   * - T15
+     - global route, before repair
+     - -77.0
+     - -5,149.7
+     - -52.0
+     - 0
+   * - T15
+     - repair on the global route
+     - setup met under repair's derates
+     - not reported
+     - stopped after 52 min
+     - not routed again
+
+Clock tree
+----------
+
+The trunk is the one described above. With the partition's clock pins now small
+loads, the tree of T14 and T15 reads at the slow corner with placement
+parasitics::
+
+   clock: partition pins 223.8/232.9/231.7/223.3 ps, partition registers 652.6 ps,
+          top registers clk 657.7 ps, axi_clk 652.2 ps (slow)
+
+The top's registers are therefore clocked about 650 ps after the port, of which
+425 ps is the partition's own insertion copied by delay buffers ahead of the
+top's tap. Balance took 302 to 445 s, most of it in the repeated arrival
+measurements.
+
+Clock gates. In T14 the enables of the replay entries' clock gates missed by up
+to 149 ps::
+
+   518.6 1629.6   clock network delay (propagated)
+         1651.3 ^ u_replay_queue.g_entry[30].u_entry.u_clock_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
+   -82.0 1569.4   library setup time
+        -149.2   slack (VIOLATED)
+
+The gate was clocked about 135 ps ahead of the registers that launch its
+enable from the cycle-1 compare. We read this as the tree builder balancing the
+gated registers with the free ones, which puts each gate one subtree ahead. The 32
+replay entry gates drive 55 or 56 registers each. In T15, gates with at most 64
+registers were sized to ICGx5 and drove their registers without a tree of their
+own, so that the gate would be clocked with the other registers. The response
+buffers' 32 gates, with 112 registers each, kept their trees. This did not
+help: the enables still missed by up to 147.5 ps before repair, so that reading
+was wrong or incomplete, and we have not traced the gates' clocks further. Repair then met them
+by sizing and buffering the compare logic (-55 ps at the global route before
+its repair, met after it). The direct drive also clocks an entry's registers
+one gate delay after the others, and the worst hold paths at the global route
+end in ``u_replay_queue.g_entry[6]`` (-52.0 ps before repair). It should be
+taken out again, which needs the tree and everything after it run again.
+
+Constraints
+-----------
+
+Two kinds of paths could not be met and were not real ones.
+
+Scan paths outside shift. T14's repair began at -289.6 ps on
+``u_bank3/scan_in[9]``, from a lockup latch that opens on the falling edge,
+and T15 then showed the scan inputs into ``u_bank1`` and ``u_bank2`` straight
+from the ports at -358.1 ps::
+
+   761.7  761.7   clock network delay (propagated)
+   444.4 1206.1 v input external delay
+   ...
+          1753.4 v u_bank2/scan_in[9] (sf_bank)
+   218.1 1329.1   clock network delay (propagated)
+   101.2 1395.3   library setup time
+         -358.1   slack (VIOLATED)
+
+The partition's view counts the wire from each scan input to the head of its
+chain, which the partition times at the shift clock only. Outside shift,
+``scan_en`` is low and these paths carry nothing that is captured. The
+constraints of every mode but shift now leave out the setup of paths that end
+at a partition's scan input or start at a lockup latch, with the reason beside
+them. Their hold stays checked in every mode and their setup in shift. Paths
+from ``scan_in`` ports to the top's own flip-flops and from the partitions to
+``scan_out`` are port budgets and stay timed in every mode.
+
+Core reset. The bound on ``rst_n`` into its synchroniser leaves out clock
+latency, but its input delay was counted from the registers' mean arrival, so
+the bound took the tree's 650 ps on the launch side only (-103.7 ps in T14).
+The input delay of ``rst_n`` now counts from the clock's edge. The path has
++589.2 ps after T15's tree.
+
+Repair after the tree
+---------------------
+
+Setup repair stopped moving. In T14, as committed (worst endpoint only), it
+printed nothing after its 15th iteration for 15 minutes. In T15, with every
+violating endpoint taken, it did not pass its first iteration in seven to ten
+minutes, with buffering or without, and the stack showed it in
+``Search::findRequireds``. With clock reconvergence pessimism removal on, the
+5% derates give every register's clock path tags of its own. On the T15 tree,
+one timing update took 31 s::
+
+   tag_count 68524  clk_info_count 33228  path_count 10769190   (removal on)
+   tag_count 2164   clk_info_count 24     path_count 1180720    (removal off)
+
+With removal off, the derates read up to 60 ps of skew on the common clock path
+that is not there (WNS -213.0 ps against -152.7 ps). Repair now runs with no
+derate on the clock paths and removal off, and covers the derates on the
+branches below the common path with ``clock_derate_margin``. The data paths
+keep their derates, and the constraints' derates come back for the report.
+``clk`` and ``axi_clk`` share no clock path, so between them repair takes 5% of
+both mean arrivals as extra uncertainty (69.2 ps setup, 41.6 ps hold at the
+global route).
+
+T15's tree was repaired with a margin of 10 ps and without the extra
+uncertainty between the clocks. Setup repair inserted 262 buffers and resized
+325 cells, hold repair 9,097 buffers. The report with the constraints' derates
+left hold at -23.5 ps from ``u_regs.acc_rdata`` (``clk``) to
+``u_axi_slave.s_axi_rdata`` (``axi_clk``) and -5.0 ps from ``u_bank1`` into
+the top. Both are what the margin left out, and the margin is now 20 ps with
+the extra uncertainty, which the global route's repair uses. The setup left
+after the tree is all on port paths: ``u_bank3`` to ``scan_out`` (-56.4 ps),
+``scan_in`` to the top's first chain flip-flops (-56.1 ps) and ``scan_mode``
+into the run synchroniser (-45.8 ps), on the placement estimate of the
+crossings.
+
+Global route
+------------
+
+T15's database after the tree routed on M2 to M7, with the partitions blocked
+on M1 to M5, without overflow after the router's extra iterations (5 min 30 s)::
+
+   M2              492286        148358           30.14%             0 /  0 /  0
+   M3              662666        272758           41.16%             0 /  0 /  0
+   M6             1221826        321149           26.28%             0 /  0 /  0
+   M7             2237498         17894            0.80%             0 /  0 /  0
+   Total          5617395       1006274           17.91%             0 /  0 /  0
+   global_route setup_wns -77.0 setup_tns -5149.7 hold_wns -52.0 (ps, setup at slow, hold at fast)
+
+On the routed wires the crossings are faster than the placement estimate, as in
+T9, and no port path is among the worst. Setup misses in the column, from the
+replay entries' addresses to the crossbar's tag registers (-77.0 ps from
+``u_replay_queue.g_entry[6].u_entry.addr[24]_reg``) and into the entries' gate
+enables (-55.4 ps). Hold misses into the directly driven entry registers
+(-52.0 ps, see Clock gates above).
+
+Repair on the global route's parasitics, with the margins above, met setup for
+every endpoint (372 endpoints, 172 buffers, 230 cells resized). Hold repair
+found 8,226 endpoints below its margin (-39.6 ps at worst under the repair's
+derates). In incremental global routing each hold buffer routes its nets again
+before the next one (``GlobalRouter::updateDirtyRoutes`` under
+``RepairHold::makeHoldDelay``). The hold repair had printed nothing past its
+first line after 52 minutes and was stopped, so the stage saved no database.
+Hold repair at the tree placed 9,097 buffers in about three minutes without
+routing. The global route stage should repair hold before it starts
+incremental routing, or take the hold buffers at the tree with the wider
+margin, which we have not tried.
+
+Flow changes after T15
+----------------------
+
+The direct drive of the replay gates is taken out of ``flow/sf_top/clock.tcl``
+again, and the payload macro is hung on the leaf net of the nearest register
+that no gate clocks (with the direct drive the nearest register could have
+been a gated one). The tree and the stages after it have not run with the
+flow as it now stands. The placement of T15 was made before the constraints
+left out the setup of paths into the partitions' scan inputs, which only
+removes checks.
+
+The stages after the tree are now ``grt`` (global route and repair, saved as
+``grt.odb``), ``route`` (detailed route on M2 to M7 and fill), ``final``
+(``flow/scripts/top_final.tcl``: extraction with the platform's rules into
+``final.spef``, ``final.odb``, ``final_netlist.v`` without physical cells, the
+clock latency, and a drop estimate with M8 and M9 given the extraction rules'
+resistance) and ``gds`` (the top's DEF merged by KLayout with the kit's cells,
+the kit's SRAM cell layout and the partition's ``final.gds``). Every stage runs
+the name check before it saves.
+
+Not reached
+-----------
+
+* Detailed route, fill, extraction, the final database and the GDS of the top
+  were not run. The global route's hold repair of T15 was stopped unfinished,
+  and timing before it was not nearly met.
+* ``top_final.tcl`` was run only as a check of the script, on a copy of T15's
+  tree database in a scratch folder. Extraction found no wires there, as
+  expected, and the script stopped at ``read_spef``. Its later steps, run from
+  the same database on placement parasitics, wrote the database, the netlist
+  and the clock latency (659.6 ps slow, 384.9 ps fast), and the drop estimate
+  ran once the bump sizes were given as integers. It read 3.54% on VDD and
+  3.31% on VSS at the slow corner, with the analysis' default activity and its
+  own bump array, which is no measure of the 2.0% limit but flags the grid for
+  the workload run.
+* The partition's routed views and ``final.gds`` were not out, so the GDS rule,
+  which needs that file, was not run.
+* The bump list and the pin orders were written from T15's tree database as a
+  preview (``HANDOFF_STAGE=cts``), not from the final database. The pins and
+  the power grid do not change after the floorplan. They give 51 bumps at
+  50 um (104 VDD and 100 VSS source points on M9), 126 pins on the north edge
+  and 228 on the south edge.
+* Hold at the fast corner after the tree was -23.5 ps (T15, margin of 10 ps).
+  The margin and the extra uncertainty between ``clk`` and ``axi_clk`` that
+  should close it have run only in the unfinished repair at the global route.
+* The scan shift check ran on the placed netlists (T13, T15) only.

@@ -93,8 +93,12 @@ set_output_delay {*}$axi_outside -max $axi_budget $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # core reset
-set_input_delay {*}$clk_outside -max $request_budget [get_ports rst_n]
-set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+# rst_n is asynchronous and timed only by its bound below, which leaves out
+# clock latency. Its delay counts from the clock's edge, not from the
+# registers' mean arrival, or the bound would carry the tree's insertion on
+# one side only.
+set_input_delay -clock clk -max $request_budget [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 
 # TAP
 set tap_budget [expr {0.4 * 40000}]
@@ -109,6 +113,26 @@ set_input_delay {*}$clk_outside -max $scan_budget [get_ports {scan_mode scan_en 
 set_input_delay {*}$clk_outside -min 0 [get_ports {scan_mode scan_en scan_in*}]
 set_output_delay {*}$clk_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
+
+# scan paths outside shift
+# Outside shift scan_en is low and every scan flip-flop takes D, so nothing
+# captures what reaches a partition's scan input or leaves a lockup latch.
+# Each lockup latch drives only the scan input of the next element of its
+# chain, as the scan shift check traces it. At the core clock these paths
+# would read up to 360 ps late for no logic: a partition's view counts the
+# wire to the head of each of its chains, which the partition times at the
+# shift clock only, and a lockup latch opens on the falling edge. Their setup
+# is checked in shift, at its own clock, and their hold in every mode.
+if {$scan_enable_value ne "1"} {
+  set partition_scan_inputs [get_pins -quiet u_bank*/scan_in*]
+  if {[llength $partition_scan_inputs]} {
+    set_false_path -setup -to $partition_scan_inputs
+  }
+  set lockup_latches [get_cells -quiet scan_lockup_*]
+  if {[llength $lockup_latches]} {
+    set_false_path -setup -from $lockup_latches
+  }
+}
 
 # asynchronous inputs
 # rst_n and s_axi_aresetn are asynchronous at the pins and reach only the first

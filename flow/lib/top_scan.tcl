@@ -108,6 +108,28 @@ proc free_from_tie {net} {
   }
 }
 
+# Removes a net that drives nothing, with the ties and buffers that drove only
+# it. Synthesis may put a buffer between a port and its tie, and the net left
+# behind would keep the port's name.
+proc remove_constant_cone {net} {
+  if {[llength [$net getBTerms]] || [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]]} {
+    return
+  }
+  set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {![string match TIE* [[$inst getMaster] getName]] && ![string match BUF* [[$inst getMaster] getName]]} {
+      error "[$inst getName] drove a freed scan port and is no tie or buffer"
+    }
+    set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_constant_cone $input
+    }
+  }
+}
+
 proc lockup_latch {name master data clock x y} {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block $master $name]
@@ -271,9 +293,7 @@ proc top_scan_stitch {in_port out_port latch_master partition_master partition_l
     if {$port_net ne "NULL"} {
       free_from_tie $port_net
       $out_bterm disconnect
-      if {[llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
-        odb::dbNet_destroy $port_net
-      }
+      remove_constant_cone $port_net
     }
     $out_bterm connect $previous
     lappend routed $previous

@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/$::env(BLOCK)/clock.tcl
 detailed_placement -max_displacement {200 30}
 connect_supplies
+check_names
 
 # Reading the constraints again in this session, with the parasitics
 # estimated, crashed OpenSTA (signal 11 in delaysInvalidFromFanin), so timing

@@ -18,16 +18,13 @@ set_dont_use_cells $place_dont_use
 set_wire_parasitics [lindex [split $clock_layers -] end]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
-# The chains to and from u_bank3 cross four partitions on wires that repair
-# may not touch. Repairing every endpoint in full did not finish its first
-# pass in 16 minutes, so setup repair works on the worst path of each endpoint
-# once, and hold repair follows.
-repair_timing -setup -repair_tns 0
-repair_timing -hold
+# repair, every violating endpoint
+repair_with_ideal_clock_derates
 detailed_placement -max_displacement {200 30}
 check_placement
 connect_supplies
 
+check_names
 save_stage cts
 estimate_parasitics -placement
 report_stage cts

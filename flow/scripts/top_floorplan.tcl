@@ -30,4 +30,5 @@ source flow/$::env(BLOCK)/channels.tcl
 source flow/$::env(BLOCK)/pdn.tcl
 
 report_design_area
+check_names
 save_stage floorplan

@@ -95,4 +95,5 @@ check_supplies
 # timing with ideal clocks
 estimate_parasitics -placement
 report_stage place
+check_names
 save_stage place

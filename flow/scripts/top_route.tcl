@@ -1,30 +1,18 @@
-# Top routing: global route on M2 to M7 (M8 and M9 carry power only), detailed route and fill
+# Top detailed route on M2 to M7 and fill
 source flow/lib/stage.tcl
 source flow/lib/top_views.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set_thread_count $::env(NUM_THREADS)
 
-# The constraints are read with the tree in place, before any parasitics.
 set ::clock_tree_built 1
-load_top_stage cts
+load_top_stage grt
 source flow/$::env(BLOCK)/repeaters.tcl
-set_dont_use_cells $place_dont_use
-set_wire_parasitics [lindex [split $clock_layers -] end]
-
-# global route
-# An overflow stops the stage here rather than in detailed routing.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-block_partition_layers $partition_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file [file normalize $::build/reports/route_congestion.rpt]
-estimate_parasitics -global_routing
-report_stage global_route
 
 # detailed route
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $::build/reports/route_drc.rpt -verbose 1
+# The global route's guides and the blockages over the partitions come with the database. The
+# router stops after three passes, and what is left is reported and listed by the sign-off run.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 3 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 
@@ -39,7 +27,5 @@ filler_placement $fill_cells
 check_placement
 connect_supplies
 
+check_names
 save_stage route
-if {$violations > 0} {
-  error "$violations routing violations left, see $::build/reports/route_drc.rpt"
-}

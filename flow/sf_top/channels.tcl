@@ -23,7 +23,7 @@ foreach bank [list $west_bank $east_bank] station {west_gap east_gap} {
     set master [$tie getMaster]
     set name [unique_name [$bank getName]_[[$iterm getMTerm] getName]_tie]
     set gap_tie [odb::dbInst_create $block $master $name]
-    set gap_net [odb::dbNet_create $block $name]
+    set gap_net [odb::dbNet_create $block ${name}_net]
     $iterm disconnect
     $iterm connect $gap_net
     [lindex [$gap_tie getITerms] [lsearch -exact [lmap term [$gap_tie getITerms] { $term isOutputSignal }] 1]] connect $gap_net

@@ -152,16 +152,22 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+set free_registers {}
+foreach iterm [$tap_net getITerms] {
+  if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    lappend free_registers [$iterm getInst]
+  }
+}
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list [list $delay_buffer $branch_buffer $trunk_buffer] \
   -root_buf $trunk_buffer -sink_clustering_enable -apply_ndr none
 
 # payload macro on the register tree: the leaf net of the nearest register
+# that no gate clocks
 foreach iterm $macro_clocks {
   lassign [[$iterm getInst] getLocation] macro_x macro_y
   set best ""
   set best_distance 1e12
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  foreach inst $free_registers {
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
     if {$distance < $best_distance} {

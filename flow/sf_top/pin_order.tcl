@@ -1,7 +1,8 @@
 # Pin orders for the neighbours: the mesh stop on the north edge, the home tracker on the south edge
 source flow/$::env(BLOCK)/setup.tcl
 set build $::env(BUILD_DIR)
-read_db $build/place.odb
+set stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "final"}]
+read_db $build/$stage.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,7 +40,7 @@ foreach {edge neighbour patterns} {north mesh_stop {req* clk rst_n} south home_t
     }
   }
   set handle [open $build/pin_order_$neighbour.txt w]
-  puts $handle "# sf_top $edge edge, west to east: position, port, layer, centre x (um) from the die's west edge"
+  puts $handle "# sf_top $edge edge from $stage.odb, west to east: position, port, layer, centre x (um) from the die's west edge"
   set position 0
   foreach pin [lsort -real -index 2 $edges($edge)] {
     lassign $pin name layer centre

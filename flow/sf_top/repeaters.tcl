@@ -137,16 +137,37 @@ proc fix_at {inst spot} {
   $inst setDoNotTouch 1
 }
 
+# Verilog keeps instances, nets and ports in one name space, so a new cell is
+# named clear of all three, and its output net takes the cell's name with _net.
 proc unique_name {name} {
   set block [ord::get_db_block]
   regsub -all {[\[\]\.]} $name _ name
   set candidate $name
   set count 1
-  while {[$block findInst $candidate] ne "NULL" || [$block findNet $candidate] ne "NULL"} {
+  while {[name_taken $candidate] || [name_taken ${candidate}_net]} {
     set candidate ${name}_$count
     incr count
   }
   return $candidate
+}
+
+proc name_taken {name} {
+  set block [ord::get_db_block]
+  return [expr {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL" || [$block findBTerm $name] ne "NULL"}]
+}
+
+# A net that loses its port to a repeater keeps the port's name, which write_verilog
+# then gives to two drivers. The port's name moves with the port.
+proc follow_port {from to loads} {
+  foreach load $loads {
+    if {[string match *dbBTerm* $load] && [$load getName] eq [$from getName]} {
+      set spare [$to getName]
+      if {![$to rename ${spare}_swap] || ![$from rename $spare] || ![$to rename [$load getName]]} {
+        error "cannot move the name [$load getName] to its repeater's net"
+      }
+      return
+    }
+  }
 }
 
 # One repeater at a station: the net drives it, and it drives the given loads
@@ -156,12 +177,13 @@ proc add_repeater {net loads station y name} {
   set block [ord::get_db_block]
   set name [unique_name ${name}_$station]
   set inst [odb::dbInst_create $block $repeater_master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType SIGNAL
   foreach load $loads {
     $load disconnect
     $load connect $output
   }
+  follow_port $net $output $loads
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
   set spot [station_spot $station $y $repeater_width]
@@ -405,4 +427,85 @@ proc check_supplies {} {
   if {$unpowered} {
     error "$unpowered supply pins left open"
   }
+}
+
+# Names that write_verilog cannot give a legal netlist: an instance and a net of
+# one name, and a net with a port's name that is not the port's own net (a second
+# driver of the port once the netlist is read back).
+proc check_names {} {
+  set block [ord::get_db_block]
+  set ports [dict create]
+  foreach bterm [$block getBTerms] {
+    dict set ports [$bterm getName] [$bterm getNet]
+    regsub {\[\d+\]$} [$bterm getName] {} bus
+    if {$bus ne [$bterm getName]} {
+      dict set ports $bus bus
+    }
+  }
+  set nets [dict create]
+  set clashes {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    dict set nets $name 1
+    if {[dict exists $ports $name] && [dict get $ports $name] ne $net} {
+      lappend clashes "net $name is not the port $name"
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $nets $name] || [dict exists $ports $name]} {
+      lappend clashes "instance $name shares its name with a net or port"
+    }
+  }
+  if {[llength $clashes]} {
+    set port_clashes [llength [lsearch -all $clashes net*]]
+    error "names clash in the netlist: $port_clashes nets with a port's name,\
+      [expr {[llength $clashes] - $port_clashes}] instances with a net's or port's name,\
+      first: [join [lrange $clashes 0 2] {; }]"
+  }
+  puts "names: [llength [$block getInsts]] instances, [dict size $nets] nets, [dict size $ports] ports, no clash"
+}
+
+# Timing repair after the tree
+# With clock reconvergence pessimism removal, the 5% derates give every
+# register's clock path tags of its own: 10.8 million paths against 1.2
+# million without it, and neither setup nor hold repair finished its first
+# endpoint in ten minutes. Without it, the derates on the common clock path
+# read up to 60 ps of skew that is not there. Repair therefore runs with no
+# derate on the clock paths and the removal off, and covers the derate on the
+# branches below the common path by clock_derate_margin. The data paths keep
+# their derates, and the constraints' derates come back for the report.
+#
+# clk and axi_clk enter at ports of their own and share no clock path, so
+# between them the whole of both trees is derated. There the repair takes the
+# constraints' 5% of both mean arrivals as extra uncertainty.
+proc repair_with_ideal_clock_derates {} {
+  global setup_margin hold_margin clock_derate_margin
+  foreach {side factor} {-early 1.0 -late 1.0} {
+    set_timing_derate $side $factor -clock -cell_delay
+    set_timing_derate $side $factor -clock -net_delay
+  }
+  sta::set_crpr_enabled 0
+
+  set derate 0.05
+  set setup_skew [expr {$derate * ([mean_clock_arrival clk slow] + [mean_clock_arrival axi_clk slow])}]
+  set hold_skew [expr {$derate * ([mean_clock_arrival clk fast] + [mean_clock_arrival axi_clk fast])}]
+  foreach {from to} {clk axi_clk axi_clk clk} {
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {35 + $setup_skew}]
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $hold_skew}]
+  }
+  puts [format "repair: %.1f ps setup and %.1f ps hold added between clk and axi_clk" $setup_skew $hold_skew]
+
+  repair_timing -setup -setup_margin [expr {$setup_margin + $clock_derate_margin}]
+  repair_timing -hold -hold_margin [expr {$hold_margin + $clock_derate_margin}]
+
+  foreach {from to} {clk axi_clk axi_clk clk} {
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup 35
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold 8
+  }
+  foreach {side factor} {-early 0.95 -late 1.05} {
+    set_timing_derate $side $factor -clock -cell_delay
+    set_timing_derate $side $factor -clock -net_delay
+  }
+  sta::set_crpr_enabled 1
 }

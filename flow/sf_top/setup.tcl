@@ -74,6 +74,13 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set place_density 0.60
 set routing_adjustment 0.25
 set setup_margin 0
+set hold_margin 5
+# repair after the tree: the 5% derates on both sides of about 200 ps of clock
+# branches below the common path (10 ps left hold 5 ps short on the partitions)
+set clock_derate_margin 20
+
+# final
+set physical_cells {FILLER* DECAP* TAPCELL*}
 
 # scan
 set scan_enable scan_en

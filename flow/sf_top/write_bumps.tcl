@@ -2,7 +2,8 @@
 source flow/$::env(BLOCK)/setup.tcl
 source flow/$::env(BLOCK)/bumps.tcl
 set build $::env(BUILD_DIR)
-read_db $build/floorplan.odb
+set stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "final"}]
+read_db $build/$stage.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -44,7 +45,7 @@ foreach bump $bumps {
 }
 
 set handle [open $build/bumps.toml w]
-puts $handle "# Written by flow/sf_top/write_bumps.tcl from floorplan.odb: [llength $bumps] bumps at $bump_pitch um, $bump_pad um pads"
+puts $handle "# Written by flow/sf_top/write_bumps.tcl from $stage.odb: [llength $bumps] bumps at $bump_pitch um, $bump_pad um pads"
 puts $handle "\[power\]"
 foreach net {VDD VSS} {
   puts $handle "sources.$net = \["
