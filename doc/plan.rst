@@ -1145,6 +1145,40 @@ The pin orders for the mesh stop and the home tracker are written by the
 project and handed over with the views (see the Integration Notes, section
 Pins and pin orders).
 
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen at commit c91ff7c, the last change to ``rtl/``. Both outlines
+follow from the area that synthesis of that RTL measures, at 54% utilization
+after the scan swap and 5% for taps and repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``sf_bank``
+     - ``sf_top``
+   * - Standard cells at synthesis
+     - 2,979 um2
+     - 5,139 um2
+   * - Scan twins
+     - +259 um2
+     - +602 um2
+   * - Macros
+     - 11,798 um2 (ten)
+     - 156 um2 with halo (one)
+   * - Width
+     - 188.676 um core, 189.756 um die
+     - 85.43 um column, 9.72 um channels
+   * - Die
+     - 189.756 x 150.120 um (28,486 um2)
+     - 883.332 x 154.440 um (136,422 um2)
+
+The top's die is the four partitions, the column and four channels, so its
+aspect ratio is 5.7 to 1. The entry columns of the partition come out at
+13.729 um.
+
 
 Power grid and IR drop
 ======================

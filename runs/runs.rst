@@ -164,6 +164,66 @@ Physical runs
      - 864 (M4 530, M2 293)
      - not routed
      - 
+   * - B11
+     - 31fc5cb
+     - ``sf_bank``
+     - placement, 20 ps setup margin
+     - -4.6
+     - -10.1
+     - -2.2
+     - 
+     - not routed
+     - 20,029
+   * - K6
+     - 31fc5cb
+     - ``sf_bank``
+     - clock tree and repair, wire estimate raised by a fifth
+     - +12.9
+     - 0.0
+     - +9.1
+     - 
+     - not routed
+     - mean clock arrival 465.4 ps slow, 274.3 ps fast
+   * - R3
+     - 31fc5cb
+     - ``sf_bank``
+     - global route of K6, repaired, routed again
+     - -46.9
+     - -528.8
+     - +3.3
+     - 903 (nearly all over macro pin edges)
+     - 17,472 after three detailed passes, stopped
+     - 
+   * - B12
+     - 8575370
+     - ``sf_bank``
+     - placement, write bands split by sub-bank (withdrawn)
+     - +17.3
+     - 0.0
+     - -1.9
+     - 
+     - not routed
+     - 
+   * - K7
+     - 8575370
+     - ``sf_bank``
+     - clock tree and repair of B12 (withdrawn)
+     - -28.9
+     - -202.4
+     - +9.9
+     - 
+     - not routed
+     - 
+   * - R4
+     - 8575370
+     - ``sf_bank``
+     - global route of K7, stopped in repair (withdrawn)
+     - -120.8
+     - -24,138.7
+     - -43.7
+     - 14,098 (M3 9,543)
+     - not routed
+     - 
    * - T1
      - 091984a
      - ``sf_top``
@@ -275,7 +335,7 @@ Physical runs
      - not routed
      - 
    * - T12
-     - this commit
+     - f4049d3
      - ``sf_top``
      - placement on the ten-chain partition's placed views (B10), 63 scan ports
      - -13.6
@@ -284,6 +344,46 @@ Physical runs
      - not run
      - not routed
      - 63 chains of 350 to 356 (1.71%), 16 lockup latches
+   * - T13
+     - 3a9f9bf
+     - ``sf_top``
+     - placement with repeater nets named apart
+     - -15.2
+     - -243.5
+     - +6.8
+     - not run
+     - not routed
+     - 
+   * - T15
+     - 3a9f9bf
+     - ``sf_top``
+     - placement
+     - -15.6
+     - -62.1
+     - +6.8
+     - not run
+     - not routed
+     - scan shift passes on its netlist (N13)
+   * - T15
+     - 3a9f9bf
+     - ``sf_top``
+     - clock trunk and tree on the partition's tree views (K5), repair
+     - -56.4
+     - -1,681.8
+     - -23.5
+     - 
+     - not routed
+     - partition registers 652.6 ps, top registers 657.7 ps (slow)
+   * - T15
+     - 3a9f9bf
+     - ``sf_top``
+     - global route, before repair (repair stopped after 52 minutes)
+     - -77.0
+     - -5,149.7
+     - -52.0
+     - 0
+     - not routed
+     - 
    * - C1
      - 7cccea6
      - both

@@ -11,11 +11,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The router stops after its first pass. The macro columns leave thousands of violations, which
 # further passes removed too slowly (R3: 31,391, 18,363 and 17,472 after about 20 minutes each),
 # so what is left is reported and listed by the sign-off run.
-detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 1 \
+detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 0 \
   -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 check_antennas -report_file $::build/reports/route_antennas.rpt
+write_db $::build/route_unfilled.odb
 
 # fill
 filler_placement $fill_cells
