@@ -339,3 +339,49 @@ route (R4) overflowed by 14,098 (M3 9,543, M2 2,387) at setup -120.8 ps and hold
 forwarding multiplexers in the band, so the slots held in the far half of a column
 add a crossing of the column for each bit. The change was withdrawn, R4 was
 stopped in its repair, and the partition goes on from R3's global route.
+
+First routed partition (R5)
+===========================
+
+R5 is the route and final stages on R3's global route (commit cec4062,
+2026-12-20, 8 threads), with detailed routing stopped after its first pass. An
+earlier attempt of the same stage ran two passes (31,391 and 18,363 violations,
+47 minutes) and then stopped in fill with DPL-0050, because the fill list held
+only RVT cells while the rows also carry LVT and SLVT cells. Fill now takes each
+threshold voltage's fillers and decaps (49,593 placed). The first pass took 18
+minutes::
+
+   route: 31391 violations after detailed routing
+   Short                0   3101    267   3174     57   1029     54    213
+   eolKeepOut           0   5928      0   3635      0   2396      0    324
+
+The final stage extracts the routed wires with the platform's rules and writes
+the database, SPEF, netlist and clock latency. With the shorts still in the
+wires, its slacks are those of an unfinished route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Mean clock arrival, slow / fast (ps)
+   * - R3, second global route
+     - -46.9
+     - -528.8
+     - +3.3
+     - 465.4 / 274.3 (estimate)
+   * - R5, extracted
+     - -160.6
+     - -57,666.0
+     - +5.1
+     - 426.3 / 255.0
+
+The worst paths start at ``u_lookup.forward_same_c5`` and end at the slices'
+``word_c6`` registers, the cycle-5 broadcast into the columns. The views for the
+top (LEF, and Liberty written one corner a session) and the GDS were made from
+this database. Detailed routing of the columns is the partition's open problem:
+the write bands hold the slots at up to 130% of the area in the half nearer the
+middle (R3), and the one structural change tried so far (R4) moved the problem
+into the global route.

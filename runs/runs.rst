@@ -224,6 +224,16 @@ Physical runs
      - 14,098 (M3 9,543)
      - not routed
      - 
+   * - R5
+     - cec4062
+     - ``sf_bank``
+     - detailed route of R3 (one pass), fill, extraction, GDS, views
+     - -160.6
+     - -57,666.0
+     - +5.1
+     - 903
+     - 31,391
+     - mean clock arrival 426.3 ps slow, 255.0 ps fast (extracted)
    * - T1
      - 091984a
      - ``sf_top``
@@ -384,6 +394,16 @@ Physical runs
      - 0
      - not routed
      - 
+   * - T16
+     - 3a9f9bf
+     - ``sf_top``
+     - tree, repair and global route of T15's placement; hold repair stopped
+     - -35.8
+     - -905.4
+     - -95.8
+     - 0
+     - not routed
+     - after the tree and repair -125.4 ps, -1,059.7 ps, hold -85.7 ps
    * - C1
      - 7cccea6
      - both

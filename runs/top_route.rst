@@ -398,3 +398,38 @@ Not reached
   The margin and the extra uncertainty between ``clk`` and ``axi_clk`` that
   should close it have run only in the unfinished repair at the global route.
 * The scan shift check ran on the placed netlists (T13, T15) only.
+
+Tree and global route of the current flow (T16)
+===============================================
+
+T16 ran the tree, its repair and the global route from T15's placement with the
+flow of commit 3a9f9bf (the replay entries' gates back on the tool's tree, and the
+global route's repair followed by a whole second route in place of an incremental
+one), on the same tree views, on 2026-12-20 with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow
+   * - tree and repair
+     - -125.4
+     - -1,059.7
+     - -85.7
+     - 
+   * - global route, before repair
+     - -35.8
+     - -905.4
+     - -95.8
+     - 0 (M2 to M7)
+
+Setup repair at the global route ended, and hold repair started on 4,383
+endpoints at -81.7 ps and had printed no progress after 30 minutes, when the run
+was stopped to leave the machine to the partition's sign-off run. The top has not
+been routed in detail, so it has no final database, SPEF, netlist or GDS, and its
+sign-off run was not made. Hold repair on global-route parasitics is the top's
+open problem: both the incremental (T15) and the whole-route form (T16) take too
+long at this many endpoints.

@@ -10,9 +10,9 @@ source flow/$::env(BLOCK)/repeaters.tcl
 
 # detailed route
 # The global route's guides and the blockages over the partitions come with the database. The
-# router stops after three passes, and what is left is reported and listed by the sign-off run.
+# router stops after its first pass, and what is left is reported and listed by the sign-off run.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 3 -verbose 1
+detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 0 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 
