@@ -453,6 +453,22 @@ Function and model runs
      - f4049d3
      - ``make ci`` in a fresh clone, empty HOME and environment, 18.5 minutes
      - pass; coverage and mutants at both levels (``sf_top`` 28 of 30 and 18 of 20, ``sf_bank`` 30 of 30 and 19 of 20), ``sf_bank`` placed with 10 chains of 354 to 355 and our floorplan check 15 of 15, scan shift and reset checks with their bad inputs, early sign-off at both levels
+   * - S1
+     - 431d8e8
+     - ``signoff run signoff/sf_bank.toml`` on R5, six jobs, 23 minutes
+     - SIGNOFF FAIL: 21 checks pass; routing, lvs, drc, ir (1.10%), slack (-160.6 ps), electrical and record fail (``runs/signoff.rst``)
+   * - N14
+     - 431d8e8
+     - ``scan-shift`` on the partition's final netlist
+     - pass, 10 chains of 354 and 355
+   * - N15
+     - 431d8e8
+     - ``reset-xcheck`` on the partition's final netlist
+     - pass
+   * - N16
+     - 431d8e8
+     - ``mbist-flat`` on the top's netlist after its tree (T16) and the partition's final netlist
+     - pass in 2,588 core cycles
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)
