@@ -33,18 +33,19 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | hold at FF | met | `sf_bank` +5.1 ps extracted; `sf_top` -95.8 ps on its global route before repair | R5, T16 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
-| MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat synthesized and placed netlists; not yet run on the final netlists | F3, N8, N10 |
-| partition utilization | 54% | 54.3% placed | B5 |
+| MBIST | within 40,000 core cycles | 2,588 cycles on the RTL, on the flat synthesized and placed netlists, and on the top's netlist after its tree with the partition's final netlist | F3, N8, N10, N16 |
+| partition utilization | 54% | 54.3% placed, 56.3% after routing (hold and repair buffers) | B5, R5 |
+| SLVT share | at most 28% | `sf_bank` 8.7% of 27,140 cells after routing | R5 |
 | partition size | 26,000 cells planned | 20,029 at synthesis | B5 |
 | top size | 17,000 cells planned | 32,564 at synthesis (`REPLAY_DEPTH` 32) | C1 |
 | whole block | 121,000 cells planned | 112,680 at synthesis (4 x 20,029 + 32,564) | B5, C1 |
 | outline | strip of about 5:1 | `sf_bank` 189.756 x 150.120 um, `sf_top` 883.332 x 154.440 um (5.7:1) | specification |
-| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 16 lockup latches; all 63 shifted through the top's placed netlist and the partitions | T12, N13 |
+| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 16 lockup latches; all 63 shifted through the top's placed netlist and the partitions, the partition's 10 through its final netlist | T12, N13, N14 |
 | routing | no overflow, no violation | `sf_bank` global route 903 overflow (nearly all over the macros' pin edges), 31,391 violations after one detailed pass; `sf_top` global route 0 overflow | R3, R5, T15 |
-| static IR drop | 2.0% top, 0.4% partition | see `signoff/pending` | S1 |
+| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.10% on VDD and 0.96% on VSS over its own M5 pins, at 53.0 mW of workload power; the top not run | S1 |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
-| sign-off | SIGNOFF PASS at both levels | `sf_bank` full run on R5: see `signoff/pending`; `sf_top` not run beyond the early checks | S1, C2 |
+| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R5: 21 checks pass, routing, lvs, drc, ir, slack, electrical and record fail (`signoff/pending`); `sf_top` not run beyond the early checks | S1, C2 |
 
 ## Open items
 
@@ -63,6 +64,9 @@ Each figure names the run that made it (see `runs/runs.rst`).
   424.7 ps). The top's hold repair on its global route (4,383 endpoints) had not
   ended after 30 minutes and was stopped, so the top has no detailed route, GDS or
   sign-off run yet (T16, `runs/top_route.rst`).
+- The partition's static drop is 1.10% against its 0.4% share (S1). Its grid ends
+  in M5 straps every 5.4 um and is fed over its M5 pins alone there, so the figure
+  leaves out the top's grid above it and its bumps.
 - Scan ports are held to 40% of the core clock in the functional mode by the locked
   limits. Scan inputs and lockup-latch outputs are timed for setup in shift only
   (reason in `constraints/sf_top/common.sdc`).
