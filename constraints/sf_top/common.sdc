@@ -123,15 +123,12 @@ set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
 # wire to the head of each of its chains, which the partition times at the
 # shift clock only, and a lockup latch opens on the falling edge. Their setup
 # is checked in shift, at its own clock, and their hold in every mode.
-if {$scan_enable_value ne "1"} {
-  set partition_scan_inputs [get_pins -quiet u_bank*/scan_in*]
-  if {[llength $partition_scan_inputs]} {
-    set_false_path -setup -to $partition_scan_inputs
-  }
-  set lockup_latches [get_cells -quiet scan_lockup_*]
-  if {[llength $lockup_latches]} {
-    set_false_path -setup -from $lockup_latches
-  }
+# Before the chains are stitched the partitions' scan inputs are tied and there
+# is no lockup latch, so both exceptions wait for the latches.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {$scan_enable_value ne "1" && [llength $lockup_latches]} {
+  set_false_path -setup -to [get_pins u_bank*/scan_in*]
+  set_false_path -setup -from $lockup_latches
 }
 
 # asynchronous inputs
