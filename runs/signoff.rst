@@ -48,7 +48,8 @@ parasitics, corners, clocks, the constraints (``sdc``, ``constrained``,
        macro, 0.7 mW on each PLRU register file and 53.0 mW of workload power
    * - record
      - no row in ``runs/signoff.csv``
-     - not recorded while the layout is unfinished
+     - recorded afterwards from the same database by ``signoff run --record`` with
+       the checks that give the main figures (S2), which writes that file
 
 Main figures of S1: 22,001 cells at synthesis, die 28,486 um2, core 28,120 um2,
 cell area 3,903.1 um2, wire length 337,400 um, power 53.0 mW at 1.111 ns,
