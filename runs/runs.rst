@@ -457,6 +457,10 @@ Function and model runs
      - 431d8e8
      - ``signoff run signoff/sf_bank.toml`` on R5, six jobs, 23 minutes
      - SIGNOFF FAIL: 21 checks pass; routing, lvs, drc, ir (1.10%), slack (-160.6 ps), electrical and record fail (``runs/signoff.rst``)
+   * - S2
+     - 15353f5
+     - ``signoff run --only bench,size,placement,routing,power,slack,record --record`` on R5
+     - 14 figures written to ``runs/signoff.csv``
    * - N14
      - 431d8e8
      - ``scan-shift`` on the partition's final netlist

@@ -45,7 +45,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.10% on VDD and 0.96% on VSS over its own M5 pins, at 53.0 mW of workload power; the top not run | S1 |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
-| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R5: 21 checks pass, routing, lvs, drc, ir, slack, electrical and record fail (`signoff/pending`); `sf_top` not run beyond the early checks | S1, C2 |
+| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R5: 21 checks pass, routing, lvs, drc, ir, slack and electrical fail (`signoff/pending`), figures recorded in `runs/signoff.csv`; `sf_top` not run beyond the early checks | S1, C2 |
 
 ## Open items
 
