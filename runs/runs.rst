@@ -453,6 +453,14 @@ Function and model runs
      - f4049d3
      - ``make ci`` in a fresh clone, empty HOME and environment, 18.5 minutes
      - pass; coverage and mutants at both levels (``sf_top`` 28 of 30 and 18 of 20, ``sf_bank`` 30 of 30 and 19 of 20), ``sf_bank`` placed with 10 chains of 354 to 355 and our floorplan check 15 of 15, scan shift and reset checks with their bad inputs, early sign-off at both levels
+   * - C3
+     - 8597d2e
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH
+     - fail: first ``pip install pytest`` refused by the Debian Python (PEP 668, on 15353f5), then the top's early sign-off after 15 minutes: a scan exception of ``constraints/sf_top/common.sdc`` matched no path on the synthesized netlist
+   * - C4
+     - d6fe9b7
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 14.5 minutes
+     - pass; pytest from Debian's package, every function, flow and early sign-off step
    * - S1
      - 431d8e8
      - ``signoff run signoff/sf_bank.toml`` on R5, six jobs, 23 minutes
