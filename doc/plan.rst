@@ -1008,9 +1008,10 @@ chains hold 350 to 356 flip-flops, 1.71% apart, with 16 lockup latches. The coun
 fixed at RTL freeze.
 
 Outside shift the scan enable is low, so nothing captures what reaches a
-partition's scan input or leaves a lockup latch. The top's constraints
-therefore time those paths for setup in shift only, at its own clock, and for
-hold in every mode.
+scan input from a ``scan_in`` port, a partition's scan input or a lockup
+latch, and the tester reads ``scan_out`` only between shift clocks. The top's
+constraints therefore time those paths for setup in shift only, at its own
+clock, and for hold in every mode.
 
 The TAP controller, its registers and the ``tap_tck`` synchronisers stay
 off the chains. The TAP keeps working in test mode this way, and its

@@ -116,19 +116,23 @@ set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
 
 # scan paths outside shift
 # Outside shift scan_en is low and every scan flip-flop takes D, so nothing
-# captures what reaches a partition's scan input or leaves a lockup latch.
-# Each lockup latch drives only the scan input of the next element of its
-# chain, as the scan shift check traces it. At the core clock these paths
+# captures what reaches a scan input from a scan_in port, a partition's scan
+# input or a lockup latch, and the tester reads scan_out only between shift
+# clocks. Each lockup latch drives only the scan input of the next element of
+# its chain, as the scan shift check traces it. At the core clock these paths
 # would read up to 360 ps late for no logic: a partition's view counts the
 # wire to the head of each of its chains, which the partition times at the
-# shift clock only, and a lockup latch opens on the falling edge. Their setup
-# is checked in shift, at its own clock, and their hold in every mode.
+# shift clock only, a lockup latch opens on the falling edge, and the chains of
+# u_bank3 end 800 um from their scan_out pins on the west edge. Their setup is
+# checked in shift, at its own clock, and their hold in every mode.
 # Before the chains are stitched the partitions' scan inputs are tied and there
-# is no lockup latch, so both exceptions wait for the latches.
+# is no lockup latch, so these exceptions wait for the latches.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {$scan_enable_value ne "1" && [llength $lockup_latches]} {
   set_false_path -setup -to [get_pins u_bank*/scan_in*]
   set_false_path -setup -from $lockup_latches
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # asynchronous inputs
