@@ -27,7 +27,7 @@ set slot_flop_name {^g_pair\[%d\]\.u_slice\.slot_codeword}
 set clock_port clk
 
 # constraints
-set flow_mode func
+set flow_mode flow
 
 # synthesis
 set synth_vts {LVT RVT}
@@ -59,7 +59,10 @@ set clock_layers M4-M5
 # placement
 set place_vts {LVT RVT SLVT}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-set place_density 0.60
+# Tree, hold and repair buffers added about half again to the placed density (R5: bins of 10 um
+# at 60 to 88% in a stripe below the macro row, with the band's lower 30 um empty), and the
+# detailed router failed in those bins. Placement aims lower, so the band's logic spreads.
+set place_density 0.45
 set routing_adjustment 0.25
 # Every net between a macro column and the band runs on M3 or M5 in a column 13.7 um wide. With
 # 25% kept back there too, trial global routes after the tree overflowed on M3 and M5 by 493 at
