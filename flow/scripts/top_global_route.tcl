@@ -24,8 +24,11 @@ report_stage global_route
 # repair on the routed wires, then a second global route
 # Inside an incremental route, hold repair routed again after every buffer and had not ended
 # after 52 minutes at 8,226 endpoints (T15), so the nets are routed again whole afterwards.
+# On global-route parasitics hold repair still routes each new buffer's nets, and had printed
+# no progress after 30 minutes at 4,383 and 4,237 endpoints (T16, T17). Hold paths are short,
+# so hold is repaired on the placement estimate, and the routed block's ECO checks it.
 repair_design
-repair_with_ideal_clock_derates
+repair_with_ideal_clock_derates placement
 detailed_placement
 check_placement
 connect_supplies

@@ -479,7 +479,7 @@ proc check_names {} {
 # clk and axi_clk enter at ports of their own and share no clock path, so
 # between them the whole of both trees is derated. There the repair takes the
 # constraints' 5% of both mean arrivals as extra uncertainty.
-proc repair_with_ideal_clock_derates {} {
+proc repair_with_ideal_clock_derates {{hold_parasitics {}}} {
   global setup_margin hold_margin clock_derate_margin
   foreach {side factor} {-early 1.0 -late 1.0} {
     set_timing_derate $side $factor -clock -cell_delay
@@ -497,6 +497,9 @@ proc repair_with_ideal_clock_derates {} {
   puts [format "repair: %.1f ps setup and %.1f ps hold added between clk and axi_clk" $setup_skew $hold_skew]
 
   repair_timing -setup -setup_margin [expr {$setup_margin + $clock_derate_margin}]
+  if {$hold_parasitics ne ""} {
+    estimate_parasitics -$hold_parasitics
+  }
   repair_timing -hold -hold_margin [expr {$hold_margin + $clock_derate_margin}]
 
   foreach {from to} {clk axi_clk axi_clk clk} {
