@@ -1156,7 +1156,10 @@ Outline at RTL freeze
 
 The RTL was frozen at commit c91ff7c, the last change to ``rtl/``. Both outlines
 follow from the area that synthesis of that RTL measures, at 54% utilization
-after the scan swap and 5% for taps and repair.
+after the scan swap. The partition's outline also allows for the cells that the
+flow adds after synthesis (taps, the clock tree, hold and repair buffers), which
+came to 26% of the synthesized cells on the first routed partition (run R5, at
+56.3% of the earlier, narrower core). The top's column allows 5% for them.
 
 .. list-table::
    :header-rows: 1
@@ -1175,15 +1178,16 @@ after the scan swap and 5% for taps and repair.
      - 11,798 um2 (ten)
      - 156 um2 with halo (one)
    * - Width
-     - 188.676 um core, 189.756 um die
+     - 196.452 um core, 197.532 um die
      - 85.43 um column, 9.72 um channels
    * - Die
-     - 189.756 x 150.120 um (28,486 um2)
-     - 883.332 x 154.440 um (136,422 um2)
+     - 197.532 x 150.120 um (29,654 um2)
+     - 914.438 x 154.440 um (141,226 um2)
 
 The top's die is the four partitions, the column and four channels, so its
-aspect ratio is 5.7 to 1. The entry columns of the partition come out at
-13.729 um.
+aspect ratio is 5.9 to 1. The entry columns of the partition come out at
+15.673 um. The first outline (189.756 um wide, columns of 13.729 um) allowed 5%
+for the added cells, and its columns did not route (runs R3 to R5).
 
 
 Power grid and IR drop

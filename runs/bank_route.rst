@@ -385,3 +385,158 @@ this database. Detailed routing of the columns is the partition's open problem:
 the write bands hold the slots at up to 130% of the area in the half nearer the
 middle (R3), and the one structural change tried so far (R4) moved the problem
 into the global route.
+
+Where R5 failed
+===============
+
+The 31,391 violations of R5's first pass were counted by location from its DRC
+report, beside the cell area of its routed database in bins of 10 x 10 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Violations
+     - Cell area
+   * - band, y 30 to 60 um
+     - 11,955
+     - a stripe at 40 to 88% below the macro row; y 0 to 30 um nearly empty
+   * - columns 0 to 3
+     - 5,575, 3,044, 4,391, 3,332
+     - 40 to 76% in each column's half nearer the middle, peak at y 80 to 90 um
+   * - over the macros' pin edges
+     - 811
+     - 
+
+Of the 3,661 hold buffers, 1,489 drive a scan input, 1,527 drive logic and 281 a
+macro's ``wd_in`` pin. The static drop of S1 (1.10%) comes from two spots only, and
+21 of all the VDD nodes are below the 0.4% share: the rows just above the PLRU
+macros between x 14 and 17 um, whose rail segment is fed by one strap (at 11.8 um,
+the next one falls in the macro's halo) and carries three of the tree's delay
+buffers, and the top row of column 3, with a leaf and a delay buffer of the tree.
+
+Lower placement density (B13, B14, withdrawn)
+=============================================
+
+B13 placed at a density of 0.45 in place of 0.60, with the flow's constraints
+leaving the MBIST select free (commit e7863fd, 2026-12-20, 8 threads). Placement
+with ``-routability_driven`` as well stopped with GPL-0307 (divergence) after
+inflating cells by 20%, so that option was dropped. The band's logic spread as
+intended (largest 10 um bin 59% after placement), and the tree needed 1,886 hold
+buffers in place of 3,131:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow
+   * - B13
+     - placement
+     - +19.4
+     - 0.0
+     - -2.1
+     - 
+   * - K8
+     - tree and repair
+     - +2.8
+     - 0.0
+     - +7.3
+     - 
+   * - R6
+     - global route of K8, before repair
+     - -59.5
+     - -3,147.8
+     - -26.4
+     - 19,974 (M3 14,095)
+   * - B14, K9, R7
+     - B13 with the forwarding gates moved beside their slots, global route
+     - -65.4
+     - -4,836.4
+     - -29.1
+     - 23,917 (M3 17,196)
+
+The overflow lay between y 60 and 100 um, at the columns' feet and over the
+macros' lower part (14,559 of R6's in gcells with no capacity). A count of the nets
+with pins both in a column and below the macro row gave 656 to 684 a column on
+B14's placement, against 433 to 459 on R3's global route: at the lower density
+the columns kept less of their own logic, and more nets had to leave them. B14
+also moved the gates that combine only slot bits and the forwarding selects to the
+middle of their slot inputs after global placement (978 gates, script
+``flow/sf_bank/forwarding.tcl``), which changed the count little. Both runs were
+stopped in the global route's repair, and the density went back to 0.60.
+
+Outline from the routed area (B16, R8)
+======================================
+
+R5 ended at 56.3% of the core against the specification's 54%: the cells that the
+flow adds after synthesis (taps, the tree, hold and repair buffers) came to 26% of
+the synthesized cells, where the outline had allowed 5%. With 26% the outline
+rule gives a core of 196.452 um in place of 188.676 um, and each entry column
+grows from 13.729 to 15.673 um, 14% more vertical tracks at every column's foot.
+B16 is that outline at a placement density of 0.60, with the forwarding gates
+moved beside their slots and the MBIST select free in the flow (2026-12-21,
+8 threads, worktree of commit 1595894 with the changes of this record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow, violations
+   * - B16
+     - placement (52.1% of the core)
+     - -35.0
+     - -253.0
+     - -1.7
+     - 
+   * - K10
+     - tree and repair (3,224 hold buffers)
+     - -4.2
+     - -8.2
+     - +9.3
+     - 
+   * - R8
+     - global route of K10, before repair
+     - -90.9
+     - -23,194.8
+     - -5.7
+     - 646 (M2 234, M4 412, none on M3 or M5)
+   * - R8
+     - after repair, second global route
+     - -39.1
+     - -2,596.6
+     - -9.4
+     - 352
+   * - R8
+     - three detailed passes, extracted
+     - -98.7
+     - -12,913.9
+     - -4.1
+     - 22,221, 10,276, 9,822
+
+The nets across each column's foot numbered 445 to 475 after placement, and
+the global route found room for them on M3 and M5. Detailed routing took
+23 minutes a pass and stopped after its third, as the route stage now does::
+
+   [INFO DRT-0199]   Number of violations = 9822.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0    781     65    866     18    478     11     59
+   eolKeepOut           0   1776      0   1292      0   1102      0    174
+
+The final database holds 54.1% of the core (our floorplan check passes all 15
+items, SLVT 10.3% of 27,254 cells), and the registers' mean clock arrival is
+418.0 ps at the slow corner and 249.6 ps at the fast one. Of the 9,822
+violations, 5,880 lie in the columns, most at y 80 to 90 um where the read bands
+meet the write bands (353 to 776 a column in that 10 um), 3,865 in the band's
+stripe at y 40 to 60 um (60 to 79% of the area in 10 um bins after the global
+route, with the band's lower 30 um nearly empty), and 77 over the macros' edges.
+Those two places are the partition's next work: the read bands hold the readers
+of pins that reach 21 um above them, and the timing-driven placement packs the
+band's logic under the macro row.

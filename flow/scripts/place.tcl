@@ -30,6 +30,9 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# block's own moves on the global placement
+source flow/$::env(BLOCK)/forwarding.tcl
+
 # electrical and timing repair
 # The scan enable is a constant in every mode, which repair leaves alone, so its case analysis
 # is lifted while repair buffers it. Unbuffered, its port loads the level above with 3.7 pF.

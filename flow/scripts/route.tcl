@@ -8,10 +8,9 @@ load_stage grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # detailed route
-# The router stops after its first pass. The macro columns leave thousands of violations, which
-# further passes removed too slowly (R3: 31,391, 18,363 and 17,472 after about 20 minutes each),
-# so what is left is reported and listed by the sign-off run.
-detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 0 \
+# The router stops after its third pass (B16: 22,221 violations after the first, 21 minutes a
+# pass), and what is left is reported and listed by the sign-off run.
+detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 2 \
   -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"

@@ -39,8 +39,10 @@ set synth_keep_modules {sf_entry_ram}
 set die_height 150.12
 set core_margin 0.54
 set target_utilization 0.54
-# Taps, the scan flip-flops' extra area and repair buffers come after synthesis.
-set placed_growth 0.05
+# Taps, the tree, hold and repair buffers come after synthesis, and the scan flip-flops'
+# extra area on top. Routed, they added 26% to the synthesized cells (R5: 56.3% of the
+# core against 54%).
+set placed_growth 0.26
 set macro_halo 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -59,10 +61,10 @@ set clock_layers M4-M5
 # placement
 set place_vts {LVT RVT SLVT}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-# Tree, hold and repair buffers added about half again to the placed density (R5: bins of 10 um
-# at 60 to 88% in a stripe below the macro row, with the band's lower 30 um empty), and the
-# detailed router failed in those bins. Placement aims lower, so the band's logic spreads.
-set place_density 0.45
+# At 0.45 the band's logic spread, but the columns then kept less of their own logic, and the
+# nets across each column's foot rose from about 440 to 680 (B13, B14: global route overflow
+# of 19,974 and 23,917 there, against 903 at 0.60 in R3).
+set place_density 0.60
 set routing_adjustment 0.25
 # Every net between a macro column and the band runs on M3 or M5 in a column 13.7 um wide. With
 # 25% kept back there too, trial global routes after the tree overflowed on M3 and M5 by 493 at
