@@ -8,6 +8,10 @@ set ::clock_tree_built 1
 load_top_stage route
 source flow/$::env(BLOCK)/repeaters.tcl
 
+# Extraction drops the router's patches, so the database and the DEF are written first.
+check_names
+save_stage final
+
 # parasitics
 # The kit has one set of extraction rules, so both corners read the same file.
 define_process_corner -ext_model_index 0 X
@@ -18,8 +22,6 @@ foreach corner {slow fast} {
 }
 
 report_stage final
-check_names
-save_stage final
 
 # clock arrival for the bump and pin hand-off, netlist without physical cells
 write_clock_latency $::build/clock_latency.txt

@@ -100,7 +100,7 @@ KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 PARTITION_GDS ?= build/$(PARTITION)/final.gds
 gds_cells = $(foreach vt,L R SL SRAM,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-gds_lefs = $(shell echo 'source flow/lib/platform.tcl; source flow/$(TOP)/setup.tcl; puts [concat [cell_lefs $$place_vts] [macro_lefs $$macros]]' | tclsh) \
+gds_lefs = $(shell echo 'source flow/lib/platform.tcl; source flow/$(TOP)/setup.tcl; puts [concat [cell_lefs $$place_vts] [macro_lefs $$macros]]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh) \
   $(abspath $(TREE_VIEWS)/$(PARTITION)/$(PARTITION).lef)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PARTITION_GDS)
@@ -117,11 +117,13 @@ NAMES_DB ?= $(TOP_BUILD)/place.odb
 check_names:
 	$(top_env) NAMES_DB=$(NAMES_DB) $(OPENROAD) -no_init -exit flow/scripts/top_check_names.tcl
 
-# bump list for sign-off's power sources and pin orders for the mesh stop
-# (north) and the home tracker (south), from the final database
+# bump list for sign-off's power sources (copied to signoff/, which the top's configuration
+# includes) and pin orders for the mesh stop (north) and the home tracker (south), from the
+# final database
 HANDOFF_STAGE ?= final
 $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/$(HANDOFF_STAGE).odb flow/$(TOP)/write_bumps.tcl flow/$(TOP)/bumps.tcl flow/$(TOP)/setup.tcl
 	$(call top_stage,bumps,HANDOFF_STAGE=$(HANDOFF_STAGE) $(OPENROAD) -no_init -exit flow/$(TOP)/write_bumps.tcl)
+	cp $@ signoff/$(TOP).bumps.toml
 
 $(TOP_BUILD)/pin_order_mesh_stop.txt: $(TOP_BUILD)/$(HANDOFF_STAGE).odb flow/$(TOP)/pin_order.tcl
 	$(call top_stage,pin_order,HANDOFF_STAGE=$(HANDOFF_STAGE) $(OPENROAD) -no_init -exit flow/$(TOP)/pin_order.tcl)
