@@ -108,7 +108,7 @@ named. The AXI4-Lite protection signals (AWPROT, ARPROT) are not ports.
      - 12
      - ``axi_clk``
      - 890 ps
-     - write byte address
+     - write byte address of a 32-bit register, bits 1:0 ignored
    * - ``s_axi_wvalid``
      - in
      - 1
@@ -168,7 +168,7 @@ named. The AXI4-Lite protection signals (AWPROT, ARPROT) are not ports.
      - 12
      - ``axi_clk``
      - 890 ps
-     - read byte address
+     - read byte address of a 32-bit register, bits 1:0 ignored
    * - ``s_axi_rvalid``
      - out
      - 1
