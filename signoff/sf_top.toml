@@ -45,9 +45,9 @@ lib = { slow = "build/sf_bank/sf_bank_slow.lib", typical = "build/sf_bank/sf_ban
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops, chains and lockup latches are added after synthesis, and the chains rewire the partitions' scan inputs, which synthesis ties"
+reason = "scan flip-flops, chains and lockup latches are added after synthesis"
 
 [[allow]]
 what = "latch"
