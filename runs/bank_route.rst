@@ -479,7 +479,7 @@ rule gives a core of 196.452 um in place of 188.676 um, and each entry column
 grows from 13.729 to 15.673 um, 14% more vertical tracks at every column's foot.
 B16 is that outline at a placement density of 0.60, with the forwarding gates
 moved beside their slots and the MBIST select free in the flow (2026-12-21,
-8 threads, worktree of commit 1595894 with the changes of this record).
+8 threads, the flow of commit 03c6e81).
 
 .. list-table::
    :header-rows: 1

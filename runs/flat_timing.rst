@@ -307,13 +307,35 @@ these inputs has no clock tree, so ``clk`` is one net of about 8,000 pins, which
 parasitic reduction handles slowly. The final netlists should time faster, but we
 have not seen them.
 
+First run on final netlists (X9)
+================================
+
+X9 ran ``make flat-timing`` on the top's final netlist and SPEF of T17 with the
+partition's final netlist and SPEF of R5, the pair that the top was built on
+(2026-12-21, two sessions at a time on one thread each). Every driver was
+annotated at both levels, and every mode fails:
+
+.. code-block:: text
+
+   mode     corner result   setup_wns   setup_tns  setup  hold_wns    hold_tns   hold annotated clk_spread
+   func     slow  FAIL        -160.4   -230456.7   2292     -46.0     -6085.5    317    100.00     192.2
+   func     fast  FAIL             -           -      -     -29.3     -4655.9    344    100.00     122.8
+   shift    slow  FAIL        2184.1         0.0      0     -46.0     -5239.1    248    100.00     192.2
+   capture  slow  FAIL        -160.4   -230456.7   2292     -46.0     -6087.4    317    100.00     192.2
+
+The setup misses are the partition's own cycle-5 path of R5 in all four copies.
+The worst hold paths run from the inner partitions' response registers into the
+top's arrival registers (``u_bank2/u_response.rsp_data[26]`` at -29.3 ps, fast
+corner), which the top alone read at -4.1 ps at SS through the partition's view.
+At the fast corner the partitions' registers are clocked 9.1, 19.8 and 24.4 ps
+before the top's mean in ``u_bank0`` to ``u_bank2``, and ``u_bank3``'s 24.7 ps after it:
+the top's trunk does not bring the four clock pins to one arrival.
+
 Not checked
 ===========
 
-* No final netlist or SPEF existed, so ``flat-timing`` has not run on its own
-  inputs and no flat slack or cross-level skew of the design is known.
-  The hold gap of 4 to 6 ps between a block timed flat and alone, which the
-  partition's ``hold_margin`` of 10 ps allows for, is not measured here.
+* X9 ran on the top of T17 and the partition of R5. The partition has since been
+  rebuilt on a wider outline (R8), and the pair of the current flow has not run.
 * In ``shift`` the scan enable is left free (see X8), which times the functional
   inputs at the shift period as well. That session has not run since.
 * The figures of X5 come from a top without its clock tree and without wire

@@ -234,6 +234,46 @@ Physical runs
      - 903
      - 31,391
      - mean clock arrival 426.3 ps slow, 255.0 ps fast (extracted)
+   * - B13
+     - e7863fd
+     - ``sf_bank``
+     - placement at a density of 0.45, tree (K8) and global route (R6), withdrawn
+     - -59.5
+     - -3,147.8
+     - -26.4
+     - 19,974
+     - not routed
+     - after the tree +2.8 ps, hold +7.3 ps, 1,886 hold buffers; global route before repair
+   * - B14
+     - e7863fd
+     - ``sf_bank``
+     - B13 with the forwarding gates beside their slots, tree (K9) and global route (R7), withdrawn
+     - -65.4
+     - -4,836.4
+     - -29.1
+     - 23,917
+     - not routed
+     - 656 to 684 nets across each column's foot
+   * - B16
+     - 03c6e81
+     - ``sf_bank``
+     - outline from the routed area (core 196.452 um, columns 15.673 um), placement
+     - -35.0
+     - -253.0
+     - -1.7
+     - 
+     - not routed
+     - 52.1% placed; 445 to 475 nets across each column's foot
+   * - K10, R8
+     - 03c6e81
+     - ``sf_bank``
+     - tree, global route, three detailed passes, fill, extraction, GDS, views
+     - -98.7
+     - -12,913.9
+     - -4.1
+     - 646 (352 after repair)
+     - 9,822
+     - 54.1% of the core, SLVT 10.3% of 27,254 cells, mean clock arrival 418.0 ps slow, 249.6 ps fast
    * - T1
      - 091984a
      - ``sf_top``
@@ -404,6 +444,16 @@ Physical runs
      - 0
      - not routed
      - after the tree and repair -125.4 ps, -1,059.7 ps, hold -85.7 ps
+   * - T17
+     - 1595894
+     - ``sf_top``
+     - tree on the routed partition's views (R5), global route, two detailed passes, fill, extraction, GDS
+     - -35.8
+     - -414.6
+     - -14.3
+     - 0
+     - 5,764
+     - after the tree -12.6 ps, hold -12.5 ps; 13,326 hold buffers in all
    * - C1
      - 7cccea6
      - both
@@ -481,6 +531,38 @@ Function and model runs
      - 431d8e8
      - ``mbist-flat`` on the top's netlist after its tree (T16) and the partition's final netlist
      - pass in 2,588 core cycles
+   * - S3
+     - 1595894, 25b5505
+     - ``signoff run signoff/sf_top.toml`` on T17 with the partition's R5, six jobs
+     - SIGNOFF FAIL (``runs/signoff.rst``): structure, crossings, equiv, rtl, macros, electrical, slack (-35.8 ps, hold -13.4 ps), clocks, constrained, lvs, routing and ir (4.61%) fail
+   * - S4
+     - 03c6e81
+     - ``signoff run signoff/sf_bank.toml`` on R8, six jobs, 30 minutes
+     - SIGNOFF FAIL: 19 pass; clocks and record fail; routing, ir (1.13%), drc, lvs, slack (-98.7 ps) and electrical open
+   * - S5
+     - 03c6e81
+     - ``signoff run --only bench,size,placement,routing,power,slack,record --record`` on R8
+     - 14 figures written to ``runs/signoff.csv``
+   * - S6
+     - 33d0303
+     - ``signoff run signoff/sf_top.toml --only structure,crossings,equiv`` on T17
+     - structure and crossings pass with the new entries; equiv stops on a partition pin under ``[[inserted]]``, taken back
+   * - N17, N18
+     - 03c6e81
+     - ``scan-shift`` and ``reset-xcheck`` on the partition's final netlist (R8)
+     - pass, 10 chains of 354 and 355
+   * - N19, N20
+     - 1595894
+     - ``scan-shift`` and ``reset-xcheck`` on the top's final netlist (T17) with the partition's (R5)
+     - pass, 63 chains of 350 to 356, every one of 22,257 scan flip-flops on one chain
+   * - N21
+     - 1595894
+     - ``mbist-flat`` on the top's final netlist (T17) with the partition's (R5)
+     - pass in 2,588 core cycles
+   * - X9
+     - 1595894
+     - ``make flat-timing`` on T17 and R5, eight sessions
+     - fail in every mode: setup -160.4 ps (the partition's path), hold -29.3 ps at FF (the inner partitions' responses into the top)
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)
@@ -498,10 +580,11 @@ Records
 =======
 
 * ``bank_placement.rst``: runs B1 to B4 of the partition.
-* ``bank_route.rst``: runs B5 to B9 and the clock tree trials K1 to K4 of the partition.
+* ``bank_route.rst``: runs B5 to B16, the clock tree trials K1 to K10 and the routes R1 to R8 of the partition.
 * ``coverage.rst``: runs F4 to F6.
 * ``netlist_checks.rst``: runs N1 to N12.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.
 * ``mutants.rst``: runs F2 and F3 and the testbench changes between them.
 * ``top_placement.rst``: runs T2 to T9 of the top.
-* ``top_route.rst``: the top's clock tree and trial routes on T7 to T9.
+* ``top_route.rst``: the top's clock tree and routes, T7 to T17.
+* ``signoff.rst``: the sign-off runs S1 to S6.

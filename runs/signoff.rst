@@ -74,3 +74,110 @@ Our own checks on the same database and netlist:
        cells; chains, pins, keep-outs, taps and layers pass
 
 The top's whole run was not made: the top has no final database yet (T16).
+
+Partition on its widened outline (S4)
+=====================================
+
+S4 is ``signoff run signoff/sf_bank.toml`` on R8 (commit 03c6e81, six jobs,
+30 minutes, 2026-12-21): SIGNOFF FAIL, 19 checks pass, ``clocks`` and ``record``
+fail, and six are open on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S1 (R5)
+     - S4 (R8)
+   * - slack
+     - setup -160.6 ps (564 endpoints); hold -26.3 ps in shift and capture at
+       ``bist_mode``, -3.3 ps in func
+     - setup -98.7 ps (438 endpoints, ``u_lookup.forward_same_c5`` into the slices'
+       ``word_c6``); hold -4.1 ps at FF (8 endpoints, ``word_c5`` into an MBIST
+       expect register's scan input); the MBIST select's hold is met
+   * - clocks
+     - pass
+     - port skew 58.3 ps against 55.6 ps at one port register
+       (``g_pair[0].u_slice.word_c6[32]``, clocked at 359.7 ps against a mean of
+       418.0 ps)
+   * - electrical
+     - 879 pins over the 320 ps slew limit at SS, worst 463 ps
+     - 515 pins, worst 397 ps
+   * - routing
+     - 31,391 router violations
+     - 9,822 (R8)
+   * - lvs
+     - 1,187 shorts
+     - 475 shorts
+   * - drc
+     - spacing, width and via rules on M2 to M5
+     - 630 markers in 8 judged rules (M4.S.2 230, M4.AUX.3 156, M4.S.1 114, V4.S.1-2-3 61,
+       M5.S.2 56, V3.S.2 8, V3.W.1 3, M3.W.1 2) on 64 of 320 windows
+   * - ir
+     - 1.10% on VDD, 0.96% on VSS
+     - 1.13% on VDD at ``delaybuf_17_clk`` (68.1, 149.3) um, 1.03% on VSS at
+       ``delaybuf_15_clk`` (16.4, 34.0) um
+   * - record
+     - no row in ``runs/signoff.csv``
+     - the file holds R5's figures; rewritten from R8 by S5
+
+Main figures of S4: 22,001 cells at synthesis, die 29,654 um2, core 29,279 um2,
+cell area 3,913.3 um2, wire length 348,130 um, power 53.1 mW at 1.111 ns,
+2,588 MBIST cycles, 2.0 lookups a cycle.
+
+On the same database and netlist our scan shift check passed with 10 chains of
+354 and 355 flip-flops (N17), the four-state reset check passed (N18), and our
+floorplan check passed all 15 items (54.1% of the core, SLVT 10.3%).
+
+First whole run of the top (S3)
+===============================
+
+S3 is ``signoff run signoff/sf_top.toml`` on T17 (commits 1595894 and 25b5505,
+six jobs, 2026-12-21), with the partition's R5 views, GDS and run (S1). The top's
+final database of T17 was written after extraction, so it carries no router
+patches. Results by check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, size, design, grid, bench, coverage, parasitics, corners,
+       power, gatesim, exceptions, sdc
+     - pass
+   * - structure
+     - 16 lockup latches, two constant response bits and four unread byte-offset
+       bits not listed; listed since (S6 passes, 7 of 7)
+   * - crossings
+     - the two reset synchronisers, the MBIST run bit and status into the TAP, and
+       the scan inputs not listed; listed since (S6 passes, 11 of 11)
+   * - equiv
+     - 40 partition scan inputs that the chains rewire differ from the synthesized
+       netlist; ``[[inserted]]`` takes only the level's own ports (S6)
+   * - rtl
+     - 2 outputs (``req0_ready``, ``s_axi_wready``), 2,368 register next states and
+       98 partition inputs differ from the RTL, with 152 RTL registers without a
+       partner; not yet diagnosed
+   * - macros
+     - ``sf_bank``'s LEF differs from the one in the layout in 11 obstructions: the
+       top was placed on the partition's placed views, and its database keeps that
+       abstract
+   * - electrical
+     - 355 pins over the 320 ps slew limit at SS, worst ``clkbuf_0_tap_tck/A`` at
+       0.89 ns (``tap_tck`` reaches its tree over the column) and the crossing
+       repeaters of ``u_bank0``'s request tag (0.57 ns)
+   * - slack
+     - setup -35.8 ps at SS (40 endpoints, replay queue to ``issue_index`` and
+       ``u_crossbar.bank_tag``); hold -13.4 ps at FF (178 endpoints, the request
+       inputs into the port registers), -4.1 ps at SS
+   * - clocks
+     - clock slew at TT up to 84.7 ps against 60 ps at 59 replay-entry registers
+   * - constrained
+     - clk to axi_clk: no bound on 6 scan paths into ``u_axi_slave`` registers, which
+       the false path from the lockup latches leaves open
+   * - lvs
+     - 320 shorts, and 12 wires on M2 of the database missing from the GDS
+   * - routing
+     - the router's violations of two passes (5,764), and no patch in the database
+   * - ir
+     - 4.61% on VDD at ``u_bank3`` (780.8, 77.2) um and 4.87% on VSS at the payload
+       macro, against 2.0%, from the 51 bumps

@@ -433,3 +433,67 @@ been routed in detail, so it has no final database, SPEF, netlist or GDS, and it
 sign-off run was not made. Hold repair on global-route parasitics is the top's
 open problem: both the incremental (T15) and the whole-route form (T16) take too
 long at this many endpoints.
+
+The top on the routed partition's views (T17)
+=============================================
+
+T16's hold misses were mostly the partitions' response outputs into the top's
+response buffers (-85.7 ps at ``g_bank[1].u_rsp_buffer.arrival_data[56]``). The
+tree views of K5 gave ``clk`` to ``rsp_data[56]`` 188 ps at the fast corner, where
+the routed partition's fast view (R5, written in a session of its own) gives
+284 ps, so T16 repaired hold against a view that was 96 ps short. T17 took the
+tree from the R5 views (``build/top_tree_views``) on T15's placement. Its
+constraints also time the paths from ``scan_in`` ports and to ``scan_out`` ports
+for setup in shift only, as the partitions' scan inputs already were: T16's worst
+setup paths were ``u_bank3``'s chains, 800 um from their ``scan_out`` pins on the
+west edge, at -125.4 ps in the core clock's period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow
+   * - tree and repair (8,674 hold buffers, RSZ-0064 at the 25 ps target)
+     - -12.6
+     - -13.8
+     - -12.5
+     - 
+   * - global route, before repair
+     - -31.9
+     - -809.9
+     - -16.4
+     - 0 (M2 to M7)
+   * - after repair (4,652 hold buffers) and a second global route
+     - -15.0
+     - -17.4
+     - -13.9
+     - 0
+
+Hold repair on the global route's parasitics again printed no progress for
+35 minutes (4,237 endpoints) and was stopped. It now runs on the placement
+estimate after the setup repair, which inserted its 4,652 buffers in a few
+minutes, and the second global route reads the result.
+
+Detailed routing took 38 minutes for its first pass at six threads, 20,310
+violations, mostly on M2 and M3 in the column (eolKeepOut 6,459 on M2). A run
+without a pass limit was stopped early in its second pass, and the route stage
+now stops after two passes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 20310.
+   [INFO DRT-0199]   Number of violations = 5764.
+
+The final stage took 6 minutes. On the extracted wires the top reads setup
+-35.8 ps (TNS -414.6 ps) and hold -14.3 ps; the worst setup paths run from the
+replay queue into ``issue_index`` and the crossbar's tags, and the worst hold
+paths are the request inputs into the port registers. The GDS stage first ran
+without the kit's cell LEFs, because the list was built in a shell without
+``PLATFORM_DIR``; it was made again with the fix. The bump list (51 bumps, 104
+VDD and 100 VSS points on M9) and both pin orders were written from the final
+database. T17's final stage wrote its database after extraction, which drops the
+router's patches; the stage now writes it first. The sign-off run on T17 is S3
+(``runs/signoff.rst``).
