@@ -511,6 +511,10 @@ Function and model runs
      - d6fe9b7
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 14.5 minutes
      - pass; pytest from Debian's package, every function, flow and early sign-off step
+   * - C5
+     - 71e4877
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 21.7 minutes
+     - pass; the partition placed on its widened outline (52.1%, our floorplan check 15 of 15), every function, flow and early sign-off step
    * - S1
      - 431d8e8
      - ``signoff run signoff/sf_bank.toml`` on R5, six jobs, 23 minutes
