@@ -181,3 +181,8 @@ patches. Results by check:
    * - ir
      - 4.61% on VDD at ``u_bank3`` (780.8, 77.2) um and 4.87% on VSS at the payload
        macro, against 2.0%, from the 51 bumps
+
+The run's ``drc`` (108 of its windows done after about 50 minutes), ``mutants``,
+``levels`` and ``record`` had not ended when these records were written, and the
+session's end stops them. ``levels`` cannot pass while the partition's own run
+(S1) is not PASS.
