@@ -55,8 +55,10 @@ top:
 	$(MAKE) -f flow/sf_top/top.mk snapshot place scan_chains PARTITION_VIEWS=build/top_views PARTITION_STAGE=place
 
 # Sign-off: both levels from a clean checkout to GDS, then the sign-off command and our own
-# checks on the final databases and netlists. The top is placed on the partition's placed
-# views and built from its tree on with the views of the routed partition. Every check runs,
+# checks on the final databases and netlists. The top is placed with the timing of the
+# partition's placed views and built from its tree on with the views of the routed partition.
+# It reads the routed partition's abstract from the floorplan on, so that its database holds
+# the abstract of the layout that is merged into its GDS. Every check runs,
 # and the target fails if any of them failed.
 SIGNOFF_THREADS ?= 8
 TOP_THREADS ?= 4
@@ -78,6 +80,7 @@ signoff-layout:
 	rm -f $(BUILD)/sf_bank/sf_bank_*.lib
 	$(MAKE) -f flow/flow.mk views BLOCK=sf_bank VIEW_STAGE=final NUM_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) -f flow/sf_top/top.mk snapshot PARTITION_VIEWS=$(TREE_VIEWS) PARTITION_STAGE=final
+	cp $(TREE_VIEWS)/sf_bank/sf_bank.lef $(PLACE_VIEWS)/sf_bank/sf_bank.lef
 	$(MAKE) -f flow/sf_top/top.mk place scan_chains final gds bumps pin_orders \
 	  PARTITION_VIEWS=$(PLACE_VIEWS) TREE_VIEWS=$(TREE_VIEWS) NUM_THREADS=$(TOP_THREADS)
 

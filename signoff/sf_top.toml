@@ -44,10 +44,10 @@ gds = "build/sf_bank/final.gds"
 lib = { slow = "build/sf_bank/sf_bank_slow.lib", typical = "build/sf_bank/sf_bank_typical.lib", fast = "build/sf_bank/sf_bank_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops, chains and lockup latches are added after synthesis"
+reason = "scan flip-flops, chains and lockup latches are added after synthesis; the partitions' scan inputs, tied low in the RTL, are driven by the chains and read only while scan_en is high"
 
 [[allow]]
 what = "latch"

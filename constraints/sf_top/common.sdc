@@ -124,13 +124,16 @@ set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
 # wire to the head of each of its chains, which the partition times at the
 # shift clock only, a lockup latch opens on the falling edge, and the chains of
 # u_bank3 end 800 um from their scan_out pins on the west edge. Their setup is
-# checked in shift, at its own clock, and their hold in every mode.
+# checked in shift, at its own clock, and their hold in every mode. A chain
+# that changes between clk and axi_clk at a lockup latch is a crossing, and a
+# crossing keeps a bound in every mode, so the latches' paths keep one core
+# clock period from the latch's opening edge, without the clocks' latency.
 # Before the chains are stitched the partitions' scan inputs are tied and there
 # is no lockup latch, so these exceptions wait for the latches.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {$scan_enable_value ne "1" && [llength $lockup_latches]} {
   set_false_path -setup -to [get_pins u_bank*/scan_in*]
-  set_false_path -setup -from $lockup_latches
+  set_max_delay -ignore_clock_latency $clk_period -from $lockup_latches
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
 }

@@ -14,3 +14,8 @@ source [file join [file dirname [info script]] common.sdc]
 # that repair buffers its net for slew without sizing that tree for the core
 # clock, and its hold stays checked.
 set_false_path -setup -from [get_ports scan_en]
+
+# scan_mode is static in every sign-off mode, low in func and mbist and high in
+# shift and capture, and the modes hold it by case analysis. Its setup is left
+# out here for the same reason, and its hold stays checked.
+set_false_path -setup -from [get_ports scan_mode]

@@ -10,11 +10,11 @@ source flow/$::env(BLOCK)/repeaters.tcl
 
 # detailed route
 # The global route's guides and the blockages over the partitions come with the database.
-# A pass over the column took 39 minutes at six threads (T17: 20,310 violations after the
-# first), so the router stops after its second pass, and what is left is reported and
-# listed by the sign-off run.
+# A pass over the column took 39 minutes at six threads, and T17 still had 5,764
+# violations after its second pass (20,310 after the first), so the router now stops
+# after its fourth. What is left is reported and listed by the sign-off run.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 1 -verbose 1
+detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 3 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 

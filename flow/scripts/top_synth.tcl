@@ -8,4 +8,13 @@ foreach partition $partitions {
   read_liberty -lib [partition_lib $partition slow]
 }
 
+# memories
+# Arrays written at constant indices become memories, and the memory pass in synth merges their
+# words into wide rows named after the first word. The shared script's elaboration is followed
+# here by a memory pass without widening, so that every flip-flop keeps the RTL's word index.
+proc hierarchy {args} {
+  yosys hierarchy {*}$args
+  yosys memory -nowiden
+}
+
 source flow/scripts/synth.tcl

@@ -143,10 +143,22 @@ foreach iterm $axi_sinks {
   move_sink $iterm $axi_tap_net
 }
 
+# tap_tck: the same way in from its west-edge pin as axi_clk
+set tck_net [[$block findBTerm tap_tck] getNet]
+lassign [[$block findBTerm tap_tck] getFirstPinLocation] found tck_x tck_y
+set tck_sinks [$tck_net getITerms]
+set tck_edge [clock_buffer tck_clock_edge $trunk_buffer [expr {[[$bank0 getBBox] xMin] / double($dbu) - 3}] [expr {$tck_y / double($dbu)}] $tck_net]
+set tck_gap [clock_buffer tck_clock_gap $trunk_buffer [expr {[[$bank1 getBBox] xMin] / double($dbu) - 3}] [expr {$tck_y / double($dbu)}] $tck_edge]
+set tck_tap_net [clock_buffer tck_clock_tap $branch_buffer [expr {$column_middle - 5}] [expr {$tck_y / double($dbu)}] $tck_gap]
+foreach iterm $tck_sinks {
+  if {[$iterm getInst] eq [$block findInst tck_clock_edge]} continue
+  move_sink $iterm $tck_tap_net
+}
+
 # trees below the taps, gated branches included
 # The net names go in as one plain string: CTS splits it at spaces, and a Tcl
 # list would brace the escaped brackets of the generated names.
-set tree_nets [list [$tap_net getName] [$axi_tap_net getName] [[[$block findBTerm tap_tck] getNet] getName]]
+set tree_nets [list [$tap_net getName] [$axi_tap_net getName] [$tck_tap_net getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -159,7 +171,7 @@ foreach iterm [$tap_net getITerms] {
   }
 }
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list [list $delay_buffer $branch_buffer $trunk_buffer] \
-  -root_buf $trunk_buffer -sink_clustering_enable -apply_ndr none
+  -root_buf $trunk_buffer -sink_clustering_enable -apply_ndr none -repair_clock_nets
 
 # payload macro on the register tree: the leaf net of the nearest register
 # that no gate clocks

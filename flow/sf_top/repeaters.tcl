@@ -500,7 +500,36 @@ proc repair_with_ideal_clock_derates {{hold_parasitics {}}} {
   if {$hold_parasitics ne ""} {
     estimate_parasitics -$hold_parasitics
   }
+  # A port's delay counts from a reference register's clock pin, and the
+  # constraints derate that clock path early and the capturing one late, with
+  # no common path to credit. Without the derates, hold repair takes that
+  # difference as an earlier input and a later output requirement.
+  set port_groups {}
+  foreach clock {clk axi_clk} {
+    set outside [at_mean_arrival $clock]
+    set skew [expr {2 * $derate * [mean_clock_arrival $clock fast]}]
+    if {$clock eq "clk"} {
+      set inputs [get_ports {req0_valid req1_valid req0_data* req1_data* rsp0_credit rsp1_credit scan_mode scan_en scan_in*}]
+      set outputs [get_ports {req0_ready req1_ready rsp0_valid rsp1_valid rsp0_data* rsp1_data* scan_out*}]
+    } else {
+      set inputs [get_ports s_axi_* -filter "direction == input"]
+      set outputs [get_ports s_axi_* -filter "direction == output"]
+    }
+    set_input_delay {*}$outside -min [expr {-$skew}] $inputs
+    set_output_delay {*}$outside -min $skew $outputs
+    lappend port_groups [list $outside $inputs $outputs]
+    puts [format "repair: %.1f ps hold added at the %s ports" $skew $clock]
+  }
+
+  set partitions [get_cells -filter "ref_name == $::partitions" *]
+  set_timing_derate -early $::partition_hold_derate -cell_delay $partitions
   repair_timing -hold -hold_margin [expr {$hold_margin + $clock_derate_margin}]
+  set_timing_derate -early 0.95 -cell_delay $partitions
+  foreach group $port_groups {
+    lassign $group outside inputs outputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
 
   foreach {from to} {clk axi_clk axi_clk clk} {
     set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup 35

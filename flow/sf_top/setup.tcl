@@ -78,6 +78,11 @@ set hold_margin 5
 # repair after the tree: the 5% derates on both sides of about 200 ps of clock
 # branches below the common path (10 ps left hold 5 ps short on the partitions)
 set clock_derate_margin 20
+# Flat timing of T17 read hold at the top's registers 15 ps worse than the top
+# did on the partitions' views, on paths from the partitions' outputs. Hold
+# repair therefore takes the partitions' delays 7% early on top of the
+# constraints' 5%, about 20 ps of their fast clock-to-output.
+set partition_hold_derate 0.88
 
 # final
 set physical_cells {FILLER* DECAP* TAPCELL*}

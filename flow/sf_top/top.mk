@@ -1,4 +1,4 @@
-# sf_top stages on the partition's views: make -f flow/sf_top/top.mk snapshot|synth|floorplan|place|scan_chains|congestion|cts|congestion_cts|grt|route|final|gds|bumps|pin_orders|modes
+# sf_top stages on the partition's views: make -f flow/sf_top/top.mk snapshot|synth|floorplan|place|scan_chains|congestion|cts|congestion_cts|grt|route|eco|final|gds|bumps|pin_orders|modes
 
 TOP := sf_top
 PARTITION := sf_bank
@@ -88,8 +88,17 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl $(t
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb flow/scripts/top_route.tcl $(top_libs) $(top_files)
 	$(call top_stage,route,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_route.tcl,$(tree_env))
 
+# timing ECO on the routed top: extraction in a session of its own, then repair and routing
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb flow/scripts/top_extract.tcl $(top_libs) $(top_files) $(top_sdc)
+	$(call top_stage,extract,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_extract.tcl,$(tree_env))
+	@cat $(TOP_BUILD)/reports/route.summary
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.spef flow/scripts/top_eco.tcl $(top_libs) $(top_files) $(top_sdc)
+	$(call top_stage,eco,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_eco.tcl,$(tree_env))
+	@cat $(TOP_BUILD)/reports/eco.summary
+
 # extraction, final timing, netlist and clock latency
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/scripts/top_final.tcl $(top_libs) $(top_files) $(top_sdc)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/scripts/top_final.tcl $(top_libs) $(top_files) $(top_sdc)
 	$(call top_stage,final,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_final.tcl,$(tree_env))
 	@cat $(TOP_BUILD)/reports/final.summary
 
@@ -153,6 +162,7 @@ place: $(TOP_BUILD)/place.odb
 cts: $(TOP_BUILD)/cts.odb
 grt: $(TOP_BUILD)/grt.odb
 route: $(TOP_BUILD)/route.odb
+eco: $(TOP_BUILD)/eco.odb
 final: $(TOP_BUILD)/final.odb
 gds: $(TOP_BUILD)/final.gds
 bumps: $(TOP_BUILD)/bumps.toml
@@ -162,4 +172,4 @@ scan_chains: $(TOP_BUILD)/reports/scan_chains.txt
 congestion: $(TOP_BUILD)/reports/place_congestion.rpt
 congestion_cts: $(TOP_BUILD)/reports/cts_congestion.rpt
 
-.PHONY: synth floorplan place cts grt route final gds check_names bumps pin_orders modes scan_chains congestion congestion_cts snapshot
+.PHONY: synth floorplan place cts grt route eco final gds check_names bumps pin_orders modes scan_chains congestion congestion_cts snapshot
