@@ -1200,6 +1200,14 @@ mesh runs on M9 and M8 and comes down through M7 and M6 straps to the
 partitions' M5 straps, which are their power pins. Inside a partition M1
 and M2 follow the rows, and the M5 straps also cross the macros' M4 rails.
 
+The top's straps alternate VDD and VSS at a sixth of the bump pitch on M9
+(1.6 um wide), so every 16 um pad lands on two straps of each rail, and at an
+eighth on M8. M7 pairs (0.544 um) repeat every 5.4 um and M6 pairs (0.288 um)
+every 2.7 um, with one M6 pair across the middle of the partitions' pin straps.
+M6 and M7 then give about a third of their tracks to power. The payload macro
+gets M5 straps of its own at 1.35 um over its M4 rails. The grid studies in the
+run records give the drop of each step.
+
 The Statement of Work, section 3, allows a static drop of 3% per rail at
 1.25 times the power of the sustained lookup workload. Static drop scales
 with current, so this is 3% / 1.25 = 2.4% at the power measured from the

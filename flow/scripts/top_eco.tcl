@@ -71,7 +71,10 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file [file normalize $::build/reports/eco_congestion.rpt]
 
 # route and fill
-detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1
+# The router sweeps the whole die in its first pass however few nets changed (T17's
+# patch: 50% of the die in 33 minutes at three threads), and that pass and the next
+# also work on what the route stage left, so the ECO stops after two.
+detailed_route -output_drc $::build/reports/eco_drc.rpt -droute_end_iter 1 -verbose 1
 puts "eco: [detailed_route_num_drvs] violations after detailed routing"
 set fill_cells {}
 foreach vt $place_vts {
