@@ -1170,7 +1170,7 @@ came to 26% of the synthesized cells on the first routed partition (run R5, at
      - ``sf_top``
    * - Standard cells at synthesis
      - 2,979 um2
-     - 5,139 um2
+     - 5,127 um2
    * - Scan twins
      - +259 um2
      - +602 um2
@@ -1179,10 +1179,10 @@ came to 26% of the synthesized cells on the first routed partition (run R5, at
      - 156 um2 with halo (one)
    * - Width
      - 196.452 um core, 197.532 um die
-     - 85.43 um column, 9.72 um channels
+     - 85.27 um column, 9.72 um channels
    * - Die
      - 197.532 x 150.120 um (29,654 um2)
-     - 914.438 x 154.440 um (141,226 um2)
+     - 914.274 x 154.440 um (141,200 um2)
 
 The top's die is the four partitions, the column and four channels, so its
 aspect ratio is 5.9 to 1. The entry columns of the partition come out at

@@ -3,7 +3,7 @@ Power grid and static drop
 ==========================
 
 The sign-off runs S4 and S3 read 1.13% (VDD) and 1.03% (VSS) in the partition
-against its 0.4%, and 4.61% and 4.87% at the top against 2.0%. Runs G1 to G12
+against its 0.4%, and 4.61% and 4.87% at the top against 2.0%. Runs G1 to G13
 rebuilt the grid of copies of R8's and T17's final databases with changed pdn
 scripts and measured each in OpenROAD's ``analyze_power_grid`` (2026-12-21, two
 threads, with the scripts of commit 2f1a73b). The measure takes each instance's power
@@ -100,6 +100,11 @@ Runs
      - G11 as written in ``flow/sf_top/pdn.tcl``
      - 1.42
      - 1.26
+   * - G13
+     - ``sf_top``
+     - G12 with M6 back at 5.4 um, its offset putting a pair across the partitions' mid-height
+     - 1.84
+     - 1.63
 
 The top's grid is now G12. Each 16 um pad holds two straps of each net on M9
 (208 VDD and 200 VSS source points on T17's die). M6 and M7 give about twice the

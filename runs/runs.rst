@@ -592,4 +592,4 @@ Records
 * ``top_placement.rst``: runs T2 to T9 of the top.
 * ``top_route.rst``: the top's clock tree and routes, T7 to T17.
 * ``signoff.rst``: the sign-off runs S1 to S6.
-* ``power_grid.rst``: the grid studies G1 to G12 at both levels.
+* ``power_grid.rst``: the grid studies G1 to G13 at both levels.

@@ -85,7 +85,12 @@ set_input_delay {*}$clk_outside -max $response_budget [get_ports {rsp0_credit rs
 set_input_delay {*}$clk_outside -min 0 [get_ports {rsp0_credit rsp1_credit}]
 
 # AXI4-Lite
-set axi_inputs [get_ports s_axi_* -filter "direction == input"]
+set axi_inputs {}
+foreach port [get_ports s_axi_* -filter "direction == input"] {
+  if {[get_name $port] ne "s_axi_aresetn"} {
+    lappend axi_inputs $port
+  }
+}
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
 set_input_delay {*}$axi_outside -max $axi_budget $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
@@ -99,6 +104,10 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 # one side only.
 set_input_delay -clock clk -max $request_budget [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
+
+# AXI reset, the same way against axi_clk
+set_input_delay -clock axi_clk -max $axi_budget [get_ports s_axi_aresetn]
+set_input_delay -clock axi_clk -min 0 [get_ports s_axi_aresetn]
 
 # TAP
 set tap_budget [expr {0.4 * 40000}]

@@ -58,5 +58,8 @@ for index in layout.layer_indexes():
     props.dither_pattern = stipple
     view.insert_layer(view.end_layers(), props)
 
+# The picture follows the block's aspect ratio, so the top's strip fills it.
 view.zoom_fit()
-view.save_image(png_file, 900, 780)
+box = top.bbox()
+height = max(200, min(780, round(900 * box.height() / box.width() * 1.15)))
+view.save_image(png_file, 900, height)

@@ -512,7 +512,7 @@ proc repair_with_ideal_clock_derates {{hold_parasitics {}}} {
       set inputs [get_ports {req0_valid req1_valid req0_data* req1_data* rsp0_credit rsp1_credit scan_mode scan_en scan_in*}]
       set outputs [get_ports {req0_ready req1_ready rsp0_valid rsp1_valid rsp0_data* rsp1_data* scan_out*}]
     } else {
-      set inputs [get_ports s_axi_* -filter "direction == input"]
+      set inputs [lsearch -all -inline -not -exact [get_ports s_axi_* -filter "direction == input"] [get_ports s_axi_aresetn]]
       set outputs [get_ports s_axi_* -filter "direction == output"]
     }
     set_input_delay {*}$outside -min [expr {-$skew}] $inputs

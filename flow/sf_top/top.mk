@@ -121,6 +121,10 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PARTITION_GDS)
 	  -rd in_files="$(gds_cells) $(PARTITION_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/gds/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
+# picture of the final top
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/scripts/image.py
+	$(PYTHON_EXE) flow/scripts/image.py $(TOP_BUILD)/final.def $@ $(gds_lefs) > $(TOP_BUILD)/logs/image_final.out 2>&1
+
 # names that write_verilog cannot turn into a legal netlist, in any top database
 NAMES_DB ?= $(TOP_BUILD)/place.odb
 check_names:
@@ -165,6 +169,7 @@ route: $(TOP_BUILD)/route.odb
 eco: $(TOP_BUILD)/eco.odb
 final: $(TOP_BUILD)/final.odb
 gds: $(TOP_BUILD)/final.gds
+final_image: $(TOP_BUILD)/final.png
 bumps: $(TOP_BUILD)/bumps.toml
 pin_orders: $(TOP_BUILD)/pin_order_mesh_stop.txt
 modes: $(TOP_BUILD)/reports/modes.txt
@@ -172,4 +177,4 @@ scan_chains: $(TOP_BUILD)/reports/scan_chains.txt
 congestion: $(TOP_BUILD)/reports/place_congestion.rpt
 congestion_cts: $(TOP_BUILD)/reports/cts_congestion.rpt
 
-.PHONY: synth floorplan place cts grt route eco final gds check_names bumps pin_orders modes scan_chains congestion congestion_cts snapshot
+.PHONY: synth floorplan place cts grt route eco final gds final_image check_names bumps pin_orders modes scan_chains congestion congestion_cts snapshot
