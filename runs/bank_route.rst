@@ -540,3 +540,149 @@ route, with the band's lower 30 um nearly empty), and 77 over the macros' edges.
 Those two places are the partition's next work: the read bands hold the readers
 of pins that reach 21 um above them, and the timing-driven placement packs the
 band's logic under the macro row.
+
+The band placed again (B17)
+===========================
+
+B17 looked for the causes of R8's two congested places in R8's databases and ran
+placement, tree and global route three times on the flow of commit 2f1a73b with the
+changes below (2026-12-21, 5 threads). None was routed in detail: by the rule for
+these runs, detailed routing starts only on a global route with clearly less
+overflow than R8's 352 after repair and no worse timing.
+
+Causes
+------
+
+*The stripe under the macro row.* In R8's placement log the timing-driven global
+placement stopped at its snapshot before a divergence (GPL-0323, back to iteration
+263), with the top level's overflow at about 0.45, and legalization packed what
+overlapped into the band's upper rows. Trials of plain global placement on R8's
+floorplan database showed two effects of the pair regions. Without them the placer
+converged (overflow 0.10 at iteration 384). With the columns' foot regions, no
+other cell entered the rows between 56.5 and 64.5 um across the whole width, and
+without them (a trial that diverged) cells did. After R8's global route those rows
+held 0 to 16% of their area, against up to 98% just below them (2 by 20 um bins).
+Capping the stripe did not work in this placer: partial, hard and soft placement blockages
+made the pair regions diverge (GPL-0304, each region counts the blockage as its
+own fixed area), and padding set on single instances is not read by global
+placement.
+
+*The columns at 80 to 90 um.* On R8's global route 571 to 594 nets cross each
+column at 86 um, against 425 to 473 at its foot. In column 0 they are 116 nets from
+above the line to the read bands (93 of them ``rd_out`` pins above the read bands,
+whose readers stand below), 109 forwarded bits going down (one OA21 or OR3 gate a
+data bit), 86 band nets with loads on both sides, 67 from the read bands to the
+write bands, 59 slot outputs and 50 band nets into the write bands. Three read
+bands in place of two, which would bring each reader within 5 um of its pin, made
+the timing-driven global placement diverge at iteration 160 (GPL-0307), as B8 did,
+and were withdrawn. The rest of the crossing is the columns' own traffic.
+
+*The cycle-6 clock gates.* In R8's routed database, on its extracted parasitics,
+the path to ``g_pair[0].u_slice.word_c6[32]`` reaches its gate from a leaf of the
+root's tree, while the registers' tree carries sixteen delay buffers. Paths into ``word_c6`` held
+R8's worst setup slack (-98.7 ps), and paths out of it had 29.6 ps to spare.
+
+Changes
+-------
+
+* Placement: after the timing-driven pass and the removal of the regions, the
+  placement is legalized, every cell of a pair region or above the band is held,
+  the columns are blocked, and the band is placed once more from there at a
+  density of 0.50. In a trial on R8's floorplan this converged, and no 10 um bin
+  of the band passed 51%.
+* Tree: one BUFx2 ahead of each slice's cycle-6 clock gate. On the placement
+  parasitics of the second attempt the ``word_c6`` registers arrived 34 ps after
+  the mean at the slow corner on average, against 21 ps in R8's tree database
+  (the ``word_c5`` registers 16 and 13 ps). Whether this clears the clocks check
+  is not known: sign-off was not run.
+
+* Tree: a clock gate whose clock pin the tree builder left without a net is joined
+  to the clock net of the nearest gate. In both of the first two attempts the tree
+  builder left ``g_pair[1].u_slice.g_queue[1].g_slot[1].u_gate.u_icg/CLK`` open
+  (reproduced in a separate session of the stock tree command on the second
+  attempt's placement), so that 128 slot flip-flops had no clock and their paths
+  are missing from those attempts' figures. R8's tree has no open pin.
+* Tree, third attempt only: three BUFx2 ahead of each of the 16 slot gates.
+
+Results
+-------
+
+The first attempt placed the band again timing-driven. Its repair buffered nets
+into the blocked columns, so that each branch climbed a column on its own: the
+nets across column 3 at 84 um rose from 592 to 673 after placement, the tree
+needed 4,451 hold buffers (1,416 in column 3), and the global route overflowed
+vertically in column 3 between 80 and 90 um (79 after repair). The second attempt
+placed the band again without timing: the nets across the columns went back to
+R8's (550 to 591 at 84 um after placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow
+   * - R8
+     - placement, tree, global route before and after repair
+     - -35.0, -4.2, -90.9, -39.1
+     - -253.0, -8.2, -23,194.8, -2,596.6
+     - -1.7, +9.3, -5.7, -9.4
+     - 646 (M2 234, M4 412), 352 (M4)
+   * - B17, first attempt
+     - the same
+     - +2.6, +10.5, -132.2, -66.1
+     - 0.0, 0.0, -14,201.5, -5,344.8
+     - -2.2, +9.7, -16.3, -7.8
+     - 443 (M2 117, M3 44, M4 236, M5 46), 448 (M2 119, M3 64, M4 236, M5 29)
+   * - B17, second attempt
+     - the same
+     - +2.5, +6.8, -55.2, -56.7
+     - 0.0, 0.0, -3,953.8, -1,902.4
+     - -2.0, +9.5, -37.9, -3.7
+     - 352 (M2 116, M4 235, M5 1), 412 (M2 174, M4 238)
+   * - B17, third attempt
+     - the second attempt's placement, tree, global route
+     - +2.5, +4.5, -72.8, -60.3
+     - 0.0, 0.0, -4,984.1, -1,801.9
+     - -2.0, +6.5, -9.9, +1.7
+     - 473 (M2 117, M4 356), 475 (M2 58, M4 417)
+
+In the second attempt the band's 10 um bins held at most 52% of their area after
+placement and 62% after the global route (R8: 60 to 79% in the stripe), with the
+lower 30 um still nearly empty. All of its overflow lies in gcells over the macros
+that have no horizontal capacity: after repair it comes from 7 nets that cross a
+macro row sideways (two of them delay nets of the tree), where R8's came from 6.
+The worst path after repair runs from ``u_lookup.push_write_c6`` to
+``u_lookup.target_entry_c6``. The tree needed 3,934 hold buffers: 695, 905, 994 and
+239 in columns 0 to 3 and 1,101 in the band. Most of them sit on the write data of
+the macros, whose clocks arrived 20 to 84 ps after their slots' at the fast corner
+(-1 ps at ``g_pair[1]``'s second macro).
+
+The third attempt kept the second's placement and added the slot gates' delay. Its
+tree needed 3,050 hold buffers: 418, 621, 439 and 379 in columns 0 to 3 (1,857,
+against 2,833 in the second attempt) and 1,193 in the band, but the slots' scan
+inputs took 1,581 in place of 852. The mean arrival at the registers moved from
+483.1 to 516.1 ps at the slow corner, and on placement parasitics the registers
+of ``u_input``, ``u_response``, ``u_bist`` and the ``word_c6`` registers lay within
+38 ps of it (R8's tree database, on the same estimate: 71 ps). Its overflow is
+again only in gcells over the macros without horizontal capacity, from 8 nets
+(two of them delay nets of the tree), and its worst path after repair runs from
+``g_queue[0].u_wq.head`` to a slice's ``word_c5``. The band's 10 um bins held at
+most 61% after the global route.
+
+None of the three attempts has clearly less overflow than R8 after repair, and
+each has a worse setup WNS there (-66.1, -56.7 and -60.3 ps against -39.1). The
+second and third have less TNS and better hold than R8, the first more TNS. So
+none was routed in detail, and R8 remains the routed
+database. What is left to do: the few nets that the global route takes sideways
+over the macro row (all of the overflow in the last two attempts), the band's
+worst paths into ``word_c5`` and ``target_entry_c6``, the columns' crossing at
+their read and write bands, and a detailed route to show what the lower band
+density is worth.
+
+The flow keeps none of these changes, so R8 stays the partition that its committed
+files build. The open clock pin is a hazard of the tree builder that R8's tree does
+not show; the next partition run must check every clock gate's pin after the tree.
+

@@ -584,12 +584,12 @@ Records
 =======
 
 * ``bank_placement.rst``: runs B1 to B4 of the partition.
-* ``bank_route.rst``: runs B5 to B16, the clock tree trials K1 to K10 and the routes R1 to R8 of the partition.
+* ``bank_route.rst``: runs B5 to B17, the clock tree trials K1 to K10 and the routes R1 to R8 of the partition.
 * ``coverage.rst``: runs F4 to F6.
 * ``netlist_checks.rst``: runs N1 to N12.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.
 * ``mutants.rst``: runs F2 and F3 and the testbench changes between them.
 * ``top_placement.rst``: runs T2 to T9 of the top.
-* ``top_route.rst``: the top's clock tree and routes, T7 to T17.
+* ``top_route.rst``: the top's clock tree and routes, T7 to T18.
 * ``signoff.rst``: the sign-off runs S1 to S6.
 * ``power_grid.rst``: the grid studies G1 to G13 at both levels.
