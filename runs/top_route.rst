@@ -497,3 +497,89 @@ VDD and 100 VSS points on M9) and both pin orders were written from the final
 database. T17's final stage wrote its database after extraction, which drops the
 router's patches; the stage now writes it first. The sign-off run on T17 is S3
 (``runs/signoff.rst``).
+
+The top on R8 from its floorplan (T18)
+======================================
+
+T18 built the top again from synthesis on the partition's R8 (2026-12-21, 8 threads,
+commit 85578fc). Its placement read R8's placed timing views and, from the
+floorplan on, R8's routed abstract, so that the database holds the abstract that is
+merged into the GDS. Synthesis now keeps each word of an unpacked array under its
+own name (32,319 cells against 32,564, with the same 8,276 flip-flops), and the
+column came out 85.27 um wide, for a die of 914.274 x 154.440 um. Other changes
+since T17: ``tap_tck`` enters through an edge buffer and a channel repeater, as
+``axi_clk`` does; the tree repairs its clock nets; hold repair counts the
+constraints' 5% derates on both clock paths of a port (40.9 ps at the ``clk``
+ports, 46.2 ps at the ``axi_clk`` ports) and takes the partitions' delays 7% early;
+and the lockup latches' scan paths keep a bound of one period outside shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow, violations
+   * - placement
+     - -6.6
+     - -16.8
+     - +7.2
+     - 
+   * - tree and repair (8,688 hold buffers, RSZ-0064)
+     - -47.9
+     - -51.7
+     - -23.2
+     - 
+   * - global route, before repair
+     - -34.7
+     - -751.5
+     - -45.2
+     - 0
+   * - after repair (5,403 hold buffers) and a second global route
+     - -3.1
+     - -3.1
+     - -22.5
+     - 0
+   * - four detailed passes, extracted
+     - -89.9
+     - -1,084.0
+     - -96.1
+     - 66,027, 10,614, 8,656, 321
+
+After the tree the worst setup path ran from ``scan_mode`` through three channel
+repeaters into the TAP run bit's synchroniser. ``scan_mode`` is held by case
+analysis in every sign-off mode, so the flow's constraints now leave its setup out,
+as they do for ``scan_en``.
+
+The grid of the new ``flow/sf_top/pdn.tcl`` (G12 in ``power_grid.rst``) was built
+on T18's global-routed database in place of the old one, before detailed routing.
+Placement reads only the rails and the M5 straps, which are the same outside the
+payload macro. The global route had been made on the old grid, whose M6 gave power
+half as many tracks, and the first detailed pass ended with 66,027 violations, most
+of them on M5 to M7 (V6 cut spacing 8,553, M6 shorts 9,121). The fourth pass left
+321, 97 of them V6 cut spacing:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 66027.
+   [INFO DRT-0199]   Number of violations = 10614.
+   [INFO DRT-0199]   Number of violations = 8656.
+   [INFO DRT-0199]   Number of violations = 321.
+
+The passes took 42, 35, 25 and 18 minutes. The timing ECO was not run on T18 before
+its sign-off run: the final stage read the routed database directly (a copy of
+``route.odb`` as ``eco.odb``).
+
+On the extracted wires the worst hold paths are the top's registers into the
+inner partitions' inputs (-96.1 ps at ``u_bank1/bist_addr[6]``, -84.8 ps at
+``u_bank2``). The delay buffer of ``u_bank1``'s clock (``clock_delay_u_bank1_0``)
+stands at x 215.4 um in the gap west of ``u_bank1``, 200 um from both its driver
+``clock_west`` and its load ``clock_u_bank1`` at x 417 um, and takes 137 ps at the
+fast corner, so ``u_bank1``'s pin is reached at 339.7 ps while the top's registers
+are clocked at 377 ps. The trunk is balanced on the placement estimate at the slow
+corner only, and this is where it fails once routed. The worst setup path was the
+bound of ``s_axi_aresetn``, whose input delay counted from a register's clock pin
+(854 ps of ``axi_clk``'s tree); it now counts from the clock's edge like ``rst_n``'s
+(+764.1 ps on T18), which leaves the replay queue's clock-gate enables at -36.9 ps
+as the worst setup path.
