@@ -464,6 +464,26 @@ Physical runs
      - not run
      - not routed
      - ``sf_bank`` 16,946 and 54.8%, ``sf_top`` 32,564
+   * - B17
+     - 2f1a73b and changes not kept
+     - ``sf_bank``
+     - the band placed again, three attempts to global route
+     - -66.1, -56.7, -60.3
+     - -5,344.8, -1,902.4, -1,801.9
+     - -7.8, -3.7, +1.7
+     - 448, 412, 475 after repair
+     - not routed
+     - none better than R8 at global route (``bank_route.rst``)
+   * - T18
+     - 85578fc, fe3f663
+     - ``sf_top``
+     - synthesis to GDS on R8's views, four detailed passes, no ECO
+     - -89.9
+     - -1,084.0
+     - -96.1
+     - 0
+     - 321
+     - 32,319 at synthesis; 14,091 hold buffers; the grid of fe3f663 built on the global route
 
 Function and model runs
 =======================
@@ -515,6 +535,10 @@ Function and model runs
      - 71e4877
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 21.7 minutes
      - pass; the partition placed on its widened outline (52.1%, our floorplan check 15 of 15), every function, flow and early sign-off step
+   * - C6
+     - 7936fc9
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 20.1 minutes
+     - pass; the top's synthesis with its memories kept word by word and its early sign-off with the new constraints
    * - S1
      - 431d8e8
      - ``signoff run signoff/sf_bank.toml`` on R5, six jobs, 23 minutes
@@ -567,6 +591,22 @@ Function and model runs
      - 1595894
      - ``make flat-timing`` on T17 and R5, eight sessions
      - fail in every mode: setup -160.4 ps (the partition's path), hold -29.3 ps at FF (the inner partitions' responses into the top)
+   * - S7
+     - 85578fc, fe3f663, f8ecb18
+     - ``signoff run signoff/sf_top.toml`` on T18 with R8, in three parts (two, six and three jobs)
+     - SIGNOFF FAIL (``runs/signoff.rst``): 17 checks pass, and rtl, macros, ir (1.35%) and constrained fail only on their pending rows, since removed; equiv passes on the partitions' scan inputs held low; electrical, slack (-36.9 ps, hold -96.1 ps), clocks, lvs, routing and levels open
+   * - N22, N23
+     - 85578fc
+     - ``scan-shift`` and ``reset-xcheck`` on the top's final netlist (T18) with the partition's (R8)
+     - pass, 63 chains of 350 to 356 with 18 lockup latches, every one of 22,257 scan flip-flops on one chain
+   * - N24
+     - 85578fc
+     - ``mbist-flat`` on the top's final netlist (T18) with the partition's (R8)
+     - pass in 2,588 core cycles
+   * - G1 to G13
+     - 2f1a73b
+     - static drop of changed grids on copies of R8's and T17's final databases (``power_grid.rst``)
+     - the top's grid of G12 read 1.42% and 1.26% on T17, the partition's row-end straps 0.27% and 0.23% on R8
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)

@@ -186,3 +186,47 @@ The run's ``drc`` (108 of its windows done after about 50 minutes), ``mutants``,
 ``levels`` and ``record`` had not ended when these records were written, and the
 session's end stops them. ``levels`` cannot pass while the partition's own run
 (S1) is not PASS.
+
+The top on R8 (S7)
+==================
+
+S7 is ``signoff run signoff/sf_top.toml`` on T18 (commit 85578fc, its grid of
+fe3f663 and the constraints of f8ecb18, 2026-12-21) with the partition's R8 views,
+GDS and run (S4). It ran in three parts to keep the cores busy: ``lock``, ``design``,
+``bench``, ``coverage`` and ``mutants`` on two jobs while T18 was routed, the layout
+checks on six jobs once its GDS was written, and ``drc`` apart on three. ``goals``
+reported an error in the layout part only because ``bench`` had run in the first,
+and ``record`` because ``runs/signoff.csv`` had no row for the top yet (S8 writes
+it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants
+     - pass (28 of 30 and 18 of 20 mutants caught)
+   * - placement, size, grid, structure, equiv, crossings, parasitics, corners, power,
+       gatesim, sdc, exceptions
+     - pass
+   * - rtl, macros, ir, constrained
+     - pass, failed only on their pending rows, which were removed: the partitions'
+       scan inputs held low under ``[[inserted]]``, the routed abstract from the
+       floorplan on, the new grid (1.35% on VDD and 1.28% on VSS from 54 bumps), and
+       the lockup latches' bound
+   * - electrical
+     - 491 pins over 0.32 ns at SS, worst the crossing repeater
+       ``u_bank0_req_txn_id_6__west_gap/A`` at 0.60 ns; ``tap_tck`` is no longer among
+       them
+   * - slack
+     - setup -36.9 ps at SS (67 endpoints, into the replay entries' clock-gate
+       enables); hold -96.1 ps at FF (163 endpoints, into the inner partitions'
+       inputs) and -14.5 ps at SS
+   * - clocks
+     - clock slew at TT 76.6 ps against 60 ps at 5 registers
+   * - lvs
+     - 29 shorts, one of them joining VDD and VSS
+   * - routing
+     - 312 violations read from the database, 97 of them V6 cut spacing
+   * - levels
+     - the partition's run S4 is not PASS

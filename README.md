@@ -16,12 +16,19 @@ facing pairs along the north edge with their write and read logic in the columns
 between them, the logic band below, the two PLRU register files in the south-west
 corner, pins on the east edge (run R8 in `runs/bank_route.rst`).*
 
+![sf_top routed](runs/sf_top_route.png)
+
+*`sf_top` after four detailed routing passes: the four partitions with the logic
+column between the inner two and the channels beside them (run T18 in
+`runs/top_route.rst`).*
+
 The design is **not signed off**. The RTL is frozen (commit c91ff7c, see the
 specification's section Outline at RTL freeze). Both levels have been taken to GDS
-with their detailed routing unfinished, and a full sign-off run at each level lists
-every miss in `signoff/pending`. The partition's outline was widened from the routed
-area (196.452 um core, R8); the top's last full pass (T17) was made on the earlier,
-narrower partition (R5), so the top must be built again on the current one.
+with a full sign-off run at each level, and every miss is listed in `signoff/pending`.
+The top was built again on the current partition (R8) from synthesis (T18): its
+routing ends with 321 violations and its static drop meets its share (1.35%), but
+its hold at the inner partitions' inputs misses by 96 ps, and its timing ECO stage
+has not yet run on it. The partition's routing is the largest open item.
 
 ## Targets and measured results
 
@@ -29,24 +36,24 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` extracted after three detailed passes: setup WNS -98.7 ps, TNS -12.9 ns. `sf_top` extracted after two passes: -35.8 ps, TNS -0.41 ns (on the partition's R5 views). Flat across both levels (T17 with R5): -160.4 ps, the partition's own path | R8, T17, S3, X9 |
-| placement goal | WNS no worse than -56 ps | `sf_bank` -35.0 ps (TNS -253.0 ps, ideal clocks); `sf_top` -15.6 ps (TNS -62.1 ps) | B16, T15 |
-| hold at FF | met | `sf_bank` -4.1 ps (8 endpoints); `sf_top` -13.4 ps (178 endpoints, request inputs); flat -29.3 ps (344 endpoints, the inner partitions' responses) | S4, S3, X9 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` extracted after three detailed passes: setup WNS -98.7 ps, TNS -12.9 ns. `sf_top` extracted after four passes, on R8's views: -36.9 ps (67 endpoints, the replay queue's clock-gate enables). Flat across both levels (T17 with R5): -160.4 ps, the partition's own path | R8, S7, X9 |
+| placement goal | WNS no worse than -56 ps | `sf_bank` -35.0 ps (TNS -253.0 ps, ideal clocks); `sf_top` -6.6 ps (TNS -16.8 ps) | B16, T18 |
+| hold at FF | met | `sf_bank` -4.1 ps (8 endpoints); `sf_top` -96.1 ps (163 endpoints, the top's registers into the inner partitions' inputs, whose clock arrives late once routed), with no ECO; flat (T17 with R5) -29.3 ps | S4, S7, X9 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
-| MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T17 with the partition R5) | F3, N21 |
+| MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T18 with the partition R8) | F3, N24 |
 | partition utilization | 54% | 54.1% after routing, 52.1% placed | R8, B16 |
 | SLVT share | at most 28% | `sf_bank` 10.3% of 27,254 cells after routing | R8 |
 | partition size | 26,000 cells planned | 20,029 at synthesis | B5 |
-| top size | 17,000 cells planned | 32,564 at synthesis (`REPLAY_DEPTH` 32) | C1 |
-| whole block | 121,000 cells planned | 112,680 at synthesis (4 x 20,029 + 32,564) | B5, C1 |
-| outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 914.438 x 154.440 um (5.9:1), from the routed area; T17 was built at 883.332 um | specification, R8 |
-| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 16 lockup latches; all 63 shifted through the top's final netlist with the partitions', the partition's 10 through its final netlist | T12, N19, N17 |
-| routing | no overflow, no violation | `sf_bank` global route 352 overflow after repair (none on M3 or M5), 9,822 violations after three passes; `sf_top` 0 overflow, 5,764 violations after two passes | R8, T17 |
-| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.13% on VDD and 1.03% on VSS over its own M5 pins; `sf_top` 4.61% and 4.87% from the bumps, at the workload's power | S4, S3 |
+| top size | 17,000 cells planned | 32,319 at synthesis (`REPLAY_DEPTH` 32) | T18 |
+| whole block | 121,000 cells planned | 112,435 at synthesis (4 x 20,029 + 32,319) | B5, T18 |
+| outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 914.274 x 154.440 um (5.9:1), from the routed area | specification, R8, T18 |
+| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 18 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T18 with R8), the partition's 10 through its final netlist | T18, N22, N17 |
+| routing | no overflow, no violation | `sf_bank` global route 352 overflow after repair (none on M3 or M5), 9,822 violations after three passes; `sf_top` 0 overflow, 321 violations after four passes | R8, T18 |
+| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.13% on VDD and 1.03% on VSS over its own M5 pins (0.27% and 0.23% with the row-end straps of G4, not yet built); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S4, S7, G4 |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
-| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R8: 19 checks pass, clocks and record fail, six open; `sf_top` SIGNOFF FAIL on T17 (see `runs/signoff.rst`) | S4, S3 |
+| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R8: 19 checks pass, clocks and record fail, six open; `sf_top` SIGNOFF FAIL on T18: 17 checks pass, rtl, macros, ir and constrained fail only on their pending rows (since removed), six open (see `runs/signoff.rst`) | S4, S7 |
 
 ## Open items
 
@@ -61,25 +68,29 @@ Each figure names the run that made it (see `runs/runs.rst`).
   about 60 ps earlier than the mean; one of those registers also misses the port skew
   limit by 2.8 ps (S4, check clocks).
 - The partition's drop (1.13%) comes from rail segments fed from one side, where the
-  tree's delay and leaf buffers sit: the top row of each column, whose nearest strap
-  lies 3 um away, and the rows just above the PLRU macros. A strap every 2.7 um in
-  place of 5.4 um, or keeping the tree's buffers off those rows, is the next trial.
-- The top's drop is 4.61% against its 2.0% share (S3), worst over `u_bank3` and at the
-  payload macro: its grid above the partitions needs the same analysis.
-- The top's detailed routing took 39 minutes a pass in its column (20,310 violations
-  after the first, 5,764 after the second), and stops there. Its final database was
-  written after extraction in T17, which drops the router's patches; the final stage
-  now writes it first. Its GDS misses 12 wires on M2 (S3, check lvs).
-- The top's hold misses are its request inputs (-13.4 ps at FF) and, flat, the inner
-  partitions' responses (-29.3 ps): the partitions' registers are clocked 9 to 24 ps
-  before the top's mean in the flat analysis (X9). Its slew misses include `tap_tck`,
-  which reaches its tree's root over the whole column (0.89 ns at SS).
-- The timing ECO stage (repair on the extracted wires, then routing of what changed)
-  is written for neither level yet; it waits for routes that finish.
+  tree's delay and leaf buffers sit: the last 4 um of rows whose nearest strap falls in
+  a macro's halo. An M5 pair inside each such row end read 0.27% and 0.23% on R8's
+  placement (G4 in `runs/power_grid.rst`); it costs about 20 M5 tracks in each column
+  and waits for the next partition run.
+- The partition's band placed again at a lower density (B17, three attempts) gave no
+  less global-route overflow than R8, and the tree builder left one slot gate's clock
+  pin open in two of the attempts. R8 stays the partition.
+- The top's hold misses by 96.1 ps at the inner partitions' inputs (S7): the delay
+  buffer of `u_bank1`'s clock stands 200 um from both its driver and its load, and the
+  trunk, balanced on the placement estimate, arrives late at the inner partitions once
+  routed. The ECO stage's repair on T18 reached setup +7.6 ps and hold -7.7 ps with
+  1,834 hold buffers before its routing, which was stopped unfinished.
+- The top's crossing repeaters drive the wires across a partition and reach 0.60 ns of
+  slew at SS (491 pins over 0.32 ns, S7).
+- The top's routing leaves 321 violations after four passes (T18), 97 of them V6 cut
+  spacing where crossing nets pass the grid's M6 to M7 via arrays; its GDS has 29
+  shorts (S7).
+- The top's grid (G12) was built on T18's global route, which had been made on the
+  older grid. G13 keeps M6 at 5.4 um and reads 1.84% and 1.63%.
 - Scan ports are held to 40% of the core clock in the functional mode by the locked
-  limits. Paths from scan inputs, into partitions' scan inputs and lockup latches,
-  and to scan outputs are timed for setup in shift only (reason in
-  `constraints/sf_top/common.sdc`).
+  limits. Paths from scan inputs, into partitions' scan inputs and to scan outputs are
+  timed for setup in shift only, and the lockup latches' paths keep a bound of one
+  period outside shift (reasons in `constraints/sf_top/common.sdc`).
 - In shift, flat timing (`make flat-timing`) leaves the scan enable free, because
   OpenSTA passes no edge through a clock gate whose test enable is held at 1.
 - Over a million cycles ready falls on about nine cycles at 32 entries, so the long-run
