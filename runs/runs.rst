@@ -484,6 +484,16 @@ Physical runs
      - 0
      - 321
      - 32,319 at synthesis; 14,091 hold buffers; the grid of fe3f663 built on the global route
+   * - T19
+     - the commit after 41cc24b
+     - ``sf_top``
+     - the tree stage alone on T18's placement, with the balance that follows the net repair's repeaters
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - partition pins 229.5 to 235.2 ps at SS (T18: 271.7 to 287.3 ps)
 
 Function and model runs
 =======================

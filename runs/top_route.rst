@@ -577,8 +577,15 @@ inner partitions' inputs (-96.1 ps at ``u_bank1/bist_addr[6]``, -84.8 ps at
 stands at x 215.4 um in the gap west of ``u_bank1``, 200 um from both its driver
 ``clock_west`` and its load ``clock_u_bank1`` at x 417 um, and takes 137 ps at the
 fast corner, so ``u_bank1``'s pin is reached at 339.7 ps while the top's registers
-are clocked at 377 ps. The trunk is balanced on the placement estimate at the slow
-corner only, and this is where it fails once routed. The worst setup path was the
+are clocked at 377 ps. The tree's net repair, new in T18, had put a repeater
+(``wire4494``) ahead of ``u_bank0``'s trunk buffer, so the delay chain that the
+balance meant for ``u_bank1`` alone took both partitions and was placed at that
+repeater. ``u_bank2``'s chain did the same on the east side. The balance now
+follows such repeaters to the trunk buffers. T19 ran the tree stage alone on T18's
+placement with that change (4 threads): the two delay buffers of each inner
+partition stand beside its trunk buffer, and the partitions' pins are reached at
+229.5, 235.2, 234.4 and 228.7 ps at the slow corner on the placement estimate,
+against 287.3, 272.7, 271.7 and 285.9 ps in T18. T19 was not taken further. The worst setup path was the
 bound of ``s_axi_aresetn``, whose input delay counted from a register's clock pin
 (854 ps of ``axi_clk``'s tree); it now counts from the clock's edge like ``rst_n``'s
 (+764.1 ps on T18), which leaves the replay queue's clock-gate enables at -36.9 ps

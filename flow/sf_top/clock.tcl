@@ -52,9 +52,36 @@ proc pin_arrival {pin_name} {
   return [sta::time_sta_ui [dict get $arrivals clk slow]]
 }
 
+# Whether a load reaches one of the named instances through the repeaters that
+# the tree's net repair inserts on long trunk wires
+proc leads_to {inst keep} {
+  for {set depth 0} {$depth < 10} {incr depth} {
+    if {[$inst getName] in $keep} {
+      return 1
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      return 0
+    }
+    set next {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend next [$iterm getInst]
+      }
+    }
+    if {[llength $next] != 1} {
+      return 0
+    }
+    set inst [lindex $next 0]
+  }
+  return 0
+}
+
 # Puts one more delay buffer between a net and all its loads but the named
 # instances. The tree builder clones tap buffers, so a chain ahead of a tap
-# must take the clones along.
+# must take the clones along. In T18 the net repair had put a repeater ahead of
+# u_bank0's trunk buffer, so the chain meant for u_bank1 took both partitions
+# and was placed beside u_bank0, 200 um from its driver and from u_bank1.
 proc lengthen_chain {chain_name net keep} {
   global delay_buffer
   set block [ord::get_db_block]
@@ -64,7 +91,7 @@ proc lengthen_chain {chain_name net keep} {
   }
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $keep} {
+    if {[$iterm isInputSignal] && ![leads_to [$iterm getInst] $keep]} {
       lappend loads $iterm
     }
   }

@@ -75,11 +75,12 @@ Each figure names the run that made it (see `runs/runs.rst`).
 - The partition's band placed again at a lower density (B17, three attempts) gave no
   less global-route overflow than R8, and the tree builder left one slot gate's clock
   pin open in two of the attempts. R8 stays the partition.
-- The top's hold misses by 96.1 ps at the inner partitions' inputs (S7): the delay
-  buffer of `u_bank1`'s clock stands 200 um from both its driver and its load, and the
-  trunk, balanced on the placement estimate, arrives late at the inner partitions once
-  routed. The ECO stage's repair on T18 reached setup +7.6 ps and hold -7.7 ps with
-  1,834 hold buffers before its routing, which was stopped unfinished.
+- The top's hold misses by 96.1 ps at the inner partitions' inputs (S7): the tree's
+  net repair put a repeater ahead of an outer partition's trunk buffer, so the delay
+  chain meant for the inner partition took both and was placed 200 um from its driver
+  and its load. The balance now follows such repeaters; T18 was built before that.
+  The ECO stage's repair on T18 reached setup +7.6 ps and hold -7.7 ps with 1,834 hold
+  buffers before its routing, which was stopped unfinished.
 - The top's crossing repeaters drive the wires across a partition and reach 0.60 ns of
   slew at SS (491 pins over 0.32 ns, S7).
 - The top's routing leaves 321 violations after four passes (T18), 97 of them V6 cut
