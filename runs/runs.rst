@@ -485,7 +485,7 @@ Physical runs
      - 321
      - 32,319 at synthesis; 14,091 hold buffers; the grid of fe3f663 built on the global route
    * - T19
-     - the commit after 41cc24b
+     - 655461f
      - ``sf_top``
      - the tree stage alone on T18's placement, with the balance that follows the net repair's repeaters
      - 
