@@ -331,11 +331,31 @@ At the fast corner the partitions' registers are clocked 9.1, 19.8 and 24.4 ps
 before the top's mean in ``u_bank0`` to ``u_bank2``, and ``u_bank3``'s 24.7 ps after it:
 the top's trunk does not bring the four clock pins to one arrival.
 
+The top on R8 (X10)
+===================
+
+X10 ran ``make flat-timing`` on T18 and R8 (commit 85578fc, 2026-12-21, two
+sessions at a time), every driver annotated at both levels:
+
+.. code-block:: text
+
+   mode     corner result   setup_wns   setup_tns  setup  hold_wns    hold_tns   hold annotated clk_spread
+   func     slow  FAIL         -98.4    -52061.2   1811     -46.8     -1104.6     61    100.00     257.2
+   func     fast  FAIL             -           -      -    -119.9    -17796.1    444    100.00     188.5
+   shift    slow  FAIL        2624.5         0.0      0     -46.8     -1104.9     62    100.00     257.2
+   capture  slow  FAIL         -98.4    -52061.2   1811     -46.8     -1104.9     62    100.00     257.2
+
+The setup misses are R8's own paths into ``word_c6`` in all four copies. At the
+fast corner the partitions' registers are clocked 54.5, 125.4, 118.2 and 24.5 ps
+after the top's mean in ``u_bank0`` to ``u_bank3``. The inner two are T18's delay
+chains, which took both partitions of a side and stood 200 um from their loads
+(``top_route.rst``, T18), and the top's own figure at those inputs was -96.1 ps.
+
 Not checked
 ===========
 
-* X9 ran on the top of T17 and the partition of R5. The partition has since been
-  rebuilt on a wider outline (R8), and the pair of the current flow has not run.
+* X10 ran on T18, whose trunk was built before the balance's fix (T19), so the
+  current flow's pair has not run.
 * In ``shift`` the scan enable is left free (see X8), which times the functional
   inputs at the shift period as well. That session has not run since.
 * The figures of X5 come from a top without its clock tree and without wire

@@ -617,6 +617,10 @@ Function and model runs
      - 2f1a73b
      - static drop of changed grids on copies of R8's and T17's final databases (``power_grid.rst``)
      - the top's grid of G12 read 1.42% and 1.26% on T17, the partition's row-end straps 0.27% and 0.23% on R8
+   * - X10
+     - 85578fc
+     - ``make flat-timing`` on T18 and R8, eight sessions
+     - fail in every mode: setup -98.4 ps (the partition's path), hold -119.9 ps at FF; the partitions' registers are clocked 24.5 to 125.4 ps after the top's mean at FF (``flat_timing.rst``)
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)

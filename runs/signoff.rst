@@ -230,3 +230,6 @@ it).
      - 312 violations read from the database, 97 of them V6 cut spacing
    * - levels
      - the partition's run S4 is not PASS
+
+The ``drc`` part had checked 69 of its 295 windows after 65 minutes on three jobs
+and was stopped for the session's end, so its result is not known.

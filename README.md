@@ -36,9 +36,9 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` extracted after three detailed passes: setup WNS -98.7 ps, TNS -12.9 ns. `sf_top` extracted after four passes, on R8's views: -36.9 ps (67 endpoints, the replay queue's clock-gate enables). Flat across both levels (T17 with R5): -160.4 ps, the partition's own path | R8, S7, X9 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` extracted after three detailed passes: setup WNS -98.7 ps, TNS -12.9 ns. `sf_top` extracted after four passes, on R8's views: -36.9 ps (67 endpoints, the replay queue's clock-gate enables). Flat across both levels (T18 with R8): -98.4 ps, the partition's own path | R8, S7, X10 |
 | placement goal | WNS no worse than -56 ps | `sf_bank` -35.0 ps (TNS -253.0 ps, ideal clocks); `sf_top` -6.6 ps (TNS -16.8 ps) | B16, T18 |
-| hold at FF | met | `sf_bank` -4.1 ps (8 endpoints); `sf_top` -96.1 ps (163 endpoints, the top's registers into the inner partitions' inputs, whose clock arrives late once routed), with no ECO; flat (T17 with R5) -29.3 ps | S4, S7, X9 |
+| hold at FF | met | `sf_bank` -4.1 ps (8 endpoints); `sf_top` -96.1 ps (163 endpoints, the top's registers into the inner partitions' inputs, whose clock arrives late behind misplaced delay chains), with no ECO; flat (T18 with R8) -119.9 ps, the inner partitions clocked 118 and 125 ps after the top | S4, S7, X10 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
 | MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T18 with the partition R8) | F3, N24 |
