@@ -605,6 +605,10 @@ Function and model runs
      - 85578fc, fe3f663, f8ecb18
      - ``signoff run signoff/sf_top.toml`` on T18 with R8, in three parts (two, six and three jobs)
      - SIGNOFF FAIL (``runs/signoff.rst``): 17 checks pass, and rtl, macros, ir (1.35%) and constrained fail only on their pending rows, since removed; equiv passes on the partitions' scan inputs held low; electrical, slack (-36.9 ps, hold -96.1 ps), clocks, lvs, routing and levels open
+   * - S8
+     - 85578fc
+     - ``signoff run --only bench,size,placement,routing,power,slack,record --record`` on T18
+     - 14 figures of the top written to ``runs/signoff.csv``
    * - N22, N23
      - 85578fc
      - ``scan-shift`` and ``reset-xcheck`` on the top's final netlist (T18) with the partition's (R8)
@@ -645,5 +649,5 @@ Records
 * ``mutants.rst``: runs F2 and F3 and the testbench changes between them.
 * ``top_placement.rst``: runs T2 to T9 of the top.
 * ``top_route.rst``: the top's clock tree and routes, T7 to T18.
-* ``signoff.rst``: the sign-off runs S1 to S6.
+* ``signoff.rst``: the sign-off runs S1 to S8.
 * ``power_grid.rst``: the grid studies G1 to G13 at both levels.

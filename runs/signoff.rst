@@ -196,8 +196,9 @@ GDS and run (S4). It ran in three parts to keep the cores busy: ``lock``, ``desi
 ``bench``, ``coverage`` and ``mutants`` on two jobs while T18 was routed, the layout
 checks on six jobs once its GDS was written, and ``drc`` apart on three. ``goals``
 reported an error in the layout part only because ``bench`` had run in the first,
-and ``record`` because ``runs/signoff.csv`` had no row for the top yet (S8 writes
-it).
+and ``record`` because ``runs/signoff.csv`` had no row for the top yet. S8 wrote
+the top's 14 figures there (``--record`` with ``bench``, ``size``, ``placement``,
+``routing``, ``power`` and ``slack``), with the same slacks as S7.
 
 .. list-table::
    :header-rows: 1
