@@ -569,7 +569,14 @@ of them on M5 to M7 (V6 cut spacing 8,553, M6 shorts 9,121). The fourth pass lef
 
 The passes took 42, 35, 25 and 18 minutes. The timing ECO was not run on T18 before
 its sign-off run: the final stage read the routed database directly (a copy of
-``route.odb`` as ``eco.odb``).
+``route.odb`` as ``eco.odb``). The ECO stage then ran apart on T18's routed
+database, with four threads beside the sign-off run. Its repair on the extracted
+wires and the incremental global route reached setup +7.6 ps and hold -7.7 ps with
+1,834 hold buffers (1,962 cells added or changed, the wires of 3,326 nets
+destroyed). Its detailed routing had swept 10% of the die after 18 minutes and was
+stopped, so that result has no routed figure. On T17 the stage's repair had taken
+setup from -27.2 to +12.0 ps, and its router had swept half the die in 33 minutes
+at three threads.
 
 On the extracted wires the worst hold paths are the top's registers into the
 inner partitions' inputs (-96.1 ps at ``u_bank1/bist_addr[6]``, -84.8 ps at
