@@ -549,6 +549,10 @@ Function and model runs
      - 7936fc9
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 20.1 minutes
      - pass; the top's synthesis with its memories kept word by word and its early sign-off with the new constraints
+   * - C7
+     - bd85360
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 17.5 minutes
+     - pass; every function, flow and early sign-off step with the top's figures in ``runs/signoff.csv``
    * - S1
      - 431d8e8
      - ``signoff run signoff/sf_bank.toml`` on R5, six jobs, 23 minutes
