@@ -246,36 +246,61 @@ proc is_repeater {iterm} {
 }
 
 # Carries the loads beyond one zone across the partitions in one direction,
-# a repeater pair at each crossing.
+# a repeater pair at each crossing. Both repeaters of a crossing stand at its
+# height, so that the wire between them is one straight run over the
+# partition. Where the pin at the end stands farther from that height than
+# jog_limit, a second repeater beside it takes the vertical run through the
+# channel on a net of its own: on T18 a crossing with an 82 um jog on M3 came
+# to 5.8 kOhm and 73 fF, and a slew of 0.60 ns at the slow corner against 0.32.
 proc carry {net zone step loads name outer} {
   while {[llength $loads]} {
     set next [expr {$zone + $step}]
+    set height [crossing_y $outer]
+    set all [lmap load $loads { lindex $load 0 }]
     # A net that a repeater in a channel drives starts the next crossing
     # itself. In the column a repeater at the edge starts it.
     if {$zone == 2 || ![is_repeater [net_driver $net]]} {
-      set net [add_repeater $net [lmap load $loads { lindex $load 0 }] [near_station $zone $step] [station_y $outer $zone] $name]
+      set net [add_repeater $net $all [near_station $zone $step] [station_y $outer $zone] $name]
+    } elseif {[jog [driver_y $net] $height]} {
+      lappend ::held_nets $net
+      set net [add_repeater $net $all [near_station $zone $step] $height $name]
     }
     lappend ::held_nets $net
     set farther [lsearch -all -inline -not -index 1 $loads $next]
-    set net [add_repeater $net [lmap load $loads { lindex $load 0 }] [far_station $zone $step] [station_y $outer $next] $name]
+    set net [add_repeater $net $all [far_station $zone $step] $height $name]
+    if {![llength $farther] && $next == [pin_zone $outer] && [jog $height [pin_y $outer]]} {
+      lappend ::held_nets $net
+      set net [add_repeater $net $all [far_station $zone $step] [pin_y $outer] $name]
+    }
     set loads $farther
     set zone $next
   }
 }
 
+proc jog {from to} {
+  return [expr {abs($from - $to) > round($::jog_limit * $::dbu)}]
+}
+
+proc driver_y {net} {
+  return [lindex [[[net_driver $net] getInst] getLocation] 1]
+}
+
 # Height of a repeater for the crossing of one outer pin: beside the pin in
-# its own zone, elsewhere spread over the core's height. The pins of a
-# partition lie within 55 um and the west-edge ports within 75 um, so crossings
-# at the pins' own heights crowded M6 over u_bank1 (an overflow of 1,039 in a
-# trial route of T8). Spread out, each crossing takes an M7 jog.
+# its own zone, elsewhere at the crossing's height. The pins of a partition
+# lie within 55 um and the west-edge ports within 75 um, so crossings at the
+# pins' own heights crowded M6 over u_bank1 (an overflow of 1,039 in a trial
+# route of T8). The crossings are spread over the core's height instead.
 proc station_y {pin zone} {
+  if {$zone == [pin_zone $pin]} {
+    return [pin_y $pin]
+  }
+  return [crossing_y $pin]
+}
+
+proc crossing_y {pin} {
   global pin_bands core
   set y [pin_y $pin]
-  set own [pin_zone $pin]
-  if {$zone == $own} {
-    return $y
-  }
-  lassign [dict get $pin_bands [expr {$own == 0 ? "port" : "bank"}]] low high
+  lassign [dict get $pin_bands [expr {[pin_zone $pin] == 0 ? "port" : "bank"}]] low high
   set bottom [$core yMin]
   set height [expr {[$core yMax] - $bottom}]
   return [expr {$bottom + round(double($y - $low) / max(1, $high - $low) * $height)}]

@@ -57,6 +57,9 @@ set pin_layer_west M4
 set channel_buffer BUFx8_ASAP7_75t_R
 # Repeaters at the column's edges stand within this depth of the partition.
 set column_edge_depth 6.0
+# A crossing whose end pin stands farther than this from the crossing's height
+# gets a second repeater beside the pin (um).
+set jog_limit 10.0
 
 # power grid
 set bump_pitch 50.0
