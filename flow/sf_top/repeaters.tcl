@@ -548,7 +548,9 @@ proc repair_with_ideal_clock_derates {{hold_parasitics {}}} {
 
   set partitions [get_cells -filter "ref_name == $::partitions" *]
   set_timing_derate -early $::partition_hold_derate -cell_delay $partitions
-  repair_timing -hold -hold_margin [expr {$hold_margin + $clock_derate_margin}]
+  # The tree stage of T20 needed 9,113 hold buffers, one for every five cells, and the
+  # repair's default cap (20%) stopped it with RSZ-0060 after its last endpoint.
+  repair_timing -hold -hold_margin [expr {$hold_margin + $clock_derate_margin}] -max_buffer_percent 40
   set_timing_derate -early 0.95 -cell_delay $partitions
   foreach group $port_groups {
     lassign $group outside inputs outputs
