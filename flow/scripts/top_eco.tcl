@@ -10,7 +10,7 @@ source flow/$::env(BLOCK)/repeaters.tcl
 set_dont_use_cells $place_dont_use
 set_wire_parasitics [lindex [split $clock_layers -] end]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_routing_adjustments
 foreach corner {slow fast} {
   read_spef -corner $corner $::build/route.spef
 }

@@ -15,7 +15,7 @@ set_wire_parasitics [lindex [split $clock_layers -] end]
 # Without -allow_congestion an overflow stops the stage here, ahead of detailed routing.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 block_partition_layers $partition_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_routing_adjustments
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file [file normalize $::build/reports/global_route_congestion.rpt]
 estimate_parasitics -global_routing

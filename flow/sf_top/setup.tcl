@@ -76,6 +76,11 @@ set place_vts {LVT RVT SLVT}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set place_density 0.60
 set routing_adjustment 0.25
+# Over the partitions M6 and M7 carry only the channels' straight crossings and their
+# jogs, with no pin to reach, so the global route keeps less of them in reserve. With
+# 0.25 on the grid of 2.7 um, T20's first global route overflowed by one track in 89
+# gcells on M6, in two rows beside strap pairs over u_bank1.
+set layer_adjustments {M6 0.10 M7 0.10}
 set setup_margin 0
 set hold_margin 5
 # repair after the tree: the 5% derates on both sides of about 200 ps of clock
