@@ -8,9 +8,11 @@ load_stage grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # detailed route
-# The router stops after its third pass (B16: 22,221 violations after the first, 21 minutes a
-# pass), and what is left is reported and listed by the sign-off run.
-detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 2 \
+# The router stops after its fifth pass, and what is left is reported and listed by the
+# sign-off run. R8 stopped after the third (22,221, 10,276 and 9,822 violations, 23 minutes a
+# pass); the passes from the fourth on raise the cost of each violation's place, and on the
+# top's T18 the fourth pass took 8,656 violations to 321.
+detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 4 \
   -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"

@@ -12,3 +12,46 @@ set_cts_config -root_buf BUFx12f_ASAP7_75t_L \
 # and hold at the fast corner fell from -72 ps at 591 endpoints to -92 ps at 1,498.
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# clock gates left open
+# On a placement of the band at a lower density (B17) the tree builder left the clock pin of one
+# slot gate without a net, and the gate's 128 flip-flops unclocked. Such a pin is joined to the
+# clock net of the nearest gate, and the stage says so.
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set open_gates 0
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  if {[$clock_pin getNet] ne "NULL"} continue
+  lassign [$gate getLocation] x y
+  set nearest NULL
+  foreach other $gates {
+    set net [[$other findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest eq "NULL" || $distance < $shortest} {
+      set nearest $net
+      set shortest $distance
+    }
+  }
+  $clock_pin connect $nearest
+  incr open_gates
+  puts "clock gate [$gate getName] joined to [$nearest getName]"
+}
+puts "clock: [llength $gates] clock gates, $open_gates of them left open by the tree builder"
+
+# cycle-6 clock gates
+# The tree builder reaches each slice's cycle-6 gate from a leaf of the root's tree, and in R8 the
+# word_c6 registers arrived about 60 ps before the port registers' mean at the slow corner (port
+# skew 58.3 ps against 55.6 ps at word_c6[32]). A buffer ahead of each gate moved them about 10 ps
+# later against the word_c5 registers on a trial placement (B17). In R8 the paths into word_c6
+# held the worst setup slack (-98.7 ps), and the paths out of it had 29.6 ps to spare.
+for {set k 0} {$k < 4} {incr k} {
+  insert_buffer -load_pins [get_pins "g_pair\[$k\].u_slice.u_gate_c6.u_icg/CLK"] \
+    -buffer_cell BUFx2_ASAP7_75t_L -buffer_name c6_gate_delay
+}
