@@ -23,6 +23,12 @@ read_mode $flow_mode
 if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
+# A tree stage has no extraction: its wires are estimated from the placement with the
+# block's per-micron figures for routed wires, as the tree and global route stages do.
+if {$stage ne "place" && ![file exists $::build/$stage.spef]} {
+  set_wire_parasitics [lindex [split $clock_layers -] end] $routed_wire_rc
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::build/${design}_$corner.lib
 if {$corner eq "slow"} {
