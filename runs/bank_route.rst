@@ -686,3 +686,53 @@ The flow keeps none of these changes, so R8 stays the partition that its committ
 files build. The open clock pin is a hazard of the tree builder that R8's tree does
 not show; the next partition run must check every clock gate's pin after the tree.
 
+
+Row-end straps, cycle-6 gate buffers and six passes (R9)
+========================================================
+
+R9 took R8's placement (the same netlist and placed database, -35.0 / -253.0 /
+-1.7 ps) through the tree, the global route and detailed routing with three changes
+(2026-12-21, 7 threads, beside T20): the row-end M5 pairs of G4 (11 pairs, see
+``power_grid.rst``), one BUFx2 ahead of each slice's cycle-6 clock gate with the
+check for clock gates left open (32 gates, none open), and a route stage of six
+passes. Our floorplan check passed all 15 items on its placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow, violations
+   * - tree and repair (3,281 hold buffers)
+     - -6.6
+     - -20.6
+     - +9.2
+     - 
+   * - global route, before repair
+     - -107.9
+     - -27,646
+     - -3.5
+     - 649 (M2 234, M4 413, M5 2)
+   * - after repair and a second global route
+     - -30.9
+     - -983.7
+     - +1.4
+     - 672 (M2 293, M4 355, M5 24)
+   * - detailed passes 1 to 3
+     - 
+     - 
+     - 
+     - 27,126, 13,447, 13,067
+
+After repair R9's timing was better than R8's (-39.1 / -2,596.6 / -9.4 ps), but its
+overflow was higher: every overflowing gcell lies over a macro, with no capacity on
+the layer, from 11 nets that cross a macro row sideways against R8's 6. The pairs
+take M5 from the global route (535,823 tracks against 551,638), and its detailed
+passes left a third more violations than R8's at each of the first three (22,221,
+10,276 and 9,822). The passes took 45 to 55 minutes each beside the top's run. The
+machine was shut down during the fourth pass, so R9 has no routed database. Its
+commit (c2b3e59) stays off the main line; the row-end pairs wait for a routing
+result that pays for their M5 tracks, and the gate buffers and the open-gate check
+went on into R10.

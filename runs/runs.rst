@@ -494,6 +494,26 @@ Physical runs
      - 
      - not routed
      - partition pins 229.5 to 235.2 ps at SS (T18: 271.7 to 287.3 ps)
+   * - T20
+     - 076011f, 42be24b, 10cb431
+     - ``sf_top``
+     - floorplan to the first detailed pass on R8's views; machine shut down in the second
+     - -11.3
+     - -11.3
+     - +11.0
+     - 0
+     - 21,281 after the first pass (T18: 66,027)
+     - 1,465 channel repeaters, 13,411 hold buffers; figures after the global route's repair
+   * - R9
+     - c2b3e59 (not on the main line)
+     - ``sf_bank``
+     - R8's placement with row-end straps, cycle-6 gate buffers, six passes; machine shut down in the fourth
+     - -30.9
+     - -983.7
+     - +1.4
+     - 672 after repair
+     - 27,126, 13,447, 13,067 after three passes
+     - figures after the global route's repair (``bank_route.rst``)
 
 Function and model runs
 =======================
@@ -646,12 +666,12 @@ Records
 =======
 
 * ``bank_placement.rst``: runs B1 to B4 of the partition.
-* ``bank_route.rst``: runs B5 to B17, the clock tree trials K1 to K10 and the routes R1 to R8 of the partition.
+* ``bank_route.rst``: runs B5 to B17, the clock tree trials K1 to K10 and the routes R1 to R10 of the partition.
 * ``coverage.rst``: runs F4 to F6.
 * ``netlist_checks.rst``: runs N1 to N12.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.
 * ``mutants.rst``: runs F2 and F3 and the testbench changes between them.
 * ``top_placement.rst``: runs T2 to T9 of the top.
-* ``top_route.rst``: the top's clock tree and routes, T7 to T18.
+* ``top_route.rst``: the top's clock tree and routes, T7 to T21.
 * ``signoff.rst``: the sign-off runs S1 to S8.
 * ``power_grid.rst``: the grid studies G1 to G13 at both levels.

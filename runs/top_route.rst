@@ -597,3 +597,70 @@ bound of ``s_axi_aresetn``, whose input delay counted from a register's clock pi
 (854 ps of ``axi_clk``'s tree); it now counts from the clock's edge like ``rst_n``'s
 (+764.1 ps on T18), which leaves the replay queue's clock-gate enables at -36.9 ps
 as the worst setup path.
+
+Crossings, hold buffers and the M6 reserve (T20)
+================================================
+
+T20 built the top again from its floorplan on R8's views (2026-12-21, 8 threads,
+commits 076011f, 42be24b and 10cb431). Three changes against T18:
+
+* Both repeaters of a crossing now stand at the crossing's height, and a crossing
+  whose end pin lies more than 10 um from its repeater gets a second repeater beside
+  that pin (``flow/sf_top/repeaters.tcl``, ``jog_limit`` in ``setup.tcl``). On T18
+  the crossing ``u_bank0_req_txn_id_6`` ran 200 um on M6 and jogged 82 um on M3 in
+  the west gap (5.8 kOhm, 73 fF), and its pin saw 0.60 ns of slew at the slow
+  corner; the partitions drive their outputs with BUFx2, so the repeater at the pin
+  side stays. The floorplan placed 1,465 channel repeaters (946 of them fixed)
+  against T18's 1,148 (629), 317 of them second repeaters.
+* Hold repair at the tree may add buffers up to 40% of the cells. With the default
+  of 20% the tree stage stopped with RSZ-0060 after 9,113 hold buffers.
+* M6 and M7 keep 10% of their tracks in reserve in the global route, in place of
+  25%. With 25% the first global route of T20 overflowed by one track in 89 M6
+  gcells, in two rows beside the grid's strap pairs over ``u_bank1``: the grid of
+  G12 is now built at the floorplan, and M6 offers 1.006 million tracks to the
+  global route against T18's 1.258 million. The global route and the ECO stage
+  both set the reserve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow, violations
+   * - placement
+     - -31.3
+     - -174.8
+     - +7.2
+     - 
+   * - tree and repair (13,382 hold buffers)
+     - -3.1
+     - -4.8
+     - +15.9
+     - 
+   * - global route, before repair
+     - -51.5
+     - -831.5
+     - +10.5
+     - 0
+   * - after repair (29 hold buffers, 44 buffers) and a second global route
+     - -11.3
+     - -11.3
+     - +11.0
+     - 0 (M6 30.6%, M7 1.1% used)
+   * - first detailed pass
+     - 
+     - 
+     - 
+     - 21,281
+
+The placement's worst path runs from the scheduler's ``slot_free`` into the payload
+macro's read address, inside the top's own logic. The scan chains came out as 63
+chains of 350 to 356 flip-flops (1.71%). After the tree the four partitions' clock
+pins were reached at 229.5, 235.2, 234.4 and 228.7 ps at the slow corner, so the
+balance that follows the tree's repeaters (T19) held on a full run. The global
+route needed 30 extra iterations (25 minutes) to clear its overflow. Pin access
+took 11 minutes and the first detailed pass 35 minutes, leaving 21,281 violations
+against T18's 66,027. The machine was shut down during the second pass, so T20 has
+no routed database, no extraction and no sign-off run.
