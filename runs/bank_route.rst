@@ -736,3 +736,75 @@ machine was shut down during the fourth pass, so R9 has no routed database. Its
 commit (c2b3e59) stays off the main line; the row-end pairs wait for a routing
 result that pays for their M5 tracks, and the gate buffers and the open-gate check
 went on into R10.
+
+Five detailed passes (R10)
+==========================
+
+R10 built the partition again from synthesis on a new machine (2026-12-21, 8
+threads, commit a26fb51), with R8's flow and three changes: the route
+stage runs five detailed passes in place of three, one BUFx2 stands ahead of each
+slice's cycle-6 clock gate, and the tree stage checks every clock gate's pin (32
+gates, none left open). Synthesis and placement repeated R8's figures exactly
+(20,029 cells; -35.0 / -253.0 / -1.7 ps), and the tree repeated R9's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow, violations
+   * - placement
+     - -35.0
+     - -253.0
+     - -1.7
+     - 
+   * - tree and repair (3,281 hold buffers)
+     - -6.6
+     - -20.6
+     - +9.2
+     - 
+   * - global route, before repair
+     - -130.0
+     - -33,763.8
+     - -15.3
+     - 417 (M2 59, M4 350, M5 8)
+   * - after repair and a second global route
+     - -79.3
+     - -14,034.0
+     - -4.3
+     - 293 (all M4)
+   * - five detailed passes, extracted
+     - -109.3
+     - -27,731.5
+     - -10.4
+     - 22,601, 10,123, 9,845, 4,686, 3,536
+
+The first three passes repeated R8's course (22,221, 10,276 and 9,822). The fourth,
+the first to raise the cost at each violation's place, more than halved the count,
+and the fifth left 3,536, 64% fewer than R8. Pin access took 4 minutes and the
+passes 20, 28, 20, 21 and 14 minutes, beside the top's detailed routing. By place,
+from the router's report: 3,023 in the columns between each pair's macros (2,225 of
+them at y 80 to 90 um, where the read bands meet the write bands), 465 in the band's
+stripe at y 40 to 65 um (R8: 3,865) and 47 over the macros' edges. By kind, 2,156
+end-of-line keep-outs and spacing, 1,060 shorts and 302 cut spacing on V3 and V4::
+
+   [INFO DRT-0199]   Number of violations = 3536.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    218      0     84      0
+   EOL                  0     96      0    136      0     78      0     21
+   Metal Spacing       47     68      0    202      0     57      0     22
+   Short                0    328     29    407      6    249      7     34
+   eolKeepOut           0    375      0    455      0    503      0     96
+
+The repair after the global route left more setup to the router than R8's did
+(-79.3 against -39.1 ps), with the same tree as R9, whose repair reached -30.9 ps:
+the repair's result moves with the routing resource that the grid leaves, and the
+worst path after it runs from ``u_lookup.push_write_c6`` to
+``u_lookup.target_entry_c6``, as in the second attempt of B17. On the extracted
+wires the registers' mean clock arrival is 426.0 ps at the slow corner and 254.7 ps
+at the fast one (R8: 418.0 and 249.6). Our floorplan check passes all 15 items on
+the final database: 54.1% of the core, 2,918 of 27,255 cells SLVT (10.7%), 10
+chains of 354 and 355 flip-flops. R10 replaces R8 as the partition: its routing
+has a third of R8's violations, at a worse setup TNS.

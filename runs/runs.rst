@@ -514,6 +514,16 @@ Physical runs
      - 672 after repair
      - 27,126, 13,447, 13,067 after three passes
      - figures after the global route's repair (``bank_route.rst``)
+   * - R10
+     - a26fb51
+     - ``sf_bank``
+     - synthesis to GDS, five detailed passes, extracted
+     - -109.3
+     - -27,731.5
+     - -10.4
+     - 293 after repair
+     - 3,536 after five passes (R8: 9,822 after three)
+     - 27,255 cells, 54.1%, SLVT 10.7%
 
 Function and model runs
 =======================
