@@ -664,3 +664,84 @@ route needed 30 extra iterations (25 minutes) to clear its overflow. Pin access
 took 11 minutes and the first detailed pass 35 minutes, leaving 21,281 violations
 against T18's 66,027. The machine was shut down during the second pass, so T20 has
 no routed database, no extraction and no sign-off run.
+
+The top on R10 (T21)
+====================
+
+T21 built the top again from synthesis on a new machine (2026-12-21, 7 threads,
+the flow of T20, commits 076011f, 42be24b and 10cb431) while the partition R10 was
+routed. Its placement read R10's placed views, and, so that the top could be routed
+in the same session, its tree and global route read views written from R10's tree
+stage (``build/top_tree_views``: the placement's estimate of the partition's wires,
+commit 8a3e729) in place of the routed partition's. Its final stage read R10's
+routed views. Synthesis, floorplan, placement and chains repeated T20's figures at
+seven threads (-31.3 / -174.8 / +7.2 ps; 1,465 channel repeaters; 63 chains of 350
+to 356 flip-flops). The top's database holds the partition's placed abstract, whose
+obstructions on M1 to M5 cover the same block as the routed one's but stop 0.26 um
+short of its south edge and 0.14 um short of its north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow, violations
+   * - placement
+     - -31.3
+     - -174.8
+     - +7.2
+     - 
+   * - tree and repair (9,176 hold buffers, RSZ-0064)
+     - +4.7
+     - 0.0
+     - -22.6
+     - 
+   * - global route, before repair
+     - -41.9
+     - -874.0
+     - -35.6
+     - 0
+   * - after repair (5,187 hold buffers) and a second global route
+     - -10.3
+     - -10.3
+     - +8.3
+     - 0 (M6 30.9%, M7 1.1% used)
+   * - four detailed passes, extracted, on R10's routed views
+     - -34.9
+     - -423.0
+     - -15.8
+     - 21,541, 5,306, 4,487, 371
+
+The tree balanced the top's registers to the partition's arrival in its tree-stage
+views, 464.9 ps at the slow corner and 273.6 ps at the fast one (partition pins at
+233.3 to 239.8 ps, the partitions' registers at 701.4 ps, the top's ``clk`` and
+``axi_clk`` registers at 700.3 and 704.4 ps). R10's routed views put that arrival at
+426.0 and 254.7 ps, so on the final database the partitions launch about 19 ps
+earlier at the fast corner than the tree assumed, and the worst hold paths run from
+``u_bank2`` and ``u_bank1`` into their response buffers' ``arrival_data`` registers
+(-15.8 ps). After the tree the worst hold path ran from a ``clk`` register into an
+``axi_clk`` register of ``u_axi_slave`` (-22.6 ps), and the repair after the global
+route cleared it. The worst setup paths run from the request port registers
+(``u_req_port1.port_data[8]``) into the replay entries' clock-gate enables
+(-34.9 ps, as in T18).
+
+Pin access took 9 minutes and the passes 36, 36, 11 and 5 minutes. The fourth pass
+left 371 violations, all of them in the top's logic column (x 400 to 500 um), 96 of
+them end-of-line keep-outs on M2, and none of them V6 cut spacing, where T18 had 97
+along the crossings' M6 runs::
+
+   [INFO DRT-0199]   Number of violations = 371.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6
+   CutSpcTbl            0      0      0      0     14      0      6      0      0
+   EOL                  0     14      0      8      0      6      0      1      0
+   Metal Spacing        3      5      0     28      0      7      0      1      1
+   Recheck              0     15      0     14      0      3      0      1      0
+   Short                0     31      2     21      0     11      0      0      0
+   eolKeepOut           0     96      0     31      0     49      0      3      0
+
+The timing ECO stage was not run on T21: its router sweeps the whole die in its
+first pass (T17: half the die in 33 minutes at three threads), which the session
+could not hold. The final stage read the routed database directly (a copy of
+``route.odb`` as ``eco.odb``), as for T18.
