@@ -351,11 +351,36 @@ after the top's mean in ``u_bank0`` to ``u_bank3``. The inner two are T18's dela
 chains, which took both partitions of a side and stood 200 um from their loads
 (``top_route.rst``, T18), and the top's own figure at those inputs was -96.1 ps.
 
+The top on R10 (X11)
+====================
+
+X11 ran ``make flat-timing`` on T21 and R10 (commits 076011f and a26fb51,
+2026-12-21, two sessions at a time, 21 minutes), every driver annotated at both
+levels:
+
+.. code-block:: text
+
+   mode     corner result   setup_wns   setup_tns  setup  hold_wns    hold_tns   hold annotated clk_spread
+   func     slow  FAIL        -109.1   -110845.3   2258     -54.0     -1968.4    134    100.00     248.9
+   func     fast  FAIL             -           -      -     -36.4     -3673.0    324    100.00     185.3
+   shift    slow  FAIL        2592.2         0.0      0     -54.0     -1968.4    134    100.00     248.9
+   capture  slow  FAIL        -109.1   -110845.3   2258     -54.0     -1968.4    134    100.00     248.9
+
+The setup misses are R10's own paths into ``target_entry_c6`` and ``word_c6`` in
+all four copies. At the slow corner the top's registers are clocked at a mean of
+721.3 ps, ``u_bank0``'s at 707.1 ps and those of ``u_bank1`` to ``u_bank3`` 84 to
+102 ps before the top's mean; at the fast corner ``u_bank0``'s are 48.7 ps after it
+and the others 13.8 to 50.6 ps before it. The tree balanced every partition pin to the same
+arrival on the placement's estimate (233.3 to 239.8 ps), on views whose insertion
+(464.9 ps) the routed partition does not reach (426.0 ps), and the routed trunk
+brings ``u_bank0``'s pin later than the others. The top alone read its hold at
+-15.8 ps through R10's views.
+
 Not checked
 ===========
 
-* X10 ran on T18, whose trunk was built before the balance's fix (T19), so the
-  current flow's pair has not run.
+* X11 ran on T21, whose tree was built on the partition's tree-stage views and
+  which has not had its timing ECO.
 * In ``shift`` the scan enable is left free (see X8), which times the functional
   inputs at the shift period as well. That session has not run since.
 * The figures of X5 come from a top without its clock tree and without wire

@@ -524,6 +524,16 @@ Physical runs
      - 293 after repair
      - 3,536 after five passes (R8: 9,822 after three)
      - 27,255 cells, 54.1%, SLVT 10.7%
+   * - T21
+     - 076011f, 42be24b, 10cb431, 8a3e729
+     - ``sf_top``
+     - synthesis to GDS on R10's views (tree from its tree-stage views), four detailed passes, no ECO
+     - -34.9
+     - -423.0
+     - -15.8
+     - 0
+     - 371
+     - 32,318 logic cells; 14,363 hold buffers; 1,465 channel repeaters
 
 Function and model runs
 =======================
@@ -583,6 +593,10 @@ Function and model runs
      - bd85360
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 17.5 minutes
      - pass; every function, flow and early sign-off step with the top's figures in ``runs/signoff.csv``
+   * - C8
+     - 76cbe31
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 16.4 minutes, on a new machine
+     - pass
    * - S1
      - 431d8e8
      - ``signoff run signoff/sf_bank.toml`` on R5, six jobs, 23 minutes
@@ -659,6 +673,34 @@ Function and model runs
      - 85578fc
      - ``make flat-timing`` on T18 and R8, eight sessions
      - fail in every mode: setup -98.4 ps (the partition's path), hold -119.9 ps at FF; the partitions' registers are clocked 24.5 to 125.4 ps after the top's mean at FF (``flat_timing.rst``)
+   * - S9
+     - a26fb51
+     - ``signoff run signoff/sf_bank.toml`` on R10, six jobs, 26 minutes
+     - SIGNOFF FAIL: 20 pass; record fails on three newly read figures and clocks on its pending row, since removed; routing (3,508), ir (1.13%), drc, lvs, slack (-109.3 ps, hold -15.9 ps) and electrical open
+   * - S10
+     - a26fb51
+     - ``signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained,record --record`` on R10
+     - R10's figures written to ``runs/signoff.csv``
+   * - N25, N26
+     - a26fb51
+     - ``scan-shift`` and ``reset-xcheck`` on the partition's final netlist (R10)
+     - pass, 10 chains of 354 and 355, every one of 3,547 scan flip-flops on one chain
+   * - N27, N28
+     - 076011f, a26fb51
+     - ``scan-shift`` and ``reset-xcheck`` on the top's final netlist (T21) with the partition's (R10)
+     - pass, 63 chains of 350 to 356, every one of 22,257 scan flip-flops on one chain
+   * - N29
+     - 076011f, a26fb51
+     - ``mbist-flat`` on the top's final netlist (T21) with the partition's (R10)
+     - pass in 2,588 core cycles
+   * - S11
+     - 076011f, a26fb51
+     - ``signoff run signoff/sf_top.toml --only`` every check but the function checks, goals, record and drc, on T21 with R10, eight jobs, 38 minutes
+     - SIGNOFF FAIL (``runs/signoff.rst``): 17 checks pass, ir among them (1.35%); macros fails on the placed abstract; electrical (0.79 ns), slack (-34.9 ps, hold -15.8 ps), clocks, lvs, routing (339) and levels open
+   * - X11
+     - 076011f, a26fb51
+     - ``make flat-timing`` on T21 and R10, eight sessions, 21 minutes
+     - fail in every mode: setup -109.1 ps (the partition's path), hold -54.0 ps at SS and -36.4 ps at FF; u_bank1 to u_bank3 clocked 84 to 102 ps before the top's mean at SS (``flat_timing.rst``)
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)

@@ -234,3 +234,113 @@ the top's 14 figures there (``--record`` with ``bench``, ``size``, ``placement``
 
 The ``drc`` part had checked 69 of its 295 windows after 65 minutes on three jobs
 and was stopped for the session's end, so its result is not known.
+
+The partition on R10 (S9, S10)
+==============================
+
+S9 is ``signoff run signoff/sf_bank.toml`` on R10 (commit a26fb51, six jobs, 26
+minutes, 2026-12-21), on a new machine: SIGNOFF FAIL, 20 checks pass, ``record``
+fails on the three figures that it newly reads (``excepted_endpoints``,
+``exceptions``, ``timed_endpoints``) and ``clocks`` fails only because its pending
+row had nothing left to hold, and six are open on the pending list. S10 (``--only
+bench,size,placement,routing,power,slack,exceptions,constrained,record --record``)
+wrote R10's figures to ``runs/signoff.csv``, with the same slacks as S9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S4 (R8)
+     - S9 (R10)
+   * - slack
+     - setup -98.7 ps (438 endpoints); hold -4.1 ps at FF (8 endpoints)
+     - setup -109.3 ps in func, mbist and capture (557 endpoints in func, by 27.7 ns
+       in all, ``u_lookup.push_write_c6`` into ``target_entry_c6``); hold -15.9 ps at
+       FF (90 endpoints, the request inputs into ``u_input``'s cycle-3 registers),
+       -13.1 ps at TT and -10.6 ps at SS (``scan_in[3]`` into a PLRU register's scan
+       input)
+   * - clocks
+     - port skew 58.3 ps against 55.6 ps at ``g_pair[0].u_slice.word_c6[32]``
+     - pass: the buffers ahead of the cycle-6 gates brought ``word_c6`` within the
+       limit; the pending row is removed
+   * - electrical
+     - 515 pins over the 320 ps slew limit at SS, worst 397 ps
+     - 462 pins at SS (242 at TT, 328 at FF), worst ``place1762/A`` at 441 ps; and
+       ``scan_in[4]`` meets logic with no buffer between
+   * - routing
+     - 9,822 router violations
+     - 3,508 read from the database (917 shorts among them)
+   * - lvs
+     - 475 shorts
+     - 140 shorts, one chain of them joining VDD and VSS through signal nets
+   * - drc
+     - 630 markers in 8 judged rules
+     - 237 markers in 6 judged rules (M4.S.2 104, M4.AUX.3 48, V4.S.1-2-3 33,
+       M4.S.1 32, M5.S.2 18, V3.S.2 2)
+   * - ir
+     - 1.13% on VDD, 1.03% on VSS
+     - the same grid and the same figures: 1.13% at ``delaybuf_17_clk``, 1.03% at
+       ``delaybuf_15_clk``
+
+Main figures of S9: 22,001 cells at synthesis, 27,255 placed, 54.1% of the core,
+cell area 3,918.3 um2, wire length 349,057 um, power 53.1 mW at 1.111 ns, 2,588
+MBIST cycles, 2.0 lookups a cycle, 100% of lines and branches covered.
+
+The top on R10 (S11)
+====================
+
+S11 is ``signoff run signoff/sf_top.toml --only`` every check but ``bench``,
+``coverage``, ``mutants``, ``goals``, ``record`` and ``drc``, on T21 with R10's views,
+GDS and run (S9), eight jobs, 38 minutes, 2026-12-21. The function checks were left
+out because the RTL, benches and constraints are those that CI's run of the same
+commit passed (C8), and ``drc`` because a top's drc is left out until the rest
+passes. It ended SIGNOFF FAIL: 17 checks pass, ``macros`` fails, and six are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S7 (T18 with R8)
+     - S11 (T21 with R10)
+   * - lock, placement, size, design, structure, grid, equiv, crossings, parasitics,
+       corners, power, rtl, gatesim, exceptions, constrained, sdc
+     - pass
+     - pass
+   * - ir
+     - 1.35% on VDD, 1.28% on VSS
+     - pass: 1.35% on VDD at the payload macro, 1.28% on VSS at ``u_bank3``, from 54
+       bumps
+   * - macros
+     - pass on the routed abstract
+     - fail: T21's database holds the partition's placed abstract (11 obstruction
+       layers differ), since the top was routed before R10's routed abstract existed
+   * - electrical
+     - 491 pins over 0.32 ns at SS, worst 0.60 ns
+     - 550 pins at SS (519 at TT, 662 at FF), worst
+       ``u_bank0_rsp_data_44__column_west/A`` at 0.79 ns, the end of a crossing over
+       ``u_bank1``; 63 request and AXI inputs meet logic with no buffer between
+   * - slack
+     - setup -36.9 ps (67 endpoints); hold -96.1 ps at FF (163 endpoints)
+     - setup -34.9 ps (36 endpoints, into the replay entries' clock-gate enables);
+       hold -15.8 ps at FF (55 endpoints), -14.5 ps at SS and -13.1 ps at TT, the inner
+       partitions' responses into the response buffers
+   * - clocks
+     - clock slew at TT 76.6 ps at 5 registers
+     - 78.6 ps at 8 registers of the replay queue's age matrix
+   * - lvs
+     - 29 shorts
+     - 45 shorts, one chain of them joining VDD and VSS through signal nets
+   * - routing
+     - 312 violations, 97 of them V6 cut spacing
+     - 339 violations, 61 shorts among them, none on V6
+   * - levels
+     - S4 not PASS
+     - S9 not PASS
+
+Main figures of S11: 35,850 cells at synthesis (32,318 logic cells), 53,455 placed,
+112,394 cells across both levels, wire length 602,223 um (196,238 um on M6),
+power 232.4 mW.
+
+The slew of the crossings is the top's largest electrical miss: a crossing's
+repeater in the gap drives about 200 um of M6 over the partition to the repeater
+in the column, with no place for a repeater between.
