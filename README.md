@@ -11,24 +11,26 @@ registers are in `doc/interface.rst`.
 
 ![sf_bank routed](runs/sf_bank_route.png)
 
-*`sf_bank` after three detailed routing passes: the eight 256x128 entry macros as four
+*`sf_bank` after five detailed routing passes: the eight 256x128 entry macros as four
 facing pairs along the north edge with their write and read logic in the columns
 between them, the logic band below, the two PLRU register files in the south-west
-corner, pins on the east edge (run R8 in `runs/bank_route.rst`).*
+corner, pins on the east edge (run R10 in `runs/bank_route.rst`).*
 
 ![sf_top routed](runs/sf_top_route.png)
 
 *`sf_top` after four detailed routing passes: the four partitions with the logic
-column between the inner two and the channels beside them (run T18 in
+column between the inner two and the channels beside them (run T21 in
 `runs/top_route.rst`).*
 
 The design is **not signed off**. The RTL is frozen (commit c91ff7c, see the
 specification's section Outline at RTL freeze). Both levels have been taken to GDS
 with a full sign-off run at each level, and every miss is listed in `signoff/pending`.
-The top was built again on the current partition (R8) from synthesis (T18): its
-routing ends with 321 violations and its static drop meets its share (1.35%), but
-its hold at the inner partitions' inputs misses by 96 ps, and its timing ECO stage
-has not yet run on it. The partition's routing is the largest open item.
+Both levels were built again from synthesis on the current flow: the partition (R10),
+whose route stage now runs five detailed passes and leaves 3,536 violations where
+three left 9,822, and the top on its views (T21), which ends with 371 violations,
+its static drop within its share (1.35%) and its hold at -15.8 ps without its timing
+ECO stage. The partition's routing and the slew of the top's crossings over a
+partition (0.79 ns) are the largest open items.
 
 ## Targets and measured results
 
@@ -36,58 +38,63 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` extracted after three detailed passes: setup WNS -98.7 ps, TNS -12.9 ns. `sf_top` extracted after four passes, on R8's views: -36.9 ps (67 endpoints, the replay queue's clock-gate enables). Flat across both levels (T18 with R8): -98.4 ps, the partition's own path | R8, S7, X10 |
-| placement goal | WNS no worse than -56 ps | `sf_bank` -35.0 ps (TNS -253.0 ps, ideal clocks); `sf_top` -6.6 ps (TNS -16.8 ps) | B16, T18 |
-| hold at FF | met | `sf_bank` -4.1 ps (8 endpoints); `sf_top` -96.1 ps (163 endpoints, the top's registers into the inner partitions' inputs, whose clock arrives late behind misplaced delay chains), with no ECO; flat (T18 with R8) -119.9 ps, the inner partitions clocked 118 and 125 ps after the top | S4, S7, X10 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` extracted after five detailed passes: setup WNS -109.3 ps, TNS -27.7 ns (557 endpoints). `sf_top` extracted after four passes, on R10's views: -34.9 ps (36 endpoints, the replay queue's clock-gate enables). Flat across both levels (T21 with R10): -109.1 ps, the partition's own path | S9, S11, X11 |
+| placement goal | WNS no worse than -56 ps | `sf_bank` -35.0 ps (TNS -253.0 ps, ideal clocks); `sf_top` -31.3 ps (TNS -174.8 ps) | R10, T21 |
+| hold at FF | met | `sf_bank` -15.9 ps (90 endpoints, request inputs into the cycle-3 registers); `sf_top` -15.8 ps (55 endpoints, the inner partitions' responses into the response buffers), with no ECO; flat (T21 with R10) -36.4 ps at FF and -54.0 ps at SS, three partitions clocked 84 to 102 ps before the top at SS | S9, S11, X11 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
-| MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T18 with the partition R8) | F3, N24 |
-| partition utilization | 54% | 54.1% after routing, 52.1% placed | R8, B16 |
-| SLVT share | at most 28% | `sf_bank` 10.3% of 27,254 cells after routing | R8 |
+| MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T21 with the partition R10) | F3, N29 |
+| partition utilization | 54% | 54.1% after routing, 52.1% placed | R10, B16 |
+| SLVT share | at most 28% | `sf_bank` 10.7% of 27,255 cells after routing | R10 |
 | partition size | 26,000 cells planned | 20,029 at synthesis | B5 |
-| top size | 17,000 cells planned | 32,319 at synthesis (`REPLAY_DEPTH` 32) | T18 |
-| whole block | 121,000 cells planned | 112,435 at synthesis (4 x 20,029 + 32,319) | B5, T18 |
-| outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 914.274 x 154.440 um (5.9:1), from the routed area | specification, R8, T18 |
-| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 18 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T18 with R8), the partition's 10 through its final netlist | T18, N22, N17 |
-| routing | no overflow, no violation | `sf_bank` global route 352 overflow after repair (none on M3 or M5), 9,822 violations after three passes; `sf_top` 0 overflow, 321 violations after four passes | R8, T18 |
-| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.13% on VDD and 1.03% on VSS over its own M5 pins (0.27% and 0.23% with the row-end straps of G4, not yet built); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S4, S7, G4 |
+| top size | 17,000 cells planned | 32,319 at synthesis (`REPLAY_DEPTH` 32) | T21 |
+| whole block | 121,000 cells planned | 112,435 at synthesis (4 x 20,029 + 32,319) | R10, T21 |
+| outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 914.274 x 154.440 um (5.9:1), from the routed area | specification, R10, T21 |
+| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 18 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T21 with R10), the partition's 10 through its final netlist | T21, N27, N25 |
+| routing | no overflow, no violation | `sf_bank` global route 293 overflow after repair (all on M4, over the macros), 3,536 violations after five passes; `sf_top` 0 overflow, 371 violations after four passes | R10, T21 |
+| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.13% on VDD and 1.03% on VSS over its own M5 pins (0.27% and 0.23% with the row-end straps of G4, not built: R9 tried them and was cut off); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S9, S11, G4 |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
-| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R8: 19 checks pass, clocks and record fail, six open; `sf_top` SIGNOFF FAIL on T18: 17 checks pass, rtl, macros, ir and constrained fail only on their pending rows (since removed), six open (see `runs/signoff.rst`) | S4, S7 |
+| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R10: 20 checks pass, clocks (on its pending row, since removed) and record (since written, S10) fail, six open; `sf_top` SIGNOFF FAIL on T21 without drc and the function checks: 17 checks pass, macros fails on the placed abstract, six open (see `runs/signoff.rst`) | S9, S11 |
 
 ## Open items
 
-- The partition's detailed routing leaves 9,822 violations after three passes (R8):
-  5,880 in the columns, most where the read bands meet the write bands, and 3,865 in
-  the band's stripe under the macro row, which the timing-driven placement packs to
-  60 to 79% while the band's lower 30 um stays nearly empty. A lower placement density
-  spread the band but pushed the columns' own logic out of them and overflowed their
-  feet (B13, B14). The route stage stops after three passes.
-- The partition's cycle-5 broadcast from `u_lookup` into the four columns
-  (`forward_same_c5`) is its worst path, with the slices' gated `clk_c6` branches
-  about 60 ps earlier than the mean; one of those registers also misses the port skew
-  limit by 2.8 ps (S4, check clocks).
+- The partition's detailed routing leaves 3,536 violations after five passes (R10):
+  3,023 in the columns, 2,225 of them at y 80 to 90 um where the read bands meet the
+  write bands, 465 in the band's stripe under the macro row and 47 over the macros'
+  edges. The fourth pass halved the count that three passes had left (9,845 to
+  4,686). The global route keeps 293 overflow on M4 after repair, all in gcells over
+  the macros, from nets that cross a macro row sideways.
+- The partition's setup misses by 109.3 ps from `u_lookup.push_write_c6` into
+  `target_entry_c6` and the slices' `word_c6` (S9). The repair after the global route
+  reached -39.1, -30.9 and -79.3 ps in R8, R9 and R10 on the same placement, so its
+  result moves with the routing resource; the router then took R10 to -109.3 ps.
+  The partition's hold misses by 15.9 ps at FF at the request inputs into
+  `u_input`'s cycle-3 registers.
 - The partition's drop (1.13%) comes from rail segments fed from one side, where the
   tree's delay and leaf buffers sit: the last 4 um of rows whose nearest strap falls in
   a macro's halo. An M5 pair inside each such row end read 0.27% and 0.23% on R8's
-  placement (G4 in `runs/power_grid.rst`); it costs about 20 M5 tracks in each column
-  and waits for the next partition run.
-- The partition's band placed again at a lower density (B17, three attempts) gave no
-  less global-route overflow than R8, and the tree builder left one slot gate's clock
-  pin open in two of the attempts. R8 stays the partition.
-- The top's hold misses by 96.1 ps at the inner partitions' inputs (S7): the tree's
-  net repair put a repeater ahead of an outer partition's trunk buffer, so the delay
-  chain meant for the inner partition took both and was placed 200 um from its driver
-  and its load. The balance now follows such repeaters; T18 was built before that.
-  The ECO stage's repair on T18 reached setup +7.6 ps and hold -7.7 ps with 1,834 hold
-  buffers before its routing, which was stopped unfinished.
-- The top's crossing repeaters drive the wires across a partition and reach 0.60 ns of
-  slew at SS (491 pins over 0.32 ns, S7).
-- The top's routing leaves 321 violations after four passes (T18), 97 of them V6 cut
-  spacing where crossing nets pass the grid's M6 to M7 via arrays; its GDS has 29
-  shorts (S7).
-- The top's grid (G12) was built on T18's global route, which had been made on the
-  older grid. G13 keeps M6 at 5.4 um and reads 1.84% and 1.63%.
+  placement (G4 in `runs/power_grid.rst`); R9 built them and was cut off in its
+  fourth detailed pass with a third more violations than R8 at each of the first
+  three, so they wait for a route that pays for their M5 tracks.
+- The top's crossings over a partition reach 0.79 ns of slew at SS (550 pins over
+  0.32 ns, S11): each one's repeater in the gap drives about 200 um of M6 across the
+  partition to its repeater in the column, with no place between. Putting both
+  repeaters of a crossing at its height (T20) removed the jogs and the V6 cut
+  spacing along the crossings, not this.
+- The top's hold misses by 15.8 ps at FF (S11) at the inner partitions' responses:
+  T21's tree was balanced on the partition's tree-stage views (464.9 ps of insertion
+  at SS), which the routed partition does not reach (426.0 ps), and its timing ECO
+  stage has not run. Flat timing (X11) reads -54.0 ps at SS, with three partitions
+  clocked 84 to 102 ps before the top's registers. T21's database also holds the
+  partition's placed abstract, which fails the macros check.
+- The top's routing leaves 371 violations after four passes (T21), all in its logic
+  column; its GDS has 45 shorts (S11).
+- The top's clock slew at TT reaches 78.6 ps against 60 ps at 8 registers of the
+  replay queue's age matrix (S11), under a leaf level where one buffer drives 18 leaf
+  buffers; the cause is not yet found.
+- 63 of the top's request and AXI inputs and the partition's `scan_in[4]` meet logic
+  with no buffer between (S9, S11).
 - Scan ports are held to 40% of the core clock in the functional mode by the locked
   limits. Paths from scan inputs, into partitions' scan inputs and to scan outputs are
   timed for setup in shift only, and the lockup latches' paths keep a bound of one
