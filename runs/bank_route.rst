@@ -808,3 +808,13 @@ at the fast one (R8: 418.0 and 249.6). Our floorplan check passes all 15 items o
 the final database: 54.1% of the core, 2,918 of 27,255 cells SLVT (10.7%), 10
 chains of 354 and 355 flip-flops. R10 replaces R8 as the partition: its routing
 has a third of R8's violations, at a worse setup TNS.
+
+A trial continuation of R10's detailed routing (R10E) ran the router again on R10's
+routed database, with the fill taken out, for three more passes (2026-12-21, four
+and then six threads). Both attempts stopped in their first pass, 16 minutes in,
+with DRT-1231 at ``g_pair[2].u_slice.slot_codeword[221]_reg/D``, a pin without an
+access point on a net that the route stage had left. The second attempt was to
+destroy that net's wires and start again, but read the pin's name from the session's
+log file, where the router does not write that message, so it found nothing to
+destroy and was stopped. Its script is not part of the flow, and R10 has no
+continuation.
