@@ -697,6 +697,10 @@ Function and model runs
      - 076011f, a26fb51
      - ``signoff run signoff/sf_top.toml --only`` every check but the function checks, goals, record and drc, on T21 with R10, eight jobs, 38 minutes
      - SIGNOFF FAIL (``runs/signoff.rst``): 17 checks pass, ir among them (1.35%); macros fails on the placed abstract; electrical (0.79 ns), slack (-34.9 ps, hold -15.8 ps), clocks, lvs, routing (339) and levels open
+   * - S12
+     - 076011f, a26fb51
+     - ``signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained,record --record`` on T21
+     - the top's figures written to ``runs/signoff.csv``, with the same slacks as S11
    * - X11
      - 076011f, a26fb51
      - ``make flat-timing`` on T21 and R10, eight sessions, 21 minutes

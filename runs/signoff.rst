@@ -339,7 +339,9 @@ passes. It ended SIGNOFF FAIL: 17 checks pass, ``macros`` fails, and six are ope
 
 Main figures of S11: 35,850 cells at synthesis (32,318 logic cells), 53,455 placed,
 112,394 cells across both levels, wire length 602,223 um (196,238 um on M6),
-power 232.4 mW.
+power 232.4 mW. S12 wrote the top's figures to ``runs/signoff.csv`` (``--record``, with
+``bench``, ``size``, ``placement``, ``routing``, ``power``, ``slack``, ``exceptions`` and
+``constrained``), with the same slacks as S11.
 
 The slew of the crossings is the top's largest electrical miss: a crossing's
 repeater in the gap drives about 200 um of M6 over the partition to the repeater
