@@ -597,6 +597,10 @@ Function and model runs
      - 76cbe31
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 16.4 minutes, on a new machine
      - pass
+   * - C9
+     - baea692
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 18.1 minutes
+     - pass
    * - S1
      - 431d8e8
      - ``signoff run signoff/sf_bank.toml`` on R5, six jobs, 23 minutes

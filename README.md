@@ -24,7 +24,8 @@ column between the inner two and the channels beside them (run T21 in
 
 The design is **not signed off**. The RTL is frozen (commit c91ff7c, see the
 specification's section Outline at RTL freeze). Both levels have been taken to GDS
-with a full sign-off run at each level, and every miss is listed in `signoff/pending`.
+and through the sign-off command (the partition in full, the top without its drc and
+function checks, which CI runs), and every miss is listed in `signoff/pending`.
 Both levels were built again from synthesis on the current flow: the partition (R10),
 whose route stage now runs five detailed passes and leaves 3,536 violations where
 three left 9,822, and the top on its views (T21), which ends with 371 violations,
