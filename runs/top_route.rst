@@ -751,8 +751,8 @@ The ECO stage then ran on T21's routed database with R10's routed views
 as the final stage (-34.9 / -423.0 / -15.8 ps). Repair on the extracted wires
 reached setup +6.5 ps (TNS 0) and hold +14.7 ps with 963 hold buffers, 19 repair
 buffers and 97 resized cells (1,077 cells added or changed, the wires of 2,211 nets
-destroyed). The first detailed pass swept the die in 41 minutes and left 6,498
+destroyed). The first detailed pass swept the die in 32 minutes and left 6,498
 violations, where the route stage had left 371; the second pass had reached 30% of
-the die, at 5,002, after 14 minutes when it was stopped for the session's end. So
+the die, at 5,002, after 10 minutes when it was stopped for the session's end. So
 the ECO's result has no routed database, and T21's sign-off (S11) stands on the
 database without it.
