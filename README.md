@@ -85,8 +85,9 @@ Each figure names the run that made it (see `runs/runs.rst`).
   spacing along the crossings, not this.
 - The top's hold misses by 15.8 ps at FF (S11) at the inner partitions' responses:
   T21's tree was balanced on the partition's tree-stage views (464.9 ps of insertion
-  at SS), which the routed partition does not reach (426.0 ps), and its timing ECO
-  stage has not run. Flat timing (X11) reads -54.0 ps at SS, with three partitions
+  at SS), which the routed partition does not reach (426.0 ps). Its timing ECO stage
+  reached setup +6.5 ps and hold +14.7 ps at repair (963 hold buffers), but its
+  routing left 6,498 violations after the first pass and was stopped in the second. Flat timing (X11) reads -54.0 ps at SS, with three partitions
   clocked 84 to 102 ps before the top's registers. T21's database also holds the
   partition's placed abstract, which fails the macros check.
 - The top's routing leaves 371 violations after four passes (T21), all in its logic
