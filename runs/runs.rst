@@ -601,6 +601,10 @@ Function and model runs
      - baea692
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 18.1 minutes
      - pass
+   * - C10
+     - 52ac247
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 17.0 minutes
+     - pass
    * - S1
      - 431d8e8
      - ``signoff run signoff/sf_bank.toml`` on R5, six jobs, 23 minutes
