@@ -8,11 +8,11 @@ load_stage grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # detailed route
-# The router stops after its fifth pass, and what is left is reported and listed by the
-# sign-off run. R8 stopped after the third (22,221, 10,276 and 9,822 violations, 23 minutes a
-# pass); the passes from the fourth on raise the cost of each violation's place, and on the
-# top's T18 the fourth pass took 8,656 violations to 321.
-detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 4 \
+# The router stops after its eleventh pass, and what is left is reported and listed by the
+# sign-off run. R10 stopped after the fifth (22,601, 10,123, 9,845, 4,686 and 3,536
+# violations, 20 to 28 minutes a pass): the passes from the fourth on raise the cost of each
+# violation's place and leave the guides, and the fourth and fifth took 9,845 to 3,536.
+detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 10 \
   -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"

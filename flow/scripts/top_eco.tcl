@@ -26,7 +26,8 @@ foreach inst [$block getInsts] {
 # wires of every other net stay where they are.
 remove_fillers
 global_route -start_incremental -allow_congestion
-repair_design
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $repair_slew_margin
 repair_with_ideal_clock_derates
 report_stage eco
 foreach inst [$block getInsts] {

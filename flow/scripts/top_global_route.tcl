@@ -27,7 +27,8 @@ report_stage global_route
 # On global-route parasitics hold repair still routes each new buffer's nets, and had printed
 # no progress after 30 minutes at 4,383 and 4,237 endpoints (T16, T17). Hold paths are short,
 # so hold is repaired on the placement estimate, and the routed block's ECO checks it.
-repair_design
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $repair_slew_margin
 repair_with_ideal_clock_derates placement
 detailed_placement
 check_placement

@@ -76,7 +76,8 @@ foreach inst [$block getInsts] {
 
 # electrical and timing repair
 estimate_parasitics -placement
-repair_design
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $repair_slew_margin
 report_checks -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
   -slack_max 0 -format summary > $::build/reports/place_unrepaired.rpt
 repair_timing -setup -setup_margin $setup_margin

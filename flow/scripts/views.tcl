@@ -31,6 +31,39 @@ if {$stage ne "place" && ![file exists $::build/$stage.spef]} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::build/${design}_$corner.lib
+# The abstract's obstructions span the partition's whole height. The writer ends them at the
+# outermost shape, which moves with the routing (R10: 0.26 um above the south edge routed,
+# 0.52 um placed), and the level above reads the abstract from its floorplan on, before
+# the partition's last route is done.
+proc full_height_obstructions {file} {
+  set block [ord::get_db_block]
+  set height [format %.3f [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]]
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set obstructions 0
+  set changed 0
+  set out {}
+  foreach line $lines {
+    switch -- [string trim $line] {
+      OBS { set obstructions 1 }
+      END { set obstructions 0 }
+    }
+    if {$obstructions && [regexp {^(\s*RECT\s+)(\S+)\s+\S+\s+(\S+)\s+\S+\s*;\s*$} $line -> lead left right]} {
+      set line "$lead$left 0 $right $height ;"
+      incr changed
+    }
+    lappend out $line
+  }
+  if {!$changed} {
+    error "views: no obstruction found in $file"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle [join $out \n]
+  close $handle
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::build/$design.lef
+  full_height_obstructions $::build/$design.lef
 }

@@ -76,3 +76,36 @@ foreach inst [$block getInsts] {
   }
 }
 puts "channels: $repeaters repeaters, $fixed of them fixed in the channels"
+
+# column ports
+# Inputs on the north and south edges stand over the column and drove its logic
+# directly (T21: 63 of them with no buffer between). Each gets a buffer beside
+# the port, held from repair, which would take it out again on a setup path.
+set port_master [[ord::get_db] findMaster $port_buffer]
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in $clock_ports || [pin_zone $bterm] != 2} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch]} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {![llength $loads]} continue
+  set name [unique_name [$bterm getName]_port]
+  set inst [odb::dbInst_create $block $port_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType SIGNAL
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  lassign [$bterm getFirstPinLocation] found x y
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  incr count
+}
+puts "channels: $count column inputs buffered at their ports"
+

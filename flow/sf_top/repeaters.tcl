@@ -297,35 +297,52 @@ proc station_y {pin zone} {
   return [crossing_y $pin]
 }
 
+# The pins of one kind (partition pins, west-edge ports) take the crossing
+# heights in the order of their own heights, evenly spaced over the core. T21
+# spread them in proportion to their heights, and the partition's 112 response
+# data pins, packed into 11 um of its height, came to 29 um of M6 over the
+# inner partition beside the ports' crossings; the global route took 43
+# crossings up to 94 um away and back, with up to 0.79 ns of slew at their far
+# repeaters.
 proc crossing_y {pin} {
-  global pin_bands core
-  set y [pin_y $pin]
-  lassign [dict get $pin_bands [expr {[pin_zone $pin] == 0 ? "port" : "bank"}]] low high
+  global crossing_heights
+  if {[string match *dbBTerm* $pin]} {
+    return [dict get $crossing_heights port [$pin getName]]
+  }
+  return [dict get $crossing_heights bank [[$pin getMTerm] getName]]
+}
+
+proc spread_heights {pins} {
+  global core
   set bottom [$core yMin]
   set height [expr {[$core yMax] - $bottom}]
-  return [expr {$bottom + round(double($y - $low) / max(1, $high - $low) * $height)}]
+  set ranked [lsort -integer -index 1 $pins]
+  set count [llength $ranked]
+  set heights [dict create]
+  set rank 0
+  foreach pin $ranked {
+    dict set heights [lindex $pin 0] [expr {$bottom + round(($rank + 0.5) * $height / $count)}]
+    incr rank
+  }
+  return $heights
 }
 
-proc pin_band {ys} {
-  return [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
-}
-
-set pin_bands [dict create]
-set ys {}
+set crossing_heights [dict create]
+set pins {}
 foreach iterm [$west_bank getITerms] {
   if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-    lappend ys [pin_y $iterm]
+    lappend pins [list [[$iterm getMTerm] getName] [pin_y $iterm]]
   }
 }
-dict set pin_bands bank [pin_band $ys]
-set ys {}
+dict set crossing_heights bank [spread_heights $pins]
+set pins {}
 foreach bterm [$block getBTerms] {
   lassign [$bterm getFirstPinLocation] found x y
   if {$found && $x <= [[$west_bank getBBox] xMin]} {
-    lappend ys $y
+    lappend pins [list [$bterm getName] $y]
   }
 }
-dict set pin_bands port [pin_band $ys]
+dict set crossing_heights port [spread_heights $pins]
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {

@@ -55,6 +55,8 @@ set tap_distance 25
 set pin_layer_north_south M5
 set pin_layer_west M4
 set channel_buffer BUFx8_ASAP7_75t_R
+# Each input on the north and south edges drives the column through a buffer of its own.
+set port_buffer BUFx4_ASAP7_75t_R
 # Repeaters at the column's edges stand within this depth of the partition.
 set column_edge_depth 6.0
 # A crossing whose end pin stands farther than this from the crossing's height
@@ -75,6 +77,11 @@ set clock_layers M4-M7
 set place_vts {LVT RVT SLVT}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set place_density 0.60
+# Repair works to 20% under the Liberty's slew limit, and splits nets of more than 32
+# loads. On T21 the scan enable's nets of up to 121 flip-flops ran 184 um of M2 and M3 and
+# read 0.45 ns at sign-off, where repair on the global route had counted 26 nets over.
+set repair_slew_margin 20
+set max_fanout 32
 set routing_adjustment 0.25
 # Over the partitions M6 and M7 carry only the channels' straight crossings and their
 # jogs, with no pin to reach, so the global route keeps less of them in reserve. With
