@@ -80,7 +80,10 @@ puts "channels: $repeaters repeaters, $fixed of them fixed in the channels"
 # column ports
 # Inputs on the north and south edges stand over the column and drove its logic
 # directly (T21: 63 of them with no buffer between). Each gets a buffer beside
-# the port, held from repair, which would take it out again on a setup path.
+# the port. The port's net is held, so that repair neither takes the buffer out
+# again on a setup path nor buffers ahead of it; the buffer may be sized. Held
+# as an instance, it stopped the tree stage's setup repair, which tried to
+# buffer the port's net and found no load it could move (RSZ-3009).
 set port_master [[ord::get_db] findMaster $port_buffer]
 set count 0
 foreach bterm [$block getBTerms] {
@@ -104,7 +107,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
   incr count
 }
 puts "channels: $count column inputs buffered at their ports"

@@ -217,6 +217,34 @@ foreach iterm $macro_clocks {
   $iterm connect [[$best findITerm CLK] getNet]
 }
 
+# The payload macro's clock pins load 25 fF each in its view, against about 0.5 fF
+# for a register's: on a leaf net of eight registers in T21 they took those
+# registers' clock slew to 78.6 ps at TT, against 60. The macro gets a leaf
+# buffer of its own, driven from the net ahead of that leaf, so that it is
+# clocked when the registers are.
+set macro_leaves [dict create]
+foreach iterm $macro_clocks {
+  dict lappend macro_leaves [[$iterm getNet] getName] $iterm
+}
+set count 0
+dict for {leaf_name pins} $macro_leaves {
+  set leaf_driver ""
+  foreach iterm [[$block findNet $leaf_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver $iterm
+    }
+  }
+  set parent [[[$leaf_driver getInst] findITerm A] getNet]
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set net [clock_buffer macro_clock_leaf_$count $branch_buffer [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] $parent]
+  foreach iterm $pins {
+    move_sink $iterm $net
+  }
+  puts "clock: [llength $pins] macro clock pins moved from $leaf_name to a leaf buffer on [$parent getName]"
+  incr count
+}
+
 # balance
 estimate_parasitics -placement
 set partition_latency [dict create slow [partition_clock_latency $partitions slow] \
