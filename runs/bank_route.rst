@@ -818,3 +818,78 @@ destroy that net's wires and start again, but read the pin's name from the sessi
 log file, where the router does not write that message, so it found nothing to
 destroy and was stopped. Its script is not part of the flow, and R10 has no
 continuation.
+
+Eleven detailed passes (R11)
+============================
+
+R11 is R10's global route taken through a route stage of eleven detailed passes in
+place of five (commit 6855806, 2026-12-21, 8 threads, beside the top's T22). The
+route stage's inputs but its script were R10's, so the first five passes repeated
+R10's counts exactly, and the passes from the sixth on went on lowering the count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1 to 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Violations
+     - 22,601, 10,123, 9,845, 4,686, 3,536
+     - 3,072
+     - 2,601
+     - 2,435
+     - 2,221
+     - 2,174
+     - 1,408
+   * - Minutes
+     - 20, 24, 20, 19, 12
+     - 11
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+
+The stage took 2 hours 41 minutes with 4 minutes of pin access, and its peak memory
+was 16.9 GB. The last pass, which rips up more around each violation than the ones
+before it, took off a third of what was left. By place, from the router's report:
+1,073 of the 1,408 lie at y 80 to 90 um, where the read bands meet the write bands
+in the columns (R10: 2,225), 254 at y 90 to 140 um, and 81 below 70 um, 77 of them
+in the band's stripe at y 40 to 60 um (R10: 465). By x, 453 lie in the first column,
+121, 285 and 511 in the others. By kind, 547 end-of-line keep-outs, 447 shorts,
+163 spacing, 136 end-of-line and 115 cut spacing on V3 and V4::
+
+   [INFO DRT-0199]   Number of violations = 1408.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0     87      0     28      0
+   EOL                  0     37      0     58      0     30      0     11
+   Metal Spacing       22     31      0     77      0     20      0     13
+   Short                0    134      6    168      8    120      1     10
+   eolKeepOut           0    144      0    186      0    181      0     36
+
+Extracted, R11 reads setup -109.0 ps (TNS -27,358.1 ps) and hold -10.3 ps, against
+R10's -109.3 ps, -27,731.5 ps and -10.4 ps: the route's extra passes move the
+timing little. The registers' mean clock arrival is 427.3 ps at the slow corner and
+255.9 ps at the fast one. Our floorplan check passes all 15 items on the final
+database (54.1% of the core, 2,918 of 27,255 cells SLVT, 10.7%).
+
+The abstract that the views step writes now runs each layer's obstruction over the
+partition's whole height (0 to 150.120 um). The writer's own obstruction ends at
+the outermost shape, which moved from 0.517 um placed to 0.256 um routed, and the
+top's floorplan reads the abstract before the partition's last route exists. R11's
+abstract is byte for byte the one that R10's routed database gives with this step,
+so the top T22, floorplanned on R10's, holds the abstract of R11's layout.
+
+The setup miss is a skew between two branches of the tree. On S9's worst path the
+launching register ``u_lookup.push_write_c6`` is clocked at 487.2 ps through the
+register tree's sixteen delay buffers, and the capturing ``target_entry_c6`` at
+374.9 ps through ``u_lookup.u_gate_c6``, which the tree builder reaches from its
+macro tree: 112.3 ps early, against 109.3 ps of miss. The slices' cycle-6 gates
+already have a buffer ahead of them (R10); the lookup's own cycle-6 gate has none.
+A later clock at that gate costs the paths out of ``target_entry_c6`` the same
+amount, and they were not measured here.

@@ -534,6 +534,16 @@ Physical runs
      - 0
      - 371
      - 32,318 logic cells; 14,363 hold buffers; 1,465 channel repeaters
+   * - R11
+     - 6855806
+     - ``sf_bank``
+     - R10's global route, eleven detailed passes, extracted, GDS and views
+     - -109.0
+     - -27,358.1
+     - -10.3
+     - 293 after repair (R10's)
+     - 1,408 after eleven passes
+     - 27,255 cells, 54.1%, SLVT 10.7%; the abstract's obstructions over the whole height
 
 Function and model runs
 =======================
@@ -713,6 +723,18 @@ Function and model runs
      - 076011f, a26fb51
      - ``make flat-timing`` on T21 and R10, eight sessions, 21 minutes
      - fail in every mode: setup -109.1 ps (the partition's path), hold -54.0 ps at SS and -36.4 ps at FF; u_bank1 to u_bank3 clocked 84 to 102 ps before the top's mean at SS (``flat_timing.rst``)
+   * - S13
+     - 6855806
+     - ``signoff run signoff/sf_bank.toml`` on R11, six jobs, 28 minutes
+     - SIGNOFF OPEN: 22 pass; routing (1,407), ir (1.13%), drc (78), lvs (83 shorts), slack (-109.1 ps, hold -15.2 ps) and electrical open, each on its pending row
+   * - S14
+     - 6855806
+     - ``signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained,record --record`` on R11
+     - R11's figures written to ``runs/signoff.csv``
+   * - N30, N31
+     - 6855806
+     - ``scan-shift`` and ``reset-xcheck`` on the partition's final netlist (R11)
+     - pass, 10 chains of 354 and 355, 1,083 shift cycles
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)
@@ -730,7 +752,7 @@ Records
 =======
 
 * ``bank_placement.rst``: runs B1 to B4 of the partition.
-* ``bank_route.rst``: runs B5 to B17, the clock tree trials K1 to K10 and the routes R1 to R10 of the partition.
+* ``bank_route.rst``: runs B5 to B17, the clock tree trials K1 to K10 and the routes R1 to R11 of the partition.
 * ``coverage.rst``: runs F4 to F6.
 * ``netlist_checks.rst``: runs N1 to N12.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.

@@ -346,3 +346,51 @@ power 232.4 mW. S12 wrote the top's figures to ``runs/signoff.csv`` (``--record`
 The slew of the crossings is the top's largest electrical miss: a crossing's
 repeater in the gap drives about 200 um of M6 over the partition to the repeater
 in the column, with no place for a repeater between.
+
+The partition on R11 (S13, S14)
+===============================
+
+S13 is ``signoff run signoff/sf_bank.toml`` on R11 (commit 6855806, six jobs, 28
+minutes, 2026-12-21, beside the top's detailed routing): SIGNOFF OPEN, 22 checks
+pass and six are open on the pending list, each with the figure below. ``record``
+passes. S14 (``--only bench,size,placement,routing,power,slack,exceptions,
+constrained,record --record``) wrote R11's figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S9 (R10, five detailed passes)
+     - S13 (R11, eleven detailed passes)
+   * - routing
+     - 3,508 violations read from the database, 917 shorts
+     - 1,407 violations, 373 shorts; 1,073 of the router's 1,408 at y 80 to 90 um in
+       the columns
+   * - lvs
+     - 140 shorts
+     - 83 shorts, one chain of them joining VDD and VSS through signal nets
+   * - drc
+     - 237 markers in 6 judged rules
+     - 78 markers in 5 judged rules (M4.S.2 40, M4.AUX.3 16, M5.S.2 10,
+       V4.S.1-2-3 10, M4.S.1 2), on 64 of the die's 320 windows
+   * - electrical
+     - 462 pins over 0.32 ns at SS, worst 441 ps; ``scan_in[4]`` unbuffered
+     - 430 pins at SS (227 at TT, 297 at FF), worst ``place1762/A`` at 463 ps;
+       ``scan_in[4]`` unbuffered
+   * - slack
+     - setup -109.3 ps (557 endpoints); hold -15.9 ps at FF
+     - setup -109.1 ps in func, mbist and capture (551 endpoints in func, by 27.4 ns
+       in all, ``u_lookup.push_write_c6`` into ``target_entry_c6``); hold -15.2 ps at
+       FF (109 endpoints, ``req_tag`` into ``u_input``'s cycle-3 registers), -12.2 ps
+       at TT and -13.0 ps at SS (``scan_in[3]`` into a PLRU register's scan input)
+   * - ir
+     - 1.13% on VDD, 1.03% on VSS
+     - the same: the grid and the cells did not change
+   * - clocks
+     - pass
+     - pass: 49.6 ps of clock slew at TT, 140.5 ps of skew, mean arrival 427.3 ps at
+       SS
+
+Main figures of S13: 22,001 cells at synthesis, 27,255 placed, 54.1% of the core,
+wire length 349,298 um, 374,024 vias, power 53.1 mW at 1.111 ns, 2,588 MBIST cycles,
+2.0 lookups a cycle, 100% of lines and branches covered.
