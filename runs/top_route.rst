@@ -756,3 +756,96 @@ violations, where the route stage had left 371; the second pass had reached 30% 
 the die, at 5,002, after 10 minutes when it was stopped for the session's end. So
 the ECO's result has no routed database, and T21's sign-off (S11) stands on the
 database without it.
+
+The top on R10's routed views (T22)
+===================================
+
+T22 built the top again from synthesis (2026-12-21, 7 threads, commits 6855806 and
+d67e7be) beside the partition's R11, with five changes, each against a miss of
+T21's sign-off (S11):
+
+* The partition's abstract, from the floorplan on, is the routed one, with its
+  obstructions over the whole height (the views step of 6855806, written from R10's
+  routed database). Placement read R10's placed timing views with it; the tree,
+  global and detailed route read R10's routed views (``build/top_final_views``),
+  where T21 had read its tree-stage views.
+* The crossings take their heights in the order of their pins' heights, evenly over
+  the core, where T21 spread them in proportion: T21's 112 response data pins of a
+  partition, which lie in 11 um of its edge, came to 29 um of M6 over the inner
+  partition beside the ports' crossings, and 43 crossings were routed up to 94 um
+  away and back, with up to 0.79 ns of slew at their far repeaters.
+* Each input on the north and south edges (125: the request data, valids and
+  credits, and ``rst_n``) drives the column through a BUFx4 beside its port, with
+  the port's net held. A first attempt held the buffers as instances, and the tree
+  stage's setup repair stopped on them with RSZ-3009; it was started again from the
+  floorplan.
+* Repair of slew works to 20% under the Liberty's limit and splits nets of more than
+  32 loads (placement: 261 fanout violations, 691 buffers): T21's scan enable nets of
+  up to 121 flip-flops ran 184 um of M2 and M3 and read 0.45 ns at sign-off.
+* The payload macro's two clock pins (25 fF each in its view) get a leaf buffer of
+  their own on the net ahead of their leaf; in T21 they shared a leaf net with eight
+  age-matrix registers, whose clock slew read 78.6 ps at TT. The tree was started
+  again for this after the first global route had begun.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow, violations
+   * - placement
+     - -47.7
+     - -155.5
+     - +14.6
+     - 
+   * - tree and repair (13,253 hold buffers, RSZ-0064)
+     - +2.0
+     - 0.0
+     - +15.5
+     - 
+   * - global route, before repair
+     - -56.3
+     - -2,501.3
+     - -3.9
+     - 0
+   * - after repair (55 hold buffers) and a second global route
+     - -30.1
+     - -442.7
+     - +6.1
+     - 0 (M6 32.6%, M7 1.8% used)
+   * - four detailed passes, extracted, on R11's routed views
+     - -80.9
+     - -4,474.7
+     - -6.5
+     - 22,524, 6,783, 6,226, 561
+
+On R10's routed views the tree put the partition pins at 230.0 to 235.7 ps at the
+slow corner, the partitions' registers at 658.5 ps and the top's ``clk`` and
+``axi_clk`` registers at 644.2 and 631.4 ps, and hold after the tree's repair was
++15.5 ps where T21's was -22.6 ps. The repair after the global route needed 55 hold
+buffers (T21: 5,187). The tree's repair placed 13,253 (T21: 9,176).
+
+Setup lost 50.8 ps between the global route's repair and the extracted wires. The
+worst paths run, as in T21, from the request port registers
+(``u_req_port1.port_data[25]``, clocked at 692.8 ps) into the replay entries'
+clock-gate enables, whose gates take the clock at 504.6 ps: the gate stands at the
+head of its branch, 188 ps ahead of the registers that launch its enable.
+
+Pin access took 9 minutes and the passes 36, 42, 14 and 7 minutes. The fourth pass
+left 561 violations (T21: 371), all of them in the top's logic column (x 400 to
+500 um), 168 of them end-of-line keep-outs on M2::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6
+   CutSpcTbl            0      0      0      0     19      0      6      0      0
+   EOL                  0     37      0     14      0      6      0      0      0
+   Metal Spacing        2     20      0     57      0      4      0      0      0
+   Recheck              0      3      0      8      0      2      0      0      0
+   Short                0     63      3     31      0     18      0      2      1
+   eolKeepOut           0    168      0     52      0     36      0      9      0
+
+The timing ECO stage was not run on T22, for the session's time; the final stage
+read the routed database directly (a copy of ``route.odb`` as ``eco.odb``), with
+R11's routed views, GDS and abstract. R11's abstract is the one that T22's
+floorplan read.
