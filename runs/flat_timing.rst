@@ -376,11 +376,42 @@ arrival on the placement's estimate (233.3 to 239.8 ps), on views whose insertio
 brings ``u_bank0``'s pin later than the others. The top alone read its hold at
 -15.8 ps through R10's views.
 
+The top on R10's routed views (X12)
+===================================
+
+X12 ran ``make flat-timing`` on T22 and R11 (commits d67e7be and 6855806,
+2026-12-21, two sessions at a time, 26 minutes), every driver annotated at both
+levels:
+
+.. code-block:: text
+
+   mode     corner result   setup_wns   setup_tns  setup  hold_wns    hold_tns   hold annotated clk_spread
+   func     slow  FAIL        -108.8   -113407.5   2325       1.1         0.0      0    100.00     236.9
+   func     fast  FAIL             -           -      -     -10.2      -569.6    204    100.00     187.7
+   mbist    slow  FAIL        -108.8   -113363.9   2322       1.1         0.0      0    100.00     236.9
+   mbist    fast  FAIL             -           -      -     -10.2      -569.6    204    100.00     187.7
+   shift    slow  PASS         823.6         0.0      0       1.1         0.0      0    100.00     236.9
+   shift    fast  FAIL             -           -      -     -17.2      -790.4    226    100.00     187.7
+   capture  slow  FAIL        -108.8   -113407.5   2325       1.1         0.0      0    100.00     236.9
+   capture  fast  FAIL             -           -      -     -10.2      -569.6    204    100.00     187.7
+
+The setup misses are R11's own paths, as in X11. Hold at the slow corner is met
+(X11: -54.0 ps). At the fast corner the worst hold path lies inside ``u_bank1``,
+from a response register through four hold buffers into ``u_input.set_c3[3]``'s
+scan input (-10.2 ps), where the partition alone reads -15.2 ps at FF on its
+request inputs and -13.0 ps at SS on a scan input; in shift the free scan enable
+adds ``scan_en`` into ``u_bank0``'s cycle-5 registers (-17.2 ps). At the slow
+corner the top's registers are clocked at a mean of 647.5 ps, ``u_bank0``'s 70.6 ps
+after it and those of ``u_bank1`` to ``u_bank3`` 12.4 to 25.8 ps before it (X11:
+84 to 102 ps before). The tree balanced the partition pins on R10's routed views
+(230.0 to 235.7 ps at SS), and the routed trunk again brings ``u_bank0``'s pin
+later than the others.
+
 Not checked
 ===========
 
-* X11 ran on T21, whose tree was built on the partition's tree-stage views and
-  which has not had its timing ECO.
+* X11 ran on T21, whose tree was built on the partition's tree-stage views, and
+  X12 on T22; neither has had its timing ECO.
 * In ``shift`` the scan enable is left free (see X8), which times the functional
   inputs at the shift period as well. That session has not run since.
 * The figures of X5 come from a top without its clock tree and without wire

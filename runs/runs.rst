@@ -544,6 +544,16 @@ Physical runs
      - 293 after repair (R10's)
      - 1,408 after eleven passes
      - 27,255 cells, 54.1%, SLVT 10.7%; the abstract's obstructions over the whole height
+   * - T22
+     - 6855806, d67e7be
+     - ``sf_top``
+     - synthesis to GDS, the routed abstract from the floorplan on, tree and routes on R10's routed views, four detailed passes, no ECO, final on R11's
+     - -80.9
+     - -4,474.7
+     - -6.5
+     - 0
+     - 561
+     - 32,318 logic cells; 13,308 hold buffers; 1,562 channel repeaters, 125 port buffers
 
 Function and model runs
 =======================
@@ -735,6 +745,26 @@ Function and model runs
      - 6855806
      - ``scan-shift`` and ``reset-xcheck`` on the partition's final netlist (R11)
      - pass, 10 chains of 354 and 355, 1,083 shift cycles
+   * - S15
+     - 6855806, d67e7be
+     - ``signoff run signoff/sf_top.toml --only`` every check but the function checks, goals, record and drc, on T22 with R11, eight jobs, 44 minutes
+     - SIGNOFF FAIL (``runs/signoff.rst``): 17 checks pass; macros fails only on its pending row, since removed; electrical (141 pins, 0.70 ns), slack (-80.9 ps, hold -7.1 ps at one endpoint), clocks (84.6 ps at TT), lvs (69 shorts), routing (550) and levels open
+   * - S16
+     - 6855806, d67e7be
+     - ``signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained,record --record`` on T22
+     - the top's figures written to ``runs/signoff.csv``
+   * - X12
+     - 6855806, d67e7be
+     - ``make flat-timing`` on T22 and R11, eight sessions, 26 minutes
+     - fail in every mode: setup -108.8 ps (the partition's path), hold met at SS (+1.1 ps), -10.2 ps at FF inside the partitions and -17.2 ps in shift; u_bank0 clocked 70.6 ps after the top's mean at SS (``flat_timing.rst``)
+   * - N32, N33
+     - 6855806, d67e7be
+     - ``scan-shift`` and ``reset-xcheck`` on the top's final netlist (T22) with the partition's (R11)
+     - pass, 63 chains of 350 to 356, every one of 22,257 scan flip-flops on one chain, 1,086 shift cycles
+   * - N34
+     - 6855806, d67e7be
+     - ``mbist-flat`` on the top's final netlist (T22) with the partition's (R11)
+     - pass in 2,588 core cycles
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)
@@ -754,10 +784,10 @@ Records
 * ``bank_placement.rst``: runs B1 to B4 of the partition.
 * ``bank_route.rst``: runs B5 to B17, the clock tree trials K1 to K10 and the routes R1 to R11 of the partition.
 * ``coverage.rst``: runs F4 to F6.
-* ``netlist_checks.rst``: runs N1 to N12.
+* ``netlist_checks.rst``: runs N1 to N13; the later netlist runs are in the table above.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.
 * ``mutants.rst``: runs F2 and F3 and the testbench changes between them.
 * ``top_placement.rst``: runs T2 to T9 of the top.
-* ``top_route.rst``: the top's clock tree and routes, T7 to T21.
-* ``signoff.rst``: the sign-off runs S1 to S8.
+* ``top_route.rst``: the top's clock tree and routes, T7 to T22.
+* ``signoff.rst``: the sign-off runs S1 to S16.
 * ``power_grid.rst``: the grid studies G1 to G13 at both levels.

@@ -394,3 +394,65 @@ constrained,record --record``) wrote R11's figures to ``runs/signoff.csv``.
 Main figures of S13: 22,001 cells at synthesis, 27,255 placed, 54.1% of the core,
 wire length 349,298 um, 374,024 vias, power 53.1 mW at 1.111 ns, 2,588 MBIST cycles,
 2.0 lookups a cycle, 100% of lines and branches covered.
+
+The top on R11 (S15, S16)
+=========================
+
+S15 is ``signoff run signoff/sf_top.toml --only`` every check but ``bench``,
+``coverage``, ``mutants``, ``goals``, ``record`` and ``drc``, as S11, on T22 with R11's
+views, GDS and run (S13), eight jobs, 44 minutes, 2026-12-21, beside the flat timing
+X12. It ended SIGNOFF FAIL: 17 checks pass, and ``macros`` fails only because its
+pending row had nothing left to hold (the row is removed); six are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S11 (T21 with R10)
+     - S15 (T22 with R11)
+   * - lock, placement, size, design, structure, grid, equiv, crossings, parasitics,
+       corners, power, rtl, gatesim, exceptions, constrained, sdc
+     - pass
+     - pass
+   * - ir
+     - pass: 1.35% on VDD, 1.28% on VSS
+     - pass: 1.35% on VDD at the payload macro, 1.28% on VSS at ``u_bank3``
+   * - macros
+     - fail: the placed abstract in the database
+     - every item passes: the database's abstract is the routed partition's
+   * - electrical
+     - 550 pins over 0.32 ns at SS, worst 0.79 ns; 63 inputs unbuffered
+     - 141 pins at SS (123 at TT, 117 at FF), worst ``scan_in_47__column_west/A`` at
+       0.70 ns; about 100 of them crossing ends, none a scan enable; every input
+       buffered
+   * - slack
+     - setup -34.9 ps (36 endpoints); hold -15.8 ps at FF (55 endpoints), -14.5 ps at
+       SS, -13.1 ps at TT
+     - setup -80.9 ps in func, mbist and capture (128 endpoints in func, by 4.5 ns in
+       all, the request port registers into the replay entries' clock-gate
+       enables); hold -7.1 ps at FF at one endpoint (``scan_in[2]`` into
+       ``u_bank0``'s scan input), +32.6 ps at SS, +19.3 ps at TT
+   * - clocks
+     - 78.6 ps of clock slew at TT at 8 age-matrix registers
+     - 84.6 ps at 103 registers, the replay entries' gated address registers; the
+       age-matrix registers are no longer among them
+   * - lvs
+     - 45 shorts
+     - 69 shorts, one chain of them joining VDD and VSS through signal nets
+   * - routing
+     - 339 violations
+     - 550 violations, 110 shorts, all in the logic column
+   * - levels
+     - S9 not PASS
+     - S13 is OPEN, not PASS
+
+Main figures of S15: 35,850 cells at synthesis (32,318 logic cells), 53,852 placed,
+112,394 cells across both levels, wire length 656,887 um (204,579 um on M6), power
+232.4 mW, clock skew 82.9 ps and port skew 71.2 ps. S16 wrote the top's figures to
+``runs/signoff.csv`` (``--record``, with ``bench``, ``size``, ``placement``,
+``routing``, ``power``, ``slack``, ``exceptions`` and ``constrained``).
+
+The crossings' slew fell to a quarter of S11's count of pins, but their worst stays
+near S11's: the global route still takes some crossings' M6 run far from the height
+at which both their repeaters stand (T22: 49 of 814 crossing nets more than 20 um
+away), so that vertical wire of up to 50 um hangs at each end.

@@ -11,27 +11,29 @@ registers are in `doc/interface.rst`.
 
 ![sf_bank routed](runs/sf_bank_route.png)
 
-*`sf_bank` after five detailed routing passes: the eight 256x128 entry macros as four
+*`sf_bank` after eleven detailed routing passes: the eight 256x128 entry macros as four
 facing pairs along the north edge with their write and read logic in the columns
 between them, the logic band below, the two PLRU register files in the south-west
-corner, pins on the east edge (run R10 in `runs/bank_route.rst`).*
+corner, pins on the east edge (run R11 in `runs/bank_route.rst`).*
 
 ![sf_top routed](runs/sf_top_route.png)
 
 *`sf_top` after four detailed routing passes: the four partitions with the logic
-column between the inner two and the channels beside them (run T21 in
+column between the inner two and the channels beside them (run T22 in
 `runs/top_route.rst`).*
 
 The design is **not signed off**. The RTL is frozen (commit c91ff7c, see the
 specification's section Outline at RTL freeze). Both levels have been taken to GDS
 and through the sign-off command (the partition in full, the top without its drc and
 function checks, which CI runs), and every miss is listed in `signoff/pending`.
-Both levels were built again from synthesis on the current flow: the partition (R10),
-whose route stage now runs five detailed passes and leaves 3,536 violations where
-three left 9,822, and the top on its views (T21), which ends with 371 violations,
-its static drop within its share (1.35%) and its hold at -15.8 ps without its timing
-ECO stage. The partition's routing and the slew of the top's crossings over a
-partition (0.79 ns) are the largest open items.
+The partition's route stage now runs eleven detailed passes (R11) and leaves 1,408
+violations where five left 3,536, nearly all in its columns where the read bands
+meet the write bands. The top was built again on the routed partition's views and
+abstract (T22): its hold misses at one endpoint by 7.1 ps at FF, its macros and
+port buffer checks pass, and 141 pins exceed the slew limit where 550 did. The
+partition's routing and setup (-109 ps, a clock skew of 112 ps between two
+branches of its tree) and the top's setup into the replay queue's clock gates
+(-80.9 ps) are the largest open items.
 
 ## Targets and measured results
 
@@ -39,64 +41,67 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` extracted after five detailed passes: setup WNS -109.3 ps, TNS -27.7 ns (557 endpoints). `sf_top` extracted after four passes, on R10's views: -34.9 ps (36 endpoints, the replay queue's clock-gate enables). Flat across both levels (T21 with R10): -109.1 ps, the partition's own path | S9, S11, X11 |
-| placement goal | WNS no worse than -56 ps | `sf_bank` -35.0 ps (TNS -253.0 ps, ideal clocks); `sf_top` -31.3 ps (TNS -174.8 ps) | R10, T21 |
-| hold at FF | met | `sf_bank` -15.9 ps (90 endpoints, request inputs into the cycle-3 registers); `sf_top` -15.8 ps (55 endpoints, the inner partitions' responses into the response buffers), with no ECO; flat (T21 with R10) -36.4 ps at FF and -54.0 ps at SS, three partitions clocked 84 to 102 ps before the top at SS | S9, S11, X11 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` extracted after eleven detailed passes: setup WNS -109.1 ps, TNS -27.4 ns (551 endpoints). `sf_top` extracted after four passes, on R11's views: -80.9 ps (128 endpoints, into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path | S13, S15, X12 |
+| placement goal | WNS no worse than -56 ps | `sf_bank` -35.0 ps (TNS -253.0 ps, ideal clocks); `sf_top` -47.7 ps (TNS -155.5 ps) | R10, T22 |
+| hold at FF | met | `sf_bank` -15.2 ps (109 endpoints, request inputs into the cycle-3 registers); `sf_top` -7.1 ps at one endpoint (`scan_in[2]` into `u_bank0`), met at SS and TT, with no ECO; flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps) | S13, S15, X12 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
-| MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T21 with the partition R10) | F3, N29 |
-| partition utilization | 54% | 54.1% after routing, 52.1% placed | R10, B16 |
-| SLVT share | at most 28% | `sf_bank` 10.7% of 27,255 cells after routing | R10 |
+| MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T22 with the partition R11) | F3, N34 |
+| partition utilization | 54% | 54.1% after routing, 52.1% placed | R11, B16 |
+| SLVT share | at most 28% | `sf_bank` 10.7% of 27,255 cells after routing | R11 |
 | partition size | 26,000 cells planned | 20,029 at synthesis | B5 |
 | top size | 17,000 cells planned | 32,319 at synthesis (`REPLAY_DEPTH` 32) | T21 |
 | whole block | 121,000 cells planned | 112,435 at synthesis (4 x 20,029 + 32,319) | R10, T21 |
 | outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 914.274 x 154.440 um (5.9:1), from the routed area | specification, R10, T21 |
-| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 18 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T21 with R10), the partition's 10 through its final netlist | T21, N27, N25 |
-| routing | no overflow, no violation | `sf_bank` global route 293 overflow after repair (all on M4, over the macros), 3,536 violations after five passes; `sf_top` 0 overflow, 371 violations after four passes | R10, T21 |
-| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.13% on VDD and 1.03% on VSS over its own M5 pins (0.27% and 0.23% with the row-end straps of G4, not built: R9 tried them and was cut off); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S9, S11, G4 |
+| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 18 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T22 with R11), the partition's 10 through its final netlist | T22, N32, N30 |
+| routing | no overflow, no violation | `sf_bank` global route 293 overflow after repair (all on M4, over the macros), 1,408 violations after eleven passes; `sf_top` 0 overflow, 561 violations after four passes | R11, T22 |
+| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.13% on VDD and 1.03% on VSS over its own M5 pins (0.27% and 0.23% with the row-end straps of G4, not built: R9 tried them and was cut off); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S13, S15, G4 |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
-| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R10: 20 checks pass, clocks (on its pending row, since removed) and record (since written, S10) fail, six open; `sf_top` SIGNOFF FAIL on T21 without drc and the function checks: 17 checks pass, macros fails on the placed abstract, six open (see `runs/signoff.rst`) | S9, S11 |
+| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF OPEN on R11: 22 checks pass, six open on the pending list; `sf_top` SIGNOFF FAIL on T22 without drc and the function checks: 17 checks pass, macros fails only on its pending row (since removed), six open (see `runs/signoff.rst`) | S13, S15 |
 
 ## Open items
 
-- The partition's detailed routing leaves 3,536 violations after five passes (R10):
-  3,023 in the columns, 2,225 of them at y 80 to 90 um where the read bands meet the
-  write bands, 465 in the band's stripe under the macro row and 47 over the macros'
-  edges. The fourth pass halved the count that three passes had left (9,845 to
-  4,686). The global route keeps 293 overflow on M4 after repair, all in gcells over
-  the macros, from nets that cross a macro row sideways.
-- The partition's setup misses by 109.3 ps from `u_lookup.push_write_c6` into
-  `target_entry_c6` and the slices' `word_c6` (S9). The repair after the global route
-  reached -39.1, -30.9 and -79.3 ps in R8, R9 and R10 on the same placement, so its
-  result moves with the routing resource; the router then took R10 to -109.3 ps.
-  The partition's hold misses by 15.9 ps at FF at the request inputs into
-  `u_input`'s cycle-3 registers.
+- The partition's detailed routing leaves 1,408 violations after eleven passes (R11):
+  1,073 at y 80 to 90 um in the columns, where the read bands meet the write bands,
+  254 higher in the columns and 81 below the macro row. Each pass from the sixth on
+  took 2 to 35% off (3,536 after five, 2,174 after ten, 1,408 after eleven). The global
+  route keeps 293 overflow on M4 after repair, all in gcells over the macros, from
+  nets that cross a macro row sideways. Its GDS has 83 shorts (S13).
+- The partition's setup misses by 109.1 ps from `u_lookup.push_write_c6` into
+  `target_entry_c6` (S13). The launching register is clocked at 487.2 ps through the
+  register tree and the capturing one at 374.9 ps through the lookup's cycle-6 clock
+  gate, which the tree builder reaches from its macro tree: 112.3 ps of skew. The
+  slices' cycle-6 gates have a buffer ahead of them, the lookup's has none; the paths
+  out of `target_entry_c6` that a later clock there would cost have not been
+  measured. Its hold misses by 15.2 ps at FF at the request inputs into `u_input`'s
+  cycle-3 registers.
 - The partition's drop (1.13%) comes from rail segments fed from one side, where the
   tree's delay and leaf buffers sit: the last 4 um of rows whose nearest strap falls in
   a macro's halo. An M5 pair inside each such row end read 0.27% and 0.23% on R8's
   placement (G4 in `runs/power_grid.rst`); R9 built them and was cut off in its
   fourth detailed pass with a third more violations than R8 at each of the first
   three, so they wait for a route that pays for their M5 tracks.
-- The top's crossings over a partition reach 0.79 ns of slew at SS (550 pins over
-  0.32 ns, S11): each one's repeater in the gap drives about 200 um of M6 across the
-  partition to its repeater in the column, with no place between. Putting both
-  repeaters of a crossing at its height (T20) removed the jogs and the V6 cut
-  spacing along the crossings, not this.
-- The top's hold misses by 15.8 ps at FF (S11) at the inner partitions' responses:
-  T21's tree was balanced on the partition's tree-stage views (464.9 ps of insertion
-  at SS), which the routed partition does not reach (426.0 ps). Its timing ECO stage
-  reached setup +6.5 ps and hold +14.7 ps at repair (963 hold buffers), but its
-  routing left 6,498 violations after the first pass and was stopped in the second. Flat timing (X11) reads -54.0 ps at SS, with three partitions
-  clocked 84 to 102 ps before the top's registers. T21's database also holds the
-  partition's placed abstract, which fails the macros check.
-- The top's routing leaves 371 violations after four passes (T21), all in its logic
-  column; its GDS has 45 shorts (S11).
-- The top's clock slew at TT reaches 78.6 ps against 60 ps at 8 registers of the
-  replay queue's age matrix (S11), under a leaf level where one buffer drives 18 leaf
-  buffers; the cause is not yet found.
-- 63 of the top's request and AXI inputs and the partition's `scan_in[4]` meet logic
-  with no buffer between (S9, S11).
+- The top's setup misses by 80.9 ps (S15) from the request port registers into the
+  replay entries' clock-gate enables: each gate takes the clock at the head of its
+  branch, 188 ps before the registers that launch its enable. T21 missed by 34.9 ps
+  on the same paths.
+- The top's crossings still reach 0.70 ns of slew at SS (141 pins over 0.32 ns, S15;
+  T21: 550 pins, 0.79 ns). Both repeaters of a crossing stand at its height, spread
+  by pin rank since T22, but the global route takes some crossings' M6 run elsewhere
+  (49 of 814 more than 20 um away in T22), and the vertical wire at each end carries
+  the slew.
+- The top's clock slew at TT reaches 84.6 ps against 60 ps at 103 of the replay
+  entries' gated address registers (S15). The payload macro's own leaf buffer (T22)
+  took the age-matrix registers off the list; the cause at the gated leaves is not yet
+  found.
+- The top's routing leaves 561 violations after four passes (T22), all in its logic
+  column; its GDS has 69 shorts (S15). The timing ECO stage has not run on T22. Its
+  hold misses by 7.1 ps at FF at one endpoint, `scan_in[2]` into `u_bank0`.
+- Flat timing (X12) reads hold -10.2 ps at FF inside the partitions and -17.2 ps in
+  shift, and clocks `u_bank0`'s registers 70.6 ps after the top's at SS, the other
+  partitions within 26 ps.
+- The partition's `scan_in[4]` meets logic with no buffer between (S13).
 - Scan ports are held to 40% of the core clock in the functional mode by the locked
   limits. Paths from scan inputs, into partitions' scan inputs and to scan outputs are
   timed for setup in shift only, and the lockup latches' paths keep a bound of one
