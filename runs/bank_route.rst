@@ -891,5 +891,13 @@ register tree's sixteen delay buffers, and the capturing ``target_entry_c6`` at
 374.9 ps through ``u_lookup.u_gate_c6``, which the tree builder reaches from its
 macro tree: 112.3 ps early, against 109.3 ps of miss. The slices' cycle-6 gates
 already have a buffer ahead of them (R10); the lookup's own cycle-6 gate has none.
-A later clock at that gate costs the paths out of ``target_entry_c6`` the same
-amount, and they were not measured here.
+A session of its own on R11's final database and SPEF (OpenROAD, both corners, the
+functional constraints) traced the gate's 88 registers (``target_entry_c6``,
+``set_c6``, ``core_id_c6``, ``txn_id_c6``, ``status_c6``, ``word_c6_sel``, ``hit_c6``,
+``sub_c6``, ``victim_valid_c6``) and read the slack that a later clock there would
+spend: the worst path out of them has 124.9 ps at SS (into ``g_pair[1]``'s
+``word_c5``), the worst hold into them 16.1 ps at FF (``hit_c6``'s scan input) and
+35.4 ps into ``target_entry_c6``. It read -109.05 ps into ``target_entry_c6[41]``,
+as sign-off did. A delay of about 100 ps ahead of that gate would bring setup into
+``target_entry_c6`` near zero, leave about 25 ps on the paths out, and need hold
+repair on the paths into the gate's registers; it has not been built.
