@@ -72,10 +72,11 @@ Each figure names the run that made it (see `runs/runs.rst`).
   `target_entry_c6` (S13). The launching register is clocked at 487.2 ps through the
   register tree and the capturing one at 374.9 ps through the lookup's cycle-6 clock
   gate, which the tree builder reaches from its macro tree: 112.3 ps of skew. The
-  slices' cycle-6 gates have a buffer ahead of them, the lookup's has none; the paths
-  out of `target_entry_c6` that a later clock there would cost have not been
-  measured. Its hold misses by 15.2 ps at FF at the request inputs into `u_input`'s
-  cycle-3 registers.
+  slices' cycle-6 gates have a buffer ahead of them, the lookup's has none. On R11 the
+  paths out of that gate's 88 registers have 124.9 ps to spare and the hold into them
+  16.1 ps, so a delay of about 100 ps ahead of the gate would leave about 25 ps
+  (`runs/bank_route.rst`, R11); it has not been built. The partition's hold misses by
+  15.2 ps at FF at the request inputs into `u_input`'s cycle-3 registers.
 - The partition's drop (1.13%) comes from rail segments fed from one side, where the
   tree's delay and leaf buffers sit: the last 4 um of rows whose nearest strap falls in
   a macro's halo. An M5 pair inside each such row end read 0.27% and 0.23% on R8's
