@@ -94,8 +94,9 @@ Each figure names the run that made it (see `runs/runs.rst`).
   the slew.
 - The top's clock slew at TT reaches 84.6 ps against 60 ps at 103 of the replay
   entries' gated address registers (S15). The payload macro's own leaf buffer (T22)
-  took the age-matrix registers off the list; the cause at the gated leaves is not yet
-  found.
+  took the age-matrix registers off the list. The worst register's leaf net (a BUFx12f
+  under its entry's gate, 14 registers) runs 37 um on M2 and 31 um on M3 and under
+  1 um above, although the clock nets' layers are M4 to M7 in the global route.
 - The top's routing leaves 561 violations after four passes (T22), all in its logic
   column; its GDS has 69 shorts (S15). The timing ECO stage has not run on T22. Its
   hold misses by 7.1 ps at FF at one endpoint, `scan_in[2]` into `u_bank0`.
