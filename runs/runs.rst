@@ -625,6 +625,10 @@ Function and model runs
      - 52ac247
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 17.0 minutes
      - pass
+   * - C11
+     - a2b28a9
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 25.9 minutes beside the record run S16
+     - pass
    * - S1
      - 431d8e8
      - ``signoff run signoff/sf_bank.toml`` on R5, six jobs, 23 minutes
