@@ -21,16 +21,16 @@ sf_top,bench_mbist_cycles,2588
 sf_top,bench_replay_depth,32
 sf_top,bench_workload_end_ns,7479.3
 sf_top,bench_workload_start_ns,1924.3
-sf_top,cell_area_um2,7471.73
+sf_top,cell_area_um2,7597.97
 sf_top,core_area_um2,136602
 sf_top,die_area_um2,141200
-sf_top,excepted_endpoints,1052
+sf_top,excepted_endpoints,1038
 sf_top,exceptions,15
-sf_top,hold_slack_ns,-0.015801
+sf_top,hold_slack_ns,-0.007056
 sf_top,max_delays_ns,13.333
 sf_top,period_ns,1.111
-sf_top,power_mw,232.39
-sf_top,setup_slack_ns,-0.034913
+sf_top,power_mw,232.399
+sf_top,setup_slack_ns,-0.080883
 sf_top,synth_cells,35850
-sf_top,timed_endpoints,68307
-sf_top,wire_length_um,602223
+sf_top,timed_endpoints,68293
+sf_top,wire_length_um,656887
