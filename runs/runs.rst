@@ -755,7 +755,7 @@ Function and model runs
      - SIGNOFF FAIL (``runs/signoff.rst``): 17 checks pass; macros fails only on its pending row, since removed; electrical (141 pins, 0.70 ns), slack (-80.9 ps, hold -7.1 ps at one endpoint), clocks (84.6 ps at TT), lvs (69 shorts), routing (550) and levels open
    * - S16
      - 6855806, d67e7be
-     - ``signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained,record --record`` on T22, eight jobs, 41 minutes beside C11
+     - ``signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained,record --record`` on T22, eight jobs, 40 minutes beside C11
      - the top's figures written to ``runs/signoff.csv``, with the same slacks as S15
    * - X12
      - 6855806, d67e7be
