@@ -120,7 +120,16 @@ proc scan_stitch_chains {in_port out_port row_pitch latch_master buffer_master} 
       set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
     }
 
-    set previous [[$block findBTerm "$in_port\[$chain\]"] getNet]
+    # Each scan input enters through a buffer beside the chain's first flip-flop, so that no port
+    # meets logic directly (S13: scan_in[4] drove its first flip-flop's scan input alone).
+    set port_net [[$block findBTerm "$in_port\[$chain\]"] getNet]
+    set previous [odb::dbNet_create $block scan_in_buffer_${chain}_y]
+    set buffer [odb::dbInst_create $block $buffer_type scan_in_buffer_$chain]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $previous
+    lassign [[lindex $order 0 0] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     set previous_root ""
     foreach flop $order {
       lassign $flop inst x y root

@@ -55,3 +55,30 @@ for {set k 0} {$k < 4} {incr k} {
   insert_buffer -load_pins [get_pins "g_pair\[$k\].u_slice.u_gate_c6.u_icg/CLK"] \
     -buffer_cell BUFx2_ASAP7_75t_L -buffer_name c6_gate_delay
 }
+
+# the lookup's cycle-6 gate
+# The tree builder reaches the lookup's cycle-6 gate from its macro tree. In R11 (S13) the gate's
+# 88 registers were clocked 112.3 ps before u_lookup.push_write_c6, which launches the data of
+# target_entry_c6, and setup missed by 109.1 ps there; the paths out of those registers had
+# 124.9 ps to spare and the hold into them 16.1 ps at FF. A BUFx2 ahead of the gate gave 16.5 ps
+# at SS and 10 ps at FF on R11's wires. Buffers go ahead of the gate until its registers are
+# clocked within 15 ps of the launching register at SS, eight at most. Hold repair follows below.
+proc slow_clock_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+estimate_parasitics -placement
+set launch_pin u_lookup.push_write_c6_reg/CLK
+set capture_pin [get_full_name [lindex [get_pins -of_objects [get_cells u_lookup.target_entry_c6*_reg] -filter "is_clock"] 0]]
+set gap [expr {[slow_clock_arrival $launch_pin] - [slow_clock_arrival $capture_pin]}]
+set count 0
+while {$gap > 15 && $count < 8} {
+  insert_buffer -load_pins [get_pins u_lookup.u_gate_c6.u_icg/CLK] \
+    -buffer_cell BUFx2_ASAP7_75t_L -buffer_name lookup_c6_gate_delay
+  incr count
+  estimate_parasitics -placement
+  set gap [expr {[slow_clock_arrival $launch_pin] - [slow_clock_arrival $capture_pin]}]
+}
+puts [format "clock: %d delay buffers ahead of the lookup's cycle-6 gate, its registers %.1f ps before %s (slow)" \
+  $count $gap $launch_pin]

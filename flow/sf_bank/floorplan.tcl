@@ -87,7 +87,6 @@ puts [format "entry columns %.3f um wide" $column_width]
 # the slice is left to the timing-driven placer: held in the columns as well, the sub-bank select
 # and the cycle-5 round trip through the band's hit logic missed by up to 340 ps.
 set foot_height 8.0
-set height_bands 8
 set band_height [expr {$entry_height / $height_bands}]
 set read_bands 2
 

@@ -44,6 +44,8 @@ set target_utilization 0.54
 # core against 54%).
 set placed_growth 0.26
 set macro_halo 1.08
+# Each column's data-pin cells are held in bands of the entry macros' height by bit.
+set height_bands 8
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set pin_layer M4
