@@ -74,8 +74,10 @@ global_route -end_incremental -allow_congestion \
 # route and fill
 # The router sweeps the whole die in its first pass however few nets changed (T17's
 # patch: 50% of the die in 33 minutes at three threads), and that pass and the next
-# also work on what the route stage left, so the ECO stops after two.
-detailed_route -output_drc $::build/reports/eco_drc.rpt -droute_end_iter 1 -verbose 1
+# also work on what the route stage left. T21's ECO (1,077 cells added or changed) left
+# 6,498 violations after its first pass where the route stage had left 371, so the ECO
+# runs the route stage's four passes.
+detailed_route -output_drc $::build/reports/eco_drc.rpt -droute_end_iter 3 -verbose 1
 puts "eco: [detailed_route_num_drvs] violations after detailed routing"
 set fill_cells {}
 foreach vt $place_vts {
