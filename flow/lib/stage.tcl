@@ -46,6 +46,14 @@ proc set_wire_parasitics {clock_layer {wire_rc {}}} {
 }
 
 # Global routing capacity: one adjustment for every signal layer, then any per-layer ones.
+# A block may cap the fanout that repair leaves on a net. The cap is set for repair alone:
+# with it in force, the timing-driven global placement diverged (GPL-0307).
+proc set_repair_limits {} {
+  if {[info exists ::max_fanout]} {
+    set_max_fanout $::max_fanout [current_design]
+  }
+}
+
 proc set_routing_adjustments {} {
   set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
   if {[info exists ::layer_adjustments]} {

@@ -19,6 +19,7 @@ set ::clock_tree_built 1
 read_mode $flow_mode
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $::build/reports/cts_skew.rpt
+set_repair_limits
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

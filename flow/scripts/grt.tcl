@@ -22,6 +22,7 @@ report_stage global_route
 # repair on global-route parasitics, then a second global route
 # Incremental global routing stops on the pin-edge overflow (GRT-0232) where the full route goes
 # on, so the nets are routed again whole after the repair.
+set_repair_limits
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -40,6 +40,7 @@ source flow/$::env(BLOCK)/spread.tcl
 # The failing paths are listed before timing repair too: they show the logic that repair hides.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable]
+set_repair_limits
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 report_checks -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \

@@ -74,6 +74,9 @@ set routing_adjustment 0.25
 set layer_adjustments {M3 0.05 M5 0.05}
 # Repair aims 20 ps past zero, for the detours and vias that the wire estimate leaves out.
 set setup_margin 20
+# Repair splits a net of more than 32 loads. R12's tree stage failed by 111 ps on a slice's read
+# select (read_sub_c4), one BUFx10 driving the 128 read multiplexers of its column with 300 ps slews.
+set max_fanout 32
 # Flat timing reads hold inside a block a few picoseconds worse than the block alone.
 set hold_margin 10
 
