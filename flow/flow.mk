@@ -16,6 +16,7 @@ flow_libs = $(sort $(wildcard flow/lib/*.tcl))
 stage_sources_floorplan = floorplan.tcl pdn.tcl
 stage_sources_place = forwarding.tcl spread.tcl
 stage_sources_cts = clock.tcl
+stage_sources_eco = eco.tcl
 stage_files = flow/$(BLOCK)/setup.tcl $(wildcard $(addprefix flow/$(BLOCK)/,$(stage_sources_$(1))))
 block_sdc = $(sort $(wildcard constraints/$(BLOCK)/*.sdc))
 block_rtl = $(shell echo 'source flow/$(BLOCK)/setup.tcl; puts $$rtl_files' | tclsh)
@@ -66,7 +67,16 @@ $(eval $(call openroad_stage,place,floorplan.odb))
 $(eval $(call openroad_stage,cts,place.odb))
 $(eval $(call openroad_stage,grt,cts.odb))
 $(eval $(call openroad_stage,route,grt.odb))
-$(eval $(call openroad_stage,final,route.odb))
+# parasitics of the routed block in a session of its own, for the timing ECO
+$(FLOW_BUILD)/extract.inputs: FORCE $(FLOW_BUILD)/route.odb
+	$(call stamp,$(FLOW_BUILD)/route.odb flow/scripts/extract.tcl $(flow_libs) $(call stage_files,extract) $(block_sdc),$(tool_settings) '$(shell $(OPENROAD) -version)')
+
+$(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/extract.inputs
+	$(call run_stage,extract,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) -log $(FLOW_BUILD)/logs/extract.log flow/scripts/extract.tcl)
+	@cat $(FLOW_BUILD)/reports/route.summary
+
+$(eval $(call openroad_stage,eco,route.spef))
+$(eval $(call openroad_stage,final,eco.odb))
 
 # trial global route and pictures of the placed block
 image_lefs = $(shell echo 'source flow/lib/platform.tcl; source flow/$(BLOCK)/setup.tcl; puts [concat [cell_lefs $$place_vts] [macro_lefs $$macros]]' | tclsh)
@@ -92,7 +102,7 @@ congestion: $(FLOW_BUILD)/place_congestion.png
 check_floorplan: $(FLOW_BUILD)/place.odb
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts grt route final image final_image congestion check_floorplan FORCE
+.PHONY: synth floorplan place cts grt route eco final image final_image congestion check_floorplan FORCE
 FORCE:
 
 # partition views for the level above: LEF and one Liberty file a corner, each in its own session

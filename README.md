@@ -130,7 +130,7 @@ sign-off. The ASAP7 platform is read where it is installed (`$FLOW_HOME/platform
 | `make model` | the Murphi message and pipeline models (outside CI, a few minutes) |
 | `make model-test` | the reference model's tests |
 | `make bank` | `sf_bank` from RTL through placement |
-| `make -f flow/flow.mk final BLOCK=sf_bank` | the partition through its tree, global and detailed route and extraction (also `gds`, `views VIEW_STAGE=final`) |
+| `make -f flow/flow.mk final BLOCK=sf_bank` | the partition through its tree, global and detailed route, extraction, timing ECO and final extraction (also `gds`, `views VIEW_STAGE=final`) |
 | `make -f flow/sf_top/top.mk final` | the top through its trunk, routing, timing ECO and extraction on the partition's views (also `gds`, `bumps`, `pin_orders`, `final_image`) |
 | `make flat-timing` | flat timing of both levels in OpenSTA, every mode at both corners (`flow/flat.mk`) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and our own checks (hours) |
