@@ -15,11 +15,11 @@ scan_swap_flops $scan_enable $scan_exclude
 # scan chains in the order of a first placement
 # The chains are stitched ahead of the timing-driven placement, because odb edits after it
 # crashed the next repair_design.
-global_placement -density $place_density
+global_placement -density $place_density -max_phi_coef $place_max_phi_coef
 scan_stitch_chains scan_in scan_out $scan_row_pitch DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
 # global placement
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -max_phi_coef $place_max_phi_coef
 
 # Regions of the floorplan guide global placement only: kept as fences, they left no room for the
 # buffers that repair puts on the nets leaving them, and legalization failed.

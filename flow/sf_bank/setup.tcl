@@ -69,6 +69,12 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # nets across each column's foot rose from about 440 to 680 (B13, B14: global route overflow
 # of 19,974 and 23,917 there, against 903 at 0.60 in R3).
 set place_density 0.60
+# Global placement's largest step factor (the placer's default is 1.05). Both passes end when
+# the band regions start to diverge, at the snapshot of least wire length (R13: overflow 0.248
+# at iteration 262 in each). With the core at 194.238 um the timing-driven pass diverged at
+# 1.05 before it had a snapshot (iteration 200, overflow 0.79, GPL-0307), and the first pass
+# at 1.02; at 1.04 both ended on snapshots (overflow 0.249 and 0.248, R14).
+set place_max_phi_coef 1.04
 set routing_adjustment 0.25
 # Every net between a macro column and the band runs on M3 or M5 in a column 13.7 um wide. With
 # 25% kept back there too, trial global routes after the tree overflowed on M3 and M5 by 493 at
