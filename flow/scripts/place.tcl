@@ -15,11 +15,11 @@ scan_swap_flops $scan_enable $scan_exclude
 # scan chains in the order of a first placement
 # The chains are stitched ahead of the timing-driven placement, because odb edits after it
 # crashed the next repair_design.
-global_placement -density $place_density -max_phi_coef $place_max_phi_coef
+global_placement -density $place_density
 scan_stitch_chains scan_in scan_out $scan_row_pitch DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
 # global placement
-global_placement -timing_driven -density $place_density -max_phi_coef $place_max_phi_coef
+global_placement -timing_driven -density $place_density
 
 # Regions of the floorplan guide global placement only: kept as fences, they left no room for the
 # buffers that repair puts on the nets leaving them, and legalization failed.
@@ -33,6 +33,7 @@ foreach region [[ord::get_db_block] getRegions] {
 # block's own moves on the global placement
 source flow/$::env(BLOCK)/forwarding.tcl
 source flow/$::env(BLOCK)/spread.tcl
+source flow/$::env(BLOCK)/foot.tcl
 
 # electrical and timing repair
 # The scan enable is a constant in every mode, which repair leaves alone, so its case analysis

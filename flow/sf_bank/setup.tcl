@@ -43,8 +43,16 @@ set target_utilization 0.54
 # extra area on top. The core is sized so that both the placed block, which CI holds to
 # 54% within two points, and the routed one lie near 54%: at 26% of growth R13's placed
 # block read 51.9% and R11's routed one 54.1%. At 20% the placed block comes to about
-# 52.5% and the routed one to about 54.7%, and each column loses 0.55 um of its 15.67 um.
+# 52.5% and the routed one to about 54.7%.
 set placed_growth 0.20
+# Each entry column needs 15.67 um for the nets between its macros and the band. The core
+# is at least as wide as the macro row with such columns, and the area sets its height: at
+# 15.12 um (R14, 20% growth over the strip's height) the trial global route after repair
+# overflowed by 6,969, 4,290 of it on M3 and 962 on M5, against 353 at 15.67 um (R13).
+set min_column_width 15.67
+# The drivers of the entry macros' address and control pins stand in a box this tall at the
+# foot of their column (see foot.tcl).
+set foot_height 8.0
 set macro_halo 1.08
 # Each column's data-pin cells are held in bands of the entry macros' height by bit.
 set height_bands 8
@@ -69,12 +77,6 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # nets across each column's foot rose from about 440 to 680 (B13, B14: global route overflow
 # of 19,974 and 23,917 there, against 903 at 0.60 in R3).
 set place_density 0.60
-# Global placement's largest step factor (the placer's default is 1.05). Both passes end when
-# the band regions start to diverge, at the snapshot of least wire length (R13: overflow 0.248
-# at iteration 262 in each). With the core at 194.238 um the timing-driven pass diverged at
-# 1.05 before it had a snapshot (iteration 200, overflow 0.79, GPL-0307), and the first pass
-# at 1.02; at 1.04 both ended on snapshots (overflow 0.249 and 0.248, R14).
-set place_max_phi_coef 1.04
 set routing_adjustment 0.25
 # Every net between a macro column and the band runs on M3 or M5 in a column 13.7 um wide. With
 # 25% kept back there too, trial global routes after the tree overflowed on M3 and M5 by 493 at
