@@ -901,3 +901,138 @@ spend: the worst path out of them has 124.9 ps at SS (into ``g_pair[1]``'s
 as sign-off did. A delay of about 100 ps ahead of that gate would bring setup into
 ``target_entry_c6`` near zero, leave about 25 ps on the paths out, and need hold
 repair on the paths into the gate's registers; it has not been built.
+
+R12 to R15: spread bands, a fanout cap and the core's shape
+===========================================================
+
+These runs start from synthesis on a new machine (2026-12-22, 8 threads); the machine
+that had run R11 was replaced, and nothing of its build was kept.
+
+R12: column cells spread over their bands
+-----------------------------------------
+
+R11 left 1,073 of its 1,408 routing violations at y 80 to 90 um, where each column's
+read bands meet its write bands. Its placed columns packed each band's cells against
+the band's edges: 2 um slices there held 65 to 88% cell area, against 26 to 50% over a
+whole band. R12 (commit 9f4bf32) spreads, after global placement, the cells of each
+column and band over the band's height, keeping their order in y and their x: 5,204
+cells moved, the largest move 8.74 um, and the densest 2 um slice of a column holds
+60%. The same commit put two BUFx2 ahead of the lookup's cycle-6 gate (its registers
+then within 0.2 ps of ``push_write_c6``) and a buffer at each scan input.
+
+Placed, R12 read setup -43.6 ps (TNS -186.1 ps) and hold -1.6 ps, and after the tree
+-111.1 ps (TNS -38,143 ps). The tree stage's worst path runs from
+``g_pair[1].u_slice.read_sub_c4_reg`` through one BUFx10 that drives the column's 128
+read multiplexers (300 ps of slew at its far loads, 96 ps of wire) into ``word_c5``;
+the spread made that net longer (R11: +0.9 ps on the same path, 188 ps of slew). The
+run was repeated from synthesis on this machine and gave the same figures at both
+stages; it was not routed.
+
+.. code-block:: text
+
+   place1643/Y (BUFx10_ASAP7_75t_L)   fanout 128   cap 102.2 fF   slew 145.9 ps
+   _22201_/A1 (AOI21x1_ASAP7_75t_R)   slew 300.2 ps   wire 96.0 ps
+   slack -111.1 ps (VIOLATED)
+
+R13: a fanout cap for repair
+----------------------------
+
+R13 (commit 7c1903f) caps the fanout that repair leaves on a net at 32, as the top
+does. Set before global placement, the cap made the timing-driven pass diverge
+(GPL-0307), so it is set for repair alone. Placed, R13 reads -18.6 ps (TNS -87.8 ps);
+after the tree -24.6 ps (TNS -33.1 ps) and hold +9.4 ps; after the global route and
+its repair -42.3 ps (TNS -4,123.3 ps) and hold -11.9 ps, with 353 overflow (M4 235
+and M2 117 in gcells over the macros, whose capacity there is 0, M5 1), against R11's
+-79.3 ps, -14,034 ps, -4.3 ps and 293. The worst path after the global route runs from
+``u_lookup.tag_c5[15]`` into the columns' ``word_c6``.
+
+R14: a narrower core
+--------------------
+
+With the fanout cap, repair at placement upsizes less, and R13's placed block read
+51.9% of its core, outside our floorplan check's 54% +/- 2 (the first CI run on
+commit 5708a29, C12, failed there). R14 (commit 75dbe54) sized the core for 20% growth
+from synthesis in place of 26%: 194.238 um wide in place of 196.452 um, which takes
+0.55 um off each entry column (15.12 um). Its timing-driven placement pass diverged
+(GPL-0307) at the placer's default step factor 1.05, and the first pass at 1.02; at
+1.04 (commit c825008) both passes ended on their snapshots and the block read setup
+-6.3 ps (TNS -11.1 ps), hold -1.7 ps, 52.6%, and after the tree -12.6 ps (TNS -73.2
+ps), hold +9.3 ps. Its global route after repair overflowed by 6,969, against R13's
+353, nearly all of it in the columns' vertical layers:
+
+.. code-block:: text
+
+   M2   460200   162293   35.27%   3 /  1 / 1109
+   M3   756652   280711   37.10%   1 /  4 / 4290
+   M4   463418   101811   21.97%   2 /  1 /  608
+   M5   542791   105717   19.48%   0 /  4 /  962
+   Total                                  6969
+
+The columns need their 15.67 um. R14 was not routed.
+
+R15: the same columns on a shorter core
+---------------------------------------
+
+R15 (commit 647881b) keeps the core at least as wide as the macro row with 15.67 um
+columns and lets the area at 20% growth set its height: 196.452 x 147.420 um (die
+196.452 + 1.08 by 148.500 um), 1.62 um less of band than R13. Its timing-driven pass
+diverged (GPL-0307) at 1.05 and at 1.04. Every pass of R13, R14 and R15 diverged within
+a few iterations after its first small region finished, and the four foot regions
+(20 cells, 2 um2 in 125 um2 each) finished first; where that came before the pass's
+first snapshot (overflow under 0.25), the placer stopped. The foot regions are gone:
+their cells, the drivers of the macros' address and control pins, are placed with the
+rest and moved into the same boxes after global placement (80 cells, the largest move
+113.4 um), and the step factor is the default again. Both passes then ended on their
+snapshots (iterations 273 and 277, overflow 0.249 and 0.248), the same at four and at
+eight threads, and the placed block reads setup +17.3 ps (TNS 0), hold -1.5 ps, 52.6%
+of the core, our floorplan check 15 of 15.
+
+R13's route
+-----------
+
+R13's global route went through the route stage of eleven detailed passes (commit
+5708a29, 3 hours 16 minutes at eight threads, beside R14 and R15 at a lower priority;
+peak memory 17.1 GB). It leaves 2,600 violations, against R11's 1,408:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1 to 4
+     - 5 to 8
+     - 9 to 11
+   * - R13
+     - 28,295, 13,847, 13,147, 7,575
+     - 5,871, 5,009, 4,488, 4,297
+     - 3,982, 3,606, 2,600
+
+By place, from the router's report: 1,725 at y 80 to 100 um and 868 higher in the
+columns, 7 below. By column, 443, 22, 198 and 1,937 (R11: 453, 121, 285 and 511):
+the spread columns 0 to 2 route as well as R11's or better, and column 3 four times
+worse, nearly all of it at x 165 to 172 um and y 80 to 140 um. The nets named most
+often there are buffer trees that the fanout cap built in column 3 (``fanout1816``,
+``fanout1818``, ``fanout1846``, ``fanout2109``: 32 loads each) and repair buffers
+of 18 to 30 loads, all of them with their loads at x 165 to 172 um. By kind, 1,051
+end-of-line keep-outs, 756 shorts, 321 spacing, 235 end-of-line and 225 cut spacing
+on V3 and V4::
+
+   [INFO DRT-0199]   Number of violations = 2600.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    150      0     75      0
+   EOL                  0     55      0     94      0     73      0     13
+   Metal Spacing       25     55      0    167      0     56      0     18
+   Recheck              0      4      0      7      0      1      0      0
+   Short                0    229     22    263      5    198      4     35
+   eolKeepOut           0    222      0    320      0    452      0     57
+
+Extracted in a session of its own (the ECO stage's first step, 89 s), R13 reads setup
+-36.0 ps (TNS -2,422.8 ps) and hold -2.2 ps, against R11's -109.0 ps, -27,358.1 ps and
+-10.3 ps. The worst path runs from ``g_queue[1].u_wq.head_reg`` into
+``g_pair[3].u_slice.word_c5[103]``, the next from ``u_lookup.push_write_c6`` into
+``g_pair[1]``'s ``word_c6``: the lookup's cycle-6 paths that decided R11 now have
+their clock. The wire length is 364,105 um (R11: 349,298 um by sign-off).
+
+R15 after the tree (commit 647881b, at a lower priority beside R13's route) reads
+setup -10.5 ps (TNS -43.5 ps) and hold -0.8 ps; the worst path is a request input
+(``req_tag[8]``) into ``u_input.tag_c3``. The two delay buffers ahead of the
+lookup's cycle-6 gate leave its registers 5.2 ps before ``push_write_c6``.

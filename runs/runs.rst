@@ -554,6 +554,56 @@ Physical runs
      - 0
      - 561
      - 32,318 logic cells; 13,308 hold buffers; 1,562 channel repeaters, 125 port buffers
+   * - R12
+     - 9f4bf32
+     - ``sf_bank``
+     - synthesis to the tree, column cells spread over their bands (twice, on two machines, with the same figures)
+     - -111.1
+     - -38,143
+     - +9.2
+     - not run
+     - not routed
+     - placed -43.6 ps (TNS -186.1 ps), hold -1.6 ps; tree stage's worst path on a fanout of 128
+   * - R13
+     - 7c1903f, 5708a29
+     - ``sf_bank``
+     - synthesis to detailed route, repair with a fanout cap of 32, eleven detailed passes, extracted; R11's outline
+     - -36.0
+     - -2,422.8
+     - -2.2
+     - 353 after repair
+     - 2,600 after eleven passes
+     - placed -18.6 ps (TNS -87.8 ps), 51.9%; tree -24.6 ps (TNS -33.1 ps); global route -42.3 ps (TNS -4,123.3 ps), hold -11.9 ps
+   * - R14
+     - 75dbe54, c825008
+     - ``sf_bank``
+     - synthesis to global route, core 194.238 um wide (columns 15.12 um)
+     - -46.4
+     - -828.5
+     - -5.4
+     - 6,969 after repair
+     - not routed
+     - placed -6.3 ps (TNS -11.1 ps), 52.6%; tree -12.6 ps (TNS -73.2 ps)
+   * - R15
+     - 647881b
+     - ``sf_bank``
+     - synthesis to the tree, core 196.452 x 147.420 um, foot cells moved after global placement
+     - -10.5
+     - -43.5
+     - -0.8
+     - not run
+     - not routed
+     - placed +17.3 ps (TNS 0), hold -1.5 ps, 52.6%, 22,546 cells; cycle-6 gate's registers 5.2 ps before ``push_write_c6``
+   * - T23
+     - 647881b
+     - ``sf_top``
+     - synthesis and floorplan on R15's placed views
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - die 915.192 x 152.820 um, column 86.18 um; 32,319 logic cells at synthesis, 1,556 channel repeaters
 
 Function and model runs
 =======================
@@ -629,6 +679,18 @@ Function and model runs
      - a2b28a9
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 25.9 minutes beside the record run S16
      - pass
+   * - C12
+     - 5708a29
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 15.0 minutes, on a new machine
+     - fail: our floorplan check read the placed partition at 51.9% of its core (54% +/- 2)
+   * - C13
+     - c825008
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 22.8 minutes
+     - pass; the partition placed at 52.6% on R14's narrower core
+   * - C14
+     - 647881b
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 18.5 minutes
+     - pass; the partition placed at 52.6% on R15's shorter core, our floorplan check 15 of 15
    * - S1
      - 431d8e8
      - ``signoff run signoff/sf_bank.toml`` on R5, six jobs, 23 minutes
@@ -786,7 +848,7 @@ Records
 =======
 
 * ``bank_placement.rst``: runs B1 to B4 of the partition.
-* ``bank_route.rst``: runs B5 to B17, the clock tree trials K1 to K10 and the routes R1 to R11 of the partition.
+* ``bank_route.rst``: runs B5 to B17, the clock tree trials K1 to K10 and the routes R1 to R15 of the partition.
 * ``coverage.rst``: runs F4 to F6.
 * ``netlist_checks.rst``: runs N1 to N13; the later netlist runs are in the table above.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.

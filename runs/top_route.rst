@@ -849,3 +849,13 @@ The timing ECO stage was not run on T22, for the session's time; the final stage
 read the routed database directly (a copy of ``route.odb`` as ``eco.odb``), with
 R11's routed views, GDS and abstract. R11's abstract is the one that T22's
 floorplan read.
+
+T23: the floorplan on the shorter partition
+===========================================
+
+T23 (commit 647881b, 2026-12-22, four threads) is the top's synthesis and floorplan on
+R15's placed views, the first on the partition's current outline (197.532 x 148.500
+um). The column, sized from the same 5,127 um2 of cells over the shorter partitions,
+comes out 86.18 um wide, and the die 915.192 x 152.820 um (T22: 914.274 x 154.440 um).
+The channels took 1,556 repeaters, 1,037 of them fixed in the channels, for 409 nets of
+the outer partitions and 109 west-edge ports. T23 was not placed.

@@ -24,16 +24,20 @@ column between the inner two and the channels beside them (run T22 in
 
 The design is **not signed off**. The RTL is frozen (commit c91ff7c, see the
 specification's section Outline at RTL freeze). Both levels have been taken to GDS
-and through the sign-off command (the partition in full, the top without its drc and
-function checks, which CI runs), and every miss is listed in `signoff/pending`.
-The partition's route stage now runs eleven detailed passes (R11) and leaves 1,408
-violations where five left 3,536, nearly all in its columns where the read bands
-meet the write bands. The top was built again on the routed partition's views and
-abstract (T22): its hold misses at one endpoint by 7.1 ps at FF, its macros and
-port buffer checks pass, and 141 pins exceed the slew limit where 550 did. The
-partition's routing and setup (-109 ps, a clock skew of 112 ps between two
-branches of its tree) and the top's setup into the replay queue's clock gates
-(-80.9 ps) are the largest open items.
+and through the sign-off command (the partition R11 in full, S13; the top T22 on
+R11's views without its drc and function checks, S15), and every miss of those runs
+is listed in `signoff/pending`. Since then the partition has been built again from
+synthesis on a new machine (R12 to R15 in `runs/bank_route.rst`): its column cells
+are spread over their bands, repair caps a net's fanout at 32 (after the tree
+-24.6 ps where it read -111.1 ps), the lookup's cycle-6 gate takes its delay buffers,
+and a timing ECO stage repairs the routed block on its extracted wires. R13, on
+R11's outline, leaves 2,600 routing violations after eleven passes (R11: 1,408), 1,937 of them in its easternmost column, and reads setup -36.0 ps and hold -2.2 ps on its extracted wires (R11: -109.0 ps and -10.3 ps). To hold the placed partition within
+two points of 54% utilization, its core is now 1.62 um shorter with the columns kept
+at 15.67 um: R15 places with setup met (+17.3 ps, 52.6%), reads -10.5 ps after its tree and
+has not been routed,
+and the top's floorplan follows it (T23, 915.192 x 152.820 um). The partition's
+routing and the top's setup into the replay queue's clock gates (-80.9 ps) are the
+largest open items.
 
 ## Targets and measured results
 
@@ -42,19 +46,19 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` extracted after eleven detailed passes: setup WNS -109.1 ps, TNS -27.4 ns (551 endpoints). `sf_top` extracted after four passes, on R11's views: -80.9 ps (128 endpoints, into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path | S13, S15, X12 |
-| placement goal | WNS no worse than -56 ps | `sf_bank` -35.0 ps (TNS -253.0 ps, ideal clocks); `sf_top` -47.7 ps (TNS -155.5 ps) | R10, T22 |
+| placement goal | WNS no worse than -56 ps | `sf_bank` +17.3 ps (TNS 0, ideal clocks); `sf_top` -47.7 ps (TNS -155.5 ps) | R15, T22 |
 | hold at FF | met | `sf_bank` -15.2 ps (109 endpoints, request inputs into the cycle-3 registers); `sf_top` -7.1 ps at one endpoint (`scan_in[2]` into `u_bank0`), met at SS and TT, with no ECO; flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps) | S13, S15, X12 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
 | MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T22 with the partition R11) | F3, N34 |
-| partition utilization | 54% | 54.1% after routing, 52.1% placed | R11, B16 |
-| SLVT share | at most 28% | `sf_bank` 10.7% of 27,255 cells after routing | R11 |
+| partition utilization | 54% | 52.6% placed on the current outline; 54.1% after routing on the earlier, taller one | R15, R11 |
+| SLVT share | at most 28% | `sf_bank` 10.7% of 27,255 cells after routing (R11); 1.9% of 22,546 placed (R15) | R11, R15 |
 | partition size | 26,000 cells planned | 20,029 at synthesis | B5 |
 | top size | 17,000 cells planned | 32,319 at synthesis (`REPLAY_DEPTH` 32) | T21 |
 | whole block | 121,000 cells planned | 112,435 at synthesis (4 x 20,029 + 32,319) | R10, T21 |
-| outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 914.274 x 154.440 um (5.9:1), from the routed area | specification, R10, T21 |
+| outline | strip of about 5:1 | `sf_bank` 197.532 x 148.500 um, `sf_top` 915.192 x 152.820 um (6.0:1), floorplans only; T22 and R11 were built on 914.274 x 154.440 and 197.532 x 150.120 um | specification, R15, T23 |
 | scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 18 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T22 with R11), the partition's 10 through its final netlist | T22, N32, N30 |
-| routing | no overflow, no violation | `sf_bank` global route 293 overflow after repair (all on M4, over the macros), 1,408 violations after eleven passes; `sf_top` 0 overflow, 561 violations after four passes | R11, T22 |
+| routing | no overflow, no violation | `sf_bank` global route 293 overflow after repair (all on M4, over the macros), 1,408 violations after eleven passes (R11); R13 353 overflow and 2,600 violations; `sf_top` 0 overflow, 561 violations after four passes | R11, R13, T22 |
 | static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.13% on VDD and 1.03% on VSS over its own M5 pins (0.27% and 0.23% with the row-end straps of G4, not built: R9 tried them and was cut off); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S13, S15, G4 |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
@@ -64,19 +68,20 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 - The partition's detailed routing leaves 1,408 violations after eleven passes (R11):
   1,073 at y 80 to 90 um in the columns, where the read bands meet the write bands,
-  254 higher in the columns and 81 below the macro row. Each pass from the sixth on
-  took 2 to 35% off (3,536 after five, 2,174 after ten, 1,408 after eleven). The global
-  route keeps 293 overflow on M4 after repair, all in gcells over the macros, from
-  nets that cross a macro row sideways. Its GDS has 83 shorts (S13).
-- The partition's setup misses by 109.1 ps from `u_lookup.push_write_c6` into
-  `target_entry_c6` (S13). The launching register is clocked at 487.2 ps through the
-  register tree and the capturing one at 374.9 ps through the lookup's cycle-6 clock
-  gate, which the tree builder reaches from its macro tree: 112.3 ps of skew. The
-  slices' cycle-6 gates have a buffer ahead of them, the lookup's has none. On R11 the
-  paths out of that gate's 88 registers have 124.9 ps to spare and the hold into them
-  16.1 ps, so a delay of about 100 ps ahead of the gate would leave about 25 ps
-  (`runs/bank_route.rst`, R11); it has not been built. The partition's hold misses by
-  15.2 ps at FF at the request inputs into `u_input`'s cycle-3 registers.
+  254 higher in the columns and 81 below the macro row. The global route keeps 293
+  overflow on M4 after repair, all in gcells over the macros, from nets that cross a
+  macro row sideways. Its GDS has 83 shorts (S13). R13, with the column cells spread
+  over their bands and the fanout cap, leaves 2,600 after eleven passes:
+  the other columns hold 663 (R11: 859), and the easternmost 1,937 (R11: 511), at
+  x 165 to 172 um among buffer trees that the fanout cap built there.
+- The partition's setup missed by 109.1 ps from `u_lookup.push_write_c6` into
+  `target_entry_c6` (S13, R11): the capturing register was clocked 112.3 ps early
+  through the lookup's cycle-6 clock gate. Since commit 9f4bf32 the flow puts BUFx2
+  delay buffers ahead of that gate until its registers are clocked within 15 ps of
+  `push_write_c6` (R13: two buffers, 0.0 ps apart; R15: 5.2 ps). R13 after its
+  route reads setup -36.0 ps (TNS -2,422.8 ps) and hold -2.2 ps on its extracted wires; sign-off has not run on it. The partition's hold
+  missed by 15.2 ps at FF at the request inputs into `u_input`'s cycle-3 registers
+  (S13).
 - The partition's drop (1.13%) comes from rail segments fed from one side, where the
   tree's delay and leaf buffers sit: the last 4 um of rows whose nearest strap falls in
   a macro's halo. An M5 pair inside each such row end read 0.27% and 0.23% on R8's
@@ -103,7 +108,8 @@ Each figure names the run that made it (see `runs/runs.rst`).
 - Flat timing (X12) reads hold -10.2 ps at FF inside the partitions and -17.2 ps in
   shift, and clocks `u_bank0`'s registers 70.6 ps after the top's at SS, the other
   partitions within 26 ps.
-- The partition's `scan_in[4]` meets logic with no buffer between (S13).
+- The partition's `scan_in[4]` met logic with no buffer between (S13); each scan input
+  has its own buffer since commit 9f4bf32, which sign-off has not yet read.
 - Scan ports are held to 40% of the core clock in the functional mode by the locked
   limits. Paths from scan inputs, into partitions' scan inputs and to scan outputs are
   timed for setup in shift only, and the lockup latches' paths keep a bound of one
