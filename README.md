@@ -28,16 +28,17 @@ and through the sign-off command (the partition R11 in full, S13; the top T22 on
 R11's views without its drc and function checks, S15), and every miss of those runs
 is listed in `signoff/pending`. Since then the partition has been built again from
 synthesis on a new machine (R12 to R15 in `runs/bank_route.rst`): its column cells
-are spread over their bands, repair caps a net's fanout at 32 (after the tree
--24.6 ps where it read -111.1 ps), the lookup's cycle-6 gate takes its delay buffers,
-and a timing ECO stage repairs the routed block on its extracted wires. R13, on
-R11's outline, leaves 2,600 routing violations after eleven passes (R11: 1,408), 1,937 of them in its easternmost column, and reads setup -36.0 ps and hold -2.2 ps on its extracted wires (R11: -109.0 ps and -10.3 ps). To hold the placed partition within
+are spread over their bands, repair caps a net's fanout at 32 (after the tree -24.6
+ps where it read -111.1 ps), the lookup's cycle-6 gate takes its delay buffers, and
+a timing ECO stage repairs the routed block on its extracted wires. R13, on R11's
+outline, leaves 2,600 routing violations after eleven passes (R11: 1,408), 1,937 of
+them in its easternmost column, and reads setup -36.0 ps and hold -2.2 ps on its
+extracted wires (R11: -109.0 ps and -10.3 ps). To hold the placed partition within
 two points of 54% utilization, its core is now 1.62 um shorter with the columns kept
-at 15.67 um: R15 places with setup met (+17.3 ps, 52.6%), reads -10.5 ps after its tree and
-has not been routed,
-and the top's floorplan follows it (T23, 915.192 x 152.820 um). The partition's
-routing and the top's setup into the replay queue's clock gates (-80.9 ps) are the
-largest open items.
+at 15.67 um: R15 places with setup met (+17.3 ps, 52.6%), reads -10.5 ps after its
+tree and has not been routed, and the top's floorplan follows it (T23, 915.192 x
+152.820 um). The partition's routing and the top's setup into the replay queue's
+clock gates (-80.9 ps) are the largest open items.
 
 ## Targets and measured results
 
@@ -45,9 +46,9 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` extracted after eleven detailed passes: setup WNS -109.1 ps, TNS -27.4 ns (551 endpoints). `sf_top` extracted after four passes, on R11's views: -80.9 ps (128 endpoints, into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path | S13, S15, X12 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` extracted after eleven detailed passes: setup WNS -109.1 ps, TNS -27.4 ns (551 endpoints). `sf_top` extracted after four passes, on R11's views: -80.9 ps (128 endpoints, into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path. R13 by the flow's own timing, not signed off: -36.0 ps (TNS -2.4 ns) extracted after its route | S13, S15, X12, R13 |
 | placement goal | WNS no worse than -56 ps | `sf_bank` +17.3 ps (TNS 0, ideal clocks); `sf_top` -47.7 ps (TNS -155.5 ps) | R15, T22 |
-| hold at FF | met | `sf_bank` -15.2 ps (109 endpoints, request inputs into the cycle-3 registers); `sf_top` -7.1 ps at one endpoint (`scan_in[2]` into `u_bank0`), met at SS and TT, with no ECO; flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps) | S13, S15, X12 |
+| hold at FF | met | `sf_bank` -15.2 ps (109 endpoints, request inputs into the cycle-3 registers); `sf_top` -7.1 ps at one endpoint (`scan_in[2]` into `u_bank0`), met at SS and TT, with no ECO; flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps). R13 by the flow's own timing: -2.2 ps at FF extracted after its route | S13, S15, X12, R13 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
 | MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T22 with the partition R11) | F3, N34 |
