@@ -83,6 +83,16 @@ Each figure names the run that made it (see `runs/runs.rst`).
   route reads setup -36.0 ps (TNS -2,422.8 ps) and hold -2.2 ps on its extracted wires; sign-off has not run on it. The partition's hold
   missed by 15.2 ps at FF at the request inputs into `u_input`'s cycle-3 registers
   (S13).
+- Every global placement pass of the partition ends on the placer's divergence guard,
+  on its snapshot of least wire length at an overflow of about 0.25, not at its target
+  overflow: a pass diverges a few iterations after its first small region finishes.
+  Where that came before the first snapshot, the placer stopped (GPL-0307, R14 and
+  R15's first try). Since the foot regions went (commit 647881b) R15 places at four and
+  at eight threads, but another outline or region change can meet the error again.
+- The timing ECO stage's repair times the nets it adds or changes without wires: the
+  tool warns that it has no estimated parasitics there (EST-0027), so its slacks on
+  those nets are optimistic until the stage's route is extracted. On R13 it read
+  setup +20.2 ps and hold +10.0 ps after changing 348 cells.
 - The partition's drop (1.13%) comes from rail segments fed from one side, where the
   tree's delay and leaf buffers sit: the last 4 um of rows whose nearest strap falls in
   a macro's halo. An M5 pair inside each such row end read 0.27% and 0.23% on R8's
