@@ -1036,3 +1036,33 @@ R15 after the tree (commit 647881b, at a lower priority beside R13's route) read
 setup -10.5 ps (TNS -43.5 ps) and hold -0.8 ps; the worst path is a request input
 (``req_tag[8]``) into ``u_input.tag_c3``. The two delay buffers ahead of the
 lookup's cycle-6 gate leave its registers 5.2 ps before ``push_write_c6``.
+
+R13's timing ECO
+----------------
+
+The ECO stage (commit 5708a29) ran on R13's routed database and the SPEF of its own
+extraction session. Its repair fixed 45 slew violations with 73 buffers on 47 nets,
+worked on 606 setup endpoints (211 cells resized, 164 of them to another threshold
+voltage, 19 pin swaps, 2 clones) and put 73 hold buffers on 72 endpoints, and then
+read setup +20.2 ps (TNS 0) and hold +10.0 ps, with the changed nets timed without
+wires (EST-0027). Legalized with every unchanged cell locked, 348 cells were added or
+changed and the wires of 804 nets destroyed; the incremental global route finished
+with its congestion warning (GRT-0115), and detailed routing began its first of four
+passes at 17:08.
+
+R15's first global route after the tree overflowed by 16,556 (M3 9,229, M2 4,392,
+M4 1,800, M5 1,135) with 471,771 um of wire, where R13's read 531 and 419,638 um.
+The foot drivers, moved after both placement passes, had stood up to 113 um from
+their boxes, among the logic that they connect to.
+
+R16 (not committed) moved the foot drivers into their boxes between the two placement
+passes and held them locked through the timing-driven pass. It placed at setup -10.4
+ps (TNS -17.6 ps), hold -1.7 ps, 53.4%, the timing-driven pass ending at its target
+(iteration 368) without diverging; but the trial global route of the placed block
+read 174,094 overflow and 681,863 um of wire, against R15's 12,441 on the same trial.
+It was dropped, and the committed flow is R15's. The foot drivers need a placement
+that keeps them near both their boxes and their logic; that is open.
+
+R13's ECO stage had finished the first of its four detailed passes when this record
+was written, with 3,931 violations (the route stage left 2,600); its later passes,
+its extraction and sign-off on it have not been read.

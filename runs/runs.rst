@@ -594,6 +594,16 @@ Physical runs
      - not run
      - not routed
      - placed +17.3 ps (TNS 0), hold -1.5 ps, 52.6%, 22,546 cells; cycle-6 gate's registers 5.2 ps before ``push_write_c6``
+   * - R16
+     - 5561e0e with changes, not committed
+     - ``sf_bank``
+     - synthesis to placement and a trial global route, foot drivers held locked through the timing-driven pass
+     - -10.4
+     - -17.6
+     - -1.7
+     - 174,094 (trial)
+     - not routed
+     - 53.4%; dropped (R15's trial: 12,441)
    * - T23
      - 647881b
      - ``sf_top``

@@ -83,6 +83,11 @@ Each figure names the run that made it (see `runs/runs.rst`).
   route reads setup -36.0 ps (TNS -2,422.8 ps) and hold -2.2 ps on its extracted wires; sign-off has not run on it. The partition's hold
   missed by 15.2 ps at FF at the request inputs into `u_input`'s cycle-3 registers
   (S13).
+- R15's foot drivers, moved into their boxes after placement, stood up to 113 um from
+  their logic, and its first global route after the tree overflowed by 16,556 (R13:
+  531); its trial route on the placed block read 12,441. Holding them in their boxes
+  through the timing-driven pass (R16, not committed) made it far worse (174,094), so
+  the foot drivers' placement is open and R15 has not been routed.
 - Every global placement pass of the partition ends on the placer's divergence guard,
   on its snapshot of least wire length at an overflow of about 0.25, not at its target
   overflow: a pass diverges a few iterations after its first small region finishes.
