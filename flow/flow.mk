@@ -14,7 +14,7 @@ export BUILD_DIR = $(FLOW_BUILD)
 flow_libs = $(sort $(wildcard flow/lib/*.tcl))
 # A stage reads the block's settings and its own block files.
 stage_sources_floorplan = floorplan.tcl pdn.tcl
-stage_sources_place = forwarding.tcl spread.tcl foot.tcl
+stage_sources_place = forwarding.tcl spread.tcl
 stage_sources_cts = clock.tcl
 stage_sources_eco = eco.tcl
 stage_files = flow/$(BLOCK)/setup.tcl $(wildcard $(addprefix flow/$(BLOCK)/,$(stage_sources_$(1))))

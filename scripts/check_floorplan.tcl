@@ -7,7 +7,7 @@ set settings [expr {[info exists ::env(CHECK_SETUP)] ? $::env(CHECK_SETUP) : "fl
 
 # Targets of the plan: utilization in percent of the core (cells, taps and macros, no fill).
 set targets {
-  sf_bank {utilization 54.0 tolerance 2.0 tap_distance 30.0 chain_max 400 chain_spread 0.02 slvt_max 28.0}
+  sf_bank {utilization 54.0 tolerance 2.0 placed_growth 2.4 tap_distance 30.0 chain_max 400 chain_spread 0.02 slvt_max 28.0}
 }
 
 set passed 0
@@ -90,9 +90,14 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
 set wanted [dict get $target utilization]
 set tolerance [dict get $target tolerance]
+# A placed block has no clock tree, hold or ECO buffers yet, which later add about 2.4 points
+# on the same core (R13: 51.9% placed, 54.3% routed), so it is held to the target less that.
+if {[file tail $database] eq "place.odb"} {
+  set wanted [expr {$wanted - [dict get $target placed_growth]}]
+}
 result [expr {abs($utilization - $wanted) <= $tolerance}] utilization \
-  [format "%.1f%% of %.0f um2 (target %.0f +/- %.0f)" $utilization $core_area $wanted $tolerance]
-result [expr {abs(100.0 * $target_utilization - $wanted) < 0.01}] utilization_setting \
+  [format "%.1f%% of %.0f um2 (target %.1f +/- %.0f)" $utilization $core_area $wanted $tolerance]
+result [expr {abs(100.0 * $target_utilization - [dict get $target utilization]) < 0.01}] utilization_setting \
   "target_utilization $target_utilization"
 
 # placement

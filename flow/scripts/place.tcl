@@ -33,7 +33,6 @@ foreach region [[ord::get_db_block] getRegions] {
 # block's own moves on the global placement
 source flow/$::env(BLOCK)/forwarding.tcl
 source flow/$::env(BLOCK)/spread.tcl
-source flow/$::env(BLOCK)/foot.tcl
 
 # electrical and timing repair
 # The scan enable is a constant in every mode, which repair leaves alone, so its case analysis

@@ -25,11 +25,10 @@ foreach inst [$block getInsts] {
 set placed_area [expr {$macro_area + $cell_area * (1 + $placed_growth) + $scan_area}]
 
 # The planned height is the strip's. A bank whose logic is too small to widen the core past the
-# macro row (eight macros and four columns of the width their routes need) keeps that width and
-# gets shorter instead.
+# macro row (eight macros and four columns) keeps that width and gets shorter instead.
 set entry_width 16.72
 set entry_height 84.0
-set min_column $min_column_width
+set min_column [expr {7 + 2 * $macro_halo}]
 set row_width [expr {8 * $entry_width + 4 * $min_column}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set core_width [expr {ceil($placed_area / $target_utilization / $core_height / $site_width) * $site_width}]
@@ -84,9 +83,10 @@ puts [format "entry columns %.3f um wide" $column_width]
 # pins climbs the pair's column. The write path of a pair (slots, head multiplexer, encoder and the
 # wrappers' data multiplexers) and the cells that read the macros' outputs (read multiplexers and
 # the MBIST compare) stay in the column, so that only control and the corrected read come down.
-# The drivers of address, enable and write pins stand in the band at the column's foot (foot.tcl). The rest of
+# The drivers of address, enable and write pins stand in the band at the column's foot. The rest of
 # the slice is left to the timing-driven placer: held in the columns as well, the sub-bank select
 # and the cycle-5 round trip through the band's hit logic missed by up to 340 ps.
+set foot_height 8.0
 set band_height [expr {$entry_height / $height_bands}]
 set read_bands 2
 
@@ -247,6 +247,7 @@ for {set k 0} {$k < 4} {incr k} {
     set bottom [expr {$entry_y + $band * $band_height}]
     pair_group pair_${k}_$band $cells $k [list [list $x $bottom $right [expr {$bottom + $band_height}]]]
   }
+  pair_group pair_${k}_foot $foot_cells $k [list [list $column_x [expr {$entry_y - $macro_halo - $foot_height}] [expr {$column_x + $column_width}] [expr {$entry_y - $macro_halo}]]]
 }
 
 # PLRU macros

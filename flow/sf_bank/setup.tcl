@@ -40,19 +40,9 @@ set die_height 150.12
 set core_margin 0.54
 set target_utilization 0.54
 # Taps, the tree, hold and repair buffers come after synthesis, and the scan flip-flops'
-# extra area on top. The core is sized so that both the placed block, which CI holds to
-# 54% within two points, and the routed one lie near 54%: at 26% of growth R13's placed
-# block read 51.9% and R11's routed one 54.1%. At 20% the placed block comes to about
-# 52.5% and the routed one to about 54.7%.
-set placed_growth 0.20
-# Each entry column needs 15.67 um for the nets between its macros and the band. The core
-# is at least as wide as the macro row with such columns, and the area sets its height: at
-# 15.12 um (R14, 20% growth over the strip's height) the trial global route after repair
-# overflowed by 6,969, 4,290 of it on M3 and 962 on M5, against 353 at 15.67 um (R13).
-set min_column_width 15.67
-# The drivers of the entry macros' address and control pins stand in a box this tall at the
-# foot of their column (see foot.tcl).
-set foot_height 8.0
+# extra area on top. Routed, they added 26% to the synthesized cells (R5: 56.3% of the
+# core against 54%).
+set placed_growth 0.26
 set macro_halo 1.08
 # Each column's data-pin cells are held in bands of the entry macros' height by bit.
 set height_bands 8
