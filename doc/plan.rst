@@ -1156,15 +1156,19 @@ Outline at RTL freeze
 
 The RTL was frozen at commit c91ff7c, the last change to ``rtl/``. Both outlines
 follow from the area that synthesis of that RTL measures, at 54% utilization
-after the scan swap. The partition's outline also allows for the cells that the
-flow adds after synthesis (taps, the clock tree, hold and repair buffers) at 20%
-of the synthesized cells, so that both the placed partition, which CI holds to
-54% within two points, and the routed one lie near 54%: 52.6% placed in run R15,
-about 54.7% routed (an estimate from R11's growth). With 26%, the routed R11 read
-54.1% and the placed R13 51.9%. Its core is as wide as the macro row with
-entry columns of 15.67 um, the narrowest that has routed: R14's columns of
-15.12 um left 6,969 overflow in the global route. The area then sets the core's
-height. The top's column allows 5% for the added cells.
+after the scan swap. The partition keeps the strip's height, and its width follows
+from the area with 26% added for the cells that the flow places after synthesis
+(taps, the clock tree, hold and repair buffers). That makes the entry columns
+15.67 um wide. The routed R13 reads 54.3% of its core and the placed R13 51.9%, so
+CI, which sees only the placed partition, holds it to 54% less those 2.4 points,
+within two points.
+
+Shorter and narrower cores were tried and did not route. The trial global route
+on the placed partition overflowed by 59 on R13's core, by 1,600 to 12,441 on
+cores 0.54 to 1.62 um shorter with the same columns (runs B18 to B24), and R14's
+columns of 15.12 um left 6,969 after the tree. The columns' lower 25 um, where
+the read multiplexers meet the band's logic, carry most of that overflow, so the
+partition has no margin in height. The top's column allows 5% for the added cells.
 
 .. list-table::
    :header-rows: 1
@@ -1184,20 +1188,18 @@ height. The top's column allows 5% for the added cells.
      - 156 um2 with halo (one)
    * - Width
      - 196.452 um core, 197.532 um die
-     - 86.18 um column, 9.72 um channels
+     - 85.27 um column, 9.72 um channels
    * - Height
-     - 147.420 um core, 148.500 um die
-     - 152.820 um die
+     - 149.040 um core, 150.120 um die
+     - 154.440 um die
    * - Die
-     - 197.532 x 148.500 um (29,333 um2)
-     - 915.192 x 152.820 um (139,860 um2)
+     - 197.532 x 150.120 um (29,654 um2)
+     - 914.274 x 154.440 um (141,200 um2)
 
 The top's die is the four partitions, the column and four channels, so its
-aspect ratio is 6.0 to 1; the top's figures are those of its floorplan on R15's
-placed partition (run T23, not placed). The first outline (189.756 um wide,
+aspect ratio is 5.9 to 1 (runs T21 and T22). The first outline (189.756 um wide,
 columns of 13.729 um) allowed 5% for the added cells, and its columns did not
-route (runs R3 to R5). Runs R10 to R13 and the top's T21 and T22 were built on
-the earlier outline, 197.532 x 150.120 um and 914.274 x 154.440 um.
+route (runs R3 to R5).
 
 
 Power grid and IR drop

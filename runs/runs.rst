@@ -614,6 +614,76 @@ Physical runs
      - not run
      - not routed
      - die 915.192 x 152.820 um, column 86.18 um; 32,319 logic cells at synthesis, 1,556 channel repeaters
+   * - B18
+     - 5708a29
+     - ``sf_bank``
+     - trial global route on R13's placed database
+     - -18.6
+     - -87.8
+     - -1.6
+     - 59 (trial)
+     - not routed
+     - 51.9%; core 196.452 x 149.040 um
+   * - B19
+     - 0694917 with changes, not committed
+     - ``sf_bank``
+     - placement, foot drivers in the lowest column band's region, core 196.452 x 147.420 um
+     - -5.7
+     - -10.9
+     - -1.7
+     - 10,935 (trial)
+     - not routed
+     - 52.7%; same figures at four and eight threads
+   * - B20
+     - 0694917 with changes, not committed
+     - ``sf_bank``
+     - placement stopped in a third pass for the band with the columns blocked (GPL-0305)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - overflow held at 0.17 to 0.20 for 2,000 iterations
+   * - B21
+     - 0694917 with changes, not committed
+     - ``sf_bank``
+     - placement, as B19 on a core of 196.452 x 149.040 um
+     - +1.0
+     - 0
+     - -1.7
+     - 1,600 (trial)
+     - not routed
+     - 52.0%
+   * - B22
+     - 5708a29 with changes, not committed
+     - ``sf_bank``
+     - R13's flow on a core of 196.452 x 147.420 um, placer stopped (GPL-0307)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - foot regions of their own
+   * - B23
+     - 5708a29 with changes, not committed
+     - ``sf_bank``
+     - R13's flow at 24% growth, core 195.750 x 149.040 um, placer stopped (GPL-0307)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - columns 15.32 um
+   * - B24
+     - 0694917 with changes, not committed
+     - ``sf_bank``
+     - placement, as B19 on a core of 196.452 x 148.500 um
+     - -8.5
+     - -8.5
+     - -1.7
+     - 3,242 (trial)
+     - not routed
+     - 52.2%
 
 Function and model runs
 =======================
@@ -701,6 +771,10 @@ Function and model runs
      - 647881b
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 18.5 minutes
      - pass; the partition placed at 52.6% on R15's shorter core, our floorplan check 15 of 15
+   * - C15
+     - aa46061
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 18.9 minutes
+     - pass; the partition placed at 51.9% on R13's core (CI's target now 51.6% +/- 2), our floorplan check 15 of 15
    * - S1
      - 431d8e8
      - ``signoff run signoff/sf_bank.toml`` on R5, six jobs, 23 minutes
@@ -858,7 +932,7 @@ Records
 =======
 
 * ``bank_placement.rst``: runs B1 to B4 of the partition.
-* ``bank_route.rst``: runs B5 to B17, the clock tree trials K1 to K10 and the routes R1 to R15 of the partition.
+* ``bank_route.rst``: runs B5 to B24, the clock tree trials K1 to K10 and the routes R1 to R16 of the partition.
 * ``coverage.rst``: runs F4 to F6.
 * ``netlist_checks.rst``: runs N1 to N13; the later netlist runs are in the table above.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.
