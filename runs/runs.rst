@@ -684,6 +684,16 @@ Physical runs
      - 3,242 (trial)
      - not routed
      - 52.2%
+   * - R17
+     - 5708a29, aa46061
+     - ``sf_bank``
+     - R13's timing ECO (four detailed passes), final extraction, GDS and views
+     - -101.9
+     - -12,608.8
+     - +7.9
+     - not run
+     - 2,736 after the ECO's four passes
+     - 54.3%; the ECO's clone of a tree buffer drove 16 loads in 134.8 ps once routed
 
 Function and model runs
 =======================
@@ -915,6 +925,18 @@ Function and model runs
      - 6855806, d67e7be
      - ``mbist-flat`` on the top's final netlist (T22) with the partition's (R11)
      - pass in 2,588 core cycles
+   * - S17
+     - aa46061 (flow of 5708a29)
+     - ``signoff run signoff/sf_bank.toml`` on R17, six jobs, 29 minutes
+     - SIGNOFF FAIL, 20 checks pass: clocks (63.8 ps of clock slew at TT at 4 MBIST compare registers) and record (wire length) fail; routing, lvs (169 shorts), drc, slack (setup -101.9 ps, hold +2.0 ps), electrical (295 pins at SS, worst 677 ps) and ir (1.13% and 0.70%) open
+   * - N35
+     - aa46061
+     - ``scan-shift`` on the partition's final netlist (R17)
+     - pass, 10 chains of 354 and 355
+   * - N36
+     - aa46061
+     - ``reset-xcheck`` on the partition's final netlist (R17)
+     - pass
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)

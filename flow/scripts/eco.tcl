@@ -28,7 +28,12 @@ remove_fillers
 global_route -start_incremental -allow_congestion
 set_repair_limits
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+# Setup is repaired by sizing and threshold voltage only. A buffer or clone makes nets that
+# the extracted wires don't cover, timed without any wire (EST-0027): on R13 one clone read
+# as met here drove 16 loads in 134.8 ps once routed, and the block went from -36.0 to
+# -101.9 ps.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 report_stage eco_repair
 foreach inst [$block getInsts] {

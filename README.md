@@ -27,17 +27,16 @@ specification's section Outline at RTL freeze). Both levels have been taken to G
 and through the sign-off command (the partition R11 in full, S13; the top T22 on
 R11's views without its drc and function checks, S15), and every miss of those runs
 is listed in `signoff/pending`. Since then the partition has been built again from
-synthesis on a new machine (R12 to R15 in `runs/bank_route.rst`): its column cells
+synthesis on a new machine (R12 to R16 and B18 to B24 in `runs/bank_route.rst`): its column cells
 are spread over their bands, repair caps a net's fanout at 32 (after the tree -24.6
 ps where it read -111.1 ps), the lookup's cycle-6 gate takes its delay buffers, and
 a timing ECO stage repairs the routed block on its extracted wires. R13, on R11's
 outline, leaves 2,600 routing violations after eleven passes (R11: 1,408), 1,937 of
 them in its easternmost column, and reads setup -36.0 ps and hold -2.2 ps on its
-extracted wires (R11: -109.0 ps and -10.3 ps). To hold the placed partition within
-two points of 54% utilization, its core is now 1.62 um shorter with the columns kept
-at 15.67 um: R15 places with setup met (+17.3 ps, 52.6%), reads -10.5 ps after its
-tree and has not been routed, and the top's floorplan follows it (T23, 915.192 x
-152.820 um). The partition's routing and the top's setup into the replay queue's
+extracted wires (R11: -109.0 ps and -10.3 ps). A core 1.62 um shorter (R15) and the
+placement trials around it (B18 to B24) overflowed the columns' feet in the trial
+global route by 1,600 to 12,441 against R13's 59, so the partition is back on R13's
+outline and flow, which the top's T22 also used. The partition's routing and the top's setup into the replay queue's
 clock gates (-80.9 ps) are the largest open items.
 
 ## Targets and measured results
@@ -47,17 +46,17 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` extracted after eleven detailed passes: setup WNS -109.1 ps, TNS -27.4 ns (551 endpoints). `sf_top` extracted after four passes, on R11's views: -80.9 ps (128 endpoints, into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path. R13 by the flow's own timing, not signed off: -36.0 ps (TNS -2.4 ns) extracted after its route | S13, S15, X12, R13 |
-| placement goal | WNS no worse than -56 ps | `sf_bank` +17.3 ps (TNS 0, ideal clocks); `sf_top` -47.7 ps (TNS -155.5 ps) | R15, T22 |
+| placement goal | WNS no worse than -56 ps | `sf_bank` -18.6 ps (TNS -87.8 ps, ideal clocks); `sf_top` -47.7 ps (TNS -155.5 ps) | R13, T22 |
 | hold at FF | met | `sf_bank` -15.2 ps (109 endpoints, request inputs into the cycle-3 registers); `sf_top` -7.1 ps at one endpoint (`scan_in[2]` into `u_bank0`), met at SS and TT, with no ECO; flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps). R13 by the flow's own timing: -2.2 ps at FF extracted after its route | S13, S15, X12, R13 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
 | MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T22 with the partition R11) | F3, N34 |
-| partition utilization | 54% | 52.6% placed on the current outline; 54.1% after routing on the earlier, taller one | R15, R11 |
-| SLVT share | at most 28% | `sf_bank` 10.7% of 27,255 cells after routing (R11); 1.9% of 22,546 placed (R15) | R11, R15 |
+| partition utilization | 54% | 54.3% routed, 51.9% placed (R13); R11 54.1% routed | R13, R11 |
+| SLVT share | at most 28% | `sf_bank` 10.7% of 27,255 cells after routing (R11); 2.2% of 22,141 placed (R13) | R11, R13 |
 | partition size | 26,000 cells planned | 20,029 at synthesis | B5 |
 | top size | 17,000 cells planned | 32,319 at synthesis (`REPLAY_DEPTH` 32) | T21 |
 | whole block | 121,000 cells planned | 112,435 at synthesis (4 x 20,029 + 32,319) | R10, T21 |
-| outline | strip of about 5:1 | `sf_bank` 197.532 x 148.500 um, `sf_top` 915.192 x 152.820 um (6.0:1), floorplans only; T22 and R11 were built on 914.274 x 154.440 and 197.532 x 150.120 um | specification, R15, T23 |
+| outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 914.274 x 154.440 um (5.9:1) | specification, R13, T22 |
 | scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 18 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T22 with R11), the partition's 10 through its final netlist | T22, N32, N30 |
 | routing | no overflow, no violation | `sf_bank` global route 293 overflow after repair (all on M4, over the macros), 1,408 violations after eleven passes (R11); R13 353 overflow and 2,600 violations; `sf_top` 0 overflow, 561 violations after four passes | R11, R13, T22 |
 | static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.13% on VDD and 1.03% on VSS over its own M5 pins (0.27% and 0.23% with the row-end straps of G4, not built: R9 tried them and was cut off); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S13, S15, G4 |
@@ -83,17 +82,17 @@ Each figure names the run that made it (see `runs/runs.rst`).
   route reads setup -36.0 ps (TNS -2,422.8 ps) and hold -2.2 ps on its extracted wires; sign-off has not run on it. The partition's hold
   missed by 15.2 ps at FF at the request inputs into `u_input`'s cycle-3 registers
   (S13).
-- R15's foot drivers, moved into their boxes after placement, stood up to 113 um from
-  their logic, and its first global route after the tree overflowed by 16,556 (R13:
-  531); its trial route on the placed block read 12,441. Holding them in their boxes
-  through the timing-driven pass (R16, not committed) made it far worse (174,094), so
-  the foot drivers' placement is open and R15 has not been routed.
+- The partition has no margin in height: cores 0.54 to 1.62 um shorter than R13's,
+  with the same 15.67 um columns, overflowed the trial global route by 1,600 to 12,441
+  in the columns' lower 25 um (B19 to B24), where R13 reads 59. Its foot drivers need
+  regions of their own, which make the placer stop (GPL-0307) on those shorter cores.
 - Every global placement pass of the partition ends on the placer's divergence guard,
   on its snapshot of least wire length at an overflow of about 0.25, not at its target
   overflow: a pass diverges a few iterations after its first small region finishes.
-  Where that came before the first snapshot, the placer stopped (GPL-0307, R14 and
-  R15's first try). Since the foot regions went (commit 647881b) R15 places at four and
-  at eight threads, but another outline or region change can meet the error again.
+  Where that came before the first snapshot, the placer stopped (GPL-0307, R14, R15's
+  first try, B22 and B23). R13's flow places on its own outline at four threads; another
+  outline or region change can meet the error again. A third pass for the band's logic
+  alone, with the columns blocked, did not converge (B20, GPL-0305).
 - The timing ECO stage's repair times the nets it adds or changes without wires: the
   tool warns that it has no estimated parasitics there (EST-0027), so its slacks on
   those nets are optimistic until the stage's route is extracted. On R13 it read
