@@ -76,7 +76,10 @@ $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/extract.inputs
 	@cat $(FLOW_BUILD)/reports/route.summary
 
 $(eval $(call openroad_stage,eco,route.spef))
-$(eval $(call openroad_stage,final,eco.odb))
+# The block's ECO settings name the database that the final stage starts from.
+final_source = $(shell echo 'source flow/$(BLOCK)/setup.tcl; if {[file exists flow/$(BLOCK)/eco.tcl]} {source flow/$(BLOCK)/eco.tcl}; puts [expr {[info exists final_source] ? $$final_source : "eco"}]' | tclsh)
+stage_sources_final = eco.tcl
+$(eval $(call openroad_stage,final,$(final_source).odb))
 
 # trial global route and pictures of the placed block
 image_lefs = $(shell echo 'source flow/lib/platform.tcl; source flow/$(BLOCK)/setup.tcl; puts [concat [cell_lefs $$place_vts] [macro_lefs $$macros]]' | tclsh)

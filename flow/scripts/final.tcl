@@ -4,7 +4,8 @@ source flow/$::env(BLOCK)/setup.tcl
 set_thread_count $::env(NUM_THREADS)
 
 set ::clock_tree_built 1
-load_stage eco
+source flow/$::env(BLOCK)/eco.tcl
+load_stage $final_source
 
 # Extraction drops the router's patches, so the database and the DEF are written first.
 save_stage final
