@@ -694,6 +694,26 @@ Physical runs
      - not run
      - 2,736 after the ECO's four passes
      - 54.3%; the ECO's clone of a tree buffer drove 16 loads in 134.8 ps once routed
+   * - R18
+     - 9c8a2ca
+     - ``sf_bank``
+     - R13's route through an ECO that repairs setup by sizing only, four detailed passes, final extraction
+     - -199.6
+     - -22,841.5
+     - +7.9
+     - not run
+     - 2,812 after the ECO's four passes
+     - slew buffers of the ECO on column 3's select nets, rerouted through its congestion
+   * - R19
+     - 19fce88
+     - ``sf_bank``
+     - R13's route through the final stage (no ECO), GDS and views
+     - -36.0
+     - -2,422.8
+     - -2.2
+     - 353 after repair
+     - 2,600 after eleven passes
+     - 54.3%
 
 Function and model runs
 =======================

@@ -14,7 +14,7 @@ registers are in `doc/interface.rst`.
 *`sf_bank` after eleven detailed routing passes: the eight 256x128 entry macros as four
 facing pairs along the north edge with their write and read logic in the columns
 between them, the logic band below, the two PLRU register files in the south-west
-corner, pins on the east edge (run R11 in `runs/bank_route.rst`).*
+corner, pins on the east edge (run R19, R13's route, in `runs/bank_route.rst`).*
 
 ![sf_top routed](runs/sf_top_route.png)
 
