@@ -805,6 +805,10 @@ Function and model runs
      - aa46061
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 18.9 minutes
      - pass; the partition placed at 51.9% on R13's core (CI's target now 51.6% +/- 2), our floorplan check 15 of 15
+   * - C16
+     - 19fce88
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 27.8 minutes beside S18
+     - pass
    * - S1
      - 431d8e8
      - ``signoff run signoff/sf_bank.toml`` on R5, six jobs, 23 minutes
@@ -949,6 +953,10 @@ Function and model runs
      - aa46061 (flow of 5708a29)
      - ``signoff run signoff/sf_bank.toml`` on R17, six jobs, 29 minutes
      - SIGNOFF FAIL, 20 checks pass: clocks (63.8 ps of clock slew at TT at 4 MBIST compare registers) and record (wire length) fail; routing, lvs (169 shorts), drc, slack (setup -101.9 ps, hold +2.0 ps), electrical (295 pins at SS, worst 677 ps) and ir (1.13% and 0.70%) open
+   * - S18
+     - 19fce88
+     - ``signoff run signoff/sf_bank.toml`` on R19, eight jobs, 27 minutes beside C16
+     - SIGNOFF FAIL, 20 checks pass: record fails (wire length 364,110 um, recorded 349,300 um from R11); routing (2,553, 779 shorts), lvs (133 shorts), drc (160 markers), slack (setup -36.0 ps, hold -3.8 ps at 2 endpoints), electrical (506 pins at SS, worst 676 ps), clocks (63.7 ps at TT at 3 registers) and ir (1.13% and 0.70%) open
    * - N35
      - aa46061
      - ``scan-shift`` on the partition's final netlist (R17)
@@ -956,6 +964,14 @@ Function and model runs
    * - N36
      - aa46061
      - ``reset-xcheck`` on the partition's final netlist (R17)
+     - pass
+   * - N37
+     - 19fce88
+     - ``scan-shift`` on the partition's final netlist (R19)
+     - pass, 10 chains of 354 and 355
+   * - N38
+     - 19fce88
+     - ``reset-xcheck`` on the partition's final netlist (R19)
      - pass
    * - M1
      - 91ec8fe

@@ -456,3 +456,45 @@ The crossings' slew fell to a quarter of S11's count of pins, but their worst st
 near S11's: the global route still takes some crossings' M6 run far from the height
 at which both their repeaters stand (T22: 49 of 814 crossing nets more than 20 um
 away), so that vertical wire of up to 50 um hangs at each end.
+
+The partition on R13's route (S17, S18)
+=======================================
+
+S17 is ``signoff run signoff/sf_bank.toml`` on R17, R13 with its ECO (six jobs, 29
+minutes), and S18 the same on R19, R13's route without the ECO (eight jobs, 27
+minutes). Both end SIGNOFF FAIL with 20 checks passing: ``record`` fails on the wire
+length, which ``runs/signoff.csv`` still holds from R11, and S17's ``clocks`` failed
+before its row was on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S17 (R17, with the ECO)
+     - S18 (R19, the route)
+   * - slack
+     - setup -101.9 ps (472 endpoints); hold met, +2.0 ps
+     - setup -36.0 ps (216 endpoints, by 2.42 ns in all); hold -3.8 ps at FF at 2
+       endpoints (``scan_in[6]``)
+   * - routing
+     - 2,669 violations, 848 shorts
+     - 2,553 violations, 779 shorts
+   * - lvs
+     - 169 shorts
+     - 133 shorts
+   * - drc
+     - 182 markers in 6 judged rules
+     - 160 markers in 5 judged rules
+   * - electrical
+     - 295 pins over 0.32 ns at SS, worst 677 ps
+     - 506 pins at SS, worst 676 ps (a scan enable buffer in column 3 driving
+       column 2)
+   * - clocks
+     - 63.8 ps of clock slew at TT at 4 MBIST compare registers
+     - 63.7 ps at 3 of them
+   * - ir
+     - 1.13% on VDD, 0.70% on VSS
+     - the same
+
+Main figures of S18: 22,001 cells at synthesis, 54.3% of the core, wire length
+364,110 um, power 53.1 mW at 1.111 ns, 2,588 MBIST cycles, 2.0 lookups a cycle.

@@ -24,7 +24,7 @@ column between the inner two and the channels beside them (run T22 in
 
 The design is **not signed off**. The RTL is frozen (commit c91ff7c, see the
 specification's section Outline at RTL freeze). Both levels have been taken to GDS
-and through the sign-off command (the partition R17, which is R13 with its ECO, in full, S17; the top T22 on
+and through the sign-off command (the partition R19, R13's route, in full, S18; the top T22 on
 R11's views without its drc and function checks, S15), and every miss of those runs
 is listed in `signoff/pending`. The partition was built again from
 synthesis on a new machine (R12 to R16 and B18 to B24 in `runs/bank_route.rst`): its column cells
@@ -45,30 +45,30 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` on R13 with its ECO (R17): setup WNS -101.9 ps, TNS -12.6 ns (472 endpoints), where the route stage's extraction read -36.0 ps: the ECO's clone of a tree buffer; the ECO now sizes only (R18). R11: -109.1 ps (S13). `sf_top` extracted after four passes, on R11's views: -80.9 ps (128 endpoints, into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path | S17, S15, X12 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` R19 (R13's route, no ECO): setup WNS -36.0 ps, TNS -2.4 ns (216 endpoints, a write queue's head into `word_c5`); with the ECO -101.9 ps (R17) and -199.6 ps (R18). `sf_top` extracted after four passes, on R11's views: -80.9 ps (128 endpoints, into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path | S18, S17, S15, X12 |
 | placement goal | WNS no worse than -56 ps | `sf_bank` -18.6 ps (TNS -87.8 ps, ideal clocks); `sf_top` -47.7 ps (TNS -155.5 ps) | R13, T22 |
-| hold at FF | met | `sf_bank` met, +2.0 ps (R17, S17; R11: -15.2 ps in S13); `sf_top` -7.1 ps at one endpoint (`scan_in[2]` into `u_bank0`), met at SS and TT, with no ECO; flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps) | S17, S15, X12 |
+| hold at FF | met | `sf_bank` -3.8 ps at 2 endpoints (`scan_in[6]` into scan inputs, R19); met with the ECO's hold buffers (+2.0 ps, R17); `sf_top` -7.1 ps at one endpoint (`scan_in[2]` into `u_bank0`), met at SS and TT, with no ECO; flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps) | S18, S17, S15, X12 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
 | MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T22 with the partition R11) | F3, N34 |
-| partition utilization | 54% | 54.3% after the ECO (R17), 51.9% placed (R13) | R17, R13 |
-| SLVT share | at most 28% | `sf_bank` 8.1% of 28,858 cells after its ECO (R17); 2.2% of 22,141 placed (R13) | R17, R13 |
+| partition utilization | 54% | 54.3% routed (R19), 51.9% placed (R13) | R19, R13 |
+| SLVT share | at most 28% | `sf_bank` 7.5% of 28,710 cells after routing (R19); 2.2% of 22,141 placed (R13) | R19, R13 |
 | partition size | 26,000 cells planned | 20,029 at synthesis | B5 |
 | top size | 17,000 cells planned | 32,319 at synthesis (`REPLAY_DEPTH` 32) | T21 |
 | whole block | 121,000 cells planned | 112,435 at synthesis (4 x 20,029 + 32,319) | R10, T21 |
 | outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 914.274 x 154.440 um (5.9:1) | specification, R13, T22 |
 | scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 18 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T22 with R11), the partition's 10 through its final netlist | T22, N32, N30 |
-| routing | no overflow, no violation | `sf_bank` R13: global route 353 overflow after repair, 2,600 violations after eleven detailed passes, 2,736 after the ECO's four (R17), 2,669 read by sign-off with 848 shorts; R11: 1,408; `sf_top` 0 overflow, 561 violations after four passes | R13, R17, S17, T22 |
-| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.13% on VDD and 0.70% on VSS over its own M5 pins (R17; 0.27% and 0.23% with the row-end straps of G4, not built: R9 tried them and was cut off); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S17, S15, G4 |
+| routing | no overflow, no violation | `sf_bank` R13: global route 353 overflow after repair, 2,600 violations after eleven detailed passes, 2,553 read by sign-off with 779 shorts (R19); R11: 1,408; `sf_top` 0 overflow, 561 violations after four passes | R13, R19, S18, T22 |
+| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.13% on VDD and 0.70% on VSS over its own M5 pins (R19; 0.27% and 0.23% with the row-end straps of G4, not built: R9 tried them and was cut off); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S18, S15, G4 |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
-| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R17: 20 checks pass, clocks (63.8 ps of clock slew at TT at 4 MBIST compare registers) and record fail, six open on the pending list; `sf_top` SIGNOFF FAIL on T22 without drc and the function checks: 17 checks pass, six open (see `runs/signoff.rst`) | S17, S15 |
+| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R19: 20 checks pass, record fails (wire length 364,110 um against R11's recorded 349,300 um), seven open on the pending list; `sf_top` SIGNOFF FAIL on T22 without drc and the function checks: 17 checks pass, six open (see `runs/signoff.rst`) | S18, S15 |
 
 ## Open items
 
 - The partition's detailed routing leaves 2,600 violations after eleven passes (R13)
-  and 2,736 after the ECO's four (R17); its GDS has 169 shorts (S17). Column 1 holds
-  6 of them, column 0 498, column 2 195 and column 3 1,895, at x 165 to 172 um among
+  and 2,736 after the ECO's four (R17); R19's GDS has 133 shorts (S18). Of the route's, column 0 holds 431, column 1 5,
+  column 2 192 and column 3 1,931, at x 165 to 172 um among
   buffers of the fanout cap that serve loads in other columns: repair puts a buffer
   at the middle of its loads, over a macro pair for a net that reaches two columns,
   and legalization moves it into the nearer column. The scan enable's `fanout2311`
@@ -79,8 +79,8 @@ Each figure names the run that made it (see `runs/runs.rst`).
   through the lookup's cycle-6 clock gate. Since commit 9f4bf32 the flow puts BUFx2
   delay buffers ahead of that gate until its registers are clocked within 15 ps of
   `push_write_c6` (R13: two buffers, 0.0 ps apart). R13 after its route reads setup
-  -36.0 ps (TNS -2,422.8 ps) and hold -2.2 ps on its extracted wires, and the ECO met
-  hold (+2.0 ps in S17).
+  -36.0 ps (TNS -2,422.8 ps) on its extracted wires (S18: 216 endpoints), and hold
+  -3.8 ps at two scan inputs; the ECO's hold buffers met hold (+2.0 ps in S17).
 - The partition has no margin in height: cores 0.54 to 1.62 um shorter than R13's,
   with the same 15.67 um columns, overflowed the trial global route by 1,600 to 12,441
   in the columns' lower 25 um (B19 to B24), where R13 reads 59. Its foot drivers need
@@ -95,7 +95,9 @@ Each figure names the run that made it (see `runs/runs.rst`).
 - The timing ECO stage's repair timed the nets it added without wires (EST-0027). On
   R13 it read setup +20.2 ps, and the final extraction -101.9 ps (R17): a clone drove
   16 loads in 134.8 ps once routed. Setup is now repaired by sizing and threshold
-  voltage only (commit 9c8a2ca, R18); slew repair and hold buffers still add nets.
+  voltage only (commit 9c8a2ca), and R18 read -199.6 ps: the ECO's slew buffers on
+  column 3's select nets were routed again through its congestion. The final stage
+  now starts from the route stage's database (R19), and the ECO waits for column 3.
 - The partition's drop (1.13%) comes from rail segments fed from one side, where the
   tree's delay and leaf buffers sit: the last 4 um of rows whose nearest strap falls in
   a macro's halo. An M5 pair inside each such row end read 0.27% and 0.23% on R8's
