@@ -957,6 +957,10 @@ Function and model runs
      - 19fce88
      - ``signoff run signoff/sf_bank.toml`` on R19, eight jobs, 27 minutes beside C16
      - SIGNOFF FAIL, 20 checks pass: record fails (wire length 364,110 um, recorded 349,300 um from R11); routing (2,553, 779 shorts), lvs (133 shorts), drc (160 markers), slack (setup -36.0 ps, hold -3.8 ps at 2 endpoints), electrical (506 pins at SS, worst 676 ps), clocks (63.7 ps at TT at 3 registers) and ir (1.13% and 0.70%) open
+   * - S19
+     - 1a15fb2
+     - ``signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained,record --record`` on R19, eight jobs, 14 minutes
+     - R19's figures written to ``runs/signoff.csv`` (wire length 364,105 um, setup -36.0 ps, hold -3.8 ps)
    * - N35
      - aa46061
      - ``scan-shift`` on the partition's final netlist (R17)

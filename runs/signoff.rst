@@ -498,3 +498,5 @@ before its row was on the pending list.
 
 Main figures of S18: 22,001 cells at synthesis, 54.3% of the core, wire length
 364,110 um, power 53.1 mW at 1.111 ns, 2,588 MBIST cycles, 2.0 lookups a cycle.
+S19 (``--only bench,size,placement,routing,power,slack,exceptions,constrained,
+record --record``) wrote R19's figures to ``runs/signoff.csv``.

@@ -62,7 +62,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.13% on VDD and 0.70% on VSS over its own M5 pins (R19; 0.27% and 0.23% with the row-end straps of G4, not built: R9 tried them and was cut off); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S18, S15, G4 |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
-| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R19: 20 checks pass, record fails (wire length 364,110 um against R11's recorded 349,300 um), seven open on the pending list; `sf_top` SIGNOFF FAIL on T22 without drc and the function checks: 17 checks pass, six open (see `runs/signoff.rst`) | S18, S15 |
+| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R19: 20 checks pass, record failed on R11's recorded wire length (since recorded again from R19 in S19), seven open on the pending list; `sf_top` SIGNOFF FAIL on T22 without drc and the function checks: 17 checks pass, six open (see `runs/signoff.rst`) | S18, S19, S15 |
 
 ## Open items
 
