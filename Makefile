@@ -61,7 +61,7 @@ top:
 # the abstract of the layout that is merged into its GDS. Every check runs,
 # and the target fails if any of them failed.
 SIGNOFF_THREADS ?= 8
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 PLACE_VIEWS := $(BUILD)/top_views
 TREE_VIEWS := $(BUILD)/top_tree_views
 BANK_FINAL := $(BUILD)/sf_bank/final_netlist.v

@@ -5,7 +5,7 @@ source flow/$::env(BLOCK)/setup.tcl
 set_thread_count $::env(NUM_THREADS)
 
 set ::clock_tree_built 1
-load_top_stage eco
+load_top_stage $final_source
 source flow/$::env(BLOCK)/repeaters.tcl
 
 # Extraction drops the router's patches, so the database and the DEF are written first.

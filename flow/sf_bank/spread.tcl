@@ -8,8 +8,16 @@
 # 1,073 of R11's 1,408 routing violations sat there.
 #
 # After global placement and the forwarding moves, the cells in each band of each column
-# keep their order in y and their x, and are spread over the band's height so that the
-# cell area below each cell grows evenly with its height. Legalization follows.
+# keep their order in y and are spread over the band's height so that the cell area below
+# each cell grows evenly with its height. Legalization follows.
+#
+# The same is done across the column's width. On R13's placement the outer columns kept
+# their cells in the half nearer the partition's middle (column 3: 53 to 66% of the west
+# half's area between y 85 and 135 um against 1 to 8% of the east half's), and 1,937 of
+# R13's 2,600 routing violations lay in column 3's west half. Global placement leaves
+# about as many cells over a pair's macros as in its column (B25: 5,204
+# in the columns before legalization, 9,083 after), and legalization put them at the
+# column's edges, so they are spread with the column's own.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -45,10 +53,10 @@ dict for {k subs} $pair_boxes {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    if {$x < $left || $x > $right || $y < $bottom || $y >= $top} continue
+    if {$x < [[dict get $subs 0] xMin] || $x > [[dict get $subs 1] xMax] || $y < $bottom || $y >= $top} continue
     set band [expr {min($height_bands - 1, int(($y - $bottom) / $band_size))}]
     set area [expr {double([$box getDX]) * [$box getDY]}]
-    dict lappend bands $band [list $inst $y $area]
+    dict lappend bands $band [list $inst $y $area $x]
   }
   dict for {band cells} $bands {
     set total 0.0
@@ -68,7 +76,21 @@ dict for {k subs} $pair_boxes {
       set below [expr {$below + $area}]
       incr spread
     }
+
+    # across the column
+    set column_width [expr {$right - $left}]
+    set left_area 0.0
+    foreach cell [lsort -real -index 3 $cells] {
+      lassign $cell inst y area
+      set width [[$inst getMaster] getWidth]
+      set centre [expr {$left + $column_width * ($left_area + $area / 2) / $total}]
+      set low [expr {round(min(max($centre - $width / 2.0, $left), $right - $width))}]
+      lassign [$inst getLocation] cell_x cell_y
+      set largest [expr {max($largest, abs($low - $cell_x))}]
+      $inst setLocation $low $cell_y
+      set left_area [expr {$left_area + $area}]
+    }
   }
 }
-puts [format "spread: %d column cells spread over %d bands a column, largest move %.2f um" \
+puts [format "spread: %d column cells spread over %d bands a column and across it, largest move %.2f um" \
   $spread $height_bands [expr {$largest / double($dbu)}]]

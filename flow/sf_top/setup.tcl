@@ -101,6 +101,10 @@ set partition_hold_derate 0.88
 
 # final
 set physical_cells {FILLER* DECAP* TAPCELL*}
+# The final stage reads the route stage's database. The ECO's router sweeps the whole die
+# and needs the route stage's four passes again (T21's ECO: 6,498 violations after its
+# first pass, against the route stage's 371), which a sign-off run cannot hold.
+set final_source route
 
 # scan
 set scan_enable scan_en

@@ -97,8 +97,10 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.spef flow/scripts/top_eco.tcl $(top_lib
 	$(call top_stage,eco,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_eco.tcl,$(tree_env))
 	@cat $(TOP_BUILD)/reports/eco.summary
 
-# extraction, final timing, netlist and clock latency
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/scripts/top_final.tcl $(top_libs) $(top_files) $(top_sdc)
+# extraction, final timing, netlist and clock latency, from the database that the top's
+# settings name
+top_final_source = $(shell echo 'source flow/$(TOP)/setup.tcl; puts $$final_source' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(top_final_source).odb flow/scripts/top_final.tcl $(top_libs) $(top_files) $(top_sdc)
 	$(call top_stage,final,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_final.tcl,$(tree_env))
 	@cat $(TOP_BUILD)/reports/final.summary
 
