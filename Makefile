@@ -60,7 +60,7 @@ top:
 # It reads the routed partition's abstract from the floorplan on, so that its database holds
 # the abstract of the layout that is merged into its GDS. Every check runs,
 # and the target fails if any of them failed.
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 6
 TOP_THREADS ?= 6
 PLACE_VIEWS := $(BUILD)/top_views
 TREE_VIEWS := $(BUILD)/top_tree_views
