@@ -1211,6 +1211,9 @@ along each row and column. That gives about 16 by 3 bumps over the outline,
 mesh runs on M9 and M8 and comes down through M7 and M6 straps to the
 partitions' M5 straps, which are their power pins. Inside a partition M1
 and M2 follow the rows, and the M5 straps also cross the macros' M4 rails.
+Where a regular M5 strap of the partition falls in a macro's halo, a pair
+stands just inside the row end, so that no rail segment is fed from one side
+only (11 pairs in the partition).
 
 The top's straps alternate VDD and VSS at a sixth of the bump pitch on M9
 (1.6 um wide), so every 16 um pad lands on two straps of each rail, and at an

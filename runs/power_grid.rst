@@ -118,3 +118,8 @@ The partition's row-end pairs (G4) cost about 20 of the 285 M5 tracks in each en
 column, where the routing is short already, so they wait for the next partition run
 together with its routing changes. A pitch of 2.7 um (G2) costs about 370 tracks and
 still misses on VSS.
+
+The row-end pairs went into the partition with R21 (commit fe2abb2), on the placement
+whose column cells are spread across the columns. Sign-off read 0.27% on VDD and 0.23%
+on VSS (S21), the figures of G4, where R20 without them read 1.12% and 0.70% (S20).
+R21's route left 105 violations against R20's 136 (see ``bank_route.rst``).

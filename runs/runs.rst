@@ -714,6 +714,66 @@ Physical runs
      - 353 after repair
      - 2,600 after eleven passes
      - 54.3%
+   * - B25
+     - 73ea496 with changes, not committed
+     - ``sf_bank``
+     - placement, cells spread across the columns, only those inside them
+     - -19.5
+     - -61.9
+     - -1.6
+     - not run
+     - not routed
+     - column 3's westmost 3 um at 65 to 82% cell area
+   * - R20
+     - ec48bcb
+     - ``sf_bank``
+     - synthesis to detailed route and final stage (no ECO), cells over each pair spread across its column; eight threads
+     - -62.6
+     - -3,878.4
+     - -7.2
+     - 59 (trial B26); 472 after repair
+     - 136 after eleven passes
+     - 54.0%, 27,735 cells, SLVT 6.4%; placed -3.7 ps (TNS -10.8 ps); tree -2.8 ps; global route -59.6 ps (TNS -5,171.7 ps)
+   * - B26
+     - ec48bcb
+     - ``sf_bank``
+     - trial global route on R20's placed database
+     - 
+     - 
+     - 
+     - 59
+     - not routed
+     - 381,227 um of wire
+   * - B27 to B30
+     - ec48bcb with changes, not committed
+     - ``sf_bank``
+     - placement with a buffer for each column's loads of nets that reach several columns
+     - -10.4 (B30)
+     - -40.3 (B30)
+     - -1.6
+     - not run
+     - not routed
+     - repair left the new nets unsplit (B27, B28), crashed (B29), or only the clock and scan enable were taken (B30); dropped
+   * - R21
+     - fe2abb2
+     - ``sf_bank``
+     - R20 with the row-end M5 pairs: placement at four threads, tree to final stage (no ECO) at six
+     - -52.0
+     - -2,039.1
+     - +4.1
+     - 414 after repair
+     - 105 after eleven passes
+     - 54.0%, 27,761 cells, SLVT 6.5%; static drop 0.27% and 0.23% (S21)
+   * - R22
+     - ec48bcb
+     - ``sf_bank``
+     - ECO on R20's route, stopped in its second detailed pass
+     - +13.9 (repair, on the extracted wires)
+     - 0.0
+     - +9.6
+     - 
+     - 4,914 after the first pass
+     - 279 cells added or changed, 715 nets rerouted
 
 Function and model runs
 =======================
@@ -977,6 +1037,42 @@ Function and model runs
      - 19fce88
      - ``reset-xcheck`` on the partition's final netlist (R19)
      - pass
+   * - C17
+     - ec48bcb
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 28 minutes beside R20's and R21's trees
+     - pass
+   * - S20
+     - ec48bcb
+     - ``signoff run signoff/sf_bank.toml`` on R20, eight jobs, 23 minutes
+     - SIGNOFF FAIL, 20 pass; drc passes but its pending row was still listed, record holds R19's figures
+   * - N39
+     - ec48bcb
+     - ``scan-shift`` on the partition's final netlist (R20)
+     - pass, ten chains of 354 and 355
+   * - N40
+     - ec48bcb
+     - ``reset-xcheck`` on the partition's final netlist (R20)
+     - pass
+   * - S21
+     - 73ea496 with R21's changes
+     - ``signoff run --only lock,placement,grid,ir,routing,lvs,slack,clocks,electrical`` on R21, six jobs, 14 minutes
+     - ir passes (0.27%, 0.23%), hold met; setup -52.0 ps, 143 routing violations, 2 shorts, clock slew 66.1 ps, 228 slew pins
+   * - N41
+     - fe2abb2
+     - ``scan-shift`` on the partition's final netlist (R21)
+     - pass, ten chains of 354 and 355
+   * - N42
+     - fe2abb2
+     - ``reset-xcheck`` on the partition's final netlist (R21)
+     - pass
+   * - C18
+     - fe2abb2
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 27 minutes beside S22
+     - pass
+   * - S22
+     - fe2abb2
+     - ``signoff run signoff/sf_bank.toml --record`` on R21, eight jobs, 24 minutes
+     - SIGNOFF OPEN, 22 pass (drc and ir among them); open: slack, routing, lvs, clocks, electrical; figures written to ``runs/signoff.csv``
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)

@@ -500,3 +500,87 @@ Main figures of S18: 22,001 cells at synthesis, 54.3% of the core, wire length
 364,110 um, power 53.1 mW at 1.111 ns, 2,588 MBIST cycles, 2.0 lookups a cycle.
 S19 (``--only bench,size,placement,routing,power,slack,exceptions,constrained,
 record --record``) wrote R19's figures to ``runs/signoff.csv``.
+
+The partition on R20's route (S20)
+==================================
+
+S20 is ``signoff run signoff/sf_bank.toml`` on R20, the route stage's database through
+the final stage (eight jobs, 23 minutes). It ends SIGNOFF FAIL with 20 checks passing.
+``drc`` now finds nothing under its pending row (64 of the die's 320 windows) and
+fails only because the row is still listed, so the row is removed; ``record`` fails
+on the setup slack and the wire length that ``runs/signoff.csv`` holds from R19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S18 (R19)
+     - S20 (R20)
+   * - slack
+     - setup -36.0 ps (216 endpoints, by 2.42 ns in all); hold -3.8 ps at FF at 2
+       endpoints
+     - setup -62.6 ps (239 endpoints, by 3.88 ns in all); hold -4.8 ps at FF and
+       -3.3 ps at TT at one endpoint (``scan_in[3]``)
+   * - routing
+     - 2,553 violations, 779 shorts
+     - 173 violations, 134 of them M4 shorts
+   * - lvs
+     - 133 shorts
+     - 7 shorts
+   * - drc
+     - 160 markers in 5 judged rules
+     - none in the judged rules
+   * - electrical
+     - 506 pins over 0.32 ns at SS, worst 676 ps
+     - 202 pins at SS, worst 486 ps (the test enables of ``g_pair[1]``'s slot clock
+       gates)
+   * - clocks
+     - 63.7 ps of clock slew at TT at 3 MBIST compare registers
+     - 60.5 ps at one of them
+   * - ir
+     - 1.13% on VDD, 0.70% on VSS
+     - 1.12% and 0.70%
+
+Main figures of S20: 22,001 cells at synthesis, 54.0% of the core, wire length
+349,750 um, power 53.1 mW at 1.111 ns, 2,588 MBIST cycles, 2.0 lookups a cycle.
+
+The partition on R21's route (S21, S22)
+=======================================
+
+S21 ran the checks that the row-end straps and the new route could move on R21
+(``--only lock,placement,grid,ir,routing,lvs,slack,clocks,electrical``, six jobs, 14
+minutes, with the pending list of S20). ``ir`` found nothing under its pending row:
+0.27% on VDD at ``delaybuf_17_clk``, the cell that set R20's 1.12%, and 0.23% on VSS
+at a PLRU macro. The row is removed. S22 is the full run on R21 with ``--record``
+(eight jobs, beside the CI dry run C18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S20 (R20)
+     - S22 (R21)
+   * - slack
+     - setup -62.6 ps (239 endpoints); hold -4.8 ps at FF at one endpoint
+     - setup -52.0 ps (128 endpoints, by 2.04 ns in all); hold met
+   * - routing
+     - 173 violations, 134 of them M4 shorts
+     - 143 violations, 124 of them M4 shorts
+   * - lvs
+     - 7 shorts
+     - 2 shorts
+   * - electrical
+     - 202 pins over 0.32 ns at SS, worst 486 ps
+     - 228 pins at SS, worst 516 ps (the same slot clock gates' test enables)
+   * - clocks
+     - 60.5 ps of clock slew at TT at one MBIST compare register
+     - 66.1 ps at 5 of them
+   * - ir
+     - 1.12% on VDD, 0.70% on VSS
+     - 0.27% and 0.23%, passes
+
+S22 ends SIGNOFF OPEN with 22 checks passing, ``drc`` and ``ir`` among them, and five
+open on the pending list: slack, routing, lvs, clocks and electrical. Its figures were
+written to ``runs/signoff.csv`` (``--record``): 22,001 cells at synthesis, 54.0% of
+the core, wire length 351,970 um, power 53.1 mW at 1.111 ns, setup -52.0 ps, hold
++5.2 ps, 2,588 MBIST cycles, 2.0 lookups a cycle. The run took 24 minutes.

@@ -14,7 +14,7 @@ registers are in `doc/interface.rst`.
 *`sf_bank` after eleven detailed routing passes: the eight 256x128 entry macros as four
 facing pairs along the north edge with their write and read logic in the columns
 between them, the logic band below, the two PLRU register files in the south-west
-corner, pins on the east edge (run R19, R13's route, in `runs/bank_route.rst`).*
+corner, pins on the east edge (run R21 in `runs/bank_route.rst`).*
 
 ![sf_top routed](runs/sf_top_route.png)
 
@@ -24,20 +24,16 @@ column between the inner two and the channels beside them (run T22 in
 
 The design is **not signed off**. The RTL is frozen (commit c91ff7c, see the
 specification's section Outline at RTL freeze). Both levels have been taken to GDS
-and through the sign-off command (the partition R19, R13's route, in full, S18; the top T22 on
+and through the sign-off command (the partition R21 in full, S22; the top T22 on
 R11's views without its drc and function checks, S15), and every miss of those runs
-is listed in `signoff/pending`. The partition was built again from
-synthesis on a new machine (R12 to R16 and B18 to B24 in `runs/bank_route.rst`): its column cells
-are spread over their bands, repair caps a net's fanout at 32 (after the tree -24.6
-ps where it read -111.1 ps), the lookup's cycle-6 gate takes its delay buffers, and
-a timing ECO stage repairs the routed block on its extracted wires. R13, on R11's
-outline, leaves 2,600 routing violations after eleven passes (R11: 1,408), 1,937 of
-them in its easternmost column, and reads setup -36.0 ps and hold -2.2 ps on its
-extracted wires (R11: -109.0 ps and -10.3 ps). A core 1.62 um shorter (R15) and the
-placement trials around it (B18 to B24) overflowed the columns' feet in the trial
-global route by 1,600 to 12,441 against R13's 59, so the partition is back on R13's
-outline and flow, which the top's T22 also used. The partition's routing and the top's setup into the replay queue's
-clock gates (-80.9 ps) are the largest open items.
+is listed in `signoff/pending`. The partition's column cells, and those that global
+placement leaves over the macros, are spread across each column's width as well as
+over its height, and M5 pairs stand inside the row ends beside the macro halos. R21
+leaves 105 routing violations after eleven passes (R13: 2,600), reads a static drop
+of 0.27% and 0.23% (limit 0.4%), meets hold and misses setup by 52.0 ps on its
+extracted wires. The partition's setup into its cycle-6 registers, its routing at
+the macro row, and the top's setup into the replay queue's clock gates (-80.9 ps)
+are the largest open items. The top has not been built on R21's views.
 
 ## Targets and measured results
 
@@ -45,42 +41,44 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` R19 (R13's route, no ECO): setup WNS -36.0 ps, TNS -2.4 ns (216 endpoints, a write queue's head into `word_c5`); with the ECO -101.9 ps (R17) and -199.6 ps (R18). `sf_top` extracted after four passes, on R11's views: -80.9 ps (128 endpoints, into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path | S18, S17, S15, X12 |
-| placement goal | WNS no worse than -56 ps | `sf_bank` -18.6 ps (TNS -87.8 ps, ideal clocks); `sf_top` -47.7 ps (TNS -155.5 ps) | R13, T22 |
-| hold at FF | met | `sf_bank` -3.8 ps at 2 endpoints (`scan_in[6]` into scan inputs, R19); met with the ECO's hold buffers (+2.0 ps, R17); `sf_top` -7.1 ps at one endpoint (`scan_in[2]` into `u_bank0`), met at SS and TT, with no ECO; flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps) | S18, S17, S15, X12 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` R21 (no ECO): setup WNS -52.0 ps, TNS -2.0 ns (128 endpoints, into `word_c6` behind the slice's cycle-6 clock gate); R20 -62.6 ps; R19 -36.0 ps. `sf_top` extracted after four passes, on R11's views: -80.9 ps (128 endpoints, into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path | S22, S20, S18, S15, X12 |
+| placement goal | WNS no worse than -56 ps | `sf_bank` -3.7 ps (TNS -10.8 ps, ideal clocks); `sf_top` -47.7 ps (TNS -155.5 ps) | R21, T22 |
+| hold at FF | met | `sf_bank` met in every mode (+5.2 ps, R21); R20 -4.8 ps at one scan input; `sf_top` -7.1 ps at one endpoint (`scan_in[2]` into `u_bank0`), met at SS and TT, with no ECO; flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps) | S22, S20, S15, X12 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
 | MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T22 with the partition R11) | F3, N34 |
-| partition utilization | 54% | 54.3% routed (R19), 51.9% placed (R13) | R19, R13 |
-| SLVT share | at most 28% | `sf_bank` 7.5% of 28,710 cells after routing (R19); 2.2% of 22,141 placed (R13) | R19, R13 |
+| partition utilization | 54% | 54.0% routed (R21) | R21 |
+| SLVT share | at most 28% | `sf_bank` 6.5% of 27,761 cells after routing | R21 |
 | partition size | 26,000 cells planned | 20,029 at synthesis | B5 |
 | top size | 17,000 cells planned | 32,319 at synthesis (`REPLAY_DEPTH` 32) | T21 |
 | whole block | 121,000 cells planned | 112,435 at synthesis (4 x 20,029 + 32,319) | R10, T21 |
 | outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 914.274 x 154.440 um (5.9:1) | specification, R13, T22 |
-| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 18 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T22 with R11), the partition's 10 through its final netlist | T22, N32, N30 |
-| routing | no overflow, no violation | `sf_bank` R13: global route 353 overflow after repair, 2,600 violations after eleven detailed passes, 2,553 read by sign-off with 779 shorts (R19); R11: 1,408; `sf_top` 0 overflow, 561 violations after four passes | R13, R19, S18, T22 |
-| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 1.13% on VDD and 0.70% on VSS over its own M5 pins (R19; 0.27% and 0.23% with the row-end straps of G4, not built: R9 tried them and was cut off); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S18, S15, G4 |
+| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 18 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T22 with R11), the partition's 10 (354 and 355 flops) through its final netlist (R21) | T22, N32, N41 |
+| routing | no overflow, no violation | `sf_bank` R21: global route 414 overflow after repair, 105 violations after eleven detailed passes, 143 read by sign-off, 124 of them M4 shorts at the macro row (S21); R13: 2,600; `sf_top` 0 overflow, 561 violations after four passes | R21, S21, R13, T22 |
+| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 0.27% on VDD and 0.23% on VSS over its own M5 pins, with the row-end straps (R21; R20 without them 1.12% and 0.70%); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S21, S20, S15 |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
-| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R19: 20 checks pass, record failed on R11's recorded wire length (since recorded again from R19 in S19), seven open on the pending list; `sf_top` SIGNOFF FAIL on T22 without drc and the function checks: 17 checks pass, six open (see `runs/signoff.rst`) | S18, S19, S15 |
+| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF OPEN on R21: 22 checks pass, five open on the pending list (slack, routing, lvs, clocks, electrical); `sf_top` SIGNOFF FAIL on T22 without drc and the function checks: 17 checks pass, six open (see `runs/signoff.rst`) | S22, S15 |
 
 ## Open items
 
-- The partition's detailed routing leaves 2,600 violations after eleven passes (R13)
-  and 2,736 after the ECO's four (R17); R19's GDS has 133 shorts (S18). Of the route's, column 0 holds 431, column 1 5,
-  column 2 192 and column 3 1,931, at x 165 to 172 um among
-  buffers of the fanout cap that serve loads in other columns: repair puts a buffer
-  at the middle of its loads, over a macro pair for a net that reaches two columns,
-  and legalization moves it into the nearer column. The scan enable's `fanout2311`
-  stands in column 3 and drives 32 scan inputs mostly in column 2 at 677 ps of slew.
-  Buffering such nets one column at a time ahead of repair is the next change.
-- The partition's setup missed by 109.1 ps from `u_lookup.push_write_c6` into
-  `target_entry_c6` (S13, R11): the capturing register was clocked 112.3 ps early
-  through the lookup's cycle-6 clock gate. Since commit 9f4bf32 the flow puts BUFx2
-  delay buffers ahead of that gate until its registers are clocked within 15 ps of
-  `push_write_c6` (R13: two buffers, 0.0 ps apart). R13 after its route reads setup
-  -36.0 ps (TNS -2,422.8 ps) on its extracted wires (S18: 216 endpoints), and hold
-  -3.8 ps at two scan inputs; the ECO's hold buffers met hold (+2.0 ps in S17).
+- The partition's detailed routing leaves 105 violations after eleven passes (R21),
+  86 of them M4 shorts where a clock or signal net crosses the entry macros' row at
+  the abutting backs of two pairs; sign-off reads 143 and traces 2 shorts in the GDS
+  (S22). Before the column cells were spread across the columns' width, R13 left
+  2,600, 1,937 of them in column 3's crowded west half.
+- Nets of more than 32 loads that reach two columns still get fanout buffers that
+  serve both (R20: `fanout2148` in column 3 drives 16 loads in column 2). Four trial
+  placements that gave each column's loads a buffer of their own ahead of repair
+  failed (B27 to B30 in `runs/bank_route.rst`): repair_design left the new nets
+  unsplit, crashed once the timing graph was rebuilt, or, ahead of the timing-driven
+  pass, took only the clock and the scan enable.
+- The partition misses setup by 52.0 ps (R21, 128 endpoints), from the lookup's
+  cycle-5 registers into the pairs' `word_c6` registers, whose clock arrives behind
+  the slice's cycle-6 gate 127 ps before the launching register's. The slew limit is
+  missed at 228 pins at SS, worst the test enables of `g_pair[1]`'s slot clock gates
+  (516 ps), and the clock slew at TT at five MBIST compare registers (66.1 ps
+  against 60 ps).
 - The partition has no margin in height: cores 0.54 to 1.62 um shorter than R13's,
   with the same 15.67 um columns, overflowed the trial global route by 1,600 to 12,441
   in the columns' lower 25 um (B19 to B24), where R13 reads 59. Its foot drivers need
@@ -92,18 +90,11 @@ Each figure names the run that made it (see `runs/runs.rst`).
   first try, B22 and B23). R13's flow places on its own outline at four threads; another
   outline or region change can meet the error again. A third pass for the band's logic
   alone, with the columns blocked, did not converge (B20, GPL-0305).
-- The timing ECO stage's repair timed the nets it added without wires (EST-0027). On
-  R13 it read setup +20.2 ps, and the final extraction -101.9 ps (R17): a clone drove
-  16 loads in 134.8 ps once routed. Setup is now repaired by sizing and threshold
-  voltage only (commit 9c8a2ca), and R18 read -199.6 ps: the ECO's slew buffers on
-  column 3's select nets were routed again through its congestion. The final stage
-  now starts from the route stage's database (R19), and the ECO waits for column 3.
-- The partition's drop (1.13%) comes from rail segments fed from one side, where the
-  tree's delay and leaf buffers sit: the last 4 um of rows whose nearest strap falls in
-  a macro's halo. An M5 pair inside each such row end read 0.27% and 0.23% on R8's
-  placement (G4 in `runs/power_grid.rst`); R9 built them and was cut off in its
-  fourth detailed pass with a third more violations than R8 at each of the first
-  three, so they wait for a route that pays for their M5 tracks.
+- The timing ECO stage's repair timed the nets it added without wires (EST-0027), and
+  on R13 it made the block worse (R17 -101.9 ps, R18 -199.6 ps). On R20's clean route
+  it repaired to setup +13.9 ps and hold +9.6 ps, but its first detailed pass left
+  4,914 violations where the route had left 136, and it was stopped (R22). The final
+  stage starts from the route stage's database, and the ECO has not run on R21.
 - The top's setup misses by 80.9 ps (S15) from the request port registers into the
   replay entries' clock-gate enables: each gate takes the clock at the head of its
   branch, 188 ps before the registers that launch its enable. T21 missed by 34.9 ps
@@ -125,7 +116,8 @@ Each figure names the run that made it (see `runs/runs.rst`).
   shift, and clocks `u_bank0`'s registers 70.6 ps after the top's at SS, the other
   partitions within 26 ps.
 - The partition's `scan_in[4]` met logic with no buffer between (S13); each scan input
-  has its own buffer since commit 9f4bf32, which sign-off has not yet read.
+  has had its own buffer since commit 9f4bf32, and no scan input is among the 228
+  pins over the slew limit at SS in S21's report.
 - Scan ports are held to 40% of the core clock in the functional mode by the locked
   limits. Paths from scan inputs, into partitions' scan inputs and to scan outputs are
   timed for setup in shift only, and the lockup latches' paths keep a bound of one
@@ -152,8 +144,8 @@ sign-off. The ASAP7 platform is read where it is installed (`$FLOW_HOME/platform
 | `make model` | the Murphi message and pipeline models (outside CI, a few minutes) |
 | `make model-test` | the reference model's tests |
 | `make bank` | `sf_bank` from RTL through placement |
-| `make -f flow/flow.mk final BLOCK=sf_bank` | the partition through its tree, global and detailed route, extraction, timing ECO and final extraction (also `gds`, `views VIEW_STAGE=final`) |
-| `make -f flow/sf_top/top.mk final` | the top through its trunk, routing, timing ECO and extraction on the partition's views (also `gds`, `bumps`, `pin_orders`, `final_image`) |
+| `make -f flow/flow.mk final BLOCK=sf_bank` | the partition through its tree, global and detailed route and final extraction, through the timing ECO when the block's ECO settings name it as the final stage's source (also `gds`, `views VIEW_STAGE=final`) |
+| `make -f flow/sf_top/top.mk final` | the top through its trunk, routing and extraction on the partition's views, from the database its settings name (the route's; also `gds`, `bumps`, `pin_orders`, `final_image`) |
 | `make flat-timing` | flat timing of both levels in OpenSTA, every mode at both corners (`flow/flat.mk`) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and our own checks (hours) |
 | `make scan-shift`, `make reset-xcheck`, `make mbist-flat` | our netlist checks (`sim/checks.mk`); `make checks-bad` shows each failing on a bad input |
