@@ -1,5 +1,6 @@
 # Clock tree, then timing repair against the propagated clocks
 source flow/lib/stage.tcl
+source flow/lib/channels.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set_thread_count $::env(NUM_THREADS)
 
@@ -11,6 +12,7 @@ set_routing_adjustments
 
 # tree
 source flow/$::env(BLOCK)/clock.tcl
+move_channel_buffers cts_tree
 detailed_placement
 
 # Port budgets now count from the mean arrival at the registers, so the constraints
@@ -20,9 +22,14 @@ read_mode $flow_mode
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $::build/reports/cts_skew.rpt
 set_repair_limits
+# The scan enable is buffered here too, with its case analysis lifted as in placement: a fanout
+# buffer that placement left with 32 loads over 77 by 92 um gave 516 ps slews on R21.
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+move_channel_buffers cts
 detailed_placement
 check_placement
 global_connect

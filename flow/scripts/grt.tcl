@@ -1,5 +1,6 @@
 # Global route with repair on its parasitics, then antenna repair
 source flow/lib/stage.tcl
+source flow/lib/channels.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set_thread_count $::env(NUM_THREADS)
 
@@ -22,10 +23,16 @@ report_stage global_route
 # repair on global-route parasitics, then a second global route
 # Incremental global routing stops on the pin-edge overflow (GRT-0232) where the full route goes
 # on, so the nets are routed again whole after the repair.
+move_channel_buffers grt
 set_repair_limits
+# The scan enable is buffered here too, with its case analysis lifted as in placement: a fanout
+# buffer that placement left with 32 loads over 77 by 92 um gave 516 ps slews on R21.
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+move_channel_buffers grt_repaired
 detailed_placement
 global_route -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $::build/reports/route_congestion_repaired.rpt -verbose

@@ -19,7 +19,10 @@ global_placement -density $place_density
 scan_stitch_chains scan_in scan_out $scan_row_pitch DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
 # global placement
-global_placement -timing_driven -density $place_density
+# With the chains walked channel by channel (B31), the timing-driven placement diverged at
+# iteration 200 (GPL-0307, HPWL up 24% in ten iterations as the overflow fell to 0.10), at four
+# threads as at eight. The density penalty grows more slowly than the tool's 1.05 per step.
+global_placement -timing_driven -density $place_density -max_phi_coef 1.04
 
 # Regions of the floorplan guide global placement only: kept as fences, they left no room for the
 # buffers that repair puts on the nets leaving them, and legalization failed.
@@ -46,6 +49,7 @@ set_case_analysis 0 [get_ports $scan_enable]
 report_checks -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
   -slack_max 0 -format summary > $::build/reports/place_unrepaired.rpt
 repair_timing -setup -setup_margin $setup_margin
+move_channel_buffers place
 
 # legalization
 detailed_placement

@@ -10,7 +10,11 @@ set_cts_config -root_buf BUFx12f_ASAP7_75t_L \
 # macros and the clock gates get the tree builder's macro tree. Hung on the register tree instead
 # (nearest leaf net, or one or two levels above it), the macros took 80 to 100 um of leaf wire,
 # and hold at the fast corner fell from -72 ps at 591 endpoints to -92 ps at 1,498.
-clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets
+# Leaf clusters are held to 35 um across. At the tree builder's 50 um, one leaf of R21 reached
+# from x 20 to 74 um over the band, and its far registers (the MBIST compare registers of
+# g_pair[0]'s wrappers) saw a clock slew of 66.1 ps at TT.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_max_diameter 35 -balance_levels \
+  -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # clock gates left open
@@ -46,14 +50,53 @@ foreach gate $gates {
 puts "clock: [llength $gates] clock gates, $open_gates of them left open by the tree builder"
 
 # cycle-6 clock gates
-# The tree builder reaches each slice's cycle-6 gate from a leaf of the root's tree, and in R8 the
-# word_c6 registers arrived about 60 ps before the port registers' mean at the slow corner (port
-# skew 58.3 ps against 55.6 ps at word_c6[32]). A buffer ahead of each gate moved them about 10 ps
-# later against the word_c5 registers on a trial placement (B17). In R8 the paths into word_c6
-# held the worst setup slack (-98.7 ps), and the paths out of it had 29.6 ps to spare.
+# The tree builder reaches each slice's cycle-6 gate from a leaf of the root's macro tree, so the
+# gate's registers are clocked well before the register tree's (R21: g_pair[0]'s word_c6 127 ps
+# before u_lookup.forward_same_c5, setup -52.0 ps into them, +69.4 ps out of them; g_pair[1]
+# -18.8 and +132.5 ps). Buffers go ahead of each slice's gate while the worst setup slack into
+# its registers is 20 ps or more below the worst out of them, eight at most.
+proc gate_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        # the tree builder's dummy loads drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[$inst findITerm CLK] eq $iterm} {
+        lappend registers [get_cells [string map {\\ {}} [$inst getName]]]
+      }
+    }
+  }
+  return $registers
+}
+proc worst_setup {direction registers} {
+  set path [find_timing_paths $direction $registers -path_delay max -corner slow]
+  return [get_property $path slack]
+}
+estimate_parasitics -placement
 for {set k 0} {$k < 4} {incr k} {
-  insert_buffer -load_pins [get_pins "g_pair\[$k\].u_slice.u_gate_c6.u_icg/CLK"] \
-    -buffer_cell BUFx2_ASAP7_75t_L -buffer_name c6_gate_delay
+  set gate [[ord::get_db_block] findInst "g_pair\\\[$k\\\].u_slice.u_gate_c6.u_icg"]
+  set registers [gate_registers $gate]
+  set count 0
+  while {$count < 8} {
+    set into [worst_setup -to $registers]
+    set out [worst_setup -from $registers]
+    if {$out - $into < 20} break
+    insert_buffer -load_pins [get_pins "g_pair\[$k\].u_slice.u_gate_c6.u_icg/CLK"] \
+      -buffer_cell BUFx2_ASAP7_75t_L -buffer_name c6_gate_delay
+    incr count
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %d delay buffers ahead of g_pair\[%d\]'s cycle-6 gate (%d registers), setup %.1f ps into them, %.1f ps out (slow)" \
+    $count $k [llength $registers] $into $out]
 }
 
 # the lookup's cycle-6 gate

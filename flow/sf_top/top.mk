@@ -23,7 +23,7 @@ tree_views = $(TREE_VIEWS)/$(PARTITION)/$(PARTITION).lef $(TREE_VIEWS)/$(PARTITI
   $(foreach corner,slow fast,$(TREE_VIEWS)/$(PARTITION)/$(PARTITION)_$(corner).lib)
 top_rtl = $(shell echo 'source flow/$(TOP)/setup.tcl; puts $$rtl_files' | tclsh)
 partition_chains = $(PARTITION_VIEWS)/$(PARTITION)/scan_chains.txt
-top_libs = flow/lib/platform.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/top_scan.tcl flow/lib/top_views.tcl
+top_libs = flow/lib/platform.tcl flow/lib/stage.tcl flow/lib/channels.tcl flow/lib/scan.tcl flow/lib/top_scan.tcl flow/lib/top_views.tcl
 # Block files by the stages that source them
 top_files = flow/$(TOP)/setup.tcl flow/$(TOP)/repeaters.tcl
 floorplan_files = $(addprefix flow/$(TOP)/,floorplan.tcl channels.tcl pdn.tcl bumps.tcl)
