@@ -1091,6 +1091,13 @@ multiplexers) in bit order over the column above the read pins. Without this
 the placer gathers the column's cells at its foot, where the trial global
 route then overflowed by 25,859 (run B5).
 
+The entry macros' row leaves no horizontal tracks between the columns, so a
+net with pins in two columns must leave the row through the band. Where such
+a net is driven from inside a column by a repair buffer, the flow moves the
+buffer just below the column that holds most of the net's loads. The clock
+tree's buffers stay where the tree builder put them, because a move after
+its balancing delays the clocks behind them.
+
 A partition has 218 pins, mostly ``req_*`` (59 with valid), ``rsp_*``
 (113) and ``bist_*`` (23). At four M4 tracks (0.192 um) they take 42 um of
 the band's 66 um edge.

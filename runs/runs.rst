@@ -774,6 +774,46 @@ Physical runs
      - 
      - 4,914 after the first pass
      - 279 cells added or changed, 715 nets rerouted
+   * - B31
+     - 63c994d with f153865's chain order
+     - ``sf_bank``
+     - placement with each column's flip-flops walked on their own
+     - 
+     - 
+     - 
+     - not run
+     - not routed
+     - the timing-driven global placement diverged at iteration 200 (GPL-0307), at eight threads and at four
+   * - B32
+     - 63c994d with B31's changes, the placement's density penalty at 1.04
+     - ``sf_bank``
+     - placement, four threads
+     - +3.6
+     - 0.0
+     - -1.7
+     - not run
+     - not routed
+     - flip-flops that the first placement left over a macro were walked as open core: 8 scan nets still left their column
+   * - B33
+     - f153865
+     - ``sf_bank``
+     - placement at four threads, tree and repair at 14 (twice), global route; stopped
+     - +1.9 (tree)
+     - 0.0
+     - +9.2
+     - 10,392
+     - not routed
+     - placed +7.8 ps, 1 scan net leaving its column, but 326,003 um of placed wire (R21: 290,135 um); with the tree's buffers moved, -37.0 ps and hold -37.7 ps
+   * - B34
+     - 63c994d with f153865's changes but R21's chain order
+     - ``sf_bank``
+     - placement at four threads, the tree at eight; stopped for B33
+     - -3.7 (placed)
+     - -10.8
+     - -1.6
+     - not run
+     - not routed
+     - 290,571 um of placed wire; the tree stage first failed on a dummy load of the tree builder, which the cycle-6 gate walk now skips
 
 Function and model runs
 =======================

@@ -54,16 +54,21 @@ proc inst_channel {boxes inst} {
 # Buffers out of the channels
 # A net with pins in two channels must leave them below the macros, because the macros take
 # every horizontal track between the channels. Routed from a buffer inside a channel, such nets
-# crossed the macros on M4 instead (R21: two nets of the tree's delay buffers and three of repair
-# buffers held 90 of 143 routing violations). The buffer or inverter that drives such a net from
-# a channel is moved just below the channel that holds most of the net's loads, and
-# legalization follows. Nets driven from a channel by other cells are listed. Macro pins
-# are reached from their own channel and are left out.
+# crossed the macros on M4 instead (R21: three nets of repair buffers held 44 of 143 routing
+# violations). The buffer or inverter that drives such a net from a channel is moved just below
+# the channel that holds most of the net's loads, and legalization follows. Nets driven from a
+# channel by other cells are listed. Macro pins are reached from their own channel and are left
+# out.
+#
+# Clock nets stay where the tree builder put them, although two of R21's delay buffer nets held
+# another 46 violations. Moved after the tree's latency balancing (B33), the delay buffers
+# between columns 2 and 3 made g_pair[3]'s macro clocks 98 ps later, and the tree stage read
+# setup -37.0 ps out of the macros and hold -37.7 ps into them.
 proc move_channel_buffers {stage} {
   set boxes [macro_boxes]
   set moved 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     set driver ""
     set channels [dict create]
     foreach iterm [$net getITerms] {

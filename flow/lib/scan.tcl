@@ -1,7 +1,5 @@
 # Scan flip-flops and chains by odb
 
-source [file dirname [info script]]/channels.tcl
-
 # Swap every DFFHQN for the SDFH of the same drive and threshold voltage, SE on the enable port.
 # SI stays open until the chains are stitched after global placement.
 proc scan_swap_flops {enable_port exclude} {
@@ -87,16 +85,10 @@ proc scan_port_width {in_port} {
 # of equal flop count as there are chains, and each slice is walked in rows of row_pitch, serpentine.
 # A DLLx1 lockup latch goes where a chain passes to another clock. SDFH has only QN, so every flop
 # inverts the shifted data: the patterns and the shift test take each position's parity.
-#
-# Flip-flops in a channel between macros are walked after the open core's, channel by channel
-# from west to east, up the channel's west half and down its east half. A serpentine row through
-# two channels crossed the macros between them on M4, where the macros leave no tracks: on R21
-# two such scan nets held 30 of the partition's 143 routing violations.
 proc scan_stitch_chains {in_port out_port row_pitch latch_master buffer_master} {
   set block [ord::get_db_block]
   set chains [scan_port_width $in_port]
   set dbu [$block getDbUnitsPerMicron]
-  set macro_boxes [macro_boxes]
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -114,36 +106,14 @@ proc scan_stitch_chains {in_port out_port row_pitch latch_master buffer_master} 
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
     set keyed {}
-    set channels [dict create]
     foreach flop [lrange $flops $first $last] {
       lassign $flop inst x y
-      set channel [macro_channel $macro_boxes $x $y]
-      if {[llength $channel]} {
-        dict lappend channels [lindex $channel 0] [list $flop {*}$channel]
-        continue
-      }
       set row [expr {$y / $pitch}]
       lappend keyed [list [expr {$row % 2 ? -$x : $x}] $row $flop]
     }
     set order {}
     foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
       lappend order [lindex $item 2]
-    }
-    foreach west [lsort -integer [dict keys $channels]] {
-      set up {}
-      set down {}
-      foreach item [dict get $channels $west] {
-        lassign $item flop west_edge east_edge
-        lassign $flop inst x y
-        if {2 * $x < $west_edge + $east_edge} {
-          lappend up [list $y $flop]
-        } else {
-          lappend down [list $y $flop]
-        }
-      }
-      foreach item [concat [lsort -integer -index 0 $up] [lsort -integer -decreasing -index 0 $down]] {
-        lappend order [lindex $item 1]
-      }
     }
     # A chain must not end on a synchronizer's first stage, which the crossing check rejects.
     if {[string match *sync_meta* [[lindex $order end 0] getName]] && [llength $order] > 1} {

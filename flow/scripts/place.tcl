@@ -1,5 +1,6 @@
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/channels.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set_thread_count $::env(NUM_THREADS)
 
@@ -19,10 +20,7 @@ global_placement -density $place_density
 scan_stitch_chains scan_in scan_out $scan_row_pitch DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
 # global placement
-# With the chains walked channel by channel (B31), the timing-driven placement diverged at
-# iteration 200 (GPL-0307, HPWL up 24% in ten iterations as the overflow fell to 0.10), at four
-# threads as at eight. The density penalty grows more slowly than the tool's 1.05 per step.
-global_placement -timing_driven -density $place_density -max_phi_coef 1.04
+global_placement -timing_driven -density $place_density
 
 # Regions of the floorplan guide global placement only: kept as fences, they left no room for the
 # buffers that repair puts on the nets leaving them, and legalization failed.
