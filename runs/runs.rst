@@ -814,6 +814,36 @@ Physical runs
      - not run
      - not routed
      - 290,571 um of placed wire; the tree stage first failed on a dummy load of the tree builder, which the cycle-6 gate walk now skips
+   * - B35
+     - 18d0f70 with the density penalty at 1.04
+     - ``sf_bank``
+     - placement at four threads
+     - 
+     - 
+     - 
+     - not run
+     - not routed
+     - the timing-driven global placement diverged at iteration 240 (GPL-0307)
+   * - R23
+     - 18d0f70
+     - ``sf_bank``
+     - B34's placement, tree to final stage at 14 threads, eleven detailed passes, no ECO
+     - -38.1
+     - -1,817.2
+     - -6.9
+     - 480 after repair
+     - 116 after eleven passes
+     - 352,887 um of wire; no sign-off run
+   * - T24
+     - 63c994d
+     - ``sf_top``
+     - synthesis to the first detailed pass on R21's views, six threads; stopped
+     - -9.7 (global route, repaired)
+     - -30.0
+     - +2.6
+     - 0
+     - 23,216 after the first pass
+     - 32,319 logic cells; 13,332 hold buffers
 
 Function and model runs
 =======================
@@ -1113,6 +1143,14 @@ Function and model runs
      - fe2abb2
      - ``signoff run signoff/sf_bank.toml --record`` on R21, eight jobs, 24 minutes
      - SIGNOFF OPEN, 22 pass (drc and ir among them); open: slack, routing, lvs, clocks, electrical; figures written to ``runs/signoff.csv``
+   * - C19
+     - f153865
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 22 minutes beside B33's tree
+     - pass
+   * - C20
+     - 18d0f70
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, at the lowest priority beside R23's route, 66 minutes
+     - pass
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)

@@ -859,3 +859,46 @@ um). The column, sized from the same 5,127 um2 of cells over the shorter partiti
 comes out 86.18 um wide, and the die 915.192 x 152.820 um (T22: 914.274 x 154.440 um).
 The channels took 1,556 repeaters, 1,037 of them fixed in the channels, for 409 nets of
 the outer partitions and 109 west-edge ports. T23 was not placed.
+
+The top on R21's views (T24)
+============================
+
+T24 built the top again from synthesis on R21's views (commit 63c994d, six threads,
+2026-12-23): placement on R21's placed timing views, the tree and the global route on
+its routed views, with R21's routed abstract from the floorplan on. The die is
+914.274 x 154.440 um, as in T22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow
+   * - placement
+     - -44.2
+     - -220.8
+     - +14.5
+     -
+   * - tree and repair (13,307 hold buffers)
+     - +0.2
+     - 0.0
+     - +15.6
+     -
+   * - global route, before repair
+     - -73.9
+     - -6,286.8
+     - +0.4
+     - 0
+   * - after repair (25 hold buffers) and a second global route
+     - -9.7
+     - -30.0
+     - +2.6
+     - 0 (756,620 um)
+
+After its repair the global route reads -9.7 ps, where T22's read -30.1 ps. The first
+detailed pass left 23,216 violations (T22: 22,524). T24 was stopped there, in its
+second pass, to give the cores to the partition's R23, so it has no routed or
+extracted figures, no sign-off run and no flat timing run. T22 stays the top's latest
+routed database.
