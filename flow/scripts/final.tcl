@@ -18,6 +18,9 @@ write_spef $::build/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::build/final.spef
 }
+# The port budgets count from the register nearest the mean clock arrival, chosen when the
+# constraints are read, so they are read again on the extracted wires as sign-off reads them.
+read_mode $flow_mode
 
 report_stage final
 

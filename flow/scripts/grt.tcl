@@ -12,12 +12,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_routing_adjustments
 
 # global route
-# The overflow left after a few rounds lies in gcells over the macros' pin edges, whose M4 capacity
-# is 0 although the detailed router reaches the pins from the column. Further rounds cannot remove
-# it, so routing goes on and the detailed router's DRC count decides.
-global_route -congestion_iterations 5 -allow_congestion \
+# After five rounds R23 left 470 gcells of overflow, every one of them a net run straight across
+# the macro row on M4 between two columns (the clock's delay buffers, repair buffers and scan
+# links), and the detailed router left 84 M4 shorts there. Twelve more rounds took R23's
+# repaired route to no overflow, the nets going down through the band instead.
+global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $::build/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival, chosen when the
+# constraints are read, so they are read again on the global route's wires. Chosen before
+# the tree's wires, R23's reference made its port hold read 8 to 10 ps better than sign-off.
+read_mode $flow_mode
 report_stage global_route
 
 # repair on global-route parasitics, then a second global route
@@ -34,7 +39,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 move_channel_buffers grt_repaired
 detailed_placement
-global_route -congestion_iterations 5 -allow_congestion \
+global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $::build/reports/route_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt

@@ -1,14 +1,11 @@
 # sf_bank timing ECO on the routed block
 
-# The route stage's last slacks come from global-route parasitics: R11's routed block read hold
-# -10.3 ps where its global route had read -4.3 ps after repair to 10 ps, and sign-off -15.2 ps.
-# The ECO repairs on the extracted wires, to the same margins as the stages before.
-set eco_setup_margin $setup_margin
-set eco_hold_margin $hold_margin
-set eco_route_passes 4
-
-# The final stage starts from the route stage's database, not the ECO's. On R13 both ECO
-# variants left the block worse than the route they started from (extracted setup -36.0 ps,
-# 2,600 violations): R17 read -101.9 ps with 2,736 and R18 -199.6 ps with 2,812, because
-# the nets they added or changed were routed again through the congested column 3.
-set final_source route
+# The route stage's last slacks come from global-route parasitics: R23 read -39.5 ps after
+# repair on the global route and -38.1 ps on the extracted wires. The ECO works on the extracted
+# wires and changes threshold voltages only, because a buffer, clone or resized cell must be
+# routed again: on R13 and R20 that rerouting through the macro row left 2,736 and 4,914
+# violations where the route had left about a hundred (R17, R22).
+set eco_setup_margin 5
+set eco_hold_margin 2
+set eco_setup_passes 8
+set eco_hold_passes 4
