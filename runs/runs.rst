@@ -833,7 +833,27 @@ Physical runs
      - -6.9
      - 480 after repair
      - 116 after eleven passes
-     - 352,887 um of wire; no sign-off run
+     - 352,887 um of wire; sign-off S23
+   * - B37
+     - 18d0f70
+     - ``sf_bank``
+     - R23's repaired global route done again with 30 rounds, four threads
+     - 
+     - 
+     - 
+     - 0 after 12 extra rounds
+     - not routed
+     - 407,810 um of global route
+   * - B38
+     - 18d0f70 with 282bf25's ECO
+     - ``sf_bank``
+     - threshold-voltage ECO on R23's routed block, extracted wires, two threads
+     - +5.6
+     - 0.0
+     - -13.5
+     - 
+     - as R23 (no wire changed)
+     - 738 cells to SLVT for setup, 18 slew drivers to SLVT, 86 cells slower for hold; the first try crashed in its hold pass
    * - T24
      - 63c994d
      - ``sf_top``
@@ -1151,6 +1171,10 @@ Function and model runs
      - 18d0f70
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, at the lowest priority beside R23's route, 66 minutes
      - pass
+   * - S23
+     - 553bd3c
+     - ``signoff run signoff/sf_bank.toml --record`` on R23, eight jobs, 19 minutes
+     - SIGNOFF FAIL, 21 pass; failed: drc (2 M4.S.2 spacing markers in the band at 76.9, 51.9 um); open: slack, routing, lvs, clocks, electrical
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)

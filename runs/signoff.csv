@@ -4,18 +4,18 @@ sf_bank,bench_mbist_cycles,2588
 sf_bank,bench_replay_depth,32
 sf_bank,bench_workload_end_ns,7479.3
 sf_bank,bench_workload_start_ns,1924.3
-sf_bank,cell_area_um2,3896.62
+sf_bank,cell_area_um2,3911.25
 sf_bank,core_area_um2,29279.2
 sf_bank,die_area_um2,29653.5
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,8
-sf_bank,hold_slack_ns,0.005227
+sf_bank,hold_slack_ns,-0.015104
 sf_bank,period_ns,1.111
-sf_bank,power_mw,53.0618
-sf_bank,setup_slack_ns,-0.051993
+sf_bank,power_mw,53.0709
+sf_bank,setup_slack_ns,-0.038104
 sf_bank,synth_cells,22001
 sf_bank,timed_endpoints,34384
-sf_bank,wire_length_um,351965
+sf_bank,wire_length_um,352888
 sf_top,bench_lookups_per_cycle,2
 sf_top,bench_mbist_cycles,2588
 sf_top,bench_replay_depth,32

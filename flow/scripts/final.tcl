@@ -4,7 +4,11 @@ source flow/$::env(BLOCK)/setup.tcl
 set_thread_count $::env(NUM_THREADS)
 
 set ::clock_tree_built 1
+# A block's ECO settings may start the final stage from another stage's database.
 source flow/$::env(BLOCK)/eco.tcl
+if {![info exists final_source]} {
+  set final_source eco
+}
 load_stage $final_source
 
 # Extraction drops the router's patches, so the database and the DEF are written first.
