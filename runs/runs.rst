@@ -854,6 +854,16 @@ Physical runs
      - 
      - as R23 (no wire changed)
      - 738 cells to SLVT for setup, 18 slew drivers to SLVT, 86 cells slower for hold; the first try crashed in its hold pass
+   * - R24
+     - 282bf25, 54ab22d (final stage)
+     - ``sf_bank``
+     - R23's tree, global route of 30 rounds, eleven detailed passes, threshold-voltage ECO and final stage at 14 threads
+     - +8.1
+     - 0.0
+     - -6.2
+     - 0 after repair
+     - 174 after eleven passes
+     - 54.0%, SLVT 7.9% of 27,646 cells; 351,270 um of wire; sign-off S24
    * - T24
      - 63c994d
      - ``sf_top``
@@ -1175,6 +1185,22 @@ Function and model runs
      - 553bd3c
      - ``signoff run signoff/sf_bank.toml --record`` on R23, eight jobs, 19 minutes
      - SIGNOFF FAIL, 21 pass; failed: drc (2 M4.S.2 spacing markers in the band at 76.9, 51.9 um); open: slack, routing, lvs, clocks, electrical
+   * - S24
+     - 54ab22d
+     - ``signoff run signoff/sf_bank.toml --record`` on R24, eight jobs, 19 minutes
+     - SIGNOFF FAIL, 21 pass; setup met in every mode and corner; failed: drc (14 markers in the band); open: slack (hold -6.2 ps at FF), routing (174), lvs (24 shorts), clocks (69.9 ps at TT), electrical (8 pins)
+   * - N43
+     - 54ab22d
+     - ``scan-shift`` on the partition's final netlist (R24)
+     - pass, ten chains of 354 and 355
+   * - N44
+     - 54ab22d
+     - ``reset-xcheck`` on the partition's final netlist (R24)
+     - pass
+   * - C21
+     - a85cfce
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH
+     - see the closing figures of this table's next update
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)
@@ -1192,7 +1218,7 @@ Records
 =======
 
 * ``bank_placement.rst``: runs B1 to B4 of the partition.
-* ``bank_route.rst``: runs B5 to B24, the clock tree trials K1 to K10 and the routes R1 to R16 of the partition.
+* ``bank_route.rst``: runs B5 to B38, the clock tree trials K1 to K10, the routes R1 to R24 of the partition and the sign-off runs S21 to S24 on them.
 * ``coverage.rst``: runs F4 to F6.
 * ``netlist_checks.rst``: runs N1 to N13; the later netlist runs are in the table above.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.
