@@ -1199,8 +1199,8 @@ Function and model runs
      - pass
    * - C21
      - a85cfce
-     - ``make ci`` in a fresh clone, empty HOME and a bare PATH
-     - see the closing figures of this table's next update
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 14 minutes with nothing beside it
+     - pass
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)
