@@ -67,6 +67,45 @@ proc load_stage {stage} {
   read_corners $::place_vts $::macros
   read_db $::build/$stage.odb
   read_mode $::flow_mode
+  pad_band_cells
+}
+
+# Legalization keeps free sites beside the band's cells of many inputs (the block's
+# band_padding: least inputs and sites each side). The band lies below the highest
+# macro's bottom edge, the macro row's. Padding holds only for the session, so
+# every stage that legalizes sets it again from the placement it loads.
+proc pad_band_cells {} {
+  if {![info exists ::band_padding]} return
+  lassign $::band_padding least_inputs sites
+  set block [ord::get_db_block]
+  set band_top {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set bottom [[$inst getBBox] yMin]
+      if {$band_top eq {} || $bottom > $band_top} {
+        set band_top $bottom
+      }
+    }
+  }
+  set padded 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![$inst isPlaced]} continue
+    if {$band_top ne {} && [[$inst getBBox] yMax] > $band_top} continue
+    set inputs 0
+    foreach term [$master getMTerms] {
+      if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} {
+        incr inputs
+      }
+    }
+    # the command's own -instances takes timing names, which the escaped names break
+    dpl::set_padding_inst $inst [expr {$inputs >= $least_inputs ? $sites : 0}] \
+      [expr {$inputs >= $least_inputs ? $sites : 0}]
+    if {$inputs >= $least_inputs} {
+      incr padded
+    }
+  }
+  puts "padding: $padded band cells of $least_inputs or more inputs, $sites sites each side"
 }
 
 proc save_stage {stage} {

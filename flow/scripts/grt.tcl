@@ -36,7 +36,7 @@ unset_case_analysis [get_ports $scan_enable]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 move_channel_buffers grt_repaired
 detailed_placement
 global_route -congestion_iterations 30 -allow_congestion \

@@ -50,6 +50,7 @@ repair_timing -setup -setup_margin $setup_margin
 move_channel_buffers place
 
 # legalization
+pad_band_cells
 detailed_placement
 optimize_mirroring
 check_placement

@@ -10,10 +10,10 @@ set_cts_config -root_buf BUFx12f_ASAP7_75t_L \
 # macros and the clock gates get the tree builder's macro tree. Hung on the register tree instead
 # (nearest leaf net, or one or two levels above it), the macros took 80 to 100 um of leaf wire,
 # and hold at the fast corner fell from -72 ps at 591 endpoints to -92 ps at 1,498.
-# Leaf clusters are held to 35 um across. At the tree builder's 50 um, one leaf of R21 reached
+# Leaf clusters are held to 25 um across. At the tree builder's 50 um, one leaf of R21 reached
 # from x 20 to 74 um over the band, and its far registers (the MBIST compare registers of
-# g_pair[0]'s wrappers) saw a clock slew of 66.1 ps at TT.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_max_diameter 35 -balance_levels \
+# g_pair[0]'s wrappers) saw a clock slew of 66.1 ps at TT, and at 35 um R24's still saw 69.9 ps.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_max_diameter 25 -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 

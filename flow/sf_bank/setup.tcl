@@ -79,6 +79,10 @@ set setup_margin 20
 set max_fanout 32
 # Flat timing reads hold inside a block a few picoseconds worse than the block alone.
 set hold_margin 10
+# The band's routing violations of R24 sat in three spots of gates with five inputs (OR5
+# clusters on the nets of repair buffers), where the router left M2 shorts after eleven passes.
+# Such gates in the band keep one free site at each side.
+set band_padding {5 1}
 
 # clock tree and routing
 # The global route of K5 held 17% more wire capacitance than the placement estimate, 21% on the
@@ -86,6 +90,10 @@ set hold_margin 10
 # figures and M5's clock figures are raised by a fifth. Placement keeps the platform's, because
 # its timing-driven pass diverged (GPL-0307) with these.
 set routed_wire_rc {signal {0.0388 0.208} clock {0.0232 0.206}}
+# Hold is repaired to 20 ps at global route. R24's repair read +2.9 ps there against its 10 ps
+# margin, and sign-off read -6.2 ps on the routed and extracted block (scan links and port
+# inputs), which the threshold-voltage ECO can no longer slow.
+set route_hold_margin 20
 # Scan flip-flops may be upsized from the tree on: an SDFHx1 drove the lookup's tag bits across
 # the partition with 280 ps slews.
 set tree_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
