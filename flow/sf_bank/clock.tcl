@@ -13,7 +13,11 @@ set_cts_config -root_buf BUFx12f_ASAP7_75t_L \
 # Leaf clusters are held to 25 um across. At the tree builder's 50 um, one leaf of R21 reached
 # from x 20 to 74 um over the band, and its far registers (the MBIST compare registers of
 # g_pair[0]'s wrappers) saw a clock slew of 66.1 ps at TT, and at 35 um R24's still saw 69.9 ps.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_max_diameter 25 -balance_levels \
+# The macro tree's leaves are held to 25 um too. Left to the tree builder (168 um), one BUFx8
+# of R25 drove the clock pins of a g_pair[2] and a g_pair[3] macro 65 um apart along the top
+# edge, with 162 ps of slew at the pins at SS after the global route.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_max_diameter 25 \
+  -macro_clustering_max_diameter 25 -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
