@@ -864,6 +864,26 @@ Physical runs
      - 0 after repair
      - 174 after eleven passes
      - 54.0%, SLVT 7.9% of 27,646 cells; 351,270 um of wire; sign-off S24
+   * - R25
+     - 1d337b2
+     - ``sf_bank``
+     - synthesis to the first detailed pass at 14 threads, band padding, 25 um leaves, hold repaired to 20 ps; stopped
+     - -177.7 (global route, repaired)
+     - -63,961.1
+     - -173.0
+     - 0
+     - not reached
+     - one leaf buffer drove two entry macros 65 um apart (162 ps of clock slew at their pins)
+   * - R26
+     - cca09aa
+     - ``sf_bank``
+     - R25's placement, tree with the macro tree's clusters held to 25 um, 21 detailed passes, threshold-voltage ECO and final stage at 14 threads
+     - +5.8
+     - 0.0
+     - +2.5
+     - 0 after repair
+     - 0 after 21 passes
+     - 54.8%, SLVT 8.1% of 30,780 cells; 355,888 um of wire; sign-off S25, S26
    * - T24
      - 63c994d
      - ``sf_top``
@@ -1201,6 +1221,22 @@ Function and model runs
      - a85cfce
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 14 minutes with nothing beside it
      - pass
+   * - C22
+     - 1d337b2
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, at the lowest priority beside R25's global route, 13 minutes
+     - pass
+   * - S25
+     - cca09aa
+     - ``signoff run signoff/sf_bank.toml --record`` on R26, ten jobs, 11 minutes
+     - SIGNOFF FAIL, 21 pass; setup and hold met in every mode and corner, no routing violation, short or DRC marker; failed: the pending rows of slack, routing, lvs and drc, which no longer failed; open: clocks (67.3 ps at TT), electrical (19 pins at SS)
+   * - N45
+     - cca09aa
+     - ``scan-shift`` on the partition's final netlist (R26)
+     - pass, ten chains of 354 and 355
+   * - N46
+     - cca09aa
+     - ``reset-xcheck`` on the partition's final netlist (R26)
+     - pass
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)
@@ -1218,7 +1254,7 @@ Records
 =======
 
 * ``bank_placement.rst``: runs B1 to B4 of the partition.
-* ``bank_route.rst``: runs B5 to B38, the clock tree trials K1 to K10, the routes R1 to R24 of the partition and the sign-off runs S21 to S24 on them.
+* ``bank_route.rst``: runs B5 to B38, the clock tree trials K1 to K10, the routes R1 to R26 of the partition and the sign-off runs S21 to S26 on them.
 * ``coverage.rst``: runs F4 to F6.
 * ``netlist_checks.rst``: runs N1 to N13; the later netlist runs are in the table above.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.

@@ -4,18 +4,18 @@ sf_bank,bench_mbist_cycles,2588
 sf_bank,bench_replay_depth,32
 sf_bank,bench_workload_end_ns,7479.3
 sf_bank,bench_workload_start_ns,1924.3
-sf_bank,cell_area_um2,3897.85
+sf_bank,cell_area_um2,4131.62
 sf_bank,core_area_um2,29279.2
 sf_bank,die_area_um2,29653.5
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,8
-sf_bank,hold_slack_ns,-0.006208
+sf_bank,hold_slack_ns,0.002507
 sf_bank,period_ns,1.111
-sf_bank,power_mw,53.1136
-sf_bank,setup_slack_ns,0.008126
+sf_bank,power_mw,53.266
+sf_bank,setup_slack_ns,0.005786
 sf_bank,synth_cells,22001
 sf_bank,timed_endpoints,34384
-sf_bank,wire_length_um,351272
+sf_bank,wire_length_um,355888
 sf_top,bench_lookups_per_cycle,2
 sf_top,bench_mbist_cycles,2588
 sf_top,bench_replay_depth,32

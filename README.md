@@ -11,10 +11,10 @@ registers are in `doc/interface.rst`.
 
 ![sf_bank routed](runs/sf_bank_route.png)
 
-*`sf_bank` after eleven detailed routing passes and its timing ECO: the eight 256x128
+*`sf_bank` routed without violations and after its timing ECO: the eight 256x128
 entry macros as four facing pairs along the north edge with their write and read logic
 in the columns between them, the logic band below, the two PLRU register files in the
-south-west corner, pins on the east edge (run R24 in `runs/bank_route.rst`).*
+south-west corner, pins on the east edge (run R26 in `runs/bank_route.rst`).*
 
 ![sf_top routed](runs/sf_top_route.png)
 
@@ -24,16 +24,15 @@ column between the inner two and the channels beside them (run T22 in
 
 The design is **not signed off**. The RTL is frozen (commit c91ff7c, see the
 specification's section Outline at RTL freeze). Both levels have been taken to GDS
-and through the sign-off command (the partition R24 in full, S24; the top T22 on
+and through the sign-off command (the partition R26 in full, S25; the top T22 on
 R11's views without its drc and function checks, S15), and every miss of those runs
-is listed in `signoff/pending`. The partition's global route now runs to no overflow,
-and its timing ECO changes threshold voltages only, so the routed wires stay. R24
-meets setup in every mode and corner (+8.1 ps at SS), reads a static drop of 0.27%
-and 0.23% (limit 0.4%), misses hold by 6.2 ps at FF at five endpoints, and leaves 174
-routing violations in three crowded spots of its logic band, where its DRC fails on
-14 markers. The band's routing and the top's setup into the replay queue's clock
-gates (-80.9 ps) are the largest open items. The top has not been built on R24's
-views.
+is listed in `signoff/pending`. The partition R26 meets setup and hold in every mode
+and corner (+5.8 ps at SS, +2.5 ps at FF), routes with no violation, and passes DRC
+and the GDS's short and open trace, with a static drop of 0.24% and 0.23% (limit
+0.4%). Two of its items stay open: the clock slew at TT at five MBIST compare
+registers (67.3 ps against 60 ps) and 19 pins over the slew limit at SS. The top's
+setup into the replay queue's clock gates (-80.9 ps) and its routing are the largest
+open items, and the top has not been built on R26's views.
 
 ## Targets and measured results
 
@@ -41,43 +40,44 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` R24 with its ECO: setup met in every mode and corner, +8.1 ps at SS; R23 without ECO -38.1 ps; R21 -52.0 ps. `sf_top` extracted after four passes, on R11's views: -80.9 ps (128 endpoints, into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path | S24, S23, S22, S15, X12 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` R26 with its ECO: setup met in every mode and corner, +5.8 ps at SS (R24 +8.1 ps; R23 without ECO -38.1 ps). `sf_top` extracted after four passes, on R11's views: -80.9 ps (128 endpoints, into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path | S25, S24, S23, S15, X12 |
 | placement goal | WNS no worse than -56 ps | `sf_bank` -3.7 ps (TNS -10.8 ps, ideal clocks); `sf_top` -47.7 ps (TNS -155.5 ps) | R21, T22 |
-| hold at FF | met | `sf_bank` -6.2 ps at five endpoints (scan links and port inputs, R24), met at SS and TT; R21 met (+5.2 ps); `sf_top` -7.1 ps at one endpoint (`scan_in[2]` into `u_bank0`), met at SS and TT, with no ECO; flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps) | S24, S22, S15, X12 |
+| hold at FF | met | `sf_bank` met in every mode and corner, +2.5 ps at FF (R26; R24 -6.2 ps at five endpoints); `sf_top` -7.1 ps at one endpoint (`scan_in[2]` into `u_bank0`), met at SS and TT, with no ECO; flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps) | S25, S24, S15, X12 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
 | MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T22 with the partition R11) | F3, N34 |
-| partition utilization | 54% | 54.0% routed (R24) | R24 |
-| SLVT share | at most 28% | `sf_bank` 7.9% of 27,646 cells after the ECO (R21: 6.5%) | R24 |
+| partition utilization | 54% | 54.8% routed (R26; R24 54.0%) | R26 |
+| SLVT share | at most 28% | `sf_bank` 8.1% of 30,780 cells after the ECO, as the floorplan check counts them (R24: 7.9%) | R26 |
 | partition size | 26,000 cells planned | 20,029 at synthesis | B5 |
 | top size | 17,000 cells planned | 32,319 at synthesis (`REPLAY_DEPTH` 32) | T21 |
 | whole block | 121,000 cells planned | 112,435 at synthesis (4 x 20,029 + 32,319) | R10, T21 |
 | outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 914.274 x 154.440 um (5.9:1) | specification, R13, T22 |
-| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 18 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T22 with R11), the partition's 10 (354 and 355 flops) through its final netlist (R24) | T22, N32, N43 |
-| routing | no overflow, no violation | `sf_bank` R24: global route 0 overflow after repair, 174 violations after eleven detailed passes, 171 of them in three spots of the band, 37 shorts (S24); R21: 105, 86 of them M4 shorts at the macro row; `sf_top` 0 overflow, 561 violations after four passes | R24, S24, R21, T22 |
-| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 0.27% on VDD and 0.23% on VSS over its own M5 pins, with the row-end straps (R24 and R21; R20 without them 1.12% and 0.70%); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S24, S20, S15 |
+| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 18 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T22 with R11), the partition's 10 (354 and 355 flops) through its final netlist (R26) | T22, N32, N45 |
+| routing | no overflow, no violation | `sf_bank` R26: global route 0 overflow after repair, 0 violations after 21 detailed passes, no short or open in the GDS (S25); R24: 174 violations after eleven passes; `sf_top` 0 overflow, 561 violations after four passes | R26, S25, R24, T22 |
+| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 0.24% on VDD and 0.23% on VSS over its own M5 pins, with the row-end straps (R26; R24 0.27% and 0.23%; R20 without the straps 1.12% and 0.70%); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S25, S24, S20, S15 |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
 | sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R24: 21 checks pass, drc fails, five open on the pending list (slack, routing, lvs, clocks, electrical); R21 was OPEN with 22 (S22); `sf_top` SIGNOFF FAIL on T22 without drc and the function checks: 17 checks pass, six open (see `runs/signoff.rst`) | S24, S22, S15 |
 
 ## Open items
 
-- The partition's detailed routing leaves 174 violations after eleven passes (R24),
-  171 of them in three crowded spots of the band, at (75 to 78, 49 to 53) um under
-  column 1 and at (130 to 137, 31 to 44) and (111, 43) um; sign-off traces 24 shorts
-  in the GDS and its DRC fails on 14 markers there (S24). The macro row is clean since
-  the global route runs to no overflow (R21 left 86 M4 shorts there). Neither a
-  placement with fewer pins in those spots nor more detailed passes has been tried.
+- The partition's band cells of five or more inputs keep a free site at each side
+  (commit 1d337b2). With it the detailed route of R26 ended with no violation after
+  21 passes, where R24 left 174 in three crowded spots of the band after eleven.
 - Nets of more than 32 loads that reach two columns still get fanout buffers that
   serve both (R20: `fanout2148` in column 3 drives 16 loads in column 2). Four trial
   placements that gave each column's loads a buffer of their own ahead of repair
   failed (B27 to B30 in `runs/bank_route.rst`): repair_design left the new nets
   unsplit, crashed once the timing graph was rebuilt, or, ahead of the timing-driven
   pass, took only the clock and the scan enable.
-- The partition misses hold by 6.2 ps at FF at five endpoints (R24, S24), scan links
-  and port inputs whose only cells are RVT buffers, which the threshold-voltage ECO
-  cannot slow. The slew limit is missed at 8 pins at SS (worst 390 ps), and the clock
-  slew at TT at five MBIST compare registers (69.9 ps against 60 ps).
+- The partition misses the slew limit at 19 pins at SS (worst 345.5 ps, one pin at
+  TT) after its ECO's threshold-voltage swaps, and the clock slew at TT at five MBIST
+  compare registers of `g_pair[0]` (67.3 ps against 60 ps, S25). The 19 pins lie on
+  three nets of placement's buffers, already SLVT (`place708`, a BUFx3 with 31 loads,
+  `place1349`, a BUFx2 with 14, and `place1425`, a BUFx3 with 6). Larger drivers and
+  a new leaf need an ECO that routes again, which the threshold-voltage ECO does not. R26's hold at FF (+2.5 ps)
+  leaves little room for flat timing, which read hold inside the partitions 10.2 ps
+  short on R11 (X12); R26 has not been timed flat.
 - The partition has no margin in height: cores 0.54 to 1.62 um shorter than R13's,
   with the same 15.67 um columns, overflowed the trial global route by 1,600 to 12,441
   in the columns' lower 25 um (B19 to B24), where R13 reads 59. Its foot drivers need
