@@ -1229,6 +1229,10 @@ Function and model runs
      - cca09aa
      - ``signoff run signoff/sf_bank.toml --record`` on R26, ten jobs, 11 minutes
      - SIGNOFF FAIL, 21 pass; setup and hold met in every mode and corner, no routing violation, short or DRC marker; failed: the pending rows of slack, routing, lvs and drc, which no longer failed; open: clocks (67.3 ps at TT), electrical (19 pins at SS)
+   * - S26
+     - 414fa30
+     - ``signoff run signoff/sf_bank.toml --only lock,lvs,slack,routing,drc,electrical,clocks`` on R26 with the new pending list, ten jobs, 6 minutes
+     - SIGNOFF PARTIAL, lock, lvs, slack, routing and drc pass; open: clocks, electrical
    * - N45
      - cca09aa
      - ``scan-shift`` on the partition's final netlist (R26)

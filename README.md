@@ -57,7 +57,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | static IR drop | 2.0% top, 0.4% partition | `sf_bank` 0.24% on VDD and 0.23% on VSS over its own M5 pins, with the row-end straps (R26; R24 0.27% and 0.23%; R20 without the straps 1.12% and 0.70%); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S25, S24, S20, S15 |
 | coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
 | mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
-| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R24: 21 checks pass, drc fails, five open on the pending list (slack, routing, lvs, clocks, electrical); R21 was OPEN with 22 (S22); `sf_top` SIGNOFF FAIL on T22 without drc and the function checks: 17 checks pass, six open (see `runs/signoff.rst`) | S24, S22, S15 |
+| sign-off | SIGNOFF PASS at both levels | `sf_bank` not signed off on R26: S25 passed 21 checks and failed only on the pending rows of slack, routing, lvs and drc, which no longer failed; with those rows removed, S26 passed those four and lock, and left clocks and electrical open; `sf_top` SIGNOFF FAIL on T22 without drc and the function checks: 17 checks pass, six open (see `runs/signoff.rst`) | S25, S26, S15 |
 
 ## Open items
 
