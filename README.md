@@ -74,8 +74,11 @@ Each figure names the run that made it (see `runs/runs.rst`).
   TT) after its ECO's threshold-voltage swaps, and the clock slew at TT at five MBIST
   compare registers of `g_pair[0]` (67.3 ps against 60 ps, S25). The 19 pins lie on
   three nets of placement's buffers, already SLVT (`place708`, a BUFx3 with 31 loads,
-  `place1349`, a BUFx2 with 14, and `place1425`, a BUFx3 with 6). Larger drivers and
-  a new leaf need an ECO that routes again, which the threshold-voltage ECO does not. R26's hold at FF (+2.5 ps)
+  `place1349`, a BUFx2 with 14, and `place1425`, a BUFx3 with 6). The five registers
+  are not on a leaf: they hang on the tree buffer `clkbuf_4_1_0_clk_regs`, whose net
+  of 12 pins spans x 20 to 74 um, so the 25 um leaf limit does not reach them. Larger
+  drivers and a leaf of their own need an ECO that routes again, which the
+  threshold-voltage ECO does not. R26's hold at FF (+2.5 ps)
   leaves little room for flat timing, which read hold inside the partitions 10.2 ps
   short on R11 (X12); R26 has not been timed flat.
 - The partition has no margin in height: cores 0.54 to 1.62 um shorter than R13's,
