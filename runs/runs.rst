@@ -1241,6 +1241,10 @@ Function and model runs
      - cca09aa
      - ``reset-xcheck`` on the partition's final netlist (R26)
      - pass
+   * - C23
+     - f546eb3
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 14 minutes with nothing beside it
+     - pass
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)
