@@ -90,7 +90,9 @@
       "+test=workload +seed=12",
       "+test=mbist_fault +seed=13 +stuck_entry_bit=77",
       "+test=mbist_fault +seed=14 +stuck_plru_bit=35",
-      "+test=mbist_fault +seed=15 +stuck_payload_bit=30"
+      "+test=mbist_fault +seed=15 +stuck_payload_bit=30",
+      "+test=mbist_scan_reset +seed=16",
+      "+test=mbist_scan_toggle +seed=17"
     ]
   },
   "spec": "doc/plan.rst",

@@ -40,7 +40,6 @@ module sf_mbist_ctrl (
   } mbist_phase_t;
 
   mbist_phase_t phase;
-  logic         run_request;
   logic         run_sync;
   logic         run_last;
   logic         run_rise;
@@ -61,18 +60,19 @@ module sf_mbist_ctrl (
   logic [7:0]   op_addr;
 
   // run bit into the core domain
-  assign run_request = mbist_run && !scan_mode;
-
   sf_sync #(
     .WIDTH(1)
   ) u_run_sync (
     .clk(clk),
-    .d  (run_request),
+    .d  (mbist_run),
     .q  (run_sync)
   );
 
-  assign run_rise = run_sync && !run_last;
-  assign run_fall = !run_sync && run_last;
+  // The edge register follows the run bit in scan mode too, and scan_mode
+  // masks the edges after it. A run bit that is already high when scan mode
+  // ends is then no edge and starts no run.
+  assign run_rise = run_sync && !run_last && !scan_mode;
+  assign run_fall = !run_sync && run_last && !scan_mode;
 
   // March C- elements
   //   0 up(w0)  1 up(r0,w1)  2 up(r1,w0)  3 down(r0,w1)  4 down(r1,w0)  5 up(r0)

@@ -79,7 +79,7 @@ reason = "the AXI reset pin is asynchronous and enters through its two-stage syn
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.mbist_run_reg"]
-reason = "the TAP's run bit enters the core domain through a two-stage synchroniser; only its edges start and stop a run"
+reason = "the TAP's run bit alone enters the core domain through a two-stage synchroniser, and the MBIST controller acts only on its edges, which are found after the synchroniser and masked by scan_mode"
 
 [[crossing]]
 scheme = "synchroniser"

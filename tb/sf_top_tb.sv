@@ -2224,6 +2224,104 @@ module sf_top_tb;
     wait_status(3'b001, 400, "STATUS after the core reset");
   endtask
 
+  // STATUS over AXI, read every 40 cycles or so
+  task automatic status_steady(logic [31:0] expected, int cycles, string where);
+    logic [31:0] status;
+    int          stop_at;
+    stop_at = cycle + cycles;
+    while (cycle < stop_at) begin
+      reg_read(REG_STATUS, status);
+      if (status !== expected) begin
+        report_error($sformatf("%s: STATUS %08h, expected %08h", where, status, expected));
+        return;
+      end
+      wait_cycles(40);
+    end
+  endtask
+
+  // MBIST, then a core reset inside scan mode with the run bit left at 1
+  task automatic test_mbist_scan_reset();
+    logic [59:0] status;
+    bit          previous;
+    bit          closed;
+
+    build_small_pool(2, 10, 16);
+    tap_check_idcode("after power-on");
+    mbist_full_run('0, 1'b0);
+
+    // core reset in capture mode
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    wait_cycles(20);
+    core_reset(24, 1'b0);
+    reg_expect(REG_STATUS, 32'h1, "STATUS in scan mode after the core reset");
+    while (cycle < reset_rise_cycle + 400)
+      @(negedge clk);
+
+    // We watch ready here in place of the scheduling model, so that a run
+    // started by the end of scan mode is reported as the ports closing.
+    schedule_ready_check = 1'b0;
+    scan_mode = 1'b0;
+    closed = 1'b0;
+    for (int count = 1; count <= 400; count++) begin
+      wait_cycles(1);
+      if (!closed && req_ready !== 2'b11) begin
+        report_error($sformatf("ports closed %0d cycles after scan mode ended, run bit still 1", count));
+        closed = 1'b1;
+      end
+    end
+
+    // no run since the core reset
+    tap_mbist_status(status);
+    if (status !== '0)
+      report_error($sformatf("MBIST_STATUS after scan mode: busy %0d done %0d fail %0d map %011h cycles %0d, expected all 0 after the core reset",
+                             status[0], status[1], status[2], status[43:3], status[59:44]));
+    reg_expect(REG_STATUS, 32'h1, "STATUS after scan mode ended, run bit still 1");
+    tap_set_run(1'b1, previous);
+    if (!previous)
+      report_error("MBIST_CTRL lost the run bit");
+
+    // Traffic needs open ports, and a closed port has been reported above.
+    if (req_ready === 2'b11) begin
+      schedule_ready_check = 1'b1;
+      traffic_after_reset("traffic after scan mode");
+    end
+  endtask
+
+  // Scan mode on and off after a finished run, with the run bit left at 1
+  task automatic test_mbist_scan_toggle();
+    logic [59:0] run_status;
+    logic [59:0] status;
+
+    build_small_pool(2, 10, 16);
+    tap_check_idcode("after power-on");
+    mbist_full_run('0, 1'b0);
+
+    // A capture taken as done rises may mix old and new bits, so we take the
+    // reference from a second read.
+    tap_mbist_status(run_status);
+
+    // capture mode and back
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    status_steady(32'h4, 600, "STATUS in scan mode after MBIST");
+    scan_mode = 1'b0;
+    status_steady(32'h4, 400, "STATUS after scan mode ended, run bit still 1");
+
+    // status of the last run kept
+    tap_mbist_status(status);
+    if (status[0] || !status[1] || status !== run_status)
+      report_error($sformatf("MBIST_STATUS after scan mode: busy %0d done %0d fail %0d map %011h cycles %0d, after the run: busy %0d done %0d fail %0d map %011h cycles %0d",
+                             status[0], status[1], status[2], status[43:3], status[59:44],
+                             run_status[0], run_status[1], run_status[2], run_status[43:3], run_status[59:44]));
+    reg_expect(REG_STATUS, 32'h4, "STATUS after the MBIST_STATUS read");
+
+    // reopen through a core reset
+    core_reset(24, 1'b0);
+    wait_status(3'b001, 400, "STATUS after the core reset");
+    traffic_after_reset("traffic after scan mode");
+  endtask
+
   // error injection
   task automatic test_errors();
     logic [41:0]  line_a [10];
@@ -2533,6 +2631,8 @@ module sf_top_tb;
           "reset_axi_tap": test_reset_axi_tap();
           "mbist":         test_mbist();
           "mbist_fault":   test_mbist_fault();
+          "mbist_scan_reset":  test_mbist_scan_reset();
+          "mbist_scan_toggle": test_mbist_scan_toggle();
           "errors":        test_errors();
           "axi":           test_axi();
           "workload":      test_workload();
