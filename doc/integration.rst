@@ -2,14 +2,14 @@
 Timberline-SF Integration Notes
 =================================
 
-Timberline-SF is placed once in each home slice, as a strip of about
-790 by 156 um between the mesh stop to the north and the home tracker to the
-south. It is a hard block with four copies of the ``sf_bank`` partition
-inside. It routes signals on M1 to M7, and M8 and M9 carry its power. The
-outline is resized at first synthesis and fixed at RTL freeze. The ports are
-listed in the Interfaces document, section Top-level ports, and the rules
-that the mesh stop, the tracker and the system must keep are in its section
-System rules.
+Timberline-SF is placed once in each home slice, as a strip between the
+mesh stop to the north and the home tracker to the south. It is a hard block
+with four copies of the ``sf_bank`` partition inside. It routes signals on
+M1 to M7, and M8 and M9 carry its power. Its outline is given in the
+Timberline-SF Snoop Filter Specification, section Outline at RTL freeze.
+The ports are listed in the Interfaces document, section Top-level ports,
+and the rules that the mesh stop, the tracker and the system must keep are
+in its section System rules.
 
 
 Clocks
@@ -71,12 +71,12 @@ finished. The mesh stop needs no timer because it can wait for
 
 A core reset in operation must be prepared by the system. The tracked
 caches are flushed first, or the tracker is reset together with the block,
-since the filter forgets every line and the lookups outstanding at the reset
-get no response. AXI responses already given are kept, and AXI accesses
-pending at the close end with SLVERR. An AXI reset alone touches only the
-AXI slave, and a TAP reset alone only the TAP (it stops a running MBIST).
-The full outcome at each port is in the Interfaces document, section
-Resets.
+since the filter forgets every line and the lookups still outstanding when
+the core logic resets get no response. AXI responses already given are
+kept, and AXI accesses pending at the close end with SLVERR. An AXI reset
+alone touches only the AXI slave, and a TAP reset alone only the TAP (it
+stops a running MBIST). The full outcome at each port is in the Interfaces
+document, section Resets.
 
 
 Pins and pin orders
@@ -159,13 +159,14 @@ its ``tap_tck`` synchronisers are not, so the TAP works in test mode.
    * - Port
      - Use
    * - ``scan_mode``
-     - 1 in both scan modes. It also blocks the MBIST run bit.
+     - 1 in both scan modes. It also masks the edges of the MBIST run bit,
+       so a run bit set in scan mode starts no run.
    * - ``scan_en``
      - 1 to shift, 0 to capture. It is also the test enable of the clock
        gates.
-   * - ``scan_in[19:0]``
+   * - ``scan_in[62:0]``
      - chain inputs
-   * - ``scan_out[19:0]``
+   * - ``scan_out[62:0]``
      - chain outputs
 
 .. list-table::
@@ -196,7 +197,7 @@ MBIST through the TAP
 =====================
 
 One controller tests all 41 macros with March C- at the core clock. A run is
-expected to take about 2.9 us, or 73 TCK periods (Specification, section
+expected to take about 2.9 us, or 72 TCK periods (Specification, section
 MBIST and the TAP), and must end within 44 us, or 1,111 TCK periods. Before
 a run the system must flush the tracked caches, because after the run the
 request ports stay closed until a core reset, which empties the filter.
@@ -260,5 +261,6 @@ clears the run bit and stops the run too, so the TAP must stay out of that
 state during a run. A stopped run leaves the block closed until a core
 reset, like a finished one. The run bit may stay 1 through the core reset,
 because the controller starts only on a new rising edge. For the same
-reason a second run before the core reset needs the run bit shifted to 0
-and then to 1 again (step 4 twice, first with TDI 0).
+reason a second run before the core reset, or a run after a run bit set
+while ``scan_mode`` was 1, needs the run bit shifted to 0 and then to 1
+again (step 4 twice, first with TDI 0).

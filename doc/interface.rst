@@ -243,13 +243,13 @@ named. The AXI4-Lite protection signals (AWPROT, ARPROT) are not ports.
      - scan shift enable, test enable of the clock gates
    * - ``scan_in``
      - in
-     - 20
+     - 63
      - ``clk``, ``axi_clk``
      - 4 ns
      - chain inputs (``TOP_SCAN_CHAINS``)
    * - ``scan_out``
      - out
-     - 20
+     - 63
      - ``clk``, ``axi_clk``
      - 4 ns
      - chain outputs, 0 in the RTL, driven once the flow stitches the
@@ -301,17 +301,22 @@ them.
 All registers are 32 bits wide. Address bits 1:0 are ignored. A write with
 any ``s_axi_wstrb`` bit low is answered SLVERR and changes nothing. An
 access to an unmapped address is answered SLVERR, a read returning 0 and a
-write changing nothing. A write to SF_ID, STATUS or CAPABILITY has no
-effect.
+write changing nothing. A write to SF_ID, STATUS or CAPABILITY is answered
+OKAY and has no effect.
+
+B or R is valid three ``axi_clk`` cycles after the access is accepted.
+Counting the accepting cycle as cycle 0, ``s_axi_bvalid`` or
+``s_axi_rvalid`` is high from cycle 3, and from cycle 1 for a write refused
+for its strobes.
 
 
 Registers
 =========
 
-Bits not listed read 0. The counters are 32-bit and saturate at
-0xFFFF_FFFF. Any write to a counter clears it, and a write in the same
-cycle as an increment clears it with the increment lost. The core reset
-clears the counters and ERR_INJECT. The AXI reset does not touch the
+Bits not listed read 0, except in ERR_INJECT. The counters are 32-bit and
+saturate at 0xFFFF_FFFF. Any write to a counter clears it, and a write in
+the same cycle as an increment clears it with the increment lost. The core
+reset clears the counters and ERR_INJECT. The AXI reset does not touch the
 registers.
 
 .. list-table::
@@ -333,7 +338,8 @@ registers.
      - RO
      - 0x0000_0000
      - [0] open (rises after the sweep), [1] MBIST busy, [2] closed after
-       MBIST, [13:8] replay entries in use (registered, one cycle late)
+       MBIST (set when a run ends or stops, cleared by a core reset),
+       [13:8] replay entries in use (registered, one cycle late)
    * - 0x008
      - ERR_INJECT
      - RW
@@ -392,19 +398,27 @@ the word again does not count it twice. ILLEGAL_COUNT and LOOKUP_COUNT count
 at most two responses in a cycle.
 
 A write to ERR_INJECT with bit 31 set sends one injection with the fields of
-that write and does not change the value read back. A read returns the last
-value written with bit 31 clear. The entry flip goes to the bank in bits 9:8
-and flips entry bit 0, bit 1 or both of way 2k in that bank's next macro
-write with ``do_write`` set, k being the macro written. When both sub-banks
-of the bank write in the same cycle, the flip goes to sub-bank 0. The PLRU
-flip goes to the same bank and inverts the parity bit of its next PLRU
-write. The payload flip inverts bit 0 of the payload of the next request
-enqueued in the replay queue, port 0's when both ports enqueue in that
-cycle. Each injection waits until it is applied. A second injection that
-arrives while one of the same kind is waiting is ORed into it, and a core
-reset discards a waiting injection. For example, writing 0x8000_0203 makes
-the next entry write of bank 2 uncorrectable, and writing 0x8000_0008 gives
-one corrected payload error.
+that write and does not change the value read back. A read of ERR_INJECT
+returns bits 30:0 of the last value written with bit 31 clear, unlisted bits
+included, and 0 in bit 31. For example, after a write of 0x7FFF_FCF0 it
+reads 0x7FFF_FCF0.
+
+The entry flip goes to the bank in bits 9:8 and flips entry bit 0, bit 1 or
+both of way 2k in that bank's next macro write with ``do_write`` set, k
+being the macro written. When both sub-banks of the bank write in the same
+cycle, the flip goes to sub-bank 0. The PLRU flip goes to the same bank and
+inverts the parity bit of its next PLRU write by a lookup. The invalidation
+sweep also writes the PLRU macros, but a PLRU flip sent during the sweep
+waits for the first lookup that writes the PLRU. The payload flip inverts
+bit 0 of the payload of the next request enqueued in the replay queue, port
+0's when both ports enqueue in that cycle.
+
+Each injection waits until it is applied, and each bank keeps its own
+waiting entry flip and PLRU flip. A second injection that arrives while one
+of the same kind is waiting for the same bank is ORed into it, as is a
+second payload flip, and a core reset discards a waiting injection. For
+example, writing 0x8000_0203 makes the next entry write of bank 2
+uncorrectable, and writing 0x8000_0008 gives one corrected payload error.
 
 
 TAP
@@ -470,12 +484,16 @@ the falling edge of ``tap_tck``. The TAP is not scanned.
 
 A rising edge of the run bit starts a run whenever the controller is not
 busy, also while the block is closed after an earlier run, and a falling
-edge while busy stops it. A stopped run leaves busy, done and fail at 0, the
-fail map as it stood at the stop, and the cycles up to the stop.
-Test-Logic-Reset clears the run bit. The run bit reaches the core through a
-synchroniser and is blocked while ``scan_mode`` is 1. The status fields
-cross into the ``tap_tck`` domain through a synchroniser per bit, and the
-core reset clears them.
+edge while busy stops it. A rising edge while ``rst_n`` is low leaves no run
+after the reset. A stopped run leaves busy, done and fail at 0, the fail map
+as it stood at the stop, and the cycles up to the stop. Test-Logic-Reset
+clears the run bit.
+
+The run bit reaches the core through a synchroniser. Edges that leave the
+synchroniser while ``scan_mode`` is 1 are ignored, so a run bit that is
+already high when ``scan_mode`` falls is no edge and starts no run. The
+status fields cross into the ``tap_tck`` domain through a synchroniser per
+bit, and the core reset clears them.
 
 
 Partition ports
@@ -586,7 +604,7 @@ pin except ``rst_n``, ``cfg_bank_id`` and ``scan_en``.
      - in
      - 1
      - 0.778 ns
-     - flip the parity bit of the next PLRU write
+     - flip the parity bit of the next PLRU write by a lookup
    * - ``cfg_init_done``
      - out
      - 1
@@ -767,10 +785,13 @@ Core reset alone
    * - Request ports
      - ``reqN_ready`` is low from the third rising edge of ``clk`` after
        ``rst_n`` falls (the fourth if the fall comes too close to an edge
-       for the synchroniser to take it). Requests accepted before then get
-       no response. After ``rst_n`` rises, ready stays low until the banks
-       have left reset and swept, at least 2 + 3 + 256 = 261 cycles. A
-       request offered in the first cycle after release waits for ready.
+       for the synchroniser to take it). A request accepted before then
+       gets a response only if that response leaves before the core logic
+       resets (row Response ports). After ``rst_n`` rises, ready stays low
+       while the banks leave reset and sweep. It is high from the 263rd
+       rising edge of ``clk`` after ``rst_n`` rises (the 264th if the rise
+       comes too close to an edge). A request offered in the first cycle
+       after release waits for ready.
    * - Response ports
      - Responses continue until the core logic resets, ``RESET_STAGES``
        (3) cycles after the ports closed. From then on ``rspN_valid`` is
@@ -874,5 +895,5 @@ The neighbours must keep these rules. The block does not check them.
      - The two are timed as synchronous and cross without synchronisers.
    * - ``scan_mode`` and ``scan_en`` are 0 in functional operation and
        during MBIST.
-     - Scan mode blocks the MBIST run bit, and scan enable turns the
-       registers into shift stages.
+     - Scan mode masks the edges of the MBIST run bit, and scan enable
+       turns the registers into shift stages.

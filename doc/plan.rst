@@ -637,8 +637,10 @@ when no read of the sub-bank was granted in cycle t and Q is above 0.
 Each write-type lookup costs its sub-bank one read cycle and one write
 cycle. At two lookups per cycle spread evenly over eight sub-banks, a
 sub-bank sees 0.25 reads and at most 0.25 writes per cycle, so its macros
-are busy at most half the time. One sub-bank alone can take one write-type
-lookup every two cycles, or one LOOKUP every cycle.
+are busy at most half the time. The macros of one sub-bank allow one
+write-type lookup every two cycles, or one LOOKUP every cycle, but the
+response slots limit a bank to 8/9 lookups per cycle (section Response
+buffers).
 
 Forwarding
 ----------
@@ -650,8 +652,10 @@ are:
 
 1. the lookup now in cycle 6 of the same sub-bank and set, if it is
    write-type with ``do_write`` set (its word k),
-2. the write queue entries of the same sub-bank, set and k, tail first,
-3. the entry of that sub-bank popped in the previous cycle.
+2. the write queue entries of the same sub-bank, set and k with
+   ``do_write`` set, tail first,
+3. the entry of that sub-bank popped in the previous cycle, if it has
+   ``do_write`` set.
 
 For the PLRU byte the sources are the lookups now in cycles 6, 7 and 8 of
 the same sub-bank and set that wrote the PLRU, youngest first. Cycle 8 is
@@ -699,9 +703,10 @@ port 0, port 1. Each served port takes, among the banks with a non-empty
 buffer that are not yet served in this cycle, the bank with the most
 responses in its buffer (the arrival register is not counted). A bank whose
 head response has waited four cycles without being served goes ahead of
-banks that have not. Ties go in round-robin order from ``rr``, which then
-moves to one past the bank of the last port served. At most one response
-leaves a bank per cycle, and any response may leave on either port.
+banks that have not. Among such banks the fullest again goes first. Ties go
+in round-robin order from ``rr``, which then moves to one past the bank of
+the last port served. At most one response leaves a bank per cycle, and any
+response may leave on either port.
 
 The two ports together carry exactly the offered rate of two responses per
 cycle, so any cycle in which fewer than two buffers hold a response loses
@@ -830,10 +835,14 @@ Each bank has a ``bist_*`` interface that reaches its ten wrappers, where
 the comparators and sticky fail bits sit. The payload macro has its own
 comparator at the top.
 
-The TAP's run bit enters the core domain through a synchroniser, gated by
-``scan_mode`` ahead of it. Its edges start and stop runs as given in the
-Interfaces document, section TAP. The edge register resets to 1, so a run
-bit left high through a core reset does not start a new run. A run goes as
+The TAP's run bit goes straight into a two-stage synchroniser in the core
+domain, and an edge register follows the synchroniser in every cycle, also
+in scan mode. The rising and falling edges seen there start and stop runs as
+given in the Interfaces document, section TAP. ``scan_mode`` masks these
+edges in the core domain, so edges of the run bit in scan mode are ignored,
+and a run bit that is already high when scan mode ends is no edge and starts
+no run. The edge register resets to 1 with the core reset, so a run bit left
+high through a core reset does not start a new run either. A run goes as
 follows:
 
 1. Busy is set, done is cleared and the request ports close.
@@ -861,10 +870,10 @@ compared one cycle after the read, with the expected value and read flag
 delayed to match.
 
 The march has 10 operations per address, 2,560 cycles for 256 addresses.
-With the drain and the waits a run takes about 2,600 core cycles, against
-the Statement of Work's limit of 40,000. The cycles field of the MBIST
-status counts from the start edge to done and is read by the testbench
-(``FIGURE mbist_cycles``).
+A run from idle takes 2,581 core cycles, against the Statement of Work's
+limit of 40,000. Under traffic the wait for the drain beyond its first eight
+cycles adds to this. The cycles field of the MBIST status counts from the
+start edge to done and is read by the testbench (``FIGURE mbist_cycles``).
 
 After a run, finished or stopped, the block stays closed until a core
 reset, because the march leaves patterns in the entry macros that could
@@ -946,8 +955,9 @@ port is given in the Interfaces document, section Resets.
   then resets the core logic and all four banks. Lookups in flight, the replay
   queue, the response buffers, the counters, pending error injections and
   the MBIST state are discarded, and the credit counters return to 8.
-  Requests accepted before the close get no response, and AXI accesses
-  pending at the close end with SLVERR. AXI responses already given are not
+  A request accepted before the close gets a response only if that
+  response leaves before the core logic resets, and AXI accesses pending at
+  the close end with SLVERR. AXI responses already given are not
   withdrawn. After release each bank sweeps and the request ports reopen.
   The tracked caches must be flushed, or the tracker reset with the block,
   because the filter forgets every line.
@@ -1016,10 +1026,11 @@ clock, and for hold in every mode.
 The TAP controller, its registers and the ``tap_tck`` synchronisers stay
 off the chains. The TAP keeps working in test mode this way, and its
 registers need the asynchronous reset that the scan flip-flops lack.
-``scan_mode`` = 1 blocks the MBIST run bit ahead of its synchroniser, so
-shifting cannot start a run. Each clock gate is an ICGx1 behind
-``sf_clock_gate`` with ``scan_en`` on its test enable, so all clocks run
-during shift.
+With ``scan_mode`` = 1 the MBIST controller ignores the edges of its
+synchronised run bit (section MBIST and the TAP), so the run bit can
+neither start nor stop a run in scan mode. Each clock gate is an ICGx1
+behind ``sf_clock_gate`` with ``scan_en`` on its test enable, so all clocks
+run during shift.
 
 
 Floorplan
@@ -1161,7 +1172,7 @@ Pins and pin orders).
 Outline at RTL freeze
 ---------------------
 
-The RTL was frozen at commit c91ff7c, the last change to ``rtl/``. Both outlines
+The RTL was frozen at commit 64f0a1a, the last change to ``rtl/``. Both outlines
 follow from the area that synthesis of that RTL measures, at 54% utilization
 after the scan swap. The partition keeps the strip's height, and its width follows
 from the area with 26% added for the cells that the flow places after synthesis
@@ -1186,7 +1197,7 @@ partition has no margin in height. The top's column allows 5% for the added cell
      - ``sf_top``
    * - Standard cells at synthesis
      - 2,979 um2
-     - 5,127 um2
+     - 5,105 um2
    * - Scan twins
      - +259 um2
      - +602 um2
@@ -1195,16 +1206,16 @@ partition has no margin in height. The top's column allows 5% for the added cell
      - 156 um2 with halo (one)
    * - Width
      - 196.452 um core, 197.532 um die
-     - 85.27 um column, 9.72 um channels
+     - 84.94 um column, 9.72 um channels
    * - Height
      - 149.040 um core, 150.120 um die
      - 154.440 um die
    * - Die
      - 197.532 x 150.120 um (29,654 um2)
-     - 914.274 x 154.440 um (141,200 um2)
+     - 913.950 x 154.440 um (141,150 um2)
 
 The top's die is the four partitions, the column and four channels, so its
-aspect ratio is 5.9 to 1 (runs T21 and T22). The first outline (189.756 um wide,
+aspect ratio is 5.9 to 1 (run T25). The first outline (189.756 um wide,
 columns of 13.729 um) allowed 5% for the added cells, and its columns did not
 route (runs R3 to R5).
 
