@@ -86,13 +86,11 @@
       "+test=collide-streams-errors +seed=5",
       "+test=reset_core +seed=7",
       "+test=axi-reset_axi_tap +seed=11",
-      "+test=mbist +seed=9",
+      "+test=mbist-mbist_scan_reset-mbist_scan_toggle +seed=9",
       "+test=workload +seed=12",
       "+test=mbist_fault +seed=13 +stuck_entry_bit=77",
       "+test=mbist_fault +seed=14 +stuck_plru_bit=35",
-      "+test=mbist_fault +seed=15 +stuck_payload_bit=30",
-      "+test=mbist_scan_reset +seed=16",
-      "+test=mbist_scan_toggle +seed=17"
+      "+test=mbist_fault +seed=15 +stuck_payload_bit=30"
     ]
   },
   "spec": "doc/plan.rst",

@@ -141,6 +141,7 @@ module sf_top_tb;
   int    seed;
   real   period_ns;
   int    watchdog_cycles;
+  int    parts_done;
 
   // clocks
   int  period_ps;
@@ -1367,6 +1368,7 @@ module sf_top_tb;
     driver_seeded = 1'b0;
     error_count = 0;
     cycle = 0;
+    parts_done = 0;
     axi_edges = 0;
     checks_on = 1'b0;
     s_axi_aresetn_seen = 1'b0;
@@ -2239,14 +2241,39 @@ module sf_top_tb;
     end
   endtask
 
+  // Start of a scan-mode MBIST test. Behind another test the TAP may hold any
+  // instruction and the run bit may still be 1, which would make the next shift
+  // of 1 no edge at all, so we select IDCODE, clear the run bit and reopen the
+  // ports that an earlier run left closed.
+  task automatic prepare_mbist_test();
+    logic [31:0] status;
+    bit          previous;
+
+    build_small_pool(2, 10, 16);
+    if (parts_done == 0) begin
+      tap_check_idcode("after power-on");
+      return;
+    end
+
+    // TAP and run bit left by the last test
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("before the MBIST run");
+    tap_set_run(1'b0, previous);
+
+    // reopen after a run
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b001)
+      core_reset(24, 1'b0);
+    reg_expect(REG_STATUS, 32'h1, "STATUS before the MBIST run");
+  endtask
+
   // MBIST, then a core reset inside scan mode with the run bit left at 1
   task automatic test_mbist_scan_reset();
     logic [59:0] status;
     bit          previous;
     bit          closed;
 
-    build_small_pool(2, 10, 16);
-    tap_check_idcode("after power-on");
+    prepare_mbist_test();
     mbist_full_run('0, 1'b0);
 
     // core reset in capture mode
@@ -2293,8 +2320,7 @@ module sf_top_tb;
     logic [59:0] run_status;
     logic [59:0] status;
 
-    build_small_pool(2, 10, 16);
-    tap_check_idcode("after power-on");
+    prepare_mbist_test();
     mbist_full_run('0, 1'b0);
 
     // A capture taken as done rises may mix old and new bits, so we take the
@@ -2638,6 +2664,7 @@ module sf_top_tb;
           "workload":      test_workload();
           default:         report_error($sformatf("unknown test %s", part));
         endcase
+        parts_done++;
       end
     end
     if (test_name != "mbist_fault")
