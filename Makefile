@@ -55,15 +55,19 @@ top:
 	$(MAKE) -f flow/sf_top/top.mk snapshot place scan_chains PARTITION_VIEWS=build/top_views PARTITION_STAGE=place
 
 # Sign-off: both levels from a clean checkout to GDS, then the sign-off command and our own
-# checks on the final databases and netlists. The top is placed with the timing of the
-# partition's placed views and built from its tree on with the views of the routed partition.
-# It reads the routed partition's abstract from the floorplan on, so that its database holds
-# the abstract of the layout that is merged into its GDS. Every check runs,
-# and the target fails if any of them failed.
-SIGNOFF_THREADS ?= 6
-TOP_THREADS ?= 6
+# checks on the final databases and netlists. The top is placed on the partition's placed
+# views, and its tree and routes are built on the views written after the partition's own
+# tree. Extraction and the final stage read the routed partition's views. The top reads the
+# placed partition's abstract from the floorplan on, so the routed abstract must equal it,
+# because that is the layout merged into the top's GDS. Every check runs, and the target
+# fails if any of them failed. The thread counts are those of the recorded runs, since a
+# stage repeats exactly only at the same count.
+SIGNOFF_THREADS ?= 14
+TOP_PLACE_THREADS ?= 6
+TOP_THREADS ?= 8
 PLACE_VIEWS := $(BUILD)/top_views
 TREE_VIEWS := $(BUILD)/top_tree_views
+FINAL_VIEWS := $(BUILD)/top_final_views
 BANK_FINAL := $(BUILD)/sf_bank/final_netlist.v
 TOP_FINAL := $(BUILD)/sf_top/final_netlist.v
 
@@ -76,13 +80,19 @@ signoff-layout:
 	rm -f $(BUILD)/sf_bank/sf_bank_*.lib
 	$(MAKE) -f flow/flow.mk views BLOCK=sf_bank VIEW_STAGE=place NUM_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) -f flow/sf_top/top.mk snapshot PARTITION_VIEWS=$(PLACE_VIEWS) PARTITION_STAGE=place
+	$(MAKE) -f flow/flow.mk cts BLOCK=sf_bank NUM_THREADS=$(SIGNOFF_THREADS)
+	rm -f $(BUILD)/sf_bank/sf_bank_*.lib
+	$(MAKE) -f flow/flow.mk views BLOCK=sf_bank VIEW_STAGE=cts NUM_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) -f flow/sf_top/top.mk snapshot PARTITION_VIEWS=$(TREE_VIEWS) PARTITION_STAGE=cts
+	$(MAKE) -f flow/sf_top/top.mk place scan_chains PARTITION_VIEWS=$(PLACE_VIEWS) NUM_THREADS=$(TOP_PLACE_THREADS)
+	$(MAKE) -f flow/sf_top/top.mk route PARTITION_VIEWS=$(PLACE_VIEWS) TREE_VIEWS=$(TREE_VIEWS) NUM_THREADS=$(TOP_THREADS)
 	$(MAKE) -f flow/flow.mk final gds BLOCK=sf_bank NUM_THREADS=$(SIGNOFF_THREADS)
 	rm -f $(BUILD)/sf_bank/sf_bank_*.lib
 	$(MAKE) -f flow/flow.mk views BLOCK=sf_bank VIEW_STAGE=final NUM_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) -f flow/sf_top/top.mk snapshot PARTITION_VIEWS=$(TREE_VIEWS) PARTITION_STAGE=final
-	cp $(TREE_VIEWS)/sf_bank/sf_bank.lef $(PLACE_VIEWS)/sf_bank/sf_bank.lef
-	$(MAKE) -f flow/sf_top/top.mk place scan_chains final gds bumps pin_orders \
-	  PARTITION_VIEWS=$(PLACE_VIEWS) TREE_VIEWS=$(TREE_VIEWS) NUM_THREADS=$(TOP_THREADS)
+	$(MAKE) -f flow/sf_top/top.mk snapshot PARTITION_VIEWS=$(FINAL_VIEWS) PARTITION_STAGE=final
+	cmp $(PLACE_VIEWS)/sf_bank/sf_bank.lef $(FINAL_VIEWS)/sf_bank/sf_bank.lef
+	$(MAKE) -f flow/sf_top/top.mk final gds bumps pin_orders views \
+	  PARTITION_VIEWS=$(PLACE_VIEWS) TREE_VIEWS=$(TREE_VIEWS) FINAL_VIEWS=$(FINAL_VIEWS) NUM_THREADS=$(TOP_THREADS)
 
 signoff-checks: signoff-bank signoff-top signoff-netlists signoff-flat signoff-floorplan
 

@@ -10,11 +10,11 @@ source flow/$::env(BLOCK)/repeaters.tcl
 
 # detailed route
 # The global route's guides and the blockages over the partitions come with the database.
-# A pass over the column took 39 minutes at six threads, and T17 still had 5,764
-# violations after its second pass (20,310 after the first), so the router now stops
-# after its fourth. What is left is reported and listed by the sign-off run.
+# The first passes sweep the whole die (36 to 42 minutes each at six threads on T22), and
+# the later ones only the few spots left, so the router runs 21 passes as the partition's
+# does. T22 stopped after four with 561 violations in the column.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 3 -verbose 1
+detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter 20 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 

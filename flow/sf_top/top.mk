@@ -1,4 +1,4 @@
-# sf_top stages on the partition's views: make -f flow/sf_top/top.mk snapshot|synth|floorplan|place|scan_chains|congestion|cts|congestion_cts|grt|route|eco|final|gds|bumps|pin_orders|modes
+# sf_top stages on the partition's views: make -f flow/sf_top/top.mk snapshot|synth|floorplan|place|scan_chains|congestion|cts|congestion_cts|grt|route|eco|final|gds|bumps|pin_orders|modes|views
 
 TOP := sf_top
 PARTITION := sf_bank
@@ -17,6 +17,13 @@ top_env = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) NUM_THREADS=$(NUM_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_VIEWS=$(PARTITION_VIEWS)
 tree_env = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) NUM_THREADS=$(NUM_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_VIEWS=$(TREE_VIEWS)
+# Extraction, the ECO and the final stage may read the routed partition's views while the
+# tree and routes were built on views of the partition's own tree.
+FINAL_VIEWS ?= $(TREE_VIEWS)
+final_env = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) NUM_THREADS=$(NUM_THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_VIEWS=$(FINAL_VIEWS)
+final_views = $(FINAL_VIEWS)/$(PARTITION)/$(PARTITION).lef $(FINAL_VIEWS)/$(PARTITION)/clock_latency.txt \
+  $(foreach corner,slow fast,$(FINAL_VIEWS)/$(PARTITION)/$(PARTITION)_$(corner).lib)
 partition_views = $(PARTITION_VIEWS)/$(PARTITION)/$(PARTITION).lef \
   $(foreach corner,slow fast,$(PARTITION_VIEWS)/$(PARTITION)/$(PARTITION)_$(corner).lib)
 tree_views = $(TREE_VIEWS)/$(PARTITION)/$(PARTITION).lef $(TREE_VIEWS)/$(PARTITION)/clock_latency.txt \
@@ -89,19 +96,19 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb flow/scripts/top_route.tcl $(top_li
 	$(call top_stage,route,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_route.tcl,$(tree_env))
 
 # timing ECO on the routed top: extraction in a session of its own, then repair and routing
-$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb flow/scripts/top_extract.tcl $(top_libs) $(top_files) $(top_sdc)
-	$(call top_stage,extract,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_extract.tcl,$(tree_env))
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(final_views) flow/scripts/top_extract.tcl $(top_libs) $(top_files) $(top_sdc)
+	$(call top_stage,extract,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_extract.tcl,$(final_env))
 	@cat $(TOP_BUILD)/reports/route.summary
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.spef flow/scripts/top_eco.tcl $(top_libs) $(top_files) $(top_sdc)
-	$(call top_stage,eco,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_eco.tcl,$(tree_env))
+	$(call top_stage,eco,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_eco.tcl,$(final_env))
 	@cat $(TOP_BUILD)/reports/eco.summary
 
 # extraction, final timing, netlist and clock latency, from the database that the top's
 # settings name
 top_final_source = $(shell echo 'source flow/$(TOP)/setup.tcl; puts $$final_source' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(top_final_source).odb flow/scripts/top_final.tcl $(top_libs) $(top_files) $(top_sdc)
-	$(call top_stage,final,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_final.tcl,$(tree_env))
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(top_final_source).odb $(final_views) flow/scripts/top_final.tcl $(top_libs) $(top_files) $(top_sdc)
+	$(call top_stage,final,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_final.tcl,$(final_env))
 	@cat $(TOP_BUILD)/reports/final.summary
 
 # GDS: the top's DEF merged with the kit's cells and the partition's own layout.
@@ -112,7 +119,7 @@ PYTHON_EXE ?= python3
 PARTITION_GDS ?= build/$(PARTITION)/final.gds
 gds_cells = $(foreach vt,L R SL SRAM,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds_lefs = $(shell echo 'source flow/lib/platform.tcl; source flow/$(TOP)/setup.tcl; puts [concat [cell_lefs $$place_vts] [macro_lefs $$macros]]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh) \
-  $(abspath $(TREE_VIEWS)/$(PARTITION)/$(PARTITION).lef)
+  $(abspath $(FINAL_VIEWS)/$(PARTITION)/$(PARTITION).lef)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PARTITION_GDS)
 	@mkdir -p $(TOP_BUILD)/gds $(TOP_BUILD)/logs
@@ -150,6 +157,31 @@ $(TOP_BUILD)/reports/mode_%.txt: $(TOP_BUILD)/synth.v $(partition_views) flow/$(
 
 $(TOP_BUILD)/reports/modes.txt: $(foreach mode,$(top_modes),$(TOP_BUILD)/reports/mode_$(mode).txt)
 	cat $^ > $@
+
+# hand-off views of the final top, each corner's Liberty and each mode's SDC in a session
+# of its own. Another VIEW_STAGE writes them from that database with estimated wires.
+VIEW_STAGE ?= final
+view_corners = slow typical fast
+view_modes = func mbist shift capture
+view_partitions = $(if $(filter place,$(VIEW_STAGE)),$(PARTITION_VIEWS),$(FINAL_VIEWS))
+view_env = $(if $(filter place,$(VIEW_STAGE)),$(top_env),$(final_env)) VIEW_STAGE=$(VIEW_STAGE)
+view_files = $(TOP_BUILD)/$(VIEW_STAGE).odb flow/scripts/top_views.tcl $(top_libs) flow/$(TOP)/setup.tcl
+
+$(TOP_BUILD)/$(TOP).lef: $(view_files)
+	$(call top_stage,views_abstract,VIEW=abstract $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_views.tcl,$(view_env))
+
+$(TOP_BUILD)/$(TOP)_%.lib: $(view_files) $(view_partitions)/$(PARTITION)/$(PARTITION)_%.lib $(top_sdc)
+	$(call top_stage,views_$*,VIEW=liberty VIEW_CORNER=$* $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_views.tcl,$(view_env))
+
+# written on the database, then read back on the netlist in a fresh session
+$(TOP_BUILD)/$(TOP)_%.sdc: $(view_files) $(foreach corner,$(view_corners),$(view_partitions)/$(PARTITION)/$(PARTITION)_$(corner).lib) $(top_sdc)
+	$(call top_stage,views_sdc_$*,VIEW=sdc VIEW_MODE=$* $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_views.tcl,$(view_env))
+	$(call top_stage,views_sdc_$*_check,VIEW=sdc_check VIEW_MODE=$* $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/scripts/top_views.tcl,$(view_env))
+
+views: $(TOP_BUILD)/$(TOP).lef $(foreach corner,$(view_corners),$(TOP_BUILD)/$(TOP)_$(corner).lib) \
+  $(foreach mode,$(view_modes),$(TOP_BUILD)/$(TOP)_$(mode).sdc)
+
+.PHONY: views
 
 # A snapshot of the partition's views for the top, with the description of its
 # chains traced from the database that the views were written from.

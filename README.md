@@ -22,7 +22,7 @@ south-west corner, pins on the east edge (run R26 in `runs/bank_route.rst`).*
 column between the inner two and the channels beside them (run T22 in
 `runs/top_route.rst`).*
 
-The design is **not signed off**. The RTL is frozen (commit c91ff7c, see the
+The design is **not signed off**. The RTL is frozen (commit 64f0a1a, see the
 specification's section Outline at RTL freeze). Both levels have been taken to GDS
 and through the sign-off command (the partition R26 in full, S25; the top T22 on
 R11's views without its drc and function checks, S15), and every miss of those runs
@@ -147,6 +147,7 @@ sign-off. The ASAP7 platform is read where it is installed (`$FLOW_HOME/platform
 | `make bank` | `sf_bank` from RTL through placement |
 | `make -f flow/flow.mk final BLOCK=sf_bank` | the partition through its tree, global and detailed route and final extraction, through the timing ECO when the block's ECO settings name it as the final stage's source (also `gds`, `views VIEW_STAGE=final`) |
 | `make -f flow/sf_top/top.mk final` | the top through its trunk, routing and extraction on the partition's views, from the database its settings name (the route's; also `gds`, `bumps`, `pin_orders`, `final_image`) |
+| `make -f flow/sf_top/top.mk views` | the top's hand-off views from its final database and SPEF: the abstract LEF, a Liberty model at each sign-off corner (slow, typical, fast) and each mode's SDC with the port budgets resolved on the routed tree, read back on the final netlist |
 | `make flat-timing` | flat timing of both levels in OpenSTA, every mode at both corners (`flow/flat.mk`) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and our own checks (hours) |
 | `make scan-shift`, `make reset-xcheck`, `make mbist-flat` | our netlist checks (`sim/checks.mk`); `make checks-bad` shows each failing on a bad input |
