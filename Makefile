@@ -59,9 +59,10 @@ top:
 # views, and its tree and routes are built on the views written after the partition's own
 # tree. Extraction and the final stage read the routed partition's views. The top reads the
 # placed partition's abstract from the floorplan on, so the routed abstract must equal it,
-# because that is the layout merged into the top's GDS. Every check runs, and the target
-# fails if any of them failed. The thread counts are those of the recorded runs, since a
-# stage repeats exactly only at the same count.
+# because sign-off compares the database's abstract with the routed one. The views write
+# obstructions over the whole outline, so every stage gives the same abstract. Every
+# check runs, and the target fails if any of them failed. The thread counts are those of
+# the recorded runs, since a stage repeats exactly only at the same count.
 SIGNOFF_THREADS ?= 14
 TOP_PLACE_THREADS ?= 6
 TOP_THREADS ?= 8

@@ -31,13 +31,16 @@ if {$stage ne "place" && ![file exists $::build/$stage.spef]} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::build/${design}_$corner.lib
-# The abstract's obstructions span the partition's whole height. The writer ends them at the
-# outermost shape, which moves with the routing (R10: 0.26 um above the south edge routed,
-# 0.52 um placed), and the level above reads the abstract from its floorplan on, before
-# the partition's last route is done.
-proc full_height_obstructions {file} {
+# The abstract's obstructions cover the partition's whole outline. The writer ends them at
+# the outermost shape, which moves with the routing (R10: 0.26 um above the south edge
+# routed, 0.52 um placed; R27: 0.421 um from the west edge routed, 0.54 um placed), and the
+# level above reads the abstract from its floorplan on, before the partition's last route
+# is done.
+proc full_outline_obstructions {file} {
   set block [ord::get_db_block]
-  set height [format %.3f [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set width [format %.3f [expr {[[$block getDieArea] xMax] / $units}]]
+  set height [format %.3f [expr {[[$block getDieArea] yMax] / $units}]]
   set handle [open $file]
   set lines [split [read $handle] \n]
   close $handle
@@ -50,7 +53,7 @@ proc full_height_obstructions {file} {
       END { set obstructions 0 }
     }
     if {$obstructions && [regexp {^(\s*RECT\s+)(\S+)\s+\S+\s+(\S+)\s+\S+\s*;\s*$} $line -> lead left right]} {
-      set line "$lead$left 0 $right $height ;"
+      set line "${lead}0 0 $width $height ;"
       incr changed
     }
     lappend out $line
@@ -65,5 +68,5 @@ proc full_height_obstructions {file} {
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::build/$design.lef
-  full_height_obstructions $::build/$design.lef
+  full_outline_obstructions $::build/$design.lef
 }

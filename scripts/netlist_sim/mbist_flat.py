@@ -13,12 +13,15 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
 
+# A run may chain tests (+test=mbist-mbist_scan_reset), so we take the line that
+# names the test and run that test alone with the line's other plusargs.
 def bench_plusargs(runs_path, test):
     with open(runs_path) as handle:
         for line in handle:
             words = line.split()
-            if f"+test={test}" in words:
-                return words
+            for index, word in enumerate(words):
+                if word.startswith("+test=") and test in word[len("+test="):].split("-"):
+                    return words[:index] + [f"+test={test}"] + words[index + 1:]
     raise SystemExit(f"mbist_flat: no +test={test} line in {runs_path}")
 
 
