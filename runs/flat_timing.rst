@@ -407,11 +407,32 @@ after it and those of ``u_bank1`` to ``u_bank3`` 12.4 to 25.8 ps before it (X11:
 (230.0 to 235.7 ps at SS), and the routed trunk again brings ``u_bank0``'s pin
 later than the others.
 
+The top on the partition's tree views (X13)
+===========================================
+
+X13 ran ``make flat-timing FLAT_JOBS=6`` on T25 and R27 (commit 762a063,
+2026-12-24). Every session annotated all drivers and failed:
+
+.. code-block:: text
+
+   func     slow  FAIL   -10.8   -54.2    8   -44.0   -1195.9   104   100.00   206.5  setup,hold
+   func     fast  FAIL       -       -    -   -31.0   -1962.3   181   100.00   150.2  hold
+   shift    slow  FAIL  3021.5     0.0    0   -44.0   -1196.6   105   100.00   206.5  hold
+
+The setup misses lie in the top's logic (the replay queue's issue register and its
+entries' clock-gate enables, -10.8 ps). Hold misses from ``u_bank2``'s response registers into the top's arrival
+registers (-31.0 ps at FF, where T25 reads -12.1 ps). At SS the partitions' registers
+are clocked 32.6 ps (``u_bank0``) to 82.9 ps (``u_bank2``) before the top's mean of
+645.2 ps (X12: ``u_bank0`` 70.6 ps after it, the others 12 to 26 ps before). T25's
+tree balanced the partition pins to the tree views, which put the partition's
+registers at 429.0 ps at SS, where the routed partition has 412.0 ps. The flat spread
+is wider than that 17 ps, and the cause of the rest was not traced here.
+
 Not checked
 ===========
 
-* X11 ran on T21, whose tree was built on the partition's tree-stage views, and
-  X12 on T22; neither has had its timing ECO.
+* X11 ran on T21, whose tree was built on the partition's tree-stage views, X12 on
+  T22 and X13 on T25, also built on tree-stage views; none has had its timing ECO.
 * In ``shift`` the scan enable is left free (see X8), which times the functional
   inputs at the shift period as well. That session has not run since.
 * The figures of X5 come from a top without its clock tree and without wire

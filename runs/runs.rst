@@ -894,6 +894,26 @@ Physical runs
      - 0
      - 23,216 after the first pass
      - 32,319 logic cells; 13,332 hold buffers
+   * - R27
+     - 64f0a1a
+     - ``sf_bank``
+     - R26 rebuilt from synthesis on a new machine, 14 threads, with views of its tree stage for the top
+     - +5.8
+     - 0.0
+     - +2.5
+     - 0 after repair
+     - 0 after 21 passes
+     - every stage as R26; clock at the registers 412.0 ps (SS) routed, 429.0 ps in the tree views; sign-off S27
+   * - T25
+     - 64f0a1a, db62b13
+     - ``sf_top``
+     - synthesis to GDS, tree and routes on R27's tree views beside its route (eight threads), final on R27's routed views, 21 detailed passes, no ECO
+     - -17.6
+     - -188.2
+     - -12.1
+     - 0
+     - 190 after 21 passes, in one spot of the column
+     - 31,964 logic cells; 13,895 hold buffers; die 913.950 x 154.440 um; sign-off S28
 
 Function and model runs
 =======================
@@ -1245,6 +1265,54 @@ Function and model runs
      - f546eb3
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, 14 minutes with nothing beside it
      - pass
+   * - F7
+     - 64f0a1a
+     - ``signoff run signoff/sf_top.toml --only lock,design,bench,coverage,mutants``, four jobs
+     - SIGNOFF FAIL: ``design`` fails on 14 bench runs (at most 12); bench, coverage (99.8%, 99.7%) and mutants pass
+   * - F8
+     - 285f38f
+     - testbench runs of ``mbist_scan_reset`` and ``mbist_scan_toggle``, alone (seeds 16, 17) and chained after ``mbist`` (seed 9), on the RTL before 64f0a1a and on 64f0a1a
+     - before: each fails (a run of 818 or 435 cycles starts when scan mode ends, STATUS 0x4 for 0x1 and 0x6 for 0x4); after: all 12 runs of ``tb/runs.txt`` pass, the chained run in 1.8 s
+   * - F9
+     - 285f38f
+     - ``signoff run signoff/sf_top.toml --only lock,design,bench,coverage,mutants``, four jobs
+     - pass; coverage 99.8% of lines and 99.7% of branches, mutants 28 of 30 and 18 of 20, ``bench_mbist_cycles`` 2588
+   * - C24
+     - db62b13
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, at the lowest priority beside R27's and T25's routes, 23 minutes
+     - pass
+   * - S27
+     - 64f0a1a
+     - ``signoff run signoff/sf_bank.toml --record`` on R27, six jobs, 19 minutes
+     - SIGNOFF OPEN, 25 pass (drc, lvs, slack, routing and ir among them); open: clocks (67.3 ps at TT), electrical (19 pins at SS); the figures in ``runs/signoff.csv`` unchanged
+   * - S28
+     - db62b13
+     - ``signoff run signoff/sf_top.toml --only`` every check but the function checks, ``gatesim``, ``goals``, ``record`` and ``drc``, on T25 with R27, eight jobs, 28 minutes
+     - SIGNOFF FAIL, 15 pass (crossings, equiv, rtl, ir, sdc among them); failed: macros (the placed abstract in the database), clocks (its pending row had nothing left to hold, so it is removed); open: slack, routing, lvs, electrical, levels
+   * - S29
+     - db62b13
+     - ``signoff run signoff/sf_top.toml --only gatesim`` on T25 with R27, four jobs
+     - pass, 24 of 24
+   * - S30, S31
+     - 762a063
+     - ``--only levels`` after S27, and ``--only lock,macros,clocks,levels`` with the new pending list, on T25
+     - levels open on S27's OPEN; macros open on its new row; clocks pass
+   * - N47
+     - 762a063
+     - ``mbist-flat`` on the final netlists (T25 with R27)
+     - pass, 2,588 cycles
+   * - N48, N49
+     - 762a063
+     - ``scan-shift`` and ``reset-xcheck`` on the top's final netlist with the partition's (T25 with R27)
+     - pass, 63 chains of 350 to 356 with 17 lockup latches; each reset alone and all three together
+   * - N50, N51
+     - 762a063
+     - ``scan-shift`` and ``reset-xcheck`` on the partition's final netlist (R27)
+     - pass, ten chains of 354 and 355
+   * - X13
+     - 762a063
+     - ``make flat-timing FLAT_JOBS=6`` on T25 and R27
+     - fails in every mode: setup -10.8 ps at SS, hold -44.0 ps at SS and -31.0 ps at FF, partitions clocked 32.6 to 82.9 ps before the top's mean at SS (``runs/flat_timing.rst``)
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)
@@ -1262,12 +1330,12 @@ Records
 =======
 
 * ``bank_placement.rst``: runs B1 to B4 of the partition.
-* ``bank_route.rst``: runs B5 to B38, the clock tree trials K1 to K10, the routes R1 to R26 of the partition and the sign-off runs S21 to S26 on them.
+* ``bank_route.rst``: runs B5 to B38, the clock tree trials K1 to K10, the routes R1 to R27 of the partition and the sign-off runs S21 to S27 on them.
 * ``coverage.rst``: runs F4 to F6.
 * ``netlist_checks.rst``: runs N1 to N13; the later netlist runs are in the table above.
 * ``throughput.rst``: run M3 and the scheduling changes it led to.
 * ``mutants.rst``: runs F2 and F3 and the testbench changes between them.
 * ``top_placement.rst``: runs T2 to T9 of the top.
-* ``top_route.rst``: the top's clock tree and routes, T7 to T22.
-* ``signoff.rst``: the sign-off runs S1 to S16.
+* ``top_route.rst``: the top's clock tree and routes, T7 to T25.
+* ``signoff.rst``: the sign-off runs S1 to S16 and S28.
 * ``power_grid.rst``: the grid studies G1 to G13 at both levels.

@@ -584,3 +584,52 @@ open on the pending list: slack, routing, lvs, clocks and electrical. Its figure
 written to ``runs/signoff.csv`` (``--record``): 22,001 cells at synthesis, 54.0% of
 the core, wire length 351,970 um, power 53.1 mW at 1.111 ns, setup -52.0 ps, hold
 +5.2 ps, 2,588 MBIST cycles, 2.0 lookups a cycle. The run took 24 minutes.
+
+The top on R27's views (S28)
+============================
+
+S28 is ``signoff run signoff/sf_top.toml --only`` every check but the function checks,
+``gatesim``, ``goals``, ``record`` and ``drc``, on T25 with R27's views, GDS and run
+(S27), eight jobs, 28 minutes, 2026-12-24. The function checks of the same RTL passed
+in F9 and ``gatesim`` in S29. ``levels`` ran before S27 had written its report, so it
+ran again in S30, and is open on S27's OPEN verdict. S28 ended SIGNOFF FAIL: 15 checks
+pass, ``clocks`` fails only because its pending row had nothing left to hold (the
+row is removed), and ``macros`` fails on T25's database, which holds the partition's
+placed abstract (row added, S31). ``crossings`` passes with the run bit's new reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S15 (T22 with R11)
+     - S28 (T25 with R27)
+   * - lock, placement, size, structure, grid, equiv, crossings, parasitics, corners,
+       power, rtl, exceptions, constrained, sdc
+     - pass
+     - pass
+   * - ir
+     - pass: 1.35% on VDD, 1.28% on VSS
+     - pass: 1.19% on VDD, 1.04% on VSS
+   * - macros
+     - pass
+     - fail: the placed abstract in the database (11 obstruction layers differ)
+   * - clocks
+     - clock slew at TT 84.6 ps at 103 registers
+     - pass
+   * - electrical
+     - 141 pins at SS, worst 0.70 ns
+     - 99 pins at SS (96 at TT, 87 at FF), worst ``scan_in_35__column_west/A`` at 0.74 ns
+   * - slack
+     - setup -80.9 ps (128 endpoints); hold -7.1 ps at FF at one endpoint
+     - setup -23.5 ps (21 endpoints, ``req1_valid`` into ``u_req_port1.port_data``); hold
+       -12.1 ps at FF (24 endpoints), -8.1 ps at SS, the inner partitions' responses into
+       the arrival registers
+   * - lvs
+     - 69 shorts
+     - 17 shorts, at the route's violations
+   * - routing
+     - 550 violations, 110 shorts
+     - 190 violations, 45 shorts, in one spot of the column
+
+S27 on R27 gave S25's figures in every check, with drc now among the 25 that pass, and
+left clocks and electrical open.

@@ -902,3 +902,78 @@ detailed pass left 23,216 violations (T22: 22,524). T24 was stopped there, in it
 second pass, to give the cores to the partition's R23, so it has no routed or
 extracted figures, no sign-off run and no flat timing run. T22 stays the top's latest
 routed database.
+
+The top with the MBIST run-bit change, beside the partition's route (T25)
+========================================================================
+
+T25 builds the top from synthesis at commit 64f0a1a's RTL with the flow of db62b13,
+on the views of R27 (the partition rebuilt, with R26's figures). Placement read
+R27's placed views at six threads. The tree, its repair, the global route and the
+detailed route ran at eight threads on the views that R27 wrote from its tree
+database, so that the top routed while the partition did. Extraction and the final
+stage read R27's routed views. Synthesis gives 31,964 cells and 5,105 um2 of cells,
+so the column is 84.94 um and the die 913.950 x 154.440 um (T24: 914.274 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow
+   * - placement
+     - -28.8
+     - -189.1
+     - +13.9
+     -
+   * - tree and repair (8,762 hold buffers, RSZ-0064 at -24.5 ps)
+     - -66.4
+     - -846.0
+     - -20.7
+     -
+   * - global route, before repair
+     - -73.3
+     - -1,669.4
+     - -60.8
+     - 0
+   * - after repair (5,133 hold buffers) and a second global route
+     - -42.2
+     - -493.8
+     - +4.0
+     - 0 (713,954 um)
+   * - 21 detailed passes, extracted on R27's routed views
+     - -17.6
+     - -188.2
+     - -12.1
+     - 190 violations
+
+The tree's hold repair stopped short (RSZ-0064, -24.5 ps at
+``u_axi_slave.s_axi_rdata[0]_reg/D`` with its margins) and the repair at the global
+route placed another 5,133 hold buffers (T24: 25). The hold buffers that the repair
+puts at the D pins of the request port registers also lie on the path from
+``req1_valid``, which enables all of ``u_req_port1.port_data`` (the AND of valid and
+ready drives 19 loads, then three fanout buffers in series with 26, 32 and 32
+loads). That path is the worst one from the tree on (-42.2 ps after the global
+route's repair, -23.5 ps at sign-off). The replay entries' clock-gate enables, T22's
+worst paths (-80.9 ps), read -9.7 ps at worst on the extracted wires.
+
+The router ran 21 passes instead of four: 22,249, 6,378, 5,159, 1,035, 695, 543,
+488, 482, 405, 404, 359, 251, 237, 214, 207, 164, 154, 1,115, 483, 284 and 190
+violations, in 5,209 s at eight threads beside R27's route. All 190 left lie in one
+spot of the column, x 491 to 495 um and y 105 to 112 um, 92 of them end-of-line
+keep-outs and 41 shorts. T22 left 561 after four passes, spread over x 400 to 500 um.
+
+On the routed views the hold misses are the inner partitions' responses into the
+top's arrival registers (``u_bank2/rsp_data[60]`` into
+``g_bank[2].u_rsp_buffer.arrival_data[60]_reg``, -12.1 ps at FF, 24 endpoints). The
+tree views put the partition's registers at 429.0 ps at the slow corner and 252.7 ps
+at the fast one, the routed views at 412.0 and 251.8 ps. No timing ECO was run on
+T25. The database holds R27's placed abstract, whose obstructions start 0.54 um
+from the partition's west side where the routed one's start 0.421 um in, so the
+sign-off macros check fails on it (S28); commit 762a063 writes the obstructions
+over the whole outline, so that every stage gives the same abstract.
+
+The views step wrote the top's abstract, its Liberty models at SS, TT and FF and the
+four modes' SDC files from T25's final database, and each SDC read back whole on the
+final netlist.

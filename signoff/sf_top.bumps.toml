@@ -1,438 +1,438 @@
 # Written by flow/sf_top/write_bumps.tcl from final.odb: 54 bumps at 50.0 um, 16.0 um pads
 [power]
 sources.VDD = [
-  ["M9", 38.389, 21.220],
-  ["M9", 38.389, 25.220],
-  ["M9", 38.389, 29.220],
-  ["M9", 38.389, 33.220],
-  ["M9", 30.056, 21.220],
-  ["M9", 30.056, 25.220],
-  ["M9", 30.056, 29.220],
-  ["M9", 30.056, 33.220],
-  ["M9", 138.385, 21.220],
-  ["M9", 138.385, 25.220],
-  ["M9", 138.385, 29.220],
-  ["M9", 138.385, 33.220],
-  ["M9", 130.052, 21.220],
-  ["M9", 130.052, 25.220],
-  ["M9", 130.052, 29.220],
-  ["M9", 130.052, 33.220],
-  ["M9", 238.381, 21.220],
-  ["M9", 238.381, 25.220],
-  ["M9", 238.381, 29.220],
-  ["M9", 238.381, 33.220],
-  ["M9", 230.048, 21.220],
-  ["M9", 230.048, 25.220],
-  ["M9", 230.048, 29.220],
-  ["M9", 230.048, 33.220],
-  ["M9", 338.377, 21.220],
-  ["M9", 338.377, 25.220],
-  ["M9", 338.377, 29.220],
-  ["M9", 338.377, 33.220],
-  ["M9", 330.044, 21.220],
-  ["M9", 330.044, 25.220],
-  ["M9", 330.044, 29.220],
-  ["M9", 330.044, 33.220],
-  ["M9", 438.373, 21.220],
-  ["M9", 438.373, 25.220],
-  ["M9", 438.373, 29.220],
-  ["M9", 438.373, 33.220],
-  ["M9", 430.040, 21.220],
-  ["M9", 430.040, 25.220],
-  ["M9", 430.040, 29.220],
-  ["M9", 430.040, 33.220],
-  ["M9", 538.369, 21.220],
-  ["M9", 538.369, 25.220],
-  ["M9", 538.369, 29.220],
-  ["M9", 538.369, 33.220],
-  ["M9", 530.036, 21.220],
-  ["M9", 530.036, 25.220],
-  ["M9", 530.036, 29.220],
-  ["M9", 530.036, 33.220],
-  ["M9", 638.365, 21.220],
-  ["M9", 638.365, 25.220],
-  ["M9", 638.365, 29.220],
-  ["M9", 638.365, 33.220],
-  ["M9", 630.032, 21.220],
-  ["M9", 630.032, 25.220],
-  ["M9", 630.032, 29.220],
-  ["M9", 630.032, 33.220],
-  ["M9", 738.361, 21.220],
-  ["M9", 738.361, 25.220],
-  ["M9", 738.361, 29.220],
-  ["M9", 738.361, 33.220],
-  ["M9", 730.028, 21.220],
-  ["M9", 730.028, 25.220],
-  ["M9", 730.028, 29.220],
-  ["M9", 730.028, 33.220],
-  ["M9", 838.357, 21.220],
-  ["M9", 838.357, 25.220],
-  ["M9", 838.357, 29.220],
-  ["M9", 838.357, 33.220],
-  ["M9", 830.024, 21.220],
-  ["M9", 830.024, 25.220],
-  ["M9", 830.024, 29.220],
-  ["M9", 830.024, 33.220],
-  ["M9", 88.387, 71.220],
-  ["M9", 88.387, 75.220],
-  ["M9", 88.387, 79.220],
-  ["M9", 88.387, 83.220],
-  ["M9", 80.054, 71.220],
-  ["M9", 80.054, 75.220],
-  ["M9", 80.054, 79.220],
-  ["M9", 80.054, 83.220],
-  ["M9", 188.383, 71.220],
-  ["M9", 188.383, 75.220],
-  ["M9", 188.383, 79.220],
-  ["M9", 188.383, 83.220],
-  ["M9", 180.050, 71.220],
-  ["M9", 180.050, 75.220],
-  ["M9", 180.050, 79.220],
-  ["M9", 180.050, 83.220],
-  ["M9", 288.379, 71.220],
-  ["M9", 288.379, 75.220],
-  ["M9", 288.379, 79.220],
-  ["M9", 288.379, 83.220],
-  ["M9", 280.046, 71.220],
-  ["M9", 280.046, 75.220],
-  ["M9", 280.046, 79.220],
-  ["M9", 280.046, 83.220],
-  ["M9", 388.375, 71.220],
-  ["M9", 388.375, 75.220],
-  ["M9", 388.375, 79.220],
-  ["M9", 388.375, 83.220],
-  ["M9", 380.042, 71.220],
-  ["M9", 380.042, 75.220],
-  ["M9", 380.042, 79.220],
-  ["M9", 380.042, 83.220],
-  ["M9", 488.371, 71.220],
-  ["M9", 488.371, 75.220],
-  ["M9", 488.371, 79.220],
-  ["M9", 488.371, 83.220],
-  ["M9", 480.038, 71.220],
-  ["M9", 480.038, 75.220],
-  ["M9", 480.038, 79.220],
-  ["M9", 480.038, 83.220],
-  ["M9", 588.367, 71.220],
-  ["M9", 588.367, 75.220],
-  ["M9", 588.367, 79.220],
-  ["M9", 588.367, 83.220],
-  ["M9", 580.034, 71.220],
-  ["M9", 580.034, 75.220],
-  ["M9", 580.034, 79.220],
-  ["M9", 580.034, 83.220],
-  ["M9", 688.363, 71.220],
-  ["M9", 688.363, 75.220],
-  ["M9", 688.363, 79.220],
-  ["M9", 688.363, 83.220],
-  ["M9", 680.030, 71.220],
-  ["M9", 680.030, 75.220],
-  ["M9", 680.030, 79.220],
-  ["M9", 680.030, 83.220],
-  ["M9", 788.359, 71.220],
-  ["M9", 788.359, 75.220],
-  ["M9", 788.359, 79.220],
-  ["M9", 788.359, 83.220],
-  ["M9", 780.026, 71.220],
-  ["M9", 780.026, 75.220],
-  ["M9", 780.026, 79.220],
-  ["M9", 780.026, 83.220],
-  ["M9", 888.355, 71.220],
-  ["M9", 888.355, 75.220],
-  ["M9", 888.355, 79.220],
-  ["M9", 888.355, 83.220],
-  ["M9", 880.022, 71.220],
-  ["M9", 880.022, 75.220],
-  ["M9", 880.022, 79.220],
-  ["M9", 880.022, 83.220],
-  ["M9", 38.389, 121.220],
-  ["M9", 38.389, 125.220],
-  ["M9", 38.389, 129.220],
-  ["M9", 38.389, 133.220],
-  ["M9", 30.056, 121.220],
-  ["M9", 30.056, 125.220],
-  ["M9", 30.056, 129.220],
-  ["M9", 30.056, 133.220],
-  ["M9", 138.385, 121.220],
-  ["M9", 138.385, 125.220],
-  ["M9", 138.385, 129.220],
-  ["M9", 138.385, 133.220],
-  ["M9", 130.052, 121.220],
-  ["M9", 130.052, 125.220],
-  ["M9", 130.052, 129.220],
-  ["M9", 130.052, 133.220],
-  ["M9", 238.381, 121.220],
-  ["M9", 238.381, 125.220],
-  ["M9", 238.381, 129.220],
-  ["M9", 238.381, 133.220],
-  ["M9", 230.048, 121.220],
-  ["M9", 230.048, 125.220],
-  ["M9", 230.048, 129.220],
-  ["M9", 230.048, 133.220],
-  ["M9", 338.377, 121.220],
-  ["M9", 338.377, 125.220],
-  ["M9", 338.377, 129.220],
-  ["M9", 338.377, 133.220],
-  ["M9", 330.044, 121.220],
-  ["M9", 330.044, 125.220],
-  ["M9", 330.044, 129.220],
-  ["M9", 330.044, 133.220],
-  ["M9", 438.373, 121.220],
-  ["M9", 438.373, 125.220],
-  ["M9", 438.373, 129.220],
-  ["M9", 438.373, 133.220],
-  ["M9", 430.040, 121.220],
-  ["M9", 430.040, 125.220],
-  ["M9", 430.040, 129.220],
-  ["M9", 430.040, 133.220],
-  ["M9", 538.369, 121.220],
-  ["M9", 538.369, 125.220],
-  ["M9", 538.369, 129.220],
-  ["M9", 538.369, 133.220],
-  ["M9", 530.036, 121.220],
-  ["M9", 530.036, 125.220],
-  ["M9", 530.036, 129.220],
-  ["M9", 530.036, 133.220],
-  ["M9", 638.365, 121.220],
-  ["M9", 638.365, 125.220],
-  ["M9", 638.365, 129.220],
-  ["M9", 638.365, 133.220],
-  ["M9", 630.032, 121.220],
-  ["M9", 630.032, 125.220],
-  ["M9", 630.032, 129.220],
-  ["M9", 630.032, 133.220],
-  ["M9", 738.361, 121.220],
-  ["M9", 738.361, 125.220],
-  ["M9", 738.361, 129.220],
-  ["M9", 738.361, 133.220],
-  ["M9", 730.028, 121.220],
-  ["M9", 730.028, 125.220],
-  ["M9", 730.028, 129.220],
-  ["M9", 730.028, 133.220],
-  ["M9", 838.357, 121.220],
-  ["M9", 838.357, 125.220],
-  ["M9", 838.357, 129.220],
-  ["M9", 838.357, 133.220],
-  ["M9", 830.024, 121.220],
-  ["M9", 830.024, 125.220],
-  ["M9", 830.024, 129.220],
-  ["M9", 830.024, 133.220],
+  ["M9", 38.227, 21.220],
+  ["M9", 38.227, 25.220],
+  ["M9", 38.227, 29.220],
+  ["M9", 38.227, 33.220],
+  ["M9", 29.894, 21.220],
+  ["M9", 29.894, 25.220],
+  ["M9", 29.894, 29.220],
+  ["M9", 29.894, 33.220],
+  ["M9", 138.223, 21.220],
+  ["M9", 138.223, 25.220],
+  ["M9", 138.223, 29.220],
+  ["M9", 138.223, 33.220],
+  ["M9", 129.890, 21.220],
+  ["M9", 129.890, 25.220],
+  ["M9", 129.890, 29.220],
+  ["M9", 129.890, 33.220],
+  ["M9", 238.219, 21.220],
+  ["M9", 238.219, 25.220],
+  ["M9", 238.219, 29.220],
+  ["M9", 238.219, 33.220],
+  ["M9", 229.886, 21.220],
+  ["M9", 229.886, 25.220],
+  ["M9", 229.886, 29.220],
+  ["M9", 229.886, 33.220],
+  ["M9", 338.215, 21.220],
+  ["M9", 338.215, 25.220],
+  ["M9", 338.215, 29.220],
+  ["M9", 338.215, 33.220],
+  ["M9", 329.882, 21.220],
+  ["M9", 329.882, 25.220],
+  ["M9", 329.882, 29.220],
+  ["M9", 329.882, 33.220],
+  ["M9", 438.211, 21.220],
+  ["M9", 438.211, 25.220],
+  ["M9", 438.211, 29.220],
+  ["M9", 438.211, 33.220],
+  ["M9", 429.878, 21.220],
+  ["M9", 429.878, 25.220],
+  ["M9", 429.878, 29.220],
+  ["M9", 429.878, 33.220],
+  ["M9", 538.207, 21.220],
+  ["M9", 538.207, 25.220],
+  ["M9", 538.207, 29.220],
+  ["M9", 538.207, 33.220],
+  ["M9", 529.874, 21.220],
+  ["M9", 529.874, 25.220],
+  ["M9", 529.874, 29.220],
+  ["M9", 529.874, 33.220],
+  ["M9", 638.203, 21.220],
+  ["M9", 638.203, 25.220],
+  ["M9", 638.203, 29.220],
+  ["M9", 638.203, 33.220],
+  ["M9", 629.870, 21.220],
+  ["M9", 629.870, 25.220],
+  ["M9", 629.870, 29.220],
+  ["M9", 629.870, 33.220],
+  ["M9", 738.199, 21.220],
+  ["M9", 738.199, 25.220],
+  ["M9", 738.199, 29.220],
+  ["M9", 738.199, 33.220],
+  ["M9", 729.866, 21.220],
+  ["M9", 729.866, 25.220],
+  ["M9", 729.866, 29.220],
+  ["M9", 729.866, 33.220],
+  ["M9", 838.195, 21.220],
+  ["M9", 838.195, 25.220],
+  ["M9", 838.195, 29.220],
+  ["M9", 838.195, 33.220],
+  ["M9", 829.862, 21.220],
+  ["M9", 829.862, 25.220],
+  ["M9", 829.862, 29.220],
+  ["M9", 829.862, 33.220],
+  ["M9", 88.225, 71.220],
+  ["M9", 88.225, 75.220],
+  ["M9", 88.225, 79.220],
+  ["M9", 88.225, 83.220],
+  ["M9", 79.892, 71.220],
+  ["M9", 79.892, 75.220],
+  ["M9", 79.892, 79.220],
+  ["M9", 79.892, 83.220],
+  ["M9", 188.221, 71.220],
+  ["M9", 188.221, 75.220],
+  ["M9", 188.221, 79.220],
+  ["M9", 188.221, 83.220],
+  ["M9", 179.888, 71.220],
+  ["M9", 179.888, 75.220],
+  ["M9", 179.888, 79.220],
+  ["M9", 179.888, 83.220],
+  ["M9", 288.217, 71.220],
+  ["M9", 288.217, 75.220],
+  ["M9", 288.217, 79.220],
+  ["M9", 288.217, 83.220],
+  ["M9", 279.884, 71.220],
+  ["M9", 279.884, 75.220],
+  ["M9", 279.884, 79.220],
+  ["M9", 279.884, 83.220],
+  ["M9", 388.213, 71.220],
+  ["M9", 388.213, 75.220],
+  ["M9", 388.213, 79.220],
+  ["M9", 388.213, 83.220],
+  ["M9", 379.880, 71.220],
+  ["M9", 379.880, 75.220],
+  ["M9", 379.880, 79.220],
+  ["M9", 379.880, 83.220],
+  ["M9", 488.209, 71.220],
+  ["M9", 488.209, 75.220],
+  ["M9", 488.209, 79.220],
+  ["M9", 488.209, 83.220],
+  ["M9", 479.876, 71.220],
+  ["M9", 479.876, 75.220],
+  ["M9", 479.876, 79.220],
+  ["M9", 479.876, 83.220],
+  ["M9", 588.205, 71.220],
+  ["M9", 588.205, 75.220],
+  ["M9", 588.205, 79.220],
+  ["M9", 588.205, 83.220],
+  ["M9", 579.872, 71.220],
+  ["M9", 579.872, 75.220],
+  ["M9", 579.872, 79.220],
+  ["M9", 579.872, 83.220],
+  ["M9", 688.201, 71.220],
+  ["M9", 688.201, 75.220],
+  ["M9", 688.201, 79.220],
+  ["M9", 688.201, 83.220],
+  ["M9", 679.868, 71.220],
+  ["M9", 679.868, 75.220],
+  ["M9", 679.868, 79.220],
+  ["M9", 679.868, 83.220],
+  ["M9", 788.197, 71.220],
+  ["M9", 788.197, 75.220],
+  ["M9", 788.197, 79.220],
+  ["M9", 788.197, 83.220],
+  ["M9", 779.864, 71.220],
+  ["M9", 779.864, 75.220],
+  ["M9", 779.864, 79.220],
+  ["M9", 779.864, 83.220],
+  ["M9", 888.193, 71.220],
+  ["M9", 888.193, 75.220],
+  ["M9", 888.193, 79.220],
+  ["M9", 888.193, 83.220],
+  ["M9", 879.860, 71.220],
+  ["M9", 879.860, 75.220],
+  ["M9", 879.860, 79.220],
+  ["M9", 879.860, 83.220],
+  ["M9", 38.227, 121.220],
+  ["M9", 38.227, 125.220],
+  ["M9", 38.227, 129.220],
+  ["M9", 38.227, 133.220],
+  ["M9", 29.894, 121.220],
+  ["M9", 29.894, 125.220],
+  ["M9", 29.894, 129.220],
+  ["M9", 29.894, 133.220],
+  ["M9", 138.223, 121.220],
+  ["M9", 138.223, 125.220],
+  ["M9", 138.223, 129.220],
+  ["M9", 138.223, 133.220],
+  ["M9", 129.890, 121.220],
+  ["M9", 129.890, 125.220],
+  ["M9", 129.890, 129.220],
+  ["M9", 129.890, 133.220],
+  ["M9", 238.219, 121.220],
+  ["M9", 238.219, 125.220],
+  ["M9", 238.219, 129.220],
+  ["M9", 238.219, 133.220],
+  ["M9", 229.886, 121.220],
+  ["M9", 229.886, 125.220],
+  ["M9", 229.886, 129.220],
+  ["M9", 229.886, 133.220],
+  ["M9", 338.215, 121.220],
+  ["M9", 338.215, 125.220],
+  ["M9", 338.215, 129.220],
+  ["M9", 338.215, 133.220],
+  ["M9", 329.882, 121.220],
+  ["M9", 329.882, 125.220],
+  ["M9", 329.882, 129.220],
+  ["M9", 329.882, 133.220],
+  ["M9", 438.211, 121.220],
+  ["M9", 438.211, 125.220],
+  ["M9", 438.211, 129.220],
+  ["M9", 438.211, 133.220],
+  ["M9", 429.878, 121.220],
+  ["M9", 429.878, 125.220],
+  ["M9", 429.878, 129.220],
+  ["M9", 429.878, 133.220],
+  ["M9", 538.207, 121.220],
+  ["M9", 538.207, 125.220],
+  ["M9", 538.207, 129.220],
+  ["M9", 538.207, 133.220],
+  ["M9", 529.874, 121.220],
+  ["M9", 529.874, 125.220],
+  ["M9", 529.874, 129.220],
+  ["M9", 529.874, 133.220],
+  ["M9", 638.203, 121.220],
+  ["M9", 638.203, 125.220],
+  ["M9", 638.203, 129.220],
+  ["M9", 638.203, 133.220],
+  ["M9", 629.870, 121.220],
+  ["M9", 629.870, 125.220],
+  ["M9", 629.870, 129.220],
+  ["M9", 629.870, 133.220],
+  ["M9", 738.199, 121.220],
+  ["M9", 738.199, 125.220],
+  ["M9", 738.199, 129.220],
+  ["M9", 738.199, 133.220],
+  ["M9", 729.866, 121.220],
+  ["M9", 729.866, 125.220],
+  ["M9", 729.866, 129.220],
+  ["M9", 729.866, 133.220],
+  ["M9", 838.195, 121.220],
+  ["M9", 838.195, 125.220],
+  ["M9", 838.195, 129.220],
+  ["M9", 838.195, 133.220],
+  ["M9", 829.862, 121.220],
+  ["M9", 829.862, 125.220],
+  ["M9", 829.862, 129.220],
+  ["M9", 829.862, 133.220],
 ]
 sources.VSS = [
-  ["M9", 84.214, 21.220],
-  ["M9", 84.214, 25.220],
-  ["M9", 84.214, 29.220],
-  ["M9", 84.214, 33.220],
-  ["M9", 75.881, 21.220],
-  ["M9", 75.881, 25.220],
-  ["M9", 75.881, 29.220],
-  ["M9", 75.881, 33.220],
-  ["M9", 184.210, 21.220],
-  ["M9", 184.210, 25.220],
-  ["M9", 184.210, 29.220],
-  ["M9", 184.210, 33.220],
-  ["M9", 175.877, 21.220],
-  ["M9", 175.877, 25.220],
-  ["M9", 175.877, 29.220],
-  ["M9", 175.877, 33.220],
-  ["M9", 284.206, 21.220],
-  ["M9", 284.206, 25.220],
-  ["M9", 284.206, 29.220],
-  ["M9", 284.206, 33.220],
-  ["M9", 275.873, 21.220],
-  ["M9", 275.873, 25.220],
-  ["M9", 275.873, 29.220],
-  ["M9", 275.873, 33.220],
-  ["M9", 384.202, 21.220],
-  ["M9", 384.202, 25.220],
-  ["M9", 384.202, 29.220],
-  ["M9", 384.202, 33.220],
-  ["M9", 375.869, 21.220],
-  ["M9", 375.869, 25.220],
-  ["M9", 375.869, 29.220],
-  ["M9", 375.869, 33.220],
-  ["M9", 484.198, 21.220],
-  ["M9", 484.198, 25.220],
-  ["M9", 484.198, 29.220],
-  ["M9", 484.198, 33.220],
-  ["M9", 475.865, 21.220],
-  ["M9", 475.865, 25.220],
-  ["M9", 475.865, 29.220],
-  ["M9", 475.865, 33.220],
-  ["M9", 584.194, 21.220],
-  ["M9", 584.194, 25.220],
-  ["M9", 584.194, 29.220],
-  ["M9", 584.194, 33.220],
-  ["M9", 575.861, 21.220],
-  ["M9", 575.861, 25.220],
-  ["M9", 575.861, 29.220],
-  ["M9", 575.861, 33.220],
-  ["M9", 684.190, 21.220],
-  ["M9", 684.190, 25.220],
-  ["M9", 684.190, 29.220],
-  ["M9", 684.190, 33.220],
-  ["M9", 675.857, 21.220],
-  ["M9", 675.857, 25.220],
-  ["M9", 675.857, 29.220],
-  ["M9", 675.857, 33.220],
-  ["M9", 784.186, 21.220],
-  ["M9", 784.186, 25.220],
-  ["M9", 784.186, 29.220],
-  ["M9", 784.186, 33.220],
-  ["M9", 775.853, 21.220],
-  ["M9", 775.853, 25.220],
-  ["M9", 775.853, 29.220],
-  ["M9", 775.853, 33.220],
-  ["M9", 884.182, 21.220],
-  ["M9", 884.182, 25.220],
-  ["M9", 884.182, 29.220],
-  ["M9", 884.182, 33.220],
-  ["M9", 875.849, 21.220],
-  ["M9", 875.849, 25.220],
-  ["M9", 875.849, 29.220],
-  ["M9", 875.849, 33.220],
-  ["M9", 34.216, 71.220],
-  ["M9", 34.216, 75.220],
-  ["M9", 34.216, 79.220],
-  ["M9", 34.216, 83.220],
-  ["M9", 25.883, 71.220],
-  ["M9", 25.883, 75.220],
-  ["M9", 25.883, 79.220],
-  ["M9", 25.883, 83.220],
-  ["M9", 134.212, 71.220],
-  ["M9", 134.212, 75.220],
-  ["M9", 134.212, 79.220],
-  ["M9", 134.212, 83.220],
-  ["M9", 125.879, 71.220],
-  ["M9", 125.879, 75.220],
-  ["M9", 125.879, 79.220],
-  ["M9", 125.879, 83.220],
-  ["M9", 234.208, 71.220],
-  ["M9", 234.208, 75.220],
-  ["M9", 234.208, 79.220],
-  ["M9", 234.208, 83.220],
-  ["M9", 225.875, 71.220],
-  ["M9", 225.875, 75.220],
-  ["M9", 225.875, 79.220],
-  ["M9", 225.875, 83.220],
-  ["M9", 334.204, 71.220],
-  ["M9", 334.204, 75.220],
-  ["M9", 334.204, 79.220],
-  ["M9", 334.204, 83.220],
-  ["M9", 325.871, 71.220],
-  ["M9", 325.871, 75.220],
-  ["M9", 325.871, 79.220],
-  ["M9", 325.871, 83.220],
-  ["M9", 434.200, 71.220],
-  ["M9", 434.200, 75.220],
-  ["M9", 434.200, 79.220],
-  ["M9", 434.200, 83.220],
-  ["M9", 425.867, 71.220],
-  ["M9", 425.867, 75.220],
-  ["M9", 425.867, 79.220],
-  ["M9", 425.867, 83.220],
-  ["M9", 534.196, 71.220],
-  ["M9", 534.196, 75.220],
-  ["M9", 534.196, 79.220],
-  ["M9", 534.196, 83.220],
-  ["M9", 525.863, 71.220],
-  ["M9", 525.863, 75.220],
-  ["M9", 525.863, 79.220],
-  ["M9", 525.863, 83.220],
-  ["M9", 634.192, 71.220],
-  ["M9", 634.192, 75.220],
-  ["M9", 634.192, 79.220],
-  ["M9", 634.192, 83.220],
-  ["M9", 625.859, 71.220],
-  ["M9", 625.859, 75.220],
-  ["M9", 625.859, 79.220],
-  ["M9", 625.859, 83.220],
-  ["M9", 734.188, 71.220],
-  ["M9", 734.188, 75.220],
-  ["M9", 734.188, 79.220],
-  ["M9", 734.188, 83.220],
-  ["M9", 725.855, 71.220],
-  ["M9", 725.855, 75.220],
-  ["M9", 725.855, 79.220],
-  ["M9", 725.855, 83.220],
-  ["M9", 834.184, 71.220],
-  ["M9", 834.184, 75.220],
-  ["M9", 834.184, 79.220],
-  ["M9", 834.184, 83.220],
-  ["M9", 825.851, 71.220],
-  ["M9", 825.851, 75.220],
-  ["M9", 825.851, 79.220],
-  ["M9", 825.851, 83.220],
-  ["M9", 84.214, 121.220],
-  ["M9", 84.214, 125.220],
-  ["M9", 84.214, 129.220],
-  ["M9", 84.214, 133.220],
-  ["M9", 75.881, 121.220],
-  ["M9", 75.881, 125.220],
-  ["M9", 75.881, 129.220],
-  ["M9", 75.881, 133.220],
-  ["M9", 184.210, 121.220],
-  ["M9", 184.210, 125.220],
-  ["M9", 184.210, 129.220],
-  ["M9", 184.210, 133.220],
-  ["M9", 175.877, 121.220],
-  ["M9", 175.877, 125.220],
-  ["M9", 175.877, 129.220],
-  ["M9", 175.877, 133.220],
-  ["M9", 284.206, 121.220],
-  ["M9", 284.206, 125.220],
-  ["M9", 284.206, 129.220],
-  ["M9", 284.206, 133.220],
-  ["M9", 275.873, 121.220],
-  ["M9", 275.873, 125.220],
-  ["M9", 275.873, 129.220],
-  ["M9", 275.873, 133.220],
-  ["M9", 384.202, 121.220],
-  ["M9", 384.202, 125.220],
-  ["M9", 384.202, 129.220],
-  ["M9", 384.202, 133.220],
-  ["M9", 375.869, 121.220],
-  ["M9", 375.869, 125.220],
-  ["M9", 375.869, 129.220],
-  ["M9", 375.869, 133.220],
-  ["M9", 484.198, 121.220],
-  ["M9", 484.198, 125.220],
-  ["M9", 484.198, 129.220],
-  ["M9", 484.198, 133.220],
-  ["M9", 475.865, 121.220],
-  ["M9", 475.865, 125.220],
-  ["M9", 475.865, 129.220],
-  ["M9", 475.865, 133.220],
-  ["M9", 584.194, 121.220],
-  ["M9", 584.194, 125.220],
-  ["M9", 584.194, 129.220],
-  ["M9", 584.194, 133.220],
-  ["M9", 575.861, 121.220],
-  ["M9", 575.861, 125.220],
-  ["M9", 575.861, 129.220],
-  ["M9", 575.861, 133.220],
-  ["M9", 684.190, 121.220],
-  ["M9", 684.190, 125.220],
-  ["M9", 684.190, 129.220],
-  ["M9", 684.190, 133.220],
-  ["M9", 675.857, 121.220],
-  ["M9", 675.857, 125.220],
-  ["M9", 675.857, 129.220],
-  ["M9", 675.857, 133.220],
-  ["M9", 784.186, 121.220],
-  ["M9", 784.186, 125.220],
-  ["M9", 784.186, 129.220],
-  ["M9", 784.186, 133.220],
-  ["M9", 775.853, 121.220],
-  ["M9", 775.853, 125.220],
-  ["M9", 775.853, 129.220],
-  ["M9", 775.853, 133.220],
-  ["M9", 884.182, 121.220],
-  ["M9", 884.182, 125.220],
-  ["M9", 884.182, 129.220],
-  ["M9", 884.182, 133.220],
-  ["M9", 875.849, 121.220],
-  ["M9", 875.849, 125.220],
-  ["M9", 875.849, 129.220],
-  ["M9", 875.849, 133.220],
+  ["M9", 84.052, 21.220],
+  ["M9", 84.052, 25.220],
+  ["M9", 84.052, 29.220],
+  ["M9", 84.052, 33.220],
+  ["M9", 75.719, 21.220],
+  ["M9", 75.719, 25.220],
+  ["M9", 75.719, 29.220],
+  ["M9", 75.719, 33.220],
+  ["M9", 184.048, 21.220],
+  ["M9", 184.048, 25.220],
+  ["M9", 184.048, 29.220],
+  ["M9", 184.048, 33.220],
+  ["M9", 175.715, 21.220],
+  ["M9", 175.715, 25.220],
+  ["M9", 175.715, 29.220],
+  ["M9", 175.715, 33.220],
+  ["M9", 284.044, 21.220],
+  ["M9", 284.044, 25.220],
+  ["M9", 284.044, 29.220],
+  ["M9", 284.044, 33.220],
+  ["M9", 275.711, 21.220],
+  ["M9", 275.711, 25.220],
+  ["M9", 275.711, 29.220],
+  ["M9", 275.711, 33.220],
+  ["M9", 384.040, 21.220],
+  ["M9", 384.040, 25.220],
+  ["M9", 384.040, 29.220],
+  ["M9", 384.040, 33.220],
+  ["M9", 375.707, 21.220],
+  ["M9", 375.707, 25.220],
+  ["M9", 375.707, 29.220],
+  ["M9", 375.707, 33.220],
+  ["M9", 484.036, 21.220],
+  ["M9", 484.036, 25.220],
+  ["M9", 484.036, 29.220],
+  ["M9", 484.036, 33.220],
+  ["M9", 475.703, 21.220],
+  ["M9", 475.703, 25.220],
+  ["M9", 475.703, 29.220],
+  ["M9", 475.703, 33.220],
+  ["M9", 584.032, 21.220],
+  ["M9", 584.032, 25.220],
+  ["M9", 584.032, 29.220],
+  ["M9", 584.032, 33.220],
+  ["M9", 575.699, 21.220],
+  ["M9", 575.699, 25.220],
+  ["M9", 575.699, 29.220],
+  ["M9", 575.699, 33.220],
+  ["M9", 684.028, 21.220],
+  ["M9", 684.028, 25.220],
+  ["M9", 684.028, 29.220],
+  ["M9", 684.028, 33.220],
+  ["M9", 675.695, 21.220],
+  ["M9", 675.695, 25.220],
+  ["M9", 675.695, 29.220],
+  ["M9", 675.695, 33.220],
+  ["M9", 784.024, 21.220],
+  ["M9", 784.024, 25.220],
+  ["M9", 784.024, 29.220],
+  ["M9", 784.024, 33.220],
+  ["M9", 775.691, 21.220],
+  ["M9", 775.691, 25.220],
+  ["M9", 775.691, 29.220],
+  ["M9", 775.691, 33.220],
+  ["M9", 884.020, 21.220],
+  ["M9", 884.020, 25.220],
+  ["M9", 884.020, 29.220],
+  ["M9", 884.020, 33.220],
+  ["M9", 875.687, 21.220],
+  ["M9", 875.687, 25.220],
+  ["M9", 875.687, 29.220],
+  ["M9", 875.687, 33.220],
+  ["M9", 34.054, 71.220],
+  ["M9", 34.054, 75.220],
+  ["M9", 34.054, 79.220],
+  ["M9", 34.054, 83.220],
+  ["M9", 25.721, 71.220],
+  ["M9", 25.721, 75.220],
+  ["M9", 25.721, 79.220],
+  ["M9", 25.721, 83.220],
+  ["M9", 134.050, 71.220],
+  ["M9", 134.050, 75.220],
+  ["M9", 134.050, 79.220],
+  ["M9", 134.050, 83.220],
+  ["M9", 125.717, 71.220],
+  ["M9", 125.717, 75.220],
+  ["M9", 125.717, 79.220],
+  ["M9", 125.717, 83.220],
+  ["M9", 234.046, 71.220],
+  ["M9", 234.046, 75.220],
+  ["M9", 234.046, 79.220],
+  ["M9", 234.046, 83.220],
+  ["M9", 225.713, 71.220],
+  ["M9", 225.713, 75.220],
+  ["M9", 225.713, 79.220],
+  ["M9", 225.713, 83.220],
+  ["M9", 334.042, 71.220],
+  ["M9", 334.042, 75.220],
+  ["M9", 334.042, 79.220],
+  ["M9", 334.042, 83.220],
+  ["M9", 325.709, 71.220],
+  ["M9", 325.709, 75.220],
+  ["M9", 325.709, 79.220],
+  ["M9", 325.709, 83.220],
+  ["M9", 434.038, 71.220],
+  ["M9", 434.038, 75.220],
+  ["M9", 434.038, 79.220],
+  ["M9", 434.038, 83.220],
+  ["M9", 425.705, 71.220],
+  ["M9", 425.705, 75.220],
+  ["M9", 425.705, 79.220],
+  ["M9", 425.705, 83.220],
+  ["M9", 534.034, 71.220],
+  ["M9", 534.034, 75.220],
+  ["M9", 534.034, 79.220],
+  ["M9", 534.034, 83.220],
+  ["M9", 525.701, 71.220],
+  ["M9", 525.701, 75.220],
+  ["M9", 525.701, 79.220],
+  ["M9", 525.701, 83.220],
+  ["M9", 634.030, 71.220],
+  ["M9", 634.030, 75.220],
+  ["M9", 634.030, 79.220],
+  ["M9", 634.030, 83.220],
+  ["M9", 625.697, 71.220],
+  ["M9", 625.697, 75.220],
+  ["M9", 625.697, 79.220],
+  ["M9", 625.697, 83.220],
+  ["M9", 734.026, 71.220],
+  ["M9", 734.026, 75.220],
+  ["M9", 734.026, 79.220],
+  ["M9", 734.026, 83.220],
+  ["M9", 725.693, 71.220],
+  ["M9", 725.693, 75.220],
+  ["M9", 725.693, 79.220],
+  ["M9", 725.693, 83.220],
+  ["M9", 834.022, 71.220],
+  ["M9", 834.022, 75.220],
+  ["M9", 834.022, 79.220],
+  ["M9", 834.022, 83.220],
+  ["M9", 825.689, 71.220],
+  ["M9", 825.689, 75.220],
+  ["M9", 825.689, 79.220],
+  ["M9", 825.689, 83.220],
+  ["M9", 84.052, 121.220],
+  ["M9", 84.052, 125.220],
+  ["M9", 84.052, 129.220],
+  ["M9", 84.052, 133.220],
+  ["M9", 75.719, 121.220],
+  ["M9", 75.719, 125.220],
+  ["M9", 75.719, 129.220],
+  ["M9", 75.719, 133.220],
+  ["M9", 184.048, 121.220],
+  ["M9", 184.048, 125.220],
+  ["M9", 184.048, 129.220],
+  ["M9", 184.048, 133.220],
+  ["M9", 175.715, 121.220],
+  ["M9", 175.715, 125.220],
+  ["M9", 175.715, 129.220],
+  ["M9", 175.715, 133.220],
+  ["M9", 284.044, 121.220],
+  ["M9", 284.044, 125.220],
+  ["M9", 284.044, 129.220],
+  ["M9", 284.044, 133.220],
+  ["M9", 275.711, 121.220],
+  ["M9", 275.711, 125.220],
+  ["M9", 275.711, 129.220],
+  ["M9", 275.711, 133.220],
+  ["M9", 384.040, 121.220],
+  ["M9", 384.040, 125.220],
+  ["M9", 384.040, 129.220],
+  ["M9", 384.040, 133.220],
+  ["M9", 375.707, 121.220],
+  ["M9", 375.707, 125.220],
+  ["M9", 375.707, 129.220],
+  ["M9", 375.707, 133.220],
+  ["M9", 484.036, 121.220],
+  ["M9", 484.036, 125.220],
+  ["M9", 484.036, 129.220],
+  ["M9", 484.036, 133.220],
+  ["M9", 475.703, 121.220],
+  ["M9", 475.703, 125.220],
+  ["M9", 475.703, 129.220],
+  ["M9", 475.703, 133.220],
+  ["M9", 584.032, 121.220],
+  ["M9", 584.032, 125.220],
+  ["M9", 584.032, 129.220],
+  ["M9", 584.032, 133.220],
+  ["M9", 575.699, 121.220],
+  ["M9", 575.699, 125.220],
+  ["M9", 575.699, 129.220],
+  ["M9", 575.699, 133.220],
+  ["M9", 684.028, 121.220],
+  ["M9", 684.028, 125.220],
+  ["M9", 684.028, 129.220],
+  ["M9", 684.028, 133.220],
+  ["M9", 675.695, 121.220],
+  ["M9", 675.695, 125.220],
+  ["M9", 675.695, 129.220],
+  ["M9", 675.695, 133.220],
+  ["M9", 784.024, 121.220],
+  ["M9", 784.024, 125.220],
+  ["M9", 784.024, 129.220],
+  ["M9", 784.024, 133.220],
+  ["M9", 775.691, 121.220],
+  ["M9", 775.691, 125.220],
+  ["M9", 775.691, 129.220],
+  ["M9", 775.691, 133.220],
+  ["M9", 884.020, 121.220],
+  ["M9", 884.020, 125.220],
+  ["M9", 884.020, 129.220],
+  ["M9", 884.020, 133.220],
+  ["M9", 875.687, 121.220],
+  ["M9", 875.687, 125.220],
+  ["M9", 875.687, 129.220],
+  ["M9", 875.687, 133.220],
 ]

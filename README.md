@@ -18,21 +18,24 @@ south-west corner, pins on the east edge (run R26 in `runs/bank_route.rst`).*
 
 ![sf_top routed](runs/sf_top_route.png)
 
-*`sf_top` after four detailed routing passes: the four partitions with the logic
-column between the inner two and the channels beside them (run T22 in
+*`sf_top` after 21 detailed routing passes: the four partitions with the logic
+column between the inner two and the channels beside them (run T25 in
 `runs/top_route.rst`).*
 
 The design is **not signed off**. The RTL is frozen (commit 64f0a1a, see the
 specification's section Outline at RTL freeze). Both levels have been taken to GDS
-and through the sign-off command (the partition R26 in full, S25; the top T22 on
-R11's views without its drc and function checks, S15), and every miss of those runs
-is listed in `signoff/pending`. The partition R26 meets setup and hold in every mode
-and corner (+5.8 ps at SS, +2.5 ps at FF), routes with no violation, and passes DRC
-and the GDS's short and open trace, with a static drop of 0.24% and 0.23% (limit
-0.4%). Two of its items stay open: the clock slew at TT at five MBIST compare
-registers (67.3 ps against 60 ps) and 19 pins over the slew limit at SS. The top's
-setup into the replay queue's clock gates (-80.9 ps) and its routing are the largest
-open items, and the top has not been built on R26's views.
+on the frozen RTL and through the sign-off command (the partition R27 in full, S27;
+the top T25 on R27's views without its drc, S28, with the function checks in F9),
+and every miss of those runs is listed in `signoff/pending`. The partition R27
+(R26 rebuilt, with the same figures) meets setup and hold in every mode and corner
+(+5.8 ps at SS, +2.5 ps at FF), routes with no violation, and passes DRC and the
+GDS's short and open trace, with a static drop of 0.24% and 0.23% (limit 0.4%). Two
+of its items stay open: the clock slew at TT at five MBIST compare registers
+(67.3 ps against 60 ps) and 19 pins over the slew limit at SS. The top T25 misses
+setup by 23.5 ps at SS (21 endpoints, from `req1_valid` into the request port
+register) and hold by 12.1 ps at FF (24 endpoints), and leaves 190 routing
+violations in one spot of its column, with 17 shorts in the GDS. It has had no
+timing ECO.
 
 ## Targets and measured results
 
@@ -40,24 +43,24 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` R26 with its ECO: setup met in every mode and corner, +5.8 ps at SS (R24 +8.1 ps; R23 without ECO -38.1 ps). `sf_top` extracted after four passes, on R11's views: -80.9 ps (128 endpoints, into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path | S25, S24, S23, S15, X12 |
-| placement goal | WNS no worse than -56 ps | `sf_bank` -3.7 ps (TNS -10.8 ps, ideal clocks); `sf_top` -47.7 ps (TNS -155.5 ps) | R21, T22 |
-| hold at FF | met | `sf_bank` met in every mode and corner, +2.5 ps at FF (R26; R24 -6.2 ps at five endpoints); `sf_top` -7.1 ps at one endpoint (`scan_in[2]` into `u_bank0`), met at SS and TT, with no ECO; flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps) | S25, S24, S15, X12 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` R26 with its ECO: setup met in every mode and corner, +5.8 ps at SS (R24 +8.1 ps; R23 without ECO -38.1 ps). `sf_top` T25 on R27's views: -23.5 ps (21 endpoints, `req1_valid` into `u_req_port1.port_data`; T22 -80.9 ps into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path | S27, S25, S28, S15, X12 |
+| placement goal | WNS no worse than -56 ps | `sf_bank` -8.1 ps (TNS -35.4 ps, ideal clocks); `sf_top` -28.8 ps (TNS -189.1 ps) | R27, T25 |
+| hold at FF | met | `sf_bank` met in every mode and corner, +2.5 ps at FF (R26; R24 -6.2 ps at five endpoints); `sf_top` T25 -12.1 ps at FF (24 endpoints, the inner partitions' responses into the top's arrival registers), -8.1 ps at SS, with no ECO (T22: -7.1 ps); flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps) | S27, S25, S28, S15, X12 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
-| MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T22 with the partition R11) | F3, N34 |
-| partition utilization | 54% | 54.8% routed (R26; R24 54.0%) | R26 |
-| SLVT share | at most 28% | `sf_bank` 8.1% of 30,780 cells after the ECO, as the floorplan check counts them (R24: 7.9%) | R26 |
+| MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T25 with the partition R27) | F9, N47 |
+| partition utilization | 54% | 54.8% routed (R27 and R26; R24 54.0%) | R27 |
+| SLVT share | at most 28% | `sf_bank` 8.1% of 30,780 cells after the ECO, as the floorplan check counts them (R27 and R26; R24: 7.9%) | R27 |
 | partition size | 26,000 cells planned | 20,029 at synthesis | B5 |
 | top size | 17,000 cells planned | 32,319 at synthesis (`REPLAY_DEPTH` 32) | T21 |
 | whole block | 121,000 cells planned | 112,435 at synthesis (4 x 20,029 + 32,319) | R10, T21 |
-| outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 914.274 x 154.440 um (5.9:1) | specification, R13, T22 |
-| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 18 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T22 with R11), the partition's 10 (354 and 355 flops) through its final netlist (R26) | T22, N32, N45 |
-| routing | no overflow, no violation | `sf_bank` R26: global route 0 overflow after repair, 0 violations after 21 detailed passes, no short or open in the GDS (S25); R24: 174 violations after eleven passes; `sf_top` 0 overflow, 561 violations after four passes | R26, S25, R24, T22 |
-| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 0.24% on VDD and 0.23% on VSS over its own M5 pins, with the row-end straps (R26; R24 0.27% and 0.23%; R20 without the straps 1.12% and 0.70%); `sf_top` 1.35% and 1.28% from its 54 bumps, at the workload's power | S25, S24, S20, S15 |
-| coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7%, `sf_bank` 100% and 100% | F5 |
-| mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18, `sf_bank` 30 and 19 | F6 |
-| sign-off | SIGNOFF PASS at both levels | `sf_bank` not signed off on R26: S25 passed 21 checks and failed only on the pending rows of slack, routing, lvs and drc, which no longer failed; with those rows removed, S26 passed those four and lock, and left clocks and electrical open; `sf_top` SIGNOFF FAIL on T22 without drc and the function checks: 17 checks pass, six open (see `runs/signoff.rst`) | S25, S26, S15 |
+| outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 913.950 x 154.440 um (5.9:1) | specification, R13, T25 |
+| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 17 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T25 with R27), the partition's 10 (354 and 355 flops) through its final netlist (R27) | T25, N48, N50 |
+| routing | no overflow, no violation | `sf_bank` R26: global route 0 overflow after repair, 0 violations after 21 detailed passes, no short or open in the GDS (S25); R24: 174 violations after eleven passes; `sf_top` T25 0 overflow, 190 violations after 21 passes, all in one spot of the column (x 491 to 495 um, y 105 to 112 um), 17 shorts in the GDS (T22: 561 after four passes) | R27, S27, R24, T25, S28 |
+| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 0.24% on VDD and 0.23% on VSS over its own M5 pins, with the row-end straps (R26; R24 0.27% and 0.23%; R20 without the straps 1.12% and 0.70%); `sf_top` 1.19% and 1.04% from its bumps, at the workload's power (T25; T22 1.35% and 1.28%) | S27, S24, S20, S28 |
+| coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7% (64f0a1a), `sf_bank` 100% and 100% | F9, S27 |
+| mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18 (64f0a1a), `sf_bank` 30 and 19 | F9, S27 |
+| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF OPEN on R27 (R26 rebuilt): 25 checks pass, clocks and electrical open; `sf_top` SIGNOFF FAIL on T25 without drc and the function checks: 15 checks pass, macros fails on the placed abstract in its database, clocks fails only on its removed pending row, and slack, routing, lvs, electrical and levels are open (see `runs/signoff.rst`); the function checks pass (F9), gatesim passes (S29) | S27, S28, S29, F9 |
 
 ## Open items
 
@@ -78,9 +81,10 @@ Each figure names the run that made it (see `runs/runs.rst`).
   are not on a leaf: they hang on the tree buffer `clkbuf_4_1_0_clk_regs`, whose net
   of 12 pins spans x 20 to 74 um, so the 25 um leaf limit does not reach them. Larger
   drivers and a leaf of their own need an ECO that routes again, which the
-  threshold-voltage ECO does not. R26's hold at FF (+2.5 ps)
-  leaves little room for flat timing, which read hold inside the partitions 10.2 ps
-  short on R11 (X12); R26 has not been timed flat.
+  threshold-voltage ECO does not. R26's hold at FF (+2.5 ps, the same
+  in R27) leaves little room for flat timing, which read hold inside the partitions
+  10.2 ps short on R11 (X12). On R27 with T25 (X13) the worst flat hold misses lie
+  between the partitions and the top.
 - The partition has no margin in height: cores 0.54 to 1.62 um shorter than R13's,
   with the same 15.67 um columns, overflowed the trial global route by 1,600 to 12,441
   in the columns' lower 25 um (B19 to B24), where R13 reads 59. Its foot drivers need
@@ -96,26 +100,33 @@ Each figure names the run that made it (see `runs/runs.rst`).
   added or resized cells had to route again: on R13 it made the block worse (R17
   -101.9 ps, R18 -199.6 ps), and on R20 its first detailed pass left 4,914 violations
   where the route had left 136 (R22). It therefore cannot add hold buffers.
-- The top's setup misses by 80.9 ps (S15) from the request port registers into the
-  replay entries' clock-gate enables: each gate takes the clock at the head of its
-  branch, 188 ps before the registers that launch its enable. T21 missed by 34.9 ps
-  on the same paths.
-- The top's crossings still reach 0.70 ns of slew at SS (141 pins over 0.32 ns, S15;
-  T21: 550 pins, 0.79 ns). Both repeaters of a crossing stand at its height, spread
+- The top's setup misses by 23.5 ps at SS (T25, S28) from `req1_valid` into
+  `u_req_port1.port_data`: the AND of valid and ready enables all 60 bits through
+  three fanout buffers in series, and the hold buffers that the repair puts at the
+  registers' D pins (for the short paths from the data inputs) sit on that path too.
+  The replay entries' clock-gate enables, T22's worst paths (-80.9 ps), read -9.7 ps.
+  Hold misses by 12.1 ps at FF on the inner partitions' responses into the top's
+  arrival registers. T25 has had no timing ECO: the top's ECO stage routes again,
+  which needs the route stage's passes once more.
+- The top's crossings still reach 0.74 ns of slew at SS (99 pins over 0.32 ns, S28;
+  T22: 141 pins, 0.70 ns). Both repeaters of a crossing stand at its height, spread
   by pin rank since T22, but the global route takes some crossings' M6 run elsewhere
   (49 of 814 more than 20 um away in T22), and the vertical wire at each end carries
   the slew.
-- The top's clock slew at TT reaches 84.6 ps against 60 ps at 103 of the replay
-  entries' gated address registers (S15). The payload macro's own leaf buffer (T22)
-  took the age-matrix registers off the list. The worst register's leaf net (a BUFx12f
-  under its entry's gate, 14 registers) runs 37 um on M2 and 31 um on M3 and under
-  1 um above, although the clock nets' layers are M4 to M7 in the global route.
-- The top's routing leaves 561 violations after four passes (T22), all in its logic
-  column; its GDS has 69 shorts (S15). The timing ECO stage has not run on T22. Its
-  hold misses by 7.1 ps at FF at one endpoint, `scan_in[2]` into `u_bank0`.
-- Flat timing (X12) reads hold -10.2 ps at FF inside the partitions and -17.2 ps in
-  shift, and clocks `u_bank0`'s registers 70.6 ps after the top's at SS, the other
-  partitions within 26 ps.
+- The top's routing leaves 190 violations after 21 passes (T25), all in one spot of
+  its logic column (x 491 to 495 um, y 105 to 112 um), and its GDS has 17 shorts
+  there (S28). T22 left 561 after four passes. The top's clock slew passes on T25.
+- T25's tree and routes were built on the partition's tree-stage views, so that the
+  top routed beside the partition. Its database therefore holds the placed abstract,
+  whose obstructions start 0.54 um from the partition's west side where the routed
+  one's start 0.421 um in, and the sign-off macros check fails on it (S28). The views
+  write the obstructions over the whole outline since commit 762a063, so the next top
+  run holds the same abstract at every stage.
+- Flat timing (X13, T25 with R27) reads setup -10.8 ps in the top's logic, hold
+  -44.0 ps at SS and -31.0 ps at FF from `u_bank2`'s response registers into the top's
+  arrival registers, and clocks the partitions' registers 32.6 to 82.9 ps before the
+  top's mean at SS. The tree views put the partition's registers 17 ps later than the
+  routed partition does; the rest of the spread was not traced.
 - The partition's `scan_in[4]` met logic with no buffer between (S13); each scan input
   has had its own buffer since commit 9f4bf32, and no scan input is among the 228
   pins over the slew limit at SS in S21's report.
