@@ -1281,6 +1281,10 @@ Function and model runs
      - db62b13
      - ``make ci`` in a fresh clone, empty HOME and a bare PATH, at the lowest priority beside R27's and T25's routes, 23 minutes
      - pass
+   * - C25
+     - 762a063
+     - ``make ci`` in a fresh clone, empty HOME and a bare PATH, beside a sign-off run of the top, 13 minutes
+     - pass
    * - S27
      - 64f0a1a
      - ``signoff run signoff/sf_bank.toml --record`` on R27, six jobs, 19 minutes
