@@ -2014,9 +2014,53 @@ module sf_top_tb;
       reg_expect(REG_ERR_INJECT, 32'h0000_0102, "ERR_INJECT written before the AXI reset");
   endtask
 
+  // An AXI reset that takes effect while an accepted access waits for the register
+  // block's acknowledge. The access gets no response, and the first access after
+  // release must be answered by the register block, not by the acknowledge of the
+  // access that the reset cut. The reset falls 0 to 3 axi_clk edges after the access
+  // is offered, so that one of the leads catches the wait whatever the offer's phase;
+  // a cut access is one that got no response with BREADY and RREADY held high.
+  task automatic axi_reset_wait_case(bit write_case, int lead, inout int cut_total);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          release_edge;
+    bit          cut;
+    string       kind;
+    if (write_case)
+      kind = "write";
+    else
+      kind = "read";
+    bready_percent = 100;
+    rready_percent = 100;
+    fork
+      begin
+        if (write_case)
+          axi_write(REG_ERR_INJECT, 32'h0000_0102, resp);
+        else
+          axi_read(REG_CAPABILITY, data, resp);
+        cut = axi_job_dropped;
+      end
+      begin
+        while (!(s_axi_awvalid || s_axi_arvalid))
+          @(negedge clk);
+        wait_axi_edges(lead);
+        axi_reset_pulse(20, release_edge);
+      end
+    join
+    if (cut)
+      cut_total++;
+    axi_read(REG_SF_ID, data, resp);
+    if (resp !== RESP_OKAY || data !== SF_ID_VALUE)
+      report_error($sformatf("first read after an AXI reset %0d edges into a %s answered %0d with %08h",
+                             lead, kind, resp, data));
+    reg_expect(REG_ERR_INJECT, 32'h0000_0102, "ERR_INJECT after an AXI reset that met an access");
+  endtask
+
   task automatic test_reset_axi_tap();
     logic [63:0] value;
     bit          tdo;
+    int          cut;
+    string       kinds [2] = '{"read", "write"};
 
     build_small_pool(2, 10, 16);
     set_weights(15, 30, 15, 15, 10, 8, 7);
@@ -2030,6 +2074,18 @@ module sf_top_tb;
     run_for(200, 1);
     axi_reset_case(1'b1);
     run_for(200, 1);
+    for (int write_case = 0; write_case < 2; write_case++) begin
+      cut = 0;
+      for (int lead = 0; lead < 4; lead++) begin
+        axi_reset_wait_case(1'(write_case), lead, cut);
+        run_for(50, 1);
+      end
+      $display("%0d: %0d of 4 AXI resets met a %s waiting for the register block", cycle, cut,
+               kinds[write_case]);
+      if (cut == 0)
+        report_error($sformatf("no AXI reset met a %s waiting for the register block",
+                               kinds[write_case]));
+    end
 
     // TAP reset in Shift-DR with BYPASS selected
     tap_instruction(IR_BYPASS);
