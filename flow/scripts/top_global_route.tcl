@@ -16,7 +16,7 @@ set_wire_parasitics [lindex [split $clock_layers -] end]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 block_partition_layers $partition_layers
 set_routing_adjustments
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations $congestion_iterations -verbose \
   -congestion_report_file [file normalize $::build/reports/global_route_congestion.rpt]
 estimate_parasitics -global_routing
 report_stage global_route
@@ -33,7 +33,7 @@ repair_with_ideal_clock_derates placement
 detailed_placement
 check_placement
 connect_supplies
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations $congestion_iterations -verbose \
   -congestion_report_file [file normalize $::build/reports/global_route_repaired_congestion.rpt]
 
 estimate_parasitics -global_routing
