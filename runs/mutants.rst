@@ -66,3 +66,25 @@ enable adds accesses in idle BIST cycles, which the march's first element overwr
 Each of the new checks was seen to fail on a broken copy of the RTL (the write-queue
 rule one entry tighter, the guard at 17 cycles, the sweep skipping one PLRU macro, the
 payload MBIST compare removed).
+
+A reset left out of the AXI slave (F10)
+=======================================
+
+With ``acc_req <= 1'b0;`` removed from the reset branch of ``sf_axi_slave``
+(``rtl/sf_axi_slave.sv``, line 74), the slave keeps ``acc_req`` high through an AXI
+reset that comes while it waits for the register block's acknowledge. The register
+block then holds ``acc_ack`` high, and the next access is answered at once with the
+stale read data, while the register block never does it. Every run passed on that
+copy: the AXI reset cases reset the slave while it held a response, when
+``acc_req`` is already low.
+
+``test=reset_axi_tap`` now also resets the slave 0 to 3 ``axi_clk`` edges after a
+read of CAPABILITY and after a write of ERR_INJECT are offered, with BREADY and RREADY
+high, and reads SF_ID first after each release (Interfaces, section Resets: an
+access pending when the slave is cleared gets no response, and an access offered
+after release is accepted). The run fails if no lead met an access waiting for the
+acknowledge, that is, if no access went without a response. On the copy of the RTL
+seed 11's run fails twice (SF_ID read as 00008820 after the cut read and 00000102
+after the cut write); on the RTL all twelve runs pass, with one lead of four meeting
+the wait for each kind. A copy of the bench whose resets fall 4 to 7 edges after the
+offer fails on the check that no reset met the wait.

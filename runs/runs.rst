@@ -914,6 +914,26 @@ Physical runs
      - 0
      - 190 after 21 passes, in one spot of the column
      - 31,964 logic cells; 13,895 hold buffers; die 913.950 x 154.440 um; sign-off S28
+   * - R28
+     - bf0a579
+     - ``sf_bank``
+     - R27 rebuilt from synthesis on a new machine by the commands of ``make signoff``, 14 threads
+     - -8.1 (placement), -2.7 (tree)
+     - -35.4, -2.7
+     - -1.6, +9.0
+     - 
+     - 
+     - placement and tree as R27
+   * - T26
+     - bf0a579
+     - ``sf_top``
+     - synthesis to global route by the commands of ``make signoff``; stopped in the first detailed pass; trial global routes on its databases
+     - -2.0
+     - -2.0
+     - -16.3
+     - 0, after 21 and 11 of 30 extra iterations
+     - not routed
+     - placement -26.2 ps where T25 read -28.8 ps from the same inputs; see ``top_route.rst``
 
 Function and model runs
 =======================
@@ -1317,6 +1337,14 @@ Function and model runs
      - 762a063
      - ``make flat-timing FLAT_JOBS=6`` on T25 and R27
      - fails in every mode: setup -10.8 ps at SS, hold -44.0 ps at SS and -31.0 ps at FF, partitions clocked 32.6 to 82.9 ps before the top's mean at SS (``runs/flat_timing.rst``)
+   * - F10
+     - 9551b57
+     - testbench runs on the RTL, and ``test=reset_axi_tap`` (seed 11) on a copy of the RTL whose ``sf_axi_slave`` leaves ``acc_req`` out of its reset, and on a copy of the bench whose AXI resets fall 4 to 7 edges after the offer
+     - RTL: all 12 runs pass, one lead of four meets the wait for the acknowledge for a read and one for a write; copy of the RTL: fails twice (SF_ID read as 00008820 after the cut read, 00000102 after the cut write); copy of the bench: fails, no reset met a waiting read or write
+   * - F11
+     - 9551b57
+     - ``signoff run signoff/sf_top.toml --only lock,design,bench,coverage,mutants``, three jobs
+     - pass; coverage 99.8% of lines and 99.7% of branches, mutants 28 of 30 and 18 of 20
    * - M1
      - 91ec8fe
      - Murphi message model (``make model``)
@@ -1340,6 +1368,6 @@ Records
 * ``throughput.rst``: run M3 and the scheduling changes it led to.
 * ``mutants.rst``: runs F2 and F3 and the testbench changes between them.
 * ``top_placement.rst``: runs T2 to T9 of the top.
-* ``top_route.rst``: the top's clock tree and routes, T7 to T25.
+* ``top_route.rst``: the top's clock tree and routes, T7 to T27.
 * ``signoff.rst``: the sign-off runs S1 to S16 and S28.
 * ``power_grid.rst``: the grid studies G1 to G13 at both levels.

@@ -977,3 +977,105 @@ over the whole outline, so that every stage gives the same abstract.
 The views step wrote the top's abstract, its Liberty models at SS, TT and FF and the
 four modes' SDC files from T25's final database, and each SDC read back whole on the
 final netlist.
+
+The global route's margin on M6 over u_bank1 (T26)
+===================================================
+
+``make signoff`` at commit bf0a579 stopped on two other machines in the top's second
+global route, with GRT-0116 (an overflow left after the 30 extra iterations). T26
+builds the top again at bf0a579 on this machine, from an empty build folder, by the
+commands of ``make signoff`` (the partition at 14 threads, the top's placement at
+six, its tree and global route at eight). The stage passed here, and T26 was
+stopped in its first detailed pass to take the change below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow
+   * - placement
+     - -26.2
+     - -185.3
+     - +14.3
+     -
+   * - tree and repair
+     - -65.5
+     - -765.9
+     - -18.8
+     -
+   * - global route, before repair (21 extra iterations)
+     - -70.2
+     - -3,138.4
+     - -24.7
+     - 0 (696,990 um)
+   * - after repair and a second global route (11 extra iterations)
+     - -2.0
+     - -2.0
+     - -16.3
+     - 0 (711,753 um)
+
+T26's placement differs from T25's (-28.8 ps, TNS -189.1 ps), although synthesis gives
+the same 31,964 cells and the partition's placement (R28) repeats R27's figures. An
+abstract written from R28's placed database in the old form, with the obstructions
+0.54 um from the west side as T25's were, gave Liberty models equal byte for byte to
+the new ones, and a placement of the top on it gave T26's figures again. The top's
+placement therefore differs from one machine to another.
+
+Trial global routes on T26's databases (each reads the database, blocks the
+partitions' layers as the stage does, and routes with ``-allow_congestion``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - M6 reserve
+     - Extra iterations
+     - Result
+   * - tree (``cts.odb``)
+     - 10%
+     - limit 100
+     - 0 overflow after 21, 696,990 um, as the stage with its limit of 30
+   * - tree
+     - 5%
+     - limit 100
+     - still overflowing in iteration 30 (stopped there)
+   * - tree
+     - none
+     - limit 100
+     - 0 overflow after 4, 690,462 um
+   * - repaired (``grt.odb``)
+     - 10%
+     - 3
+     - 3,478 overflow, all horizontal over u_bank1 (x 200 to 420 um), nearly all of it in ten gcell rows that hold 0 or 3 tracks
+   * - repaired
+     - 10%
+     - limit 100
+     - 0 overflow after 13
+   * - repaired
+     - none
+     - 3
+     - 349 overflow, one crossing (``scan_in_52__west_gap_net``) in a row that holds none
+   * - repaired
+     - none
+     - limit 100
+     - 0 overflow after 10
+
+Over the partitions M2 to M5 are blocked, so M6 is the only horizontal layer for
+the west side's crossings: u_bank0's pins and the west-edge ports, which all run
+over u_bank1 to the column. The global route counts 4 M6 tracks in a gcell row
+between the grid's strap pairs and 0 or 1 in a row that a pair crosses, and any
+reserve rounds each 4 down to 3: M6's 1,389,261 tracks fall to 1,087,873 at 10%,
+and 5% gives the same rows. The routes that remained overflowing each held a
+crossing in a row without tracks, or four crossings in a row of three, along the
+whole width of u_bank1. Commit b1f1744 keeps no reserve on M6 (M7 keeps 10%) and
+lets each global route take up to 100 extra iterations. A route ends at its first
+iteration without overflow, so one that converged within 30 gives the same wires
+with the higher limit (the first row of the table).
+
+Ranking u_bank0's pins and the west-edge ports together for the crossing heights,
+so that the two kinds could not meet at one height, was also tried at placement.
+Its trial global route of ten iterations left the same overflow as T26's (1,392
+against 1,389, in four rows over u_bank1), so that change was not taken.
