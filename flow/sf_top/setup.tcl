@@ -92,10 +92,11 @@ set routing_adjustment 0.25
 # 1.389 million M6 tracks fell to 1.088 million. M6 is the only horizontal layer there,
 # and the west side's crossings over u_bank1 then needed 21 of the 30 extra iterations
 # in T26's first global route and 11 in its second. With 0.05 the first route still
-# overflowed after 30, where the stage stops with GRT-0116. The top's placement differs
-# from one machine to another (T25 -28.8 ps, T26 -26.2 ps, from the same inputs), and
-# make signoff stopped there on two other machines. Without the reserve on M6 T26's
-# databases needed 4 and 10 iterations.
+# overflowed after 30, where the stage stops with GRT-0116. The top's placement does not
+# repeat exactly from run to run, even from one floorplan at six threads (T26 -26.2 ps,
+# T27 -28.8 ps, a third placement -26.8 ps), and make signoff stopped there on two other
+# machines. Without the reserve on M6 T26's databases needed 4 and 10 iterations, and
+# T27's own routes 7 and 9.
 set layer_adjustments {M6 0.0 M7 0.10}
 # Extra iterations of each global route before an overflow stops the stage. An
 # iteration that ends without overflow ends the route, so a route that converges
