@@ -1079,3 +1079,50 @@ Ranking u_bank0's pins and the west-edge ports together for the crossing heights
 so that the two kinds could not meet at one height, was also tried at placement.
 Its trial global route of ten iterations left the same overflow as T26's (1,392
 against 1,389, in four rows over u_bank1), so that change was not taken.
+
+The top with no M6 reserve in the global route (T27)
+====================================================
+
+T27 builds the top from synthesis at commit b1f1744 (no reserve on M6 in the global
+route, up to 100 extra iterations), on R28's placed and tree views, by the commands of
+``make signoff`` (placement at six threads, the tree and routes at eight), while the
+partition R28 routed beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow
+   * - placement
+     - -28.8
+     - -189.1
+     - +13.9
+     -
+   * - tree and repair
+     - -66.4
+     - -846.0
+     - -20.7
+     -
+   * - global route, before repair (7 extra iterations)
+     - -73.0
+     - -1,792.6
+     - -29.2
+     - 0
+   * - after repair and a second global route (9 extra iterations)
+     - -45.1
+     - -542.8
+     - +13.0
+     - 0
+
+Placement and tree give T25's figures, not T26's. The top's floorplan repeats exactly
+(T27's DEF equals those of two trial floorplans from the same inputs), but its
+placement does not: from that floorplan at six threads, one trial placement at the
+flow of bf0a579 gave T27's placement exactly (its DEF equal), and another at b1f1744
+read -26.8 ps (TNS -281.5 ps). That second placement, taken through the tree (-62.5 ps,
+hold -21.5 ps, four threads) and the global route of b1f1744, needed 10 extra
+iterations in each route (-37.1 ps and +12.8 ps after repair). With the reserve
+removed, the three placements seen (T26's, T27's and this one) all route globally in
+4 to 10 extra iterations, where the stage allows 100.
