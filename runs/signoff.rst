@@ -633,3 +633,71 @@ placed abstract (row added, S31). ``crossings`` passes with the run bit's new re
 
 S27 on R27 gave S25's figures in every check, with drc now among the 25 that pass, and
 left clocks and electrical open.
+
+Both levels from an empty build folder (S32 to S34)
+===================================================
+
+S32 is ``make signoff-bank`` (``signoff run signoff/sf_bank.toml``) on R28, the
+partition rebuilt by the commands of ``make signoff``. S33 is ``signoff run
+signoff/sf_top.toml --only`` every check but the function checks, gatesim, drc,
+levels, goals and record, on T27 with R28's views; S34 runs levels after S32. The
+function checks of the top are F11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``sf_bank`` R27 (S27)
+     - ``sf_bank`` R28 (S32)
+     - ``sf_top`` T25 (S28)
+     - ``sf_top`` T27 (S33, S34)
+   * - slack
+     - pass, +5.8 ps setup at SS, +2.5 ps hold at FF
+     - pass, +4.1 ps setup at SS, +3.9 ps hold at FF
+     - setup -23.5 ps, hold -12.1 ps at FF
+     - setup -22.8 ps (21 endpoints, ``req1_valid`` into ``u_req_port1.port_data``); hold
+       -10.7 ps at FF (24 endpoints), -7.0 ps at SS
+   * - routing
+     - pass
+     - fail: 30 violations, 3 shorts, at x 75.4 to 80.7 um, y 49.7 to 55.6 um
+     - 190 violations, 45 shorts
+     - 215 violations, 59 shorts, at x 492 to 495 um, y 103 to 111 um
+   * - lvs
+     - pass
+     - fail: 2 shorts
+     - 17 shorts
+     - 17 shorts, at the route's violations
+   * - drc
+     - pass
+     - fail: 2 markers of M4.S.2 at the route's violations
+     - not run
+     - not run
+   * - ir
+     - pass: 0.24% and 0.23%
+     - pass: 0.24% and 0.23%
+     - pass: 1.19% and 1.04%
+     - pass: 1.34% and 1.19%
+   * - clocks
+     - 67.3 ps at TT at five registers
+     - 64.3 ps at TT at three registers
+     - pass
+     - pass
+   * - electrical
+     - 19 pins at SS, worst 345.5 ps
+     - 47 pins at SS, worst 439.8 ps
+     - 99 pins at SS, worst 0.74 ns
+     - 92 pins at SS (88 at TT, 75 at FF), worst ``s_axi_wdata_17__column_west/A`` at 0.52 ns
+   * - macros
+     - pass
+     - pass
+     - fail: the placed abstract
+     - pass, so the pending row fails as empty and is removed
+   * - levels
+     -
+     -
+     - open on S27
+     - open on S32
+
+The partition's routing, drc and lvs failures come from one spot that R28's router
+left (31 violations after 21 passes); R27, built from the same RTL and flow, routed
+with none. Its pending list gains rows for them.

@@ -19,23 +19,24 @@ south-west corner, pins on the east edge (run R26 in `runs/bank_route.rst`).*
 ![sf_top routed](runs/sf_top_route.png)
 
 *`sf_top` after 21 detailed routing passes: the four partitions with the logic
-column between the inner two and the channels beside them (run T25 in
+column between the inner two and the channels beside them (run T27 in
 `runs/top_route.rst`).*
 
 The design is **not signed off**. The RTL is frozen (commit 64f0a1a, see the
-specification's section Outline at RTL freeze). Both levels have been taken to GDS
-on the frozen RTL and through the sign-off command (the partition R27 in full, S27;
-the top T25 on R27's views without its drc, S28, with the function checks in F9),
-and every miss of those runs is listed in `signoff/pending`. The partition R27
-(R26 rebuilt, with the same figures) meets setup and hold in every mode and corner
-(+5.8 ps at SS, +2.5 ps at FF), routes with no violation, and passes DRC and the
-GDS's short and open trace, with a static drop of 0.24% and 0.23% (limit 0.4%). Two
-of its items stay open: the clock slew at TT at five MBIST compare registers
-(67.3 ps against 60 ps) and 19 pins over the slew limit at SS. The top T25 misses
-setup by 23.5 ps at SS (21 endpoints, from `req1_valid` into the request port
-register) and hold by 12.1 ps at FF (24 endpoints), and leaves 190 routing
-violations in one spot of its column, with 17 shorts in the GDS. It has had no
-timing ECO.
+specification's section Outline at RTL freeze). `make signoff`'s layout steps ran
+through from an empty build folder on this session's commits (the partition R28, the
+top T27 on R28's views, with the partition's route run beside the top's by hand), and
+both levels went through the sign-off command (S32 in full for the partition; S33
+for the top without its drc and function checks, S34 for its levels check, F11 for
+its function checks). Every miss is listed in `signoff/pending`. The partition R28
+meets setup and hold in every mode and corner (+4.1 ps at SS, +3.9 ps at FF) with a
+static drop of 0.24%, but its router left 31 violations in one spot of the band
+(R27, from the same commit's RTL and flow, left none), so S32 fails on routing, drc
+and lvs, and its clock slew at TT (64.3 ps against 60 ps at three MBIST compare
+registers) and pin slew (47 pins at SS) stay open. The top T27 misses setup by
+22.8 ps at SS (21 endpoints, from `req1_valid` into the request port register) and
+hold by 10.7 ps at FF (24 endpoints), and leaves 215 routing violations in one spot
+of its column, with 17 shorts in the GDS. It has had no timing ECO.
 
 ## Targets and measured results
 
@@ -43,39 +44,44 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` R26 with its ECO: setup met in every mode and corner, +5.8 ps at SS (R24 +8.1 ps; R23 without ECO -38.1 ps). `sf_top` T25 on R27's views: -23.5 ps (21 endpoints, `req1_valid` into `u_req_port1.port_data`; T22 -80.9 ps into the replay queue's clock-gate enables). Flat across both levels (T22 with R11): -108.8 ps, the partition's own path | S27, S25, S28, S15, X12 |
-| placement goal | WNS no worse than -56 ps | `sf_bank` -8.1 ps (TNS -35.4 ps, ideal clocks); `sf_top` -28.8 ps (TNS -189.1 ps) | R27, T25 |
-| hold at FF | met | `sf_bank` met in every mode and corner, +2.5 ps at FF (R26; R24 -6.2 ps at five endpoints); `sf_top` T25 -12.1 ps at FF (24 endpoints, the inner partitions' responses into the top's arrival registers), -8.1 ps at SS, with no ECO (T22: -7.1 ps); flat (T22 with R11) -10.2 ps at FF inside the partitions, met at SS (+1.1 ps) | S27, S25, S28, S15, X12 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` R28 with its ECO: setup met in every mode and corner, +4.1 ps at SS (R26 and R27 +5.8 ps). `sf_top` T27 on R28's views: -22.8 ps (21 endpoints, `req1_valid` into `u_req_port1.port_data`; T25 -23.5 ps). Flat across both levels: see `signoff/pending` (flat_timing) | S32, S27, S33, S28 |
+| placement goal | WNS no worse than -56 ps | `sf_bank` -8.1 ps (TNS -35.4 ps, ideal clocks); `sf_top` -28.8 ps (TNS -189.1 ps; T26 -26.2 ps from the same inputs) | R28, T27, T26 |
+| hold at FF | met | `sf_bank` met in every mode and corner, +3.9 ps at FF (R28; R27 +2.5 ps); `sf_top` T27 -10.7 ps at FF (24 endpoints, the inner partitions' responses into the top's arrival registers), -7.0 ps at SS, with no ECO (T25: -12.1 ps) | S32, S33, S27, S28 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
-| MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T25 with the partition R27) | F9, N47 |
-| partition utilization | 54% | 54.8% routed (R27 and R26; R24 54.0%) | R27 |
-| SLVT share | at most 28% | `sf_bank` 8.1% of 30,780 cells after the ECO, as the floorplan check counts them (R27 and R26; R24: 7.9%) | R27 |
+| MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T27 with the partition R28) | F11, N56 |
+| partition utilization | 54% | 54.8% routed (R28, as R27 and R26) | N57 |
+| SLVT share | at most 28% | `sf_bank` 7.4% of 30,940 cells after the ECO, as the floorplan check counts them (R28; R27 8.1%) | N57 |
 | partition size | 26,000 cells planned | 20,029 at synthesis | B5 |
 | top size | 17,000 cells planned | 32,319 at synthesis (`REPLAY_DEPTH` 32) | T21 |
 | whole block | 121,000 cells planned | 112,435 at synthesis (4 x 20,029 + 32,319) | R10, T21 |
-| outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 913.950 x 154.440 um (5.9:1) | specification, R13, T25 |
-| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 17 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T25 with R27), the partition's 10 (354 and 355 flops) through its final netlist (R27) | T25, N48, N50 |
-| routing | no overflow, no violation | `sf_bank` R26: global route 0 overflow after repair, 0 violations after 21 detailed passes, no short or open in the GDS (S25); R24: 174 violations after eleven passes; `sf_top` T25 0 overflow, 190 violations after 21 passes, all in one spot of the column (x 491 to 495 um, y 105 to 112 um), 17 shorts in the GDS (T22: 561 after four passes) | R27, S27, R24, T25, S28 |
-| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 0.24% on VDD and 0.23% on VSS over its own M5 pins, with the row-end straps (R26; R24 0.27% and 0.23%; R20 without the straps 1.12% and 0.70%); `sf_top` 1.19% and 1.04% from its bumps, at the workload's power (T25; T22 1.35% and 1.28%) | S27, S24, S20, S28 |
-| coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7% (64f0a1a), `sf_bank` 100% and 100% | F9, S27 |
-| mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18 (64f0a1a), `sf_bank` 30 and 19 | F9, S27 |
-| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF OPEN on R27 (R26 rebuilt): 25 checks pass, clocks and electrical open; `sf_top` SIGNOFF FAIL on T25 without drc and the function checks: 15 checks pass, macros fails on the placed abstract in its database, clocks fails only on its removed pending row, and slack, routing, lvs, electrical and levels are open (see `runs/signoff.rst`); the function checks pass (F9), gatesim passes (S29) | S27, S28, S29, F9 |
+| outline | strip of about 5:1 | `sf_bank` 197.532 x 150.120 um, `sf_top` 913.950 x 154.440 um (5.9:1) | specification, R13, T27 |
+| scan chains | at most 400 flops, within 2% | 63 chains of 350 to 356 across both levels (1.71%), 17 lockup latches; all 63 shifted through the top's final netlist with the partitions' (T27 with R28), the partition's 10 (354 and 355 flops) through its final netlist (R28) | T27, N52, N53 |
+| routing | no overflow, no violation | `sf_bank` R28: global route 0 overflow after repair, 31 violations after 21 detailed passes in one spot of the band (30 read by sign-off, 3 shorts), 2 shorts in the GDS (S32); R27 and R26 routed with none; `sf_top` T27 0 overflow (7 and 9 extra iterations), 215 violations after 21 passes, all in one spot of the column (x 492 to 495 um, y 103 to 111 um), 17 shorts in the GDS (T25: 190 in the same spot) | R28, S32, R27, T27, S33 |
+| static IR drop | 2.0% top, 0.4% partition | `sf_bank` 0.24% on VDD and 0.23% on VSS over its own M5 pins, with the row-end straps (R28, as R26; R20 without the straps 1.12% and 0.70%); `sf_top` 1.34% and 1.19% from its bumps, at the workload's power (T27; T25 1.19% and 1.04%) | S32, S20, S33 |
+| coverage | 90% of lines and branches | `sf_top` 99.8% and 99.7% (9551b57), `sf_bank` 100% and 100% | F11, S32 |
+| mutants | 26 of 30 and 14 of 20 caught | `sf_top` 28 and 18 (9551b57), `sf_bank` 30 and 19 | F11, S32 |
+| sign-off | SIGNOFF PASS at both levels | `sf_bank` SIGNOFF FAIL on R28: 23 checks pass, routing, drc and lvs fail on the route's 31 violations (their pending rows are new), clocks and electrical open; `sf_top` SIGNOFF FAIL on T27 without drc and the function checks: 16 checks pass, macros fails only on its pending row, which had nothing left to hold and is removed, and slack, routing, lvs and electrical are open, levels open on S32 (S34); the function checks pass (F11) | S32, S33, S34, F11 |
 
 ## Open items
 
 - The partition's band cells of five or more inputs keep a free site at each side
-  (commit 1d337b2). With it the detailed route of R26 ended with no violation after
-  21 passes, where R24 left 174 in three crowded spots of the band after eleven.
+  (commit 1d337b2). With it the detailed routes of R26 and R27 ended with no violation
+  after 21 passes, where R24 left 174 in three crowded spots of the band after eleven.
+  R28, from the same RTL and flow, left 31 in one spot of the band (x 75 to 81 um,
+  y 49 to 56 um): its global route and repair did not repeat R27's (see the item on
+  repeatability below).
 - Nets of more than 32 loads that reach two columns still get fanout buffers that
   serve both (R20: `fanout2148` in column 3 drives 16 loads in column 2). Four trial
   placements that gave each column's loads a buffer of their own ahead of repair
   failed (B27 to B30 in `runs/bank_route.rst`): repair_design left the new nets
   unsplit, crashed once the timing graph was rebuilt, or, ahead of the timing-driven
   pass, took only the clock and the scan enable.
-- The partition misses the slew limit at 19 pins at SS (worst 345.5 ps, one pin at
-  TT) after its ECO's threshold-voltage swaps, and the clock slew at TT at five MBIST
-  compare registers of `g_pair[0]` (67.3 ps against 60 ps, S25). The 19 pins lie on
+- The partition misses the slew limit at 47 pins at SS (worst 439.8 ps, R28, S32;
+  R27: 19 pins, 345.5 ps) after its ECO's threshold-voltage swaps, and the clock slew
+  at TT at three MBIST compare registers of `g_pair[0]` (64.3 ps against 60 ps, S32;
+  R27: five, 67.3 ps). The causes below were read on R27 and not traced again on
+  R28. R27's 19 pins lie on
   three nets of placement's buffers, already SLVT (`place708`, a BUFx3 with 31 loads,
   `place1349`, a BUFx2 with 14, and `place1425`, a BUFx3 with 6). The five registers
   are not on a leaf: they hang on the tree buffer `clkbuf_4_1_0_clk_regs`, whose net
@@ -100,28 +106,42 @@ Each figure names the run that made it (see `runs/runs.rst`).
   added or resized cells had to route again: on R13 it made the block worse (R17
   -101.9 ps, R18 -199.6 ps), and on R20 its first detailed pass left 4,914 violations
   where the route had left 136 (R22). It therefore cannot add hold buffers.
-- The top's setup misses by 23.5 ps at SS (T25, S28) from `req1_valid` into
+- The top's setup misses by 22.8 ps at SS (T27, S33; T25 23.5 ps) from `req1_valid` into
   `u_req_port1.port_data`: the AND of valid and ready enables all 60 bits through
   three fanout buffers in series, and the hold buffers that the repair puts at the
   registers' D pins (for the short paths from the data inputs) sit on that path too.
   The replay entries' clock-gate enables, T22's worst paths (-80.9 ps), read -9.7 ps.
-  Hold misses by 12.1 ps at FF on the inner partitions' responses into the top's
-  arrival registers. T25 has had no timing ECO: the top's ECO stage routes again,
-  which needs the route stage's passes once more.
-- The top's crossings still reach 0.74 ns of slew at SS (99 pins over 0.32 ns, S28;
-  T22: 141 pins, 0.70 ns). Both repeaters of a crossing stand at its height, spread
+  Hold misses by 10.7 ps at FF (T27; T25 12.1 ps) on the inner partitions' responses
+  into the top's arrival registers. T27 has had no timing ECO: the top's ECO stage
+  routes again, which needs the route stage's passes once more.
+- The top's crossings still reach 0.52 ns of slew at SS (92 pins over 0.32 ns, T27,
+  S33; T25: 99 pins, 0.74 ns). Both repeaters of a crossing stand at its height, spread
   by pin rank since T22, but the global route takes some crossings' M6 run elsewhere
   (49 of 814 more than 20 um away in T22), and the vertical wire at each end carries
   the slew.
-- The top's routing leaves 190 violations after 21 passes (T25), all in one spot of
-  its logic column (x 491 to 495 um, y 105 to 112 um), and its GDS has 17 shorts
-  there (S28). T22 left 561 after four passes. The top's clock slew passes on T25.
-- T25's tree and routes were built on the partition's tree-stage views, so that the
-  top routed beside the partition. Its database therefore holds the placed abstract,
-  whose obstructions start 0.54 um from the partition's west side where the routed
-  one's start 0.421 um in, and the sign-off macros check fails on it (S28). The views
-  write the obstructions over the whole outline since commit 762a063, so the next top
-  run holds the same abstract at every stage.
+- The top's routing leaves 215 violations after 21 passes (T27), all in one spot of
+  its logic column beside the replay queue's payload macro (x 492 to 495 um, y 103 to
+  111 um), and its GDS has 17 shorts there (S33). T25 left 190 in the same spot. The
+  top's clock slew passes on T27, and so does the macros check: T27's database holds
+  the abstract with obstructions over the whole outline (commit 762a063), equal to the
+  routed partition's.
+- The top's global route keeps no reserve on M6 since commit b1f1744 and allows 100
+  extra iterations. Over the partitions M6 is the only horizontal layer for the west
+  side's crossings, and the 10% reserve rounded 4 tracks a gcell row down to 3: T26's
+  routes then needed 21 and 11 of 30 iterations, a 5% reserve left the first one
+  overflowing after 30 (the GRT-0116 with which `make signoff` stopped on two other
+  machines), and without the reserve T26's databases needed 4 and 10, T27's 7 and 9,
+  and a third placement's 10 and 10 (`runs/top_route.rst`).
+- Runs do not repeat exactly at a fixed thread count. From one floorplan at six
+  threads the top's placement read -26.2 ps (T26), -28.8 ps (T27, as T25) and -26.8 ps
+  (a trial), and the partition's global route and repair read -81.5 ps on R28 where
+  R27 and R26 read -40.0 ps, although placement and tree repeated. The thread counts
+  in the Makefile are those of the recorded runs, but a rebuild may give other figures.
+- `make signoff` in a build folder that already holds a run takes the views' snapshots
+  again: the partition's final `clock_latency.txt` then lands in the placed and tree
+  views, and the newer views make the top rebuild from synthesis. Only an empty build
+  folder gives the recorded order; the tail of T27's run was therefore given by hand,
+  with the Makefile's commands.
 - Flat timing (X13, T25 with R27) reads setup -10.8 ps in the top's logic, hold
   -44.0 ps at SS and -31.0 ps at FF from `u_bank2`'s response registers into the top's
   arrival registers, and clocks the partitions' registers 32.6 to 82.9 ps before the
