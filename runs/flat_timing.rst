@@ -428,11 +428,32 @@ tree balanced the partition pins to the tree views, which put the partition's
 registers at 429.0 ps at SS, where the routed partition has 412.0 ps. The flat spread
 is wider than that 17 ps, and the cause of the rest was not traced here.
 
+The top and partition from an empty build folder (X14)
+======================================================
+
+X14 ran ``make flat-timing FLAT_JOBS=6`` on T27 and R28 (commit 0823bfd). Every session
+annotated all drivers and failed:
+
+.. code-block:: text
+
+   func     slow  FAIL   -19.5   -56.7    8   -42.5   -1551.2   125   100.00   214.4  setup,hold
+   func     fast  FAIL       -       -    -   -29.5   -2146.6   202   100.00    94.9  hold
+   shift    slow  FAIL  3037.4     0.0    0   -42.5   -1552.3   126   100.00   214.4  hold
+
+The setup misses again lie in the top's logic (``u_replay_queue.g_entry[3].u_entry.bank[0]_reg``
+into ``u_replay_queue.issue_writes_reg``, -19.5 ps), and the hold misses run from
+``u_bank2``'s response registers into the top's arrival registers (-29.5 ps at FF,
+where the top's own sign-off on the partition's views reads -10.7 ps). At SS the
+partitions' registers are clocked 77.8 ps (``u_bank0``) to 92.7 ps (``u_bank3``)
+before the top's mean of 688.8 ps. T27's tree balanced the partition pins to the
+tree views (429.0 ps at SS), where the routed R28 has 412.6 ps.
+
 Not checked
 ===========
 
 * X11 ran on T21, whose tree was built on the partition's tree-stage views, X12 on
-  T22 and X13 on T25, also built on tree-stage views; none has had its timing ECO.
+  T22, X13 on T25 and X14 on T27, also built on tree-stage views; no top has had its
+  timing ECO.
 * In ``shift`` the scan enable is left free (see X8), which times the functional
   inputs at the shift period as well. That session has not run since.
 * The figures of X5 come from a top without its clock tree and without wire

@@ -44,9 +44,9 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` R28 with its ECO: setup met in every mode and corner, +4.1 ps at SS (R26 and R27 +5.8 ps). `sf_top` T27 on R28's views: -22.8 ps (21 endpoints, `req1_valid` into `u_req_port1.port_data`; T25 -23.5 ps). Flat across both levels: see `signoff/pending` (flat_timing) | S32, S27, S33, S28 |
+| core clock | 1.111 ns at SS, 0.63 V, 100 C | `sf_bank` R28 with its ECO: setup met in every mode and corner, +4.1 ps at SS (R26 and R27 +5.8 ps). `sf_top` T27 on R28's views: -22.8 ps (21 endpoints, `req1_valid` into `u_req_port1.port_data`; T25 -23.5 ps). Flat across both levels (T27 with R28): -19.5 ps in the top's logic | S32, S27, S33, S28, X14 |
 | placement goal | WNS no worse than -56 ps | `sf_bank` -8.1 ps (TNS -35.4 ps, ideal clocks); `sf_top` -28.8 ps (TNS -189.1 ps; T26 -26.2 ps from the same inputs) | R28, T27, T26 |
-| hold at FF | met | `sf_bank` met in every mode and corner, +3.9 ps at FF (R28; R27 +2.5 ps); `sf_top` T27 -10.7 ps at FF (24 endpoints, the inner partitions' responses into the top's arrival registers), -7.0 ps at SS, with no ECO (T25: -12.1 ps) | S32, S33, S27, S28 |
+| hold at FF | met | `sf_bank` met in every mode and corner, +3.9 ps at FF (R28; R27 +2.5 ps); `sf_top` T27 -10.7 ps at FF (24 endpoints, the inner partitions' responses into the top's arrival registers), -7.0 ps at SS, with no ECO (T25: -12.1 ps); flat (T27 with R28) -29.5 ps at FF and -42.5 ps at SS, between the partitions' response registers and the top's arrival registers | S32, S33, S27, S28, X14 |
 | lookup rate at 32 entries | 2.0 per cycle | 2.0000 over the testbench window of 5,000 cycles; 1.99998 over 10^6 cycles | bench `test=workload`, model M3 |
 | lookup rate at 16 entries | at least 1.8 | 1.99907 over 10^6 cycles | model M3 |
 | MBIST | within 40,000 core cycles | 2,588 cycles on the RTL and on the flat final netlists (top T27 with the partition R28) | F11, N56 |
@@ -142,11 +142,13 @@ Each figure names the run that made it (see `runs/runs.rst`).
   views, and the newer views make the top rebuild from synthesis. Only an empty build
   folder gives the recorded order; the tail of T27's run was therefore given by hand,
   with the Makefile's commands.
-- Flat timing (X13, T25 with R27) reads setup -10.8 ps in the top's logic, hold
-  -44.0 ps at SS and -31.0 ps at FF from `u_bank2`'s response registers into the top's
-  arrival registers, and clocks the partitions' registers 32.6 to 82.9 ps before the
-  top's mean at SS. The tree views put the partition's registers 17 ps later than the
-  routed partition does; the rest of the spread was not traced.
+- Flat timing (X14, T27 with R28) reads setup -19.5 ps in the top's logic (the replay
+  queue's entries into `issue_writes_reg`), hold -42.5 ps at SS and -29.5 ps at FF from
+  `u_bank2`'s response registers into the top's arrival registers, and clocks the
+  partitions' registers 77.8 to 92.7 ps before the top's mean at SS (X13 on T25 and
+  R27: -10.8 ps, -44.0 ps and -31.0 ps, 32.6 to 82.9 ps). The tree views put the
+  partition's registers 17 ps later than the routed partition does (429.0 against
+  412.6 ps on R28); the rest of the spread was not traced.
 - The partition's `scan_in[4]` met logic with no buffer between (S13); each scan input
   has had its own buffer since commit 9f4bf32, and no scan input is among the 228
   pins over the slew limit at SS in S21's report.
