@@ -129,7 +129,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
   extra iterations. Over the partitions M6 is the only horizontal layer for the west
   side's crossings, and the 10% reserve rounded 4 tracks a gcell row down to 3: T26's
   routes then needed 21 and 11 of 30 iterations, a 5% reserve left the first one
-  overflowing after 30 (the GRT-0116 with which `make signoff` stopped on two other
+  overflowing after 30 (GRT-0116, the error with which `make signoff` stopped on two other
   machines), and without the reserve T26's databases needed 4 and 10, T27's 7 and 9,
   and a third placement's 10 and 10 (`runs/top_route.rst`).
 - Runs do not repeat exactly at a fixed thread count. From one floorplan at six
@@ -147,7 +147,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
   `u_bank2`'s response registers into the top's arrival registers, and clocks the
   partitions' registers 77.8 to 92.7 ps before the top's mean at SS (X13 on T25 and
   R27: -10.8 ps, -44.0 ps and -31.0 ps, 32.6 to 82.9 ps). The tree views put the
-  partition's registers 17 ps later than the routed partition does (429.0 against
+  partition's registers 16 ps later than the routed partition does (429.0 against
   412.6 ps on R28); the rest of the spread was not traced.
 - The partition's `scan_in[4]` met logic with no buffer between (S13); each scan input
   has had its own buffer since commit 9f4bf32, and no scan input is among the 228
