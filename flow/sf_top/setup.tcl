@@ -84,24 +84,13 @@ set repair_slew_margin 20
 set max_fanout 32
 set routing_adjustment 0.25
 # Over the partitions M6 and M7 carry only the channels' straight crossings and their
-# jogs, with no pin to reach, so the global route keeps less of them in reserve. With
-# 0.25 on the grid of 2.7 um, T20's first global route overflowed by one track in 89
-# gcells on M6, in two rows beside strap pairs over u_bank1. Over the partitions the
-# global route counts 4 M6 tracks in a gcell row between strap pairs and 0 or 1 in a
-# row that a pair crosses, and any reserve on M6 rounds the 4 down to 3: with 0.10 the
-# 1.389 million M6 tracks fell to 1.088 million. M6 is the only horizontal layer there,
-# and the west side's crossings over u_bank1 then needed 21 of the 30 extra iterations
-# in T26's first global route and 11 in its second. With 0.05 the first route still
-# overflowed after 30, where the stage stops with GRT-0116. The top's placement does not
-# repeat exactly from run to run, even from one floorplan at six threads (T26 -26.2 ps,
-# T27 -28.8 ps, a third placement -26.8 ps), and make signoff stopped there on two other
-# machines. Without the reserve on M6 T26's databases needed 4 and 10 iterations, and
-# T27's own routes 7 and 9.
+# jogs, with no pin to reach, so the global route keeps less of them in reserve. No
+# reserve on M6, because over the partitions it is the only horizontal layer for the
+# west side's crossings, and any reserve rounds the 4 tracks of a gcell row between
+# strap pairs down to 3.
 set layer_adjustments {M6 0.0 M7 0.10}
-# Extra iterations of each global route before an overflow stops the stage. An
-# iteration that ends without overflow ends the route, so a route that converges
-# within 30 gives the same wires at any larger count (T26's first route: 696,990 um
-# after 21 iterations at both 30 and 100).
+# A route stops at its first iteration without overflow, so a higher limit leaves a
+# route that converges sooner unchanged.
 set congestion_iterations 100
 set setup_margin 0
 set hold_margin 5

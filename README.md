@@ -24,13 +24,14 @@ column between the inner two and the channels beside them (run T27 in
 
 The design is **not signed off**. The RTL is frozen (commit 64f0a1a, see the
 specification's section Outline at RTL freeze). `make signoff`'s layout steps ran
-through from an empty build folder on this session's commits (the partition R28, the
-top T27 on R28's views, with the partition's route run beside the top's by hand), and
-both levels went through the sign-off command (S32 in full for the partition; S33
-for the top without its drc and function checks, S34 for its levels check, F11 for
-its function checks). Every miss is listed in `signoff/pending`. The partition R28
-meets setup and hold in every mode and corner (+4.1 ps at SS, +3.9 ps at FF) with a
-static drop of 0.24%, but its router left 31 violations in one spot of the band
+through from an empty build folder, for the partition R28 at commit bf0a579 and for
+the top T27 at commit b1f1744 on R28's views (b1f1744 changes only the top's global
+route), with the partition's route run beside the top's by hand. Both levels went
+through the sign-off command (S32 in full for the partition, S33 for the top without
+its drc and function checks, S34 for its levels check, F11 for its function checks).
+Every miss is listed in `signoff/pending`. The partition R28 meets setup and hold in
+every mode and corner (+4.1 ps at SS, +3.9 ps at FF) with a static drop of 0.24%,
+but its router left 31 violations in one spot of the band
 (R27, from the same commit's RTL and flow, left none), so S32 fails on routing, drc
 and lvs, and its clock slew at TT (64.3 ps against 60 ps at three MBIST compare
 registers) and pin slew (47 pins at SS) stay open. The top T27 misses setup by
@@ -125,13 +126,6 @@ Each figure names the run that made it (see `runs/runs.rst`).
   top's clock slew passes on T27, and so does the macros check: T27's database holds
   the abstract with obstructions over the whole outline (commit 762a063), equal to the
   routed partition's.
-- The top's global route keeps no reserve on M6 since commit b1f1744 and allows 100
-  extra iterations. Over the partitions M6 is the only horizontal layer for the west
-  side's crossings, and the 10% reserve rounded 4 tracks a gcell row down to 3: T26's
-  routes then needed 21 and 11 of 30 iterations, a 5% reserve left the first one
-  overflowing after 30 (GRT-0116, the error with which `make signoff` stopped on two other
-  machines), and without the reserve T26's databases needed 4 and 10, T27's 7 and 9,
-  and a third placement's 10 and 10 (`runs/top_route.rst`).
 - Runs do not repeat exactly at a fixed thread count. From one floorplan at six
   threads the top's placement read -26.2 ps (T26), -28.8 ps (T27, as T25) and -26.8 ps
   (a trial), and the partition's global route and repair read -81.5 ps on R28 where
